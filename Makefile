@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------
+# Makefile                  build, test and sign-off of butterwort_mc
+# ----------------------------------------------------------------------
+
+SHELL        := /bin/bash
+CONFIG       := signoff/butterwort_mc.toml
+SIGNOFF_JOBS ?= 6
+
+.PHONY: all ci ci-signoff ci-early signoff signoff-full lock
+all: place
+
+include $(wildcard mk/*.mk)
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+# The bench and mutants run beside the flow, so the two share the cores.
+ci:
+	$(MAKE) -j2 ci-signoff ci-flow
+	$(MAKE) ci-early check-floorplan
+
+ci-signoff:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff-ci
+
+ci-early: ci-flow
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out build/signoff-early
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+lock:
+	signoff lock
+
+signoff: final
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)

@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------
+# pdn.tcl                   power grid from bumps to followpins
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------
+
+set bump_pitch $::env(BUMP_PITCH)
+set bump_strap 1.6
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# Followpins
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# Lower straps
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+
+# Mesh
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+
+# Bump straps, each rail every bump pitch and the two rails half a pitch apart
+add_pdn_stripe -grid core -layer M8 -width $bump_strap -pitch $bump_pitch \
+    -spacing [expr {$bump_pitch / 2 - $bump_strap}] -offset [expr {$bump_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width $bump_strap -pitch $bump_pitch \
+    -spacing [expr {$bump_pitch / 2 - $bump_strap}] -offset [expr {$bump_pitch / 4}]
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default via arrays break the V6 and V8 spacing rules, so their cut pitch is set.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------
+# Register file grid
+# ----------------------------------------------------------------------
+
+# The macros' supply pins run across them on M4, which they block below M5. M5 straps over each
+# macro reach those pins and join the core grid's M6.
+set halo $::env(MACRO_HALO)
+define_pdn_grid -name register_files -voltage_domains CORE -macro \
+    -cells {fakeregfile_128x64 fakeregfile_64x64} -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}

@@ -1,0 +1,174 @@
+# ----------------------------------------------------------------------
+# scan_stitch.tcl           scan chains stitched by location
+# ----------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# Clock domain of each scan flop
+# ----------------------------------------------------------------------
+
+# The clock is traced back through clock gates and buffers to its port.
+proc clock_port {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            set source [$driver findITerm CLK]
+            if {$source eq "NULL"} {
+                set source [$driver findITerm A]
+            }
+            if {$source ne "NULL"} {
+                set next [$source getNet]
+            }
+        }
+        if {$next eq "NULL"} {
+            return ""
+        }
+        set net $next
+    }
+    return ""
+}
+
+set domains [dict create clk {} pclk {}]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set port [clock_port [[$inst findITerm CLK] getNet]]
+    if {![dict exists $domains $port]} {
+        error "scan flop [$inst getName] is clocked from '$port'"
+    }
+    lassign [$inst getLocation] x y
+    dict lappend domains $port [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $inst]
+}
+
+# ----------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------
+
+# A chain runs north along the west half of its stripe and back south along the east half, so
+# both of its ends lie near the scan pins on the south edge. Rows of 5 um alternate in x.
+proc serpentine {flops northward} {
+    set band 5.0
+    set rows [dict create]
+    foreach flop $flops {
+        dict lappend rows [expr {int([lindex $flop 1] / $band)}] $flop
+    }
+    set order {}
+    set keys [lsort -integer [dict keys $rows]]
+    if {!$northward} {
+        set keys [lreverse $keys]
+    }
+    set eastward 1
+    foreach key $keys {
+        set row [lsort -real -index 0 [dict get $rows $key]]
+        if {!$eastward} {
+            set row [lreverse $row]
+        }
+        lappend order {*}$row
+        set eastward [expr {!$eastward}]
+    }
+    return $order
+}
+
+proc chain_order {flops} {
+    set flops [lsort -real -index 0 $flops]
+    set half  [expr {[llength $flops] / 2}]
+    return [concat [serpentine [lrange $flops 0 [expr {$half - 1}]] 1] \
+                   [serpentine [lrange $flops $half end] 0]]
+}
+
+set core_chains [expr {$::env(SCAN_CHAINS) - 1}]
+set clk_flops   [lsort -real -index 0 [dict get $domains clk]]
+set chains      {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * [llength $clk_flops] / $core_chains}]
+    set last  [expr {($chain + 1) * [llength $clk_flops] / $core_chains - 1}]
+    lappend chains [chain_order [lrange $clk_flops $first $last]]
+}
+lappend chains [chain_order [dict get $domains pclk]]
+
+# ----------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------
+
+# Port buffers may already stand between a scan port and its net.
+proc port_net {block name} {
+    set net [[$block findBTerm $name] getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            return [[$inst findITerm Y] getNet]
+        }
+    }
+    return $net
+}
+
+# The RTL ties each scan output low; the tie's connection is moved to the chain's last flop.
+proc scan_out_load {block name} {
+    set bterm [$block findBTerm $name]
+    set net   [$bterm getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            return [$inst findITerm A]
+        }
+    }
+    return $bterm
+}
+
+proc remove_tie {net} {
+    if {$net eq "NULL"} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+                odb::dbInst_destroy [$iterm getInst]
+                odb::dbNet_destroy $net
+            }
+            return
+        }
+    }
+}
+
+set report [open $::env(REPORTS_DIR)/3_scan_chains.rpt w]
+set chain 0
+foreach flops $chains {
+    if {![llength $flops]} {
+        error "scan chain $chain is empty"
+    }
+    set previous [port_net $block "scan_in\[$chain\]"]
+    foreach flop $flops {
+        set inst [lindex $flop 2]
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+
+    set load [scan_out_load $block "scan_out\[$chain\]"]
+    set tied [$load getNet]
+    $load disconnect
+    $load connect $previous
+    remove_tie $tied
+
+    set domain [expr {$chain < $core_chains ? "clk" : "pclk"}]
+    puts $report [format "chain %d  %-4s  %5d flops  first %s  last %s" $chain $domain \
+        [llength $flops] [[lindex $flops 0 2] getName] [[lindex $flops end 2] getName]]
+    incr chain
+}
+close $report
+
+# Port and repair buffers added in this stage join the supply nets.
+global_connect
+
+puts "Scan stitch: [llength $chains] chains, lengths [lmap flops $chains {llength $flops}]"

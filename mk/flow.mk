@@ -1,0 +1,112 @@
+# ----------------------------------------------------------------------
+# flow.mk                   kit, synthesis, floorplan and placement
+# ----------------------------------------------------------------------
+
+FLOW_HOME     ?= /opt/orfs/flow
+FLOW_WORK     ?= $(CURDIR)/build/flow
+FLOW_VARIANT  ?= base
+FLOW_STAMPS    = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/butterwort_mc/$(FLOW_VARIANT)
+FLOW_REPORTS   = $(FLOW_WORK)/reports/asap7/butterwort_mc/$(FLOW_VARIANT)
+FLOW_LOGS      = $(FLOW_WORK)/logs/asap7/butterwort_mc/$(FLOW_VARIANT)
+KIT_SOURCE     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PLACED_ODB     = $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no
+# scan twin, so every flop maps to DFFHQN. Once the flops are swapped, the scan flops may be
+# resized like any other cell; clock gates keep the size that the RTL gives them.
+FLOW_DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) SDF*
+
+# Eight threads, pinned so that runs repeat exactly
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+    NUM_CORES=8 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+
+# ----------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------
+
+# A stage runs again only when the content of its inputs, the previous stage's stamp
+# included, has changed.
+KIT_INPUTS       = kit/derive_kit.py \
+                   $(foreach corner,SS TT FF,$(foreach threshold,LVT RVT SLVT, \
+                       $(wildcard $(KIT_SOURCE)/asap7sc7p5t_*_$(threshold)_$(corner)_nldm_2*.lib*))) \
+                   $(KIT_SOURCE)/fakeregfile_128x64.lib $(KIT_SOURCE)/fakeregfile_64x64.lib
+SYNTH_INPUTS     = $(FLOW_STAMPS)/kit $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*.sv))) \
+                   $(wildcard constraints/*.sdc) flow/config.mk flow/synth.tcl flow/set_rc.tcl
+FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl
+GLOBAL_INPUTS    = $(FLOW_STAMPS)/floorplan flow/scan_stitch.tcl
+PLACE_INPUTS     = $(FLOW_STAMPS)/global_place
+
+# stage name, input files, commands; the cell list given to the platform counts as an input
+define run_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@digest=$$({ cat $(2); echo '$(FLOW_SYNTH_DONT_USE)'; } | sha256sum | cut -d ' ' -f 1); \
+	if [ "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" = "$$digest" ]; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    rm -f $(FLOW_STAMPS)/$(1) && $(3) && echo $$digest > $(FLOW_STAMPS)/$(1); \
+	fi
+endef
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+.PHONY: kit synth floorplan global-place place ci-flow check-floorplan
+
+kit:
+	$(call run_stage,kit,$(KIT_INPUTS),python3 kit/derive_kit.py --source $(KIT_SOURCE) --out build/kit)
+
+synth: kit
+	$(call run_stage,synth,$(SYNTH_INPUTS),$(FLOW_ORFS) clean_synth && \
+	    $(FLOW_ORFS) 'DONT_USE_CELLS=$(FLOW_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth)
+	@grep -E " cells$$|DFF|ICG|Chip area" $(FLOW_REPORTS)/synth_stat.txt
+
+floorplan: synth
+	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_ORFS) clean_floorplan && $(FLOW_ORFS) do-floorplan)
+
+global-place: floorplan
+	$(call run_stage,global_place,$(GLOBAL_INPUTS),$(FLOW_ORFS) clean_place && \
+	    $(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place: global-place
+	$(call run_stage,place,$(PLACE_INPUTS),$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp \
+	    do-3_place do-3_place.sdc do-3_6_place_repair_timing)
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+# CI stops at global placement. It fails on an unconstrained endpoint, an SDC name that matches
+# nothing, an illegal macro or an unconnected supply.
+ci-flow: global-place
+	@for mode in func shift; do \
+	    CHECK_MODE=$$mode CHECK_ODB=$(PLACED_ODB) \
+	        $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$$mode \
+	        > /dev/null 2>&1; \
+	done
+	@status=0; \
+	for mode in func shift; do \
+	    log=$(FLOW_LOGS)/ci_checks_$$mode.log; \
+	    if grep -E "\[(WARNING|ERROR) STA-[0-9]+\]" $$log; then status=1; fi; \
+	    if grep -E "^CI FAIL" $$log; then status=1; fi; \
+	    if ! grep -q "^CI PASS" $$log; then echo "ci_checks $$mode did not finish: $$log"; status=1; fi; \
+	done; \
+	for stage in 1_2_yosys 2_1_floorplan 2_4_floorplan_pdn 3_3_place_gp; do \
+	    if grep -E "\[ERROR [A-Z]+-[0-9]+\]" $(FLOW_LOGS)/$$stage.log; then status=1; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "ci-flow: FAIL"; exit 1; fi; \
+	echo "ci-flow: PASS"
+
+CHECK_ODB ?= $(PLACED_ODB)
+
+check-floorplan:
+	@$(FLOW_ORFS) vars > /dev/null
+	@CHECK_ODB=$(CHECK_ODB) CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb \
+	    CHECK_LEGALIZED=$(if $(findstring 3_3_place_gp,$(CHECK_ODB)),0,1) \
+	    $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	    > /dev/null 2>&1; \
+	grep -E "^(PASS|FAIL|CHECK)" $(FLOW_LOGS)/check_floorplan.log; \
+	grep -q "^CHECK PASS" $(FLOW_LOGS)/check_floorplan.log

@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------
+# sim.mk                    testbench runs in Verilator and Icarus
+# ----------------------------------------------------------------------
+
+SIM_DIR     := build/sim
+SIM_PERIOD  := 1.25
+SIM_THREADS := 4
+
+SIM_RTL    := rtl/butterwort_pkg.sv $(filter-out rtl/butterwort_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_MODELS := models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv models/asap7_icg.sv
+SIM_BENCH  := model/butterwort_mc_model.sv tb/bench_util_pkg.sv tb/hbm3_model.sv tb/noc_agent.sv \
+              tb/butterwort_mc_tb.sv
+SIM_SOURCES := $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) tb/butterwort_mc_tests.svh
+
+# One entry per run, plusargs joined by commas
+SIM_RUNS := test=workload test=latency test=random,seed=1 test=random,seed=2 test=collisions \
+            test=queues test=refresh test=resets test=transfer test=together test=turnaround \
+            test=registers
+
+.PHONY: sim sim-build sim-icarus-reset
+
+# ----------------------------------------------------------------------
+# Verilator
+# ----------------------------------------------------------------------
+
+$(SIM_DIR)/obj/bench: $(SIM_SOURCES)
+	@mkdir -p $(SIM_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+	    -Itb --top-module butterwort_mc_tb $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) \
+	    --Mdir $(SIM_DIR)/obj -o bench -j $(SIM_THREADS) $(SIM_VERILATOR_FLAGS) > $(SIM_DIR)/build.log 2>&1 \
+	    || { tail -20 $(SIM_DIR)/build.log; exit 1; }
+
+sim-build: $(SIM_DIR)/obj/bench
+
+# Each run prints its last line; any run that does not pass fails the target
+sim: $(SIM_DIR)/obj/bench
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+	    plusargs="+$$(echo $$run | sed 's/,/ +/g')"; \
+	    log=$(SIM_DIR)/run.$$run.log; \
+	    $(SIM_DIR)/obj/bench +verilator+seed+1 $$plusargs +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	    verdict=$$(grep -E "^(BENCH PASS|BENCH FAIL)" $$log | tail -1); \
+	    printf "%-24s %s\n" "$$run" "$${verdict:-no verdict}"; \
+	    [ "$$verdict" = "BENCH PASS" ] || { failed=1; grep -m1 "^ERROR" $$log; }; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------
+# Icarus four-state reset check
+# ----------------------------------------------------------------------
+
+SIM_ICARUS_DIR := $(SIM_DIR)/icarus
+
+# XCHECK_DEFINES=-DXCHECK_FAULT shows the check failing on an output without reset
+XCHECK_DEFINES :=
+
+sim-icarus-reset: $(SIM_RTL) $(SIM_MODELS) tb/reset_xcheck_tb.sv
+	@mkdir -p $(SIM_ICARUS_DIR)
+	@iverilog -g2012 $(XCHECK_DEFINES) -o $(SIM_ICARUS_DIR)/reset_xcheck -s reset_xcheck_tb $(SIM_RTL) \
+	    $(SIM_MODELS) tb/reset_xcheck_tb.sv > $(SIM_ICARUS_DIR)/build.log 2>&1 \
+	    || { grep -v "sorry: constant selects" $(SIM_ICARUS_DIR)/build.log; exit 1; }
+	vvp -n $(SIM_ICARUS_DIR)/reset_xcheck

@@ -1,0 +1,513 @@
+// ----------------------------------------------------------------------
+// request_queue.sv          request queue with age matrix
+// ----------------------------------------------------------------------
+
+module request_queue
+    import butterwort_pkg::*;
+#(
+    parameter int QUEUE_DEPTH = 32,
+    parameter int INDEX_BITS  = $clog2(QUEUE_DEPTH),
+    parameter int COUNT_BITS  = $clog2(QUEUE_DEPTH + 1)
+) (
+    input  logic                                    clk_input,
+    input  logic                                    clk_queue,
+    input  logic                                    reset_n,
+
+    // NoC request
+    input  logic                                    noc_req_valid,
+    input  logic                                    noc_req_write,
+    input  logic [33:0]                             noc_req_addr,
+    input  logic                                    request_accept,
+    input  logic                                    write_line_available,
+    input  logic                                    read_line_available,
+    output logic                                    request_ready,
+    input  logic [SLOT_BITS-1:0]                    write_alloc_slot,
+    input  logic [SLOT_BITS-1:0]                    read_alloc_slot,
+
+    // Write data arrival
+    input  logic                                    data_done_valid,
+    input  logic [SLOT_BITS-1:0]                    data_done_slot,
+
+    // Bank state
+    input  logic [BANKS-1:0]                        bank_open,
+    input  logic [BANKS-1:0][ROW_BITS-1:0]          bank_row,
+    input  logic [BANKS-1:0][1:0]                   activate_ready_next,
+    input  logic [BANKS-1:0][1:0]                   column_ready_next,
+    input  logic [BANKS-1:0]                        read_autoprecharge_next,
+    input  logic [BANKS-1:0]                        write_autoprecharge_next,
+    input  logic [BANKS-1:0]                        urgent,
+    input  logic [BANKS-1:0]                        urgent_next,
+
+    // Commands of the previous cycle
+    input  logic                                    last_activate_valid,
+    input  logic [BANK_BITS-1:0]                    last_activate_bank,
+    input  logic [ROW_BITS-1:0]                     last_activate_row,
+    input  logic                                    last_close_valid,
+    input  logic [BANK_BITS-1:0]                    last_close_bank,
+    input  logic                                    last_close_precharge,
+    input  logic                                    last_precharge_all,
+    input  logic                                    last_column_valid,
+    input  logic [BANK_BITS-1:0]                    last_column_bank,
+    input  logic                                    last_column_start,
+    input  logic                                    last_column_autoprecharge,
+
+    // Column grant of this cycle
+    input  logic [QUEUE_DEPTH-1:0]                  column_grant,
+    input  logic [BANKS-1:0]                        column_select,
+
+    // Entries
+    output logic [QUEUE_DEPTH-1:0]                  entry_write,
+    output logic [QUEUE_DEPTH-1:0]                  entry_half,
+    output logic [QUEUE_DEPTH-1:0][BANK_BITS-1:0]   entry_bank,
+    output logic [QUEUE_DEPTH-1:0][BANKS-1:0]       entry_bank_select,
+    output logic [QUEUE_DEPTH-1:0][ROW_BITS-1:0]    entry_row,
+    output logic [QUEUE_DEPTH-1:0][LINE_BITS-1:0]   entry_line,
+    output logic [QUEUE_DEPTH-1:0][SLOT_BITS-1:0]   entry_slot,
+    output logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] entry_older,
+    output logic [QUEUE_DEPTH-1:0][1:0]             column_candidate,
+    output logic [QUEUE_DEPTH-1:0][1:0]             activate_candidate,
+    output logic [QUEUE_DEPTH-1:0]                  autoprecharge_candidate,
+
+    // Per-bank summaries
+    output logic [BANKS-1:0]                        bank_has_entry,
+    output logic [BANKS-1:0]                        bank_waiting,
+    output logic [BANKS-1:0]                        bank_protected,
+
+    // Clock enables
+    output logic                                    input_clock_enable,
+    output logic                                    queue_clock_enable,
+    output logic                                    queue_active
+);
+
+    // ------------------------------------------------------------------
+    // Input register (Q0)
+    // ------------------------------------------------------------------
+
+    logic                  input_valid;
+    logic                  input_write;
+    logic [BANK_BITS-1:0]  input_bank;
+    logic [ROW_BITS-1:0]   input_row;
+    logic [LINE_BITS-1:0]  input_line;
+    logic [SLOT_BITS-1:0]  input_slot;
+
+    always_ff @(posedge clk_input) begin
+        if (!reset_n) begin
+            input_valid <= 1'b0;
+        end else begin
+            input_valid <= request_accept;
+        end
+    end
+
+    // Loaded whenever the gate runs; only an accepted request is used
+    always_ff @(posedge clk_input) begin
+        input_write <= noc_req_write;
+        input_bank  <= {noc_req_addr[14], noc_req_addr[13:12], noc_req_addr[7:6]};
+        input_row   <= noc_req_addr[28:15];
+        input_line  <= noc_req_addr[11:8];
+        input_slot  <= noc_req_write ? write_alloc_slot : read_alloc_slot;
+    end
+
+    assign input_clock_enable = !reset_n | noc_req_valid | input_valid;
+
+    // ------------------------------------------------------------------
+    // Entry state
+    // ------------------------------------------------------------------
+
+    logic [QUEUE_DEPTH-1:0]                 valid;
+    logic [QUEUE_DEPTH-1:0]                 write;
+    logic [QUEUE_DEPTH-1:0]                 hit;
+    logic [QUEUE_DEPTH-1:0]                 half;
+    logic [QUEUE_DEPTH-1:0]                 data_ready;
+    logic [QUEUE_DEPTH-1:0]                 dependent;
+    logic [QUEUE_DEPTH-1:0]                 tail;
+    logic [QUEUE_DEPTH-1:0]                 capped;
+    logic [QUEUE_DEPTH-1:0]                 recent;
+    logic [QUEUE_DEPTH-1:0][INDEX_BITS-1:0] wait_index;
+    logic [QUEUE_DEPTH-1:0][BANK_BITS-1:0]  bank;
+    logic [QUEUE_DEPTH-1:0][ROW_BITS-1:0]   row;
+    logic [QUEUE_DEPTH-1:0][LINE_BITS-1:0]  line;
+    logic [QUEUE_DEPTH-1:0][SLOT_BITS-1:0]  slot;
+
+    // Bank flags copied per entry from the bank's predicted state
+    logic [QUEUE_DEPTH-1:0][1:0]            activate_ready;
+    logic [QUEUE_DEPTH-1:0][1:0]            column_ready;
+    logic [QUEUE_DEPTH-1:0]                 autoprecharge_ready;
+
+    logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] older;
+    logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] same_bank;
+
+    // ------------------------------------------------------------------
+    // Allocation (Q1)
+    // ------------------------------------------------------------------
+
+    logic [QUEUE_DEPTH-1:0]  free_first;
+    logic [QUEUE_DEPTH-1:0]  write_now;
+    logic [QUEUE_DEPTH-1:0]  bank_match_input;
+    logic [QUEUE_DEPTH-1:0]  line_match_input;
+    logic [INDEX_BITS-1:0]   input_wait_index;
+    logic                    input_dependent;
+    logic                    input_hit;
+    logic                    input_data_ready;
+    logic                    input_capped;
+
+    always_comb begin
+        logic found;
+        found      = 1'b0;
+        free_first = '0;
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+            if (!valid[i] & !found) begin
+                free_first[i] = 1'b1;
+                found         = 1'b1;
+            end
+        end
+    end
+
+    assign write_now = {QUEUE_DEPTH{input_valid}} & free_first;
+
+    for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_match
+        assign bank_match_input[j] = bank[j] == input_bank;
+        assign line_match_input[j] = valid[j] & bank_match_input[j] & (row[j] == input_row)
+                                   & (line[j] == input_line);
+    end
+
+    always_comb begin
+        input_wait_index = '0;
+        for (int j = 0; j < QUEUE_DEPTH; j++) begin
+            if (line_match_input[j] & tail[j]) begin
+                input_wait_index = input_wait_index | INDEX_BITS'(j);
+            end
+        end
+    end
+
+    // Commands of this cycle reach the new entry through the next cycle's
+    // update, because the entry is valid by then.
+    assign input_dependent  = |line_match_input;
+    // The bank state lags the port by a cycle, so the previous cycle's
+    // command to the bank decides first.
+    always_comb begin
+        if (last_precharge_all) begin
+            input_hit = 1'b0;
+        end else if (last_activate_valid & (last_activate_bank == input_bank)) begin
+            input_hit = last_activate_row == input_row;
+        end else if ((last_close_valid & last_close_precharge & (last_close_bank == input_bank))
+                     | (last_column_valid & last_column_autoprecharge
+                        & (last_column_bank == input_bank))) begin
+            input_hit = 1'b0;
+        end else begin
+            input_hit = bank_open[input_bank] & (bank_row[input_bank] == input_row);
+        end
+    end
+    assign input_data_ready = !input_write | (data_done_valid & (data_done_slot == input_slot));
+
+    // ------------------------------------------------------------------
+    // Age and same-bank matrices
+    // ------------------------------------------------------------------
+
+    // Only the upper triangle is stored; older[i][j] means i is older.
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_row
+        for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_column
+            if (i < j) begin : g_stored
+                logic older_bit;
+                logic same_bank_bit;
+
+                always_ff @(posedge clk_queue) begin
+                    if (write_now[j]) begin
+                        older_bit     <= 1'b1;
+                        same_bank_bit <= bank_match_input[i];
+                    end else if (write_now[i]) begin
+                        older_bit     <= 1'b0;
+                        same_bank_bit <= bank_match_input[j];
+                    end
+                end
+
+                assign older[i][j]     = older_bit;
+                assign same_bank[i][j] = same_bank_bit;
+            end else if (i > j) begin : g_mirror
+                assign older[i][j]     = !g_row[j].g_column[i].g_stored.older_bit;
+                assign same_bank[i][j] = g_row[j].g_column[i].g_stored.same_bank_bit;
+            end else begin : g_diagonal
+                assign older[i][j]     = 1'b0;
+                assign same_bank[i][j] = 1'b0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Entry conditions
+    // ------------------------------------------------------------------
+
+    logic [QUEUE_DEPTH-1:0]              waiting_miss;
+    logic [QUEUE_DEPTH-1:0]              protecting;
+    logic [QUEUE_DEPTH-1:0]              other_protecting;
+    logic [QUEUE_DEPTH-1:0]              close_waiting;
+    logic [QUEUE_DEPTH-1:0]              line_start;
+    logic [QUEUE_DEPTH-1:0]              line_start_held;
+    logic [QUEUE_DEPTH-1:0]              passed;
+    logic [QUEUE_DEPTH-1:0]              capped_next;
+    logic [QUEUE_DEPTH-1:0][BANKS-1:0]   bank_select;
+    logic [BANKS-1:0]                    bank_close_wanted;
+    logic [BANKS-1:0]                    urgent_full;
+    logic [QUEUE_DEPTH-1:0]              pass_full;
+
+    // Wanting a precharge needs data for a write, as does holding a row open
+    assign waiting_miss      = valid & ~hit & data_ready;
+    assign protecting        = valid & hit & ((data_ready & ~capped) | half);
+    assign bank_close_wanted = bank_waiting | urgent;
+    assign line_start        = column_grant & ~half;
+
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_condition
+        logic [QUEUE_DEPTH-1:0] younger_same_bank;
+        logic [QUEUE_DEPTH-1:0] capping;
+
+        // younger_same_bank[j]: entry j is younger than i and in its bank;
+        // capping[j]: entry j is a full waiting miss older than i in its bank
+        for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_pair
+            assign younger_same_bank[j] = same_bank[i][j] & older[i][j];
+            assign capping[j]           = waiting_miss[j] & pass_full[j] & same_bank[i][j] & older[j][i];
+        end
+
+        assign bank_select[i]      = BANKS'(1) << bank[i];
+        assign passed[i]           = |(line_start & younger_same_bank);
+        assign capped_next[i]      = (|capping) | urgent_full[bank[i]];
+        assign other_protecting[i] = |(protecting & same_bank[i]);
+
+        // A hit entry is no waiting miss itself, so the bank summary serves
+        assign close_waiting[i]    = bank_close_wanted[bank[i]];
+
+        assign autoprecharge_candidate[i] = !other_protecting[i] & close_waiting[i]
+                                          & autoprecharge_ready[i];
+
+        assign column_candidate[i]   = {2{valid[i] & hit[i] & data_ready[i] & !dependent[i]
+                                        & ((!capped[i] & !line_start_held[i]) | half[i])
+                                        & !recent[i]}} & column_ready[i];
+        assign activate_candidate[i] = {2{valid[i] & !hit[i] & data_ready[i] & !recent[i]}}
+                                     & activate_ready[i];
+    end
+
+    // ------------------------------------------------------------------
+    // Per-bank summaries
+    // ------------------------------------------------------------------
+
+    always_comb begin
+        bank_has_entry = '0;
+        bank_waiting   = '0;
+        bank_protected = '0;
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+            bank_has_entry = bank_has_entry | (bank_select[i] & {BANKS{valid[i]}});
+            bank_waiting   = bank_waiting | (bank_select[i] & {BANKS{waiting_miss[i]}});
+            bank_protected = bank_protected | (bank_select[i] & {BANKS{protecting[i]}});
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Hit cap
+    // ------------------------------------------------------------------
+
+    // Each waiting miss counts the lines that younger hits to its bank
+    // start, and an urgent refresh counts every line started in its bank.
+    // Entries see the cap a cycle late, which is exact because no line
+    // starts in a bank in the cycle after another line started there.
+    logic [QUEUE_DEPTH-1:0][3:0] pass_count;
+    logic [BANKS-1:0][3:0]       urgent_count;
+    logic                        start_issue;
+
+    assign start_issue = |line_start;
+
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_pass
+        assign pass_full[i] = pass_count[i][3];
+
+        always_ff @(posedge clk_queue) begin
+            if (!reset_n | write_now[i]) begin
+                pass_count[i] <= '0;
+            end else if (waiting_miss[i] & passed[i] & !pass_full[i]) begin
+                pass_count[i] <= pass_count[i] + 4'd1;
+            end
+        end
+    end
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_urgent
+        assign urgent_full[b] = urgent_count[b][3];
+
+        always_ff @(posedge clk_queue) begin
+            if (!reset_n | !bank_open[b] | !urgent[b]) begin
+                urgent_count[b] <= '0;
+            end else if (column_select[b] & start_issue & !urgent_full[b]) begin
+                urgent_count[b] <= urgent_count[b] + 4'd1;
+            end
+        end
+    end
+
+    assign input_capped = (|(waiting_miss & pass_full & bank_match_input)) | urgent_full[input_bank];
+
+    // ------------------------------------------------------------------
+    // Retired entries
+    // ------------------------------------------------------------------
+
+    logic                  retire_valid;
+    logic [INDEX_BITS-1:0] retire_index;
+    logic [INDEX_BITS-1:0] retire_index_next;
+
+    always_comb begin
+        retire_index_next = '0;
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+            if (column_grant[i]) begin
+                retire_index_next = retire_index_next | INDEX_BITS'(i);
+            end
+        end
+    end
+
+    always_ff @(posedge clk_queue) begin
+        if (!reset_n) begin
+            retire_valid <= 1'b0;
+        end else begin
+            retire_valid <= |(column_grant & half);
+        end
+    end
+
+    always_ff @(posedge clk_queue) begin
+        retire_index <= retire_index_next;
+    end
+
+    // ------------------------------------------------------------------
+    // Entry updates
+    // ------------------------------------------------------------------
+
+    // An urgent bank takes no activate, so its refresh goes first
+    logic [BANKS-1:0][1:0] activate_allowed_next;
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_allowed
+        assign activate_allowed_next[b] = activate_ready_next[b] & {2{!urgent_next[b]}};
+    end
+
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+        logic                 activate_here;
+        logic                 column_here;
+        logic                 close_here;
+        logic [BANK_BITS-1:0] select_bank;
+        logic                 select_write;
+
+        assign activate_here = last_activate_valid & (last_activate_bank == bank[i]);
+        assign column_here   = last_column_valid & (last_column_bank == bank[i]);
+        assign close_here    = last_precharge_all
+                             | (last_close_valid & last_close_precharge & (last_close_bank == bank[i]))
+                             | (column_here & last_column_autoprecharge);
+
+        // An entry is kept away from its bank for one cycle after a row
+        // command or auto-precharge, while its copied flags catch up.
+        assign recent[i] = activate_here | close_here
+                         | (last_close_valid & (last_close_bank == bank[i]));
+
+        // No line starts in the cycle after a line started in the same bank
+        assign line_start_held[i] = column_here & last_column_start;
+
+        assign select_bank  = write_now[i] ? input_bank : bank[i];
+        assign select_write = write_now[i] ? input_write : write[i];
+
+        // Fields
+        always_ff @(posedge clk_queue) begin
+            if (write_now[i]) begin
+                write[i]      <= input_write;
+                bank[i]       <= input_bank;
+                row[i]        <= input_row;
+                line[i]       <= input_line;
+                slot[i]       <= input_slot;
+                wait_index[i] <= input_wait_index;
+            end
+        end
+
+        // Flags
+        always_ff @(posedge clk_queue) begin
+            if (!reset_n) begin
+                valid[i]      <= 1'b0;
+                hit[i]        <= 1'b0;
+                half[i]       <= 1'b0;
+                data_ready[i] <= 1'b0;
+                dependent[i]  <= 1'b0;
+                tail[i]       <= 1'b0;
+                capped[i]     <= 1'b0;
+            end else if (write_now[i]) begin
+                valid[i]      <= 1'b1;
+                hit[i]        <= input_hit;
+                half[i]       <= 1'b0;
+                data_ready[i] <= input_data_ready;
+                dependent[i]  <= input_dependent;
+                tail[i]       <= 1'b1;
+                capped[i]     <= input_capped;
+            end else begin
+                if (column_grant[i] & half[i]) begin
+                    valid[i] <= 1'b0;
+                end
+                if (close_here) begin
+                    hit[i] <= 1'b0;
+                end else if (activate_here & (last_activate_row == row[i])) begin
+                    hit[i] <= 1'b1;
+                end
+                if (column_grant[i]) begin
+                    half[i] <= 1'b1;
+                end
+                if (data_done_valid & write[i] & (data_done_slot == slot[i])) begin
+                    data_ready[i] <= 1'b1;
+                end
+                if (retire_valid & (wait_index[i] == retire_index)) begin
+                    dependent[i] <= 1'b0;
+                end
+                if (input_valid & line_match_input[i]) begin
+                    tail[i] <= 1'b0;
+                end
+                capped[i] <= capped_next[i];
+            end
+        end
+
+        // Copied bank flags, ready for the next cycle
+        always_ff @(posedge clk_queue) begin
+            activate_ready[i]      <= activate_allowed_next[select_bank];
+            column_ready[i]        <= column_ready_next[select_bank];
+            autoprecharge_ready[i] <= select_write ? write_autoprecharge_next[select_bank]
+                                                   : read_autoprecharge_next[select_bank];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Entry credits and request ready
+    // ------------------------------------------------------------------
+
+    // Credits count entries not yet promised to an accepted request. A
+    // retired entry returns its credit a cycle late, which keeps the ready
+    // register off the column grant. The data queues' flags are registered
+    // and keep two lines in hand, so using them a cycle late is safe.
+    logic [COUNT_BITS-1:0] credits;
+    logic [COUNT_BITS-1:0] credits_returned;
+    logic                  entry_available;
+
+    assign credits_returned = credits + COUNT_BITS'(retire_valid);
+    assign entry_available  = request_accept ? (credits_returned >= COUNT_BITS'(2))
+                                             : (credits_returned >= COUNT_BITS'(1));
+
+    always_ff @(posedge clk_queue) begin
+        if (!reset_n) begin
+            credits       <= COUNT_BITS'(QUEUE_DEPTH);
+            request_ready <= 1'b0;
+        end else begin
+            credits       <= credits_returned - COUNT_BITS'(request_accept);
+            request_ready <= entry_available & write_line_available & read_line_available;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Outputs
+    // ------------------------------------------------------------------
+
+    assign entry_write = write;
+    assign entry_half  = half;
+    assign entry_bank  = bank;
+    assign entry_bank_select = bank_select;
+    assign entry_row   = row;
+    assign entry_line  = line;
+    assign entry_slot  = slot;
+    assign entry_older = older;
+
+    assign queue_active       = |valid;
+    assign queue_clock_enable = !reset_n | noc_req_valid | input_valid | queue_active
+                              | retire_valid | data_done_valid;
+
+endmodule

@@ -1,0 +1,1275 @@
+// ----------------------------------------------------------------------
+// butterwort_mc_tb.sv       self-checking testbench of the slice
+// ----------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module butterwort_mc_tb;
+
+    import bench_util_pkg::*;
+    import butterwort_mc_model_pkg::*;
+    import hbm3_model_pkg::*;
+    import noc_agent_pkg::*;
+
+    // ------------------------------------------------------------------
+    // Clocks and ports
+    // ------------------------------------------------------------------
+
+    real          clock_period;
+    real          apb_period;
+    logic         clk;
+    logic         pclk;
+
+    logic         rst_n;
+    logic         presetn;
+    logic         scan_en;
+    logic         test_mode;
+    logic [8:0]   scan_in;
+    logic [8:0]   scan_out;
+
+    logic         noc_req_valid;
+    logic         noc_req_ready;
+    logic         noc_req_write;
+    logic [33:0]  noc_req_addr;
+    logic [7:0]   noc_req_tag;
+    logic         noc_wdata_valid;
+    logic         noc_wdata_ready;
+    logic         noc_wdata_last;
+    logic [255:0] noc_wdata_data;
+    logic [31:0]  noc_wdata_strb;
+    logic         noc_wack_valid;
+    logic         noc_wack_ready;
+    logic [7:0]   noc_wack_tag;
+    logic         noc_rsp_valid;
+    logic         noc_rsp_ready;
+    logic         noc_rsp_last;
+    logic [7:0]   noc_rsp_tag;
+    logic [255:0] noc_rsp_data;
+
+    logic         dfi_row_valid_p0;
+    logic         dfi_row_valid_p1;
+    logic [2:0]   dfi_row_cmd_p0;
+    logic [2:0]   dfi_row_cmd_p1;
+    logic [4:0]   dfi_row_bank_p0;
+    logic [4:0]   dfi_row_bank_p1;
+    logic [13:0]  dfi_row_addr_p0;
+    logic [13:0]  dfi_row_addr_p1;
+    logic         dfi_col_valid_p0;
+    logic         dfi_col_valid_p1;
+    logic         dfi_col_write_p0;
+    logic         dfi_col_write_p1;
+    logic         dfi_col_autopre_p0;
+    logic         dfi_col_autopre_p1;
+    logic [4:0]   dfi_col_bank_p0;
+    logic [4:0]   dfi_col_bank_p1;
+    logic [4:0]   dfi_col_addr_p0;
+    logic [4:0]   dfi_col_addr_p1;
+    logic         dfi_wrdata_en;
+    logic [255:0] dfi_wrdata;
+    logic [31:0]  dfi_wrdata_mask;
+    logic         dfi_rddata_valid;
+    logic [255:0] dfi_rddata;
+    logic         dfi_init_complete;
+
+    logic         apb_psel;
+    logic         apb_penable;
+    logic         apb_pwrite;
+    logic [11:0]  apb_paddr;
+    logic [31:0]  apb_pwdata;
+    logic [31:0]  apb_prdata;
+    logic         apb_pready;
+    logic         apb_pslverr;
+
+    butterwort_mc dut (.*);
+
+    // ------------------------------------------------------------------
+    // Bench state
+    // ------------------------------------------------------------------
+
+    localparam logic [11:0] ADDRESS_CTRL   = 12'h000;
+    localparam logic [11:0] ADDRESS_STATUS = 12'h004;
+
+    typedef struct {
+        int serial;
+        bit burst;
+    } write_command_t;
+
+    typedef struct {
+        bit          write;
+        logic [11:0] address;
+        logic [31:0] value;
+    } apb_request_t;
+
+    butterwort_mc_model model;
+    hbm3_model          dram;
+    noc_agent           noc;
+    random_source       random;
+
+    string              test_name;
+    int                 seed;
+    int                 read_latency;
+    longint             cycle;
+    bit                 reset_at_cycle_start;
+    bit                 core_reset_seen;
+    int                 edges_after_release;
+    longint             core_release_cycle;
+    longint             request_timeout;
+    real                watchdog_ns;
+
+    write_command_t     write_commands [int];
+    bit                 acknowledge_hold;
+    logic [7:0]         held_acknowledge_tag;
+    bit                 response_hold;
+    logic [7:0]         held_response_tag;
+    logic [255:0]       held_response_data;
+    bit                 held_response_last;
+    longint             response_cycles [$];
+    longint             acknowledge_cycles [$];
+    longint             beat_cycles [$];
+
+    // Status expectations: 0 clear, 1 set, 2 unknown
+    int                 stray_state;
+    int                 framing_state;
+    int                 slice_reads_outstanding;
+    longint             init_change_time;
+
+    // Register mirror
+    int                 parameter_mirror [PARAMETER_COUNT];
+    bit                 enable_mirror;
+    bit                 update_maybe_pending;
+    int                 apb_epoch;
+    real                apb_release_time;
+    apb_request_t       apb_requests [$];
+    int                 apb_issued;
+    int                 apb_completed;
+    logic [31:0]        apb_read_values [int];
+    bit                 apb_aborts [int];
+    event               apb_kick;
+    event               apb_done;
+    timing_set_t        active_set;
+
+    // Latency measurement
+    bit                 measure_latency;
+    bit                 measured_request [int];
+    bit                 response_seen_first [int];
+    int                 hit_latency_max;
+    int                 read_latency_max;
+    int                 hit_latency_count;
+    int                 read_latency_count;
+
+    // Auto-precharge placement is checked in the collisions run; +no_autopre_check lifts the check that it is set
+    bit                 autopre_required;
+    string              autopre_suspect [BANKS];
+    string              autopre_missing [BANKS];
+
+    // Lateness of commands without contention
+    bit                 late_check;
+    int                 late_checks;
+    int                 late_peak;
+
+    // Requests watched for a bounded wait, by tag until accepted
+    int                 watch_tags [int];
+    int                 watched [int];
+
+    // Arrivals that meet a row command to their bank
+    int                 arrival_with_activate;
+    int                 arrival_with_precharge;
+    int                 arrival_with_autopre;
+
+    // ------------------------------------------------------------------
+    // Clock generation
+    // ------------------------------------------------------------------
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", clock_period)) begin
+            clock_period = 1.25;
+        end
+        if (!$value$plusargs("pclk_ns=%f", apb_period)) begin
+            apb_period = 10.0;
+        end
+        clk  = 0;
+        pclk = 0;
+        fork
+            forever #(clock_period / 2.0) clk = ~clk;
+            begin
+                #(apb_period * 0.37);
+                forever #(apb_period / 2.0) pclk = ~pclk;
+            end
+        join_none
+    end
+
+    // ------------------------------------------------------------------
+    // Monitor at each clk edge
+    // ------------------------------------------------------------------
+
+    function automatic dfi_sample_t dfi_sample();
+        dfi_sample_t sample;
+        sample.row_valid[0]      = dfi_row_valid_p0;
+        sample.row_valid[1]      = dfi_row_valid_p1;
+        sample.row_command[0]    = dfi_row_cmd_p0;
+        sample.row_command[1]    = dfi_row_cmd_p1;
+        sample.row_bank[0]       = dfi_row_bank_p0;
+        sample.row_bank[1]       = dfi_row_bank_p1;
+        sample.row_address[0]    = dfi_row_addr_p0;
+        sample.row_address[1]    = dfi_row_addr_p1;
+        sample.column_valid[0]   = dfi_col_valid_p0;
+        sample.column_valid[1]   = dfi_col_valid_p1;
+        sample.column_write[0]   = dfi_col_write_p0;
+        sample.column_write[1]   = dfi_col_write_p1;
+        sample.column_autopre[0] = dfi_col_autopre_p0;
+        sample.column_autopre[1] = dfi_col_autopre_p1;
+        sample.column_bank[0]    = dfi_col_bank_p0;
+        sample.column_bank[1]    = dfi_col_bank_p1;
+        sample.column_address[0] = dfi_col_addr_p0;
+        sample.column_address[1] = dfi_col_addr_p1;
+        sample.wrdata_enable     = dfi_wrdata_en;
+        sample.wrdata            = dfi_wrdata;
+        sample.wrdata_mask       = dfi_wrdata_mask;
+        return sample;
+    endfunction
+
+    function automatic void check_quiet_in_reset();
+        if (noc_rsp_valid || noc_wack_valid || dfi_row_valid_p0 || dfi_row_valid_p1 || dfi_col_valid_p0
+            || dfi_col_valid_p1 || dfi_wrdata_en || noc_req_ready || noc_wdata_ready) begin
+            fail($sformatf("output high in a cycle that began with rst_n low: rsp_valid %0b wack_valid %0b row_valid %0b%0b col_valid %0b%0b wrdata_en %0b req_ready %0b wdata_ready %0b",
+                           noc_rsp_valid, noc_wack_valid, dfi_row_valid_p0, dfi_row_valid_p1, dfi_col_valid_p0,
+                           dfi_col_valid_p1, dfi_wrdata_en, noc_req_ready, noc_wdata_ready));
+        end
+    endfunction
+
+    function automatic void monitor_acknowledge(bit reset_now);
+        string problem;
+        if (acknowledge_hold && !reset_now && (!noc_wack_valid || noc_wack_tag != held_acknowledge_tag)) begin
+            fail("noc_wack_valid fell or noc_wack_tag changed while the acknowledge was stalled");
+        end
+        if (!reset_now && !reset_at_cycle_start && noc_wack_valid) begin
+            if (model.acknowledges_owed() == 0) begin
+                fail($sformatf("noc_wack_valid (tag %0h) with no complete write unacknowledged", noc_wack_tag));
+            end
+            if (noc_wack_ready) begin
+                trace($sformatf("acknowledge tag %0h", noc_wack_tag));
+                problem = model.acknowledge(noc_wack_tag, cycle);
+                if (problem != "") begin
+                    fail(problem);
+                end
+                acknowledge_cycles.push_back(cycle);
+            end
+        end
+        acknowledge_hold     = noc_wack_valid && !noc_wack_ready && !reset_now;
+        held_acknowledge_tag = noc_wack_tag;
+    endfunction
+
+    function automatic void monitor_response(bit reset_now);
+        line_t line;
+        string problem;
+        int    serial;
+        int    head;
+        if (response_hold && !reset_now && (!noc_rsp_valid || noc_rsp_tag != held_response_tag
+                                             || noc_rsp_data != held_response_data
+                                             || noc_rsp_last != held_response_last)) begin
+            fail("read response changed while stalled by noc_rsp_ready");
+        end
+        if (!reset_now && !reset_at_cycle_start && noc_rsp_valid) begin
+            if (model.responses_owed() == 0) begin
+                fail($sformatf("noc_rsp_valid (tag %0h) with no read outstanding", noc_rsp_tag));
+            end
+            head = model.response_order[0];
+            if (measure_latency && measured_request.exists(head) && !response_seen_first.exists(head)
+                && model.requests[head].responses == 0 && model.requests[head].return_cycle >= 0) begin
+                response_seen_first[head] = 1;
+                read_latency_max = (cycle - model.requests[head].return_cycle > read_latency_max)
+                                   ? int'(cycle - model.requests[head].return_cycle) : read_latency_max;
+                read_latency_count++;
+            end
+            if (noc_rsp_ready) begin
+                trace($sformatf("response tag %0h last %0b", noc_rsp_tag, noc_rsp_last));
+                problem = model.response(noc_rsp_tag, noc_rsp_data, noc_rsp_last, cycle, serial);
+                if (problem != "") begin
+                    line = model.requests[model.response_order[0]].line;
+                    fail($sformatf("%s\n  DRAM now %h", problem,
+                                   dram.memory_read(dram.memory_key(line_bank(line), line_row(line),
+                                                                    {line_column(line), 1'(model.requests[model.response_order[0]].responses)}))));
+                end
+                if (noc_rsp_last) begin
+                    response_cycles.push_back(cycle);
+                    noc.response_seen(noc_rsp_tag, cycle);
+                end
+            end
+        end
+        response_hold      = noc_rsp_valid && !noc_rsp_ready && !reset_now;
+        held_response_tag  = noc_rsp_tag;
+        held_response_data = noc_rsp_data;
+        held_response_last = noc_rsp_last;
+    endfunction
+
+    // A command for the only candidate of its kind must come within a few nCK of the later of its
+    // timing and the request pipeline; parameters held at larger values show up here
+    localparam int LATE_PIPELINE_CYCLES = 4;
+    localparam int LATE_SLACK_NCK       = 4;
+
+    function automatic void check_one_late(string what, int serial, longint clock, longint earliest);
+        longint start;
+        longint bound;
+        start = model.requests[serial].accept_cycle;
+        if (model.requests[serial].write && model.requests[serial].data_cycle > start) begin
+            start = model.requests[serial].data_cycle;
+        end
+        bound = (earliest > 2 * (start + LATE_PIPELINE_CYCLES)) ? earliest : 2 * (start + LATE_PIPELINE_CYCLES);
+        late_checks++;
+        if (clock - bound > late_peak) begin
+            late_peak = int'(clock - bound);
+        end
+        if (clock > bound + LATE_SLACK_NCK) begin
+            fail($sformatf("%s for tag %0h at nCK %0d, %0d nCK after its timing allowed it (earliest nCK %0d, request in cycle %0d)",
+                           what, model.requests[serial].tag, clock, clock - bound, earliest, start));
+        end
+    endfunction
+
+    function automatic void check_lateness(dfi_sample_t sample);
+        int     activate_candidates [$];
+        int     precharge_candidates [$];
+        int     column_candidates [$];
+        bit     bank_hit [BANKS];
+        int     bank;
+        longint clock;
+        for (int index = 0; index < BANKS; index++) begin
+            bank_hit[index] = 0;
+        end
+        foreach (model.requests[serial]) begin
+            if (model.requests[serial].bursts < 2
+                && (!model.requests[serial].write || (model.requests[serial].beats == 2
+                                                      && model.requests[serial].data_cycle < cycle))) begin
+                bank = int'(line_bank(model.requests[serial].line));
+                if (dram.autopre_pending[bank] || !dram.is_open(bank, 2 * cycle)) begin
+                    activate_candidates.push_back(serial);
+                end else if (dram.open_row[bank] == line_row(model.requests[serial].line)) begin
+                    column_candidates.push_back(serial);
+                    bank_hit[bank] = 1;
+                end else begin
+                    precharge_candidates.push_back(serial);
+                end
+            end
+        end
+        for (int slot = 0; slot < 2; slot++) begin
+            clock = 2 * cycle + slot;
+            if (sample.row_valid[slot] && sample.row_command[slot] == COMMAND_ACT && activate_candidates.size() == 1
+                && line_bank(model.requests[activate_candidates[0]].line) == sample.row_bank[slot]) begin
+                check_one_late("ACT", activate_candidates[0], clock, dram.earliest_row(COMMAND_ACT, sample.row_bank[slot]));
+            end
+            if (sample.row_valid[slot] && sample.row_command[slot] == COMMAND_PRE && precharge_candidates.size() == 1
+                && line_bank(model.requests[precharge_candidates[0]].line) == sample.row_bank[slot]
+                && !bank_hit[sample.row_bank[slot]]) begin
+                check_one_late("PRE", precharge_candidates[0], clock, dram.earliest_row(COMMAND_PRE, sample.row_bank[slot]));
+            end
+            if (sample.column_valid[slot] && column_candidates.size() == 1
+                && line_bank(model.requests[column_candidates[0]].line) == sample.column_bank[slot]) begin
+                check_one_late(sample.column_write[slot] ? "WR" : "RD", column_candidates[0], clock,
+                               dram.earliest_column(sample.column_write[slot], sample.column_bank[slot]));
+            end
+        end
+    endfunction
+
+    // Auto-precharge goes on burst 1 of the last hit to a row that a miss waits to close, and only there
+    function automatic void check_autoprecharge(int serial, bit autopre);
+        logic [4:0]  bank;
+        logic [13:0] row;
+        int          miss;
+        bit          other_hit;
+        bank      = line_bank(model.requests[serial].line);
+        row       = line_row(model.requests[serial].line);
+        miss      = -1;
+        other_hit = 0;
+        foreach (model.requests[other]) begin
+            if (other != serial && model.requests[other].bursts < 2 && line_bank(model.requests[other].line) == bank) begin
+                if (line_row(model.requests[other].line) != row) begin
+                    if (miss < 0 && model.requests[other].bursts == 0 && model.requests[other].accept_cycle <= cycle - 4
+                        && (!model.requests[other].write || (model.requests[other].beats == 2
+                                                             && model.requests[other].data_cycle <= cycle - 4))) begin
+                        miss = other;
+                    end
+                end else if (!(model.requests[other].write && model.requests[other].beats == 0
+                               && model.requests[other].accept_cycle <= cycle - 4)) begin
+                    other_hit = 1;
+                end
+            end
+        end
+        if (!autopre && miss >= 0 && !other_hit && autopre_required) begin
+            autopre_missing[bank] = $sformatf("burst 1 in cycle %0d of the last hit to bank %0d row %h (tag %0h) has no auto-precharge while tag %0h, accepted in cycle %0d, waited for row %h; an explicit PRE closed the bank next",
+                                              cycle, bank, row, model.requests[serial].tag, model.requests[miss].tag,
+                                              model.requests[miss].accept_cycle, line_row(model.requests[miss].line));
+        end
+
+        // A hit still behind an older request to its own line does not count as waiting here
+        if (autopre && miss >= 0) begin
+            foreach (model.requests[other]) begin
+                if (other < miss && other != serial && model.requests[other].bursts < 2
+                    && model.requests[other].line != model.requests[serial].line
+                    && model.line_queue[model.requests[other].line][0] == other
+                    && line_bank(model.requests[other].line) == bank && line_row(model.requests[other].line) == row
+                    && model.requests[other].accept_cycle <= cycle - 4
+                    && (!model.requests[other].write || (model.requests[other].beats == 2
+                                                         && model.requests[other].data_cycle <= cycle - 4))) begin
+                    autopre_suspect[bank] = $sformatf("auto-precharge in cycle %0d on bank %0d row %h (tag %0h, line column %0d) while the hit tag %0h (line column %0d, accepted in cycle %0d), older than the waiting miss tag %0h (row %h, cycle %0d), still waited",
+                                   cycle,
+                                   bank, row, model.requests[serial].tag, line_column(model.requests[serial].line),
+                                   model.requests[other].tag, line_column(model.requests[other].line),
+                                   model.requests[other].accept_cycle, model.requests[miss].tag,
+                                   line_row(model.requests[miss].line), model.requests[miss].accept_cycle);
+                end
+            end
+        end
+    endfunction
+
+    function automatic void monitor_dfi(bit reset_now);
+        dfi_sample_t       sample;
+        column_event_t     column_record;
+        write_data_event_t data_record;
+        write_command_t    command;
+        line_t             line;
+        string             problem;
+        int                serial;
+        longint            start;
+        logic [255:0]      expected;
+        logic [31:0]       strobe;
+
+        sample = dfi_sample();
+        if (trace_enabled) begin
+            for (int slot = 0; slot < 2; slot++) begin
+                if (sample.row_valid[slot]) begin
+                    trace($sformatf("p%0d %s bank %0d row %h", slot, command_name(int'(sample.row_command[slot])),
+                                    sample.row_bank[slot], sample.row_address[slot]));
+                end
+                if (sample.column_valid[slot]) begin
+                    trace($sformatf("p%0d %s%s bank %0d column %0d", slot, sample.column_write[slot] ? "WR" : "RD",
+                                    sample.column_autopre[slot] ? "A" : "", sample.column_bank[slot],
+                                    sample.column_address[slot]));
+                end
+            end
+            if (sample.wrdata_enable) begin
+                trace($sformatf("wrdata mask %h", sample.wrdata_mask));
+            end
+        end
+        // A missing auto-precharge shows when the bank is then closed by an explicit PRE
+        for (int slot = 0; slot < 2; slot++) begin
+            if (sample.column_valid[slot]) begin
+                autopre_missing[sample.column_bank[slot]] = "";
+            end
+            if (sample.row_valid[slot] && autopre_missing[sample.row_bank[slot]] != "") begin
+                if (sample.row_command[slot] == COMMAND_PRE) begin
+                    fail(autopre_missing[sample.row_bank[slot]]);
+                end
+                autopre_missing[sample.row_bank[slot]] = "";
+            end
+        end
+
+        // An auto-precharge that closed a row with older hits waiting is a fault unless a refresh closed it
+        for (int slot = 0; slot < 2; slot++) begin
+            if (sample.row_valid[slot] && autopre_suspect[sample.row_bank[slot]] != "") begin
+                if (sample.row_command[slot] == COMMAND_ACT) begin
+                    fail(autopre_suspect[sample.row_bank[slot]]);
+                end
+                autopre_suspect[sample.row_bank[slot]] = "";
+            end
+        end
+        if (late_check && !dram.window && !reset_now) begin
+            check_lateness(sample);
+        end
+        dram.step(cycle, sample, dfi_init_complete);
+
+        while (dram.column_events.size() > 0) begin
+            column_record = dram.column_events.pop_front();
+            line          = dram_line(column_record.bank, column_record.row, column_record.column[4:1]);
+            problem       = model.column(column_record.write, line, column_record.column[0], cycle, serial);
+            if (problem != "") begin
+                fail(problem);
+            end
+            trace($sformatf("column for tag %0h burst %0d", model.requests[serial].tag, column_record.column[0]));
+            if (column_record.column[0] == 1) begin
+                check_autoprecharge(serial, column_record.autopre);
+            end
+            if (column_record.write) begin
+                write_commands[column_record.index] = '{serial, column_record.column[0]};
+            end else begin
+                slice_reads_outstanding++;
+                if (column_record.column[0] == 0) begin
+                    model.note_return(serial, cycle + read_latency);
+                end
+            end
+            if (column_record.column[0] == 0) begin
+                if (measure_latency && measured_request.exists(serial)) begin
+                    start = model.requests[serial].accept_cycle;
+                    if (column_record.write && model.requests[serial].data_cycle > start) begin
+                        start = model.requests[serial].data_cycle;
+                    end
+                    hit_latency_max = (cycle - start > hit_latency_max) ? int'(cycle - start) : hit_latency_max;
+                    hit_latency_count++;
+                end
+                if (watched.exists(serial)) begin
+                    watched.delete(serial);
+                end
+            end
+        end
+
+        while (dram.write_events.size() > 0) begin
+            data_record = dram.write_events.pop_front();
+            if (!write_commands.exists(data_record.index)) begin
+                continue;
+            end
+            command = write_commands[data_record.index];
+            write_commands.delete(data_record.index);
+            if (!model.requests.exists(command.serial)) begin
+                continue;
+            end
+            expected = model.write_beat(command.serial, command.burst);
+            strobe   = model.write_strobe(command.serial, command.burst);
+            if (data_record.mask != ~strobe) begin
+                fail($sformatf("dfi_wrdata_mask %h, expected %h (inverted strobes, tag %0h burst %0d)",
+                               data_record.mask, ~strobe, model.requests[command.serial].tag, command.burst));
+            end
+            for (int byte_index = 0; byte_index < 32; byte_index++) begin
+                if (strobe[byte_index] && data_record.data[8*byte_index +: 8] != expected[8*byte_index +: 8]) begin
+                    fail($sformatf("dfi_wrdata byte %0d is %h, expected %h (tag %0h burst %0d)\n  got      %h\n  expected %h",
+                                   byte_index, data_record.data[8*byte_index +: 8], expected[8*byte_index +: 8],
+                                   model.requests[command.serial].tag, command.burst, data_record.data, expected));
+                end
+            end
+            model.write_data_seen(command.serial);
+        end
+
+        // Arrivals in the cycle of a row command or auto-precharge to their bank
+        if (noc_req_valid && noc_req_ready && !reset_now) begin
+            for (int slot = 0; slot < 2; slot++) begin
+                if (sample.row_valid[slot] && sample.row_bank[slot] == line_bank(address_line(noc_req_addr))) begin
+                    if (sample.row_command[slot] == COMMAND_ACT) begin
+                        arrival_with_activate++;
+                    end
+                    if (sample.row_command[slot] == COMMAND_PRE) begin
+                        arrival_with_precharge++;
+                    end
+                end
+                if (sample.column_valid[slot] && sample.column_autopre[slot]
+                    && sample.column_bank[slot] == line_bank(address_line(noc_req_addr))) begin
+                    arrival_with_autopre++;
+                end
+            end
+        end
+    endfunction
+
+    function automatic void monitor_requests(bit reset_now);
+        string problem;
+        bit    framing;
+        int    serial;
+        line_t line;
+        if (model.acknowledges_owed() > 6) begin
+            fail($sformatf("%0d complete writes unacknowledged: the full tag FIFO did not hold noc_wdata_ready low",
+                           model.acknowledges_owed()));
+        end
+        if (noc_wdata_ready && !reset_now && model.writes_lacking_data() == 0) begin
+            fail("noc_wdata_ready high while no write accepted in an earlier cycle lacks data");
+        end
+        if (noc_wdata_valid && noc_wdata_ready && !reset_now) begin
+            problem = model.beat(noc_wdata_data, noc_wdata_strb, noc_wdata_last, cycle, framing);
+            if (problem != "") begin
+                fail(problem);
+            end
+            if (framing) begin
+                framing_state = 1;
+            end
+            noc.beat_taken(cycle);
+            beat_cycles.push_back(cycle);
+            trace($sformatf("beat last %0b", noc_wdata_last));
+        end
+        if (noc_req_valid && noc_req_ready && !reset_now) begin
+            line     = address_line(noc_req_addr);
+            serial = model.accept(noc_req_write, noc_req_tag, line, cycle);
+            trace($sformatf("accept %s tag %0h bank %0d row %h column %0d", noc_req_write ? "write" : "read",
+                            noc_req_tag, line_bank(line), line_row(line), line_column(line)));
+            noc.request_taken(cycle);
+            if (measure_latency && model.outstanding() == 1
+                && dram.is_open(line_bank(line), 2 * cycle) && dram.open_row[line_bank(line)] == line_row(line)) begin
+                measured_request[serial] = 1;
+            end
+            if (watch_tags.exists(int'(noc_req_tag))) begin
+                watched[serial] = watch_tags[int'(noc_req_tag)];
+                watch_tags.delete(int'(noc_req_tag));
+            end
+        end
+    endfunction
+
+    function automatic void monitor_timeouts();
+        longint oldest;
+        if (cycle % 64 == 0) begin
+            oldest = model.oldest_cycle();
+            if (oldest >= 0 && cycle - oldest > request_timeout) begin
+                fail($sformatf("a request accepted in cycle %0d is still not complete after %0d cycles",
+                               oldest, cycle - oldest));
+            end
+        end
+        foreach (watched[serial]) begin
+            if (model.requests.exists(serial) && cycle - model.requests[serial].accept_cycle > watched[serial]
+                && model.requests[serial].bursts == 0) begin
+                fail($sformatf("%s tag %0h (bank %0d) waited more than %0d cycles for its column command",
+                               model.requests[serial].write ? "write" : "read", model.requests[serial].tag,
+                               line_bank(model.requests[serial].line), watched[serial]));
+            end
+        end
+    endfunction
+
+    // A core reset takes effect at the first edge that sees rst_n low
+    function automatic void monitor_core_reset(bit reset_now);
+        if (reset_now && !core_reset_seen) begin
+            core_reset_seen         = 1;
+            model.reset();
+            dram.core_reset(cycle);
+            noc.core_reset();
+            write_commands.delete();
+            watched.delete();
+            for (int bank = 0; bank < BANKS; bank++) begin
+                autopre_suspect[bank] = "";
+                autopre_missing[bank] = "";
+            end
+            slice_reads_outstanding = 0;
+            stray_state             = 0;
+            framing_state           = 0;
+            acknowledge_hold        = 0;
+            response_hold           = 0;
+        end
+        if (!reset_now && core_reset_seen) begin
+            core_reset_seen    = 0;
+            core_release_cycle = cycle;
+            dram.core_release(cycle);
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        bit reset_now;
+        bench_cycle = cycle;
+        reset_now   = !rst_n;
+        if (reset_at_cycle_start) begin
+            check_quiet_in_reset();
+        end
+        if (reset_now && cycle > 0 && (noc_req_ready || noc_wdata_ready)) begin
+            fail("noc_req_ready or noc_wdata_ready high at a clock edge while rst_n is low");
+        end
+        edges_after_release = reset_now ? 0 : edges_after_release + 1;
+        // The synchronizer output rises at the second edge, and the ready flop leaves its reset one edge later
+        if (edges_after_release <= 3 && cycle > 0 && (noc_req_ready || noc_wdata_ready)) begin
+            fail("noc_req_ready or noc_wdata_ready high within three edges of the core reset release");
+        end
+        monitor_acknowledge(reset_now);
+        monitor_response(reset_now);
+        monitor_dfi(reset_now);
+        monitor_requests(reset_now);
+        monitor_timeouts();
+        monitor_core_reset(reset_now);
+        reset_at_cycle_start = reset_now;
+        cycle++;
+    end
+
+    // ------------------------------------------------------------------
+    // Drivers between edges
+    // ------------------------------------------------------------------
+
+    always @(negedge clk) begin
+        logic [255:0] data;
+        bit           valid;
+        noc_drive_t   values;
+        values          = noc.drive(cycle);
+        noc_req_valid   = values.request_valid;
+        noc_req_write   = values.request_write;
+        noc_req_addr    = values.request_address;
+        noc_req_tag     = values.request_tag;
+        noc_wdata_valid = values.data_valid;
+        noc_wdata_data  = values.data;
+        noc_wdata_strb  = values.strobe;
+        noc_wdata_last  = values.last;
+        noc_rsp_ready   = values.response_ready;
+        noc_wack_ready  = values.acknowledge_ready;
+
+        valid = dram.read_data(cycle, data);
+        dfi_rddata_valid = valid;
+        dfi_rddata       = valid ? data : noc.random.wide();
+        if (valid) begin
+            if (!rst_n) begin
+                slice_reads_outstanding = 0;
+            end else if (slice_reads_outstanding > 0) begin
+                slice_reads_outstanding--;
+            end else if (cycle - core_release_cycle < 4 || core_reset_seen) begin
+                stray_state = (stray_state == 1) ? 1 : 2;
+            end else begin
+                stray_state = 1;
+            end
+        end
+    end
+
+    // The APB reset synchronizer holds the slave two edges after presetn rises
+    always @(posedge presetn) begin
+        apb_release_time = $realtime;
+    end
+
+    // The first edge of each clock is where the synchronous resets act
+    int pclk_edges = 0;
+    int pclk_edges_after_release = 0;
+
+    always @(posedge pclk) begin
+        pclk_edges++;
+        pclk_edges_after_release = presetn ? pclk_edges_after_release + 1 : 0;
+        if (!presetn && apb_pready && pclk_edges > 1) begin
+            fail("apb_pready high at a pclk edge while presetn is low");
+        end
+        if (presetn && apb_pready && pclk_edges > 1 && pclk_edges_after_release <= 2) begin
+            fail("apb_pready high at one of the two pclk edges that release the APB reset synchronizer");
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Waiting
+    // ------------------------------------------------------------------
+
+    task automatic step_cycle();
+        @(posedge clk);
+        #(clock_period * 0.25);
+    endtask
+
+    task automatic wait_cycles(int count);
+        repeat (count) begin
+            step_cycle();
+        end
+    endtask
+
+    task automatic wait_drained(int limit = 20000);
+        int waited;
+        waited = 0;
+        while (!(noc.quiet() && model.outstanding() == 0 && dram.idle(cycle))) begin
+            step_cycle();
+            waited++;
+            if (waited > limit) begin
+                fail($sformatf("traffic did not drain within %0d cycles: %0d requests outstanding, %0d queued at the NoC, request valid %0b, %0d beats waiting, %0d DRAM writes and %0d returns pending",
+                               limit, model.outstanding(), noc.pending.size(), noc.request_valid,
+                               noc.beats.size() + noc.data_valid, dram.pending_writes.size(), dram.returns.size()));
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // APB access
+    // ------------------------------------------------------------------
+
+    function automatic int parameter_index(logic [11:0] address);
+        if (address >= PARAMETER_BASE && address < PARAMETER_BASE + 4 * PARAMETER_COUNT && address[1:0] == 0) begin
+            return (int'(address) - PARAMETER_BASE) / 4;
+        end
+        return -1;
+    endfunction
+
+    function automatic bit mapped(logic [11:0] address);
+        return address == ADDRESS_CTRL || address == ADDRESS_STATUS || parameter_index(address) >= 0;
+    endfunction
+
+    // Transfers are served by one process; callers queue them and wait
+    task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] value, output logic [31:0] read_value,
+                                output bit aborted);
+        int ticket;
+        ticket = apb_issued;
+        apb_issued++;
+        apb_requests.push_back('{write, address, value});
+        -> apb_kick;
+        while (apb_completed <= ticket) begin
+            @(apb_done);
+        end
+        read_value = apb_read_values[ticket];
+        aborted    = apb_aborts[ticket];
+        apb_read_values.delete(ticket);
+        apb_aborts.delete(ticket);
+    endtask
+
+    task automatic apb_write(logic [11:0] address, logic [31:0] value);
+        logic [31:0] ignored;
+        bit          aborted;
+        apb_transfer(1, address, value, ignored, aborted);
+    endtask
+
+    task automatic apb_read(logic [11:0] address, output logic [31:0] value);
+        bit aborted;
+        apb_transfer(0, address, 0, value, aborted);
+    endtask
+
+    // Reads are checked against the mirror where the value is known
+    function automatic void apb_completion(apb_request_t request, logic [31:0] value, bit error);
+        int index;
+        index = parameter_index(request.address);
+        if (error != !mapped(request.address)) begin
+            fail($sformatf("APB %s of 0x%03h completed with pslverr %0b", request.write ? "write" : "read",
+                           request.address, error));
+        end
+        if (request.write) begin
+            if (index >= 0) begin
+                parameter_mirror[index] = int'(request.value & ((32'd1 << PARAMETER_WIDTH[index]) - 1));
+            end
+            if (request.address == ADDRESS_CTRL) begin
+                enable_mirror = request.value[0];
+            end
+            return;
+        end
+        if (!mapped(request.address) && value != 0) begin
+            fail($sformatf("APB read of unmapped 0x%03h returned %h", request.address, value));
+        end
+        if (index >= 0 && value != parameter_mirror[index]) begin
+            fail($sformatf("register 0x%03h reads %h, expected %h", request.address, value, parameter_mirror[index]));
+        end
+        if (request.address == ADDRESS_CTRL && (value[0] != enable_mirror || value[31:2] != 0)) begin
+            fail($sformatf("CTRL reads %h, enable expected %0b", value, enable_mirror));
+        end
+        if (request.address == ADDRESS_STATUS) begin
+            check_status(value);
+        end
+    endfunction
+
+    initial begin
+        apb_request_t request;
+        int           waits;
+        bit           error;
+        bit           aborted;
+        logic [31:0]  value;
+        bit           long_wait;
+        int           extra_waits;
+        apb_issued    = 0;
+        apb_completed = 0;
+        forever begin
+            while (apb_requests.size() == 0) begin
+                @(apb_kick);
+            end
+            request   = apb_requests.pop_front();
+            aborted   = 0;
+            error     = 0;
+            value     = '0;
+            long_wait = parameter_index(request.address) >= 0 && update_maybe_pending;
+            @(negedge pclk);
+            extra_waits = ($realtime - apb_release_time < 4.0 * apb_period) ? 3 : 0;
+            if (!presetn) begin
+                aborted = 1;
+            end else begin
+                apb_psel    = 1;
+                apb_penable = 0;
+                apb_pwrite  = request.write;
+                apb_paddr   = request.address;
+                apb_pwdata  = request.value;
+                @(negedge pclk);
+                apb_penable = 1;
+                waits       = 0;
+                forever begin
+                    @(posedge pclk);
+                    if (!presetn) begin
+                        aborted = 1;
+                        break;
+                    end
+                    if (apb_pready) begin
+                        value = apb_prdata;
+                        error = apb_pslverr;
+                        break;
+                    end
+                    waits++;
+                    if (waits > (long_wait ? 4000 : 1 + extra_waits)) begin
+                        fail($sformatf("APB %s of 0x%03h waited %0d cycles for pready", request.write ? "write" : "read",
+                                       request.address, waits));
+                    end
+                end
+                #(apb_period * 0.1);
+                apb_psel    = 0;
+                apb_penable = 0;
+                if (!aborted) begin
+                    apb_completion(request, value, error);
+                end
+            end
+            apb_read_values[apb_completed] = value;
+            apb_aborts[apb_completed]      = aborted;
+            apb_completed++;
+            -> apb_done;
+        end
+    end
+
+    function automatic void check_status(logic [31:0] value);
+        if (value[31:6] != 0) begin
+            fail($sformatf("STATUS reserved bits set: %h", value));
+        end
+        if (stray_state != 2 && value[2] != stray_state[0]) begin
+            fail($sformatf("STATUS.stray_read is %0b, expected %0d", value[2], stray_state));
+        end
+        if (framing_state != 2 && value[3] != framing_state[0]) begin
+            fail($sformatf("STATUS.framing_error is %0b, expected %0d", value[3], framing_state));
+        end
+        if ($realtime - init_change_time > 6 * apb_period && value[4] != dfi_init_complete) begin
+            fail($sformatf("STATUS.init_complete is %0b while dfi_init_complete is %0b", value[4], dfi_init_complete));
+        end
+    endfunction
+
+    task automatic read_status(output logic [31:0] value);
+        apb_read(ADDRESS_STATUS, value);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Parameter sets
+    // ------------------------------------------------------------------
+
+    function automatic bit same_set(timing_set_t first, timing_set_t second);
+        parameter_values_t first_values;
+        parameter_values_t second_values;
+        first_values  = values_from_timing(first);
+        second_values = values_from_timing(second);
+        for (int index = 0; index < PARAMETER_COUNT; index++) begin
+            if (first_values[index] != second_values[index]) begin
+                return 0;
+            end
+        end
+        return 1;
+    endfunction
+
+    function automatic timing_set_t mirror_set();
+        parameter_values_t values;
+        for (int index = 0; index < PARAMETER_COUNT; index++) begin
+            values[index] = parameter_mirror[index];
+        end
+        return timing_from_values(values);
+    endfunction
+
+    // Only registers that differ from the mirror are written, unless all are asked for
+    task automatic write_parameters(timing_set_t set, bit all = 0);
+        parameter_values_t values;
+        values = values_from_timing(set);
+        for (int index = 0; index < PARAMETER_COUNT; index++) begin
+            if (all || values[index] != parameter_mirror[index]) begin
+                apb_write(12'(PARAMETER_BASE + 4 * index), values[index]);
+            end
+        end
+    endtask
+
+    task automatic wait_update_done();
+        logic [31:0] value;
+        int          polls;
+        polls = 0;
+        do begin
+            apb_read(ADDRESS_CTRL, value);
+            polls++;
+            if (polls > 400) begin
+                fail("CTRL.update did not clear");
+            end
+        end while (value[1]);
+    endtask
+
+    // Commit the mirror over the update handshake, then check the status bits
+    task automatic commit_parameters();
+        logic [31:0] value;
+        timing_set_t set;
+        set = mirror_set();
+        dram.open_window(set, cycle);
+        update_maybe_pending = 1;
+        apb_write(ADDRESS_CTRL, {30'd0, 1'b1, enable_mirror});
+        read_status(value);
+        if (!value[1]) begin
+            fail($sformatf("STATUS %h right after CTRL.update was set: update_pending expected", value));
+        end
+        wait_update_done();
+        update_maybe_pending = 0;
+        dram.set_timing(set, cycle);
+        active_set = set;
+        read_status(value);
+        if (!value[0] || value[1] || value[5]) begin
+            fail($sformatf("STATUS %h after an update: loaded, update_pending 0 and dirty 0 expected", value));
+        end
+    endtask
+
+    task automatic program_timing(timing_set_t set);
+        write_parameters(set);
+        commit_parameters();
+    endtask
+
+    task automatic set_enable(bit enable);
+        apb_write(ADDRESS_CTRL, {31'd0, enable});
+        dram.hold = !enable;
+    endtask
+
+    function automatic timing_set_t fast_timing();
+        timing_set_t set;
+        set.rcd    = 6;
+        set.rp     = 6;
+        set.ras    = 14;
+        set.rc     = 20;
+        set.rrd    = 2;
+        set.faw    = 12;
+        set.ccd_s  = 2;
+        set.ccd_l  = 4;
+        set.wtr    = 8;
+        set.rtw    = 6;
+        set.rtp    = 4;
+        set.wr     = 8;
+        set.rfcpb  = 24;
+        set.refi   = 1024;
+        set.raaimt = 16;
+        set.raammt = 48;
+        set.wrlat  = 4;
+        set.settle = 32;
+        return set;
+    endfunction
+
+    // Settle covers the longest command still in flight at a core reset
+    function automatic int settle_for(timing_set_t set);
+        int longest;
+        longest = set.ras;
+        longest = (set.rfcpb > longest) ? set.rfcpb : longest;
+        longest = (2 * set.wrlat + set.wr > longest) ? 2 * set.wrlat + set.wr : longest;
+        longest = (set.rtp + set.rp > longest) ? set.rtp + set.rp : longest;
+        longest = (set.wr + set.rp > longest) ? set.wr + set.rp : longest;
+        return longest / 2 + read_latency + 8;
+    endfunction
+
+    function automatic timing_set_t random_timing();
+        timing_set_t set;
+        set.rcd    = random.range(2, 17);
+        set.rp     = random.range(2, 17);
+        set.ras    = set.rcd + random.range(2, 13);
+        set.rc     = set.ras + set.rp + random.range(0, 5);
+        set.rrd    = random.range(0, 11);
+        set.faw    = random.range(0, 41);
+        set.ccd_s  = random.range(0, 5);
+        set.ccd_l  = set.ccd_s + random.range(0, 5);
+        set.wtr    = random.range(0, 21);
+        set.rtw    = random.range(0, 15);
+        set.rtp    = random.range(0, 11);
+        set.wr     = random.range(0, 19);
+        set.rfcpb  = random.range(4, 45);
+        set.refi   = 64 * random.range(12, 24);
+        set.raaimt = random.range(6, 20);
+        set.raammt = set.raaimt * random.range(2, 4);
+        set.wrlat  = random.range(3, 7);
+        set.settle = 0;
+        set.settle = settle_for(set);
+        return set;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------
+
+    // The shortest legal reset: four cycles of each clock
+    function automatic real minimum_reset_ns();
+        real length;
+        length = 4.0 * ((apb_period > clock_period) ? apb_period : clock_period);
+        return length + 0.5;
+    endfunction
+
+    task automatic core_reset_pulse(real length_ns);
+        rst_n = 0;
+        #(length_ns);
+        rst_n = 1;
+        update_maybe_pending = 1;
+        if (!same_set(mirror_set(), active_set)) begin
+            dram.open_window(mirror_set(), cycle);
+        end
+    endtask
+
+    function automatic void apb_reset_effects();
+        for (int index = 0; index < PARAMETER_COUNT; index++) begin
+            parameter_mirror[index] = PARAMETER_DEFAULT[index];
+        end
+        enable_mirror = 0;
+    endfunction
+
+    task automatic apb_reset_pulse(real length_ns);
+        presetn = 0;
+        apb_epoch++;
+        apb_reset_effects();
+        #(length_ns);
+        presetn = 1;
+    endtask
+
+    // Wait for the reload after a core reset; the slice then runs with the mirror
+    task automatic wait_reload();
+        logic [31:0] value;
+        int          polls;
+        polls = 0;
+        do begin
+            read_status(value);
+            polls++;
+            if (polls > 400) begin
+                fail("STATUS.loaded did not rise after the core reset");
+            end
+        end while (!value[0] || value[1]);
+        apb_read(ADDRESS_CTRL, value);
+        if (value[1]) begin
+            wait_update_done();
+        end
+        update_maybe_pending = 0;
+        dram.set_timing(mirror_set(), cycle);
+        active_set = mirror_set();
+    endtask
+
+    task automatic startup(timing_set_t set, bit init_late = 0);
+        logic [31:0] value;
+        rst_n             = 0;
+        presetn           = 0;
+        dfi_init_complete = !init_late;
+        init_change_time  = $realtime;
+        #(minimum_reset_ns() + 3.1);
+        presetn = 1;
+        #(clock_period * 2.3);
+        rst_n = 1;
+        update_maybe_pending = 1;
+        dram.hold = 1;
+        wait_cycles(4);
+        read_status(value);
+        if (value[5]) begin
+            fail($sformatf("STATUS %h right after reset: dirty set", value));
+        end
+        for (int index = 0; index < PARAMETER_COUNT; index++) begin
+            apb_read(12'(PARAMETER_BASE + 4 * index), value);
+        end
+        apb_read(ADDRESS_CTRL, value);
+        write_parameters(set, 1);
+        commit_parameters();
+    endtask
+
+    task automatic finish_bench();
+        logic [31:0] value;
+        wait_drained();
+        read_status(value);
+        if (!value[0] || value[1]) begin
+            fail($sformatf("STATUS %h at the end of the run", value));
+        end
+        dram.check_refresh(cycle);
+        $display("note: %0d cycles, %0d requests, %0d row and %0d column commands", cycle, model.next_sequence,
+                 dram.row_commands, dram.column_commands);
+        $display("FIGURE cycles %0d", cycle);
+        $display("BENCH PASS");
+        $finish;
+    endtask
+
+    // ------------------------------------------------------------------
+    // Traffic helpers
+    // ------------------------------------------------------------------
+
+    function automatic logic [33:0] address_of(int bank, int row, int column);
+        return bank_address(5'(bank), 14'(row), 4'(column));
+    endfunction
+
+    function automatic void random_traffic(int count, int banks [$], int rows, int columns, int write_percent,
+                                           int gap_max, int data_delay_max);
+        int bank;
+        for (int index = 0; index < count; index++) begin
+            bank = banks[random.range(0, banks.size() - 1)];
+            if (random.chance(write_percent)) begin
+                noc.write(address_of(bank, random.range(0, rows - 1), random.range(0, columns - 1)),
+                          noc.random_line(), noc.random_strobe(),
+                          random.chance(70) ? 0 : random.range(0, gap_max),
+                          random.chance(80) ? random.range(0, 3) : random.range(0, data_delay_max),
+                          random.chance(80) ? 0 : random.range(0, 4));
+            end else begin
+                noc.read(address_of(bank, random.range(0, rows - 1), random.range(0, columns - 1)),
+                         random.chance(70) ? 0 : random.range(0, gap_max));
+            end
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Tests
+    // ------------------------------------------------------------------
+
+    `include "butterwort_mc_tests.svh"
+
+    initial begin
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "workload";
+        end
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        if (!$value$plusargs("read_latency=%d", read_latency)) begin
+            read_latency = (test_name == "random") ? 6 + 3 * seed : 8;
+        end
+        trace_enabled    = $test$plusargs("trace");
+        autopre_required = test_name == "collisions" && !$test$plusargs("no_autopre_check");
+        if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
+            watchdog_ns = 400000.0;
+        end
+        random = new(seed * 7919 + 17);
+        model  = new();
+        dram   = new(read_latency);
+        noc    = new(seed * 104729 + 3);
+
+        cycle                   = 0;
+        reset_at_cycle_start    = 0;
+        core_reset_seen         = 0;
+        edges_after_release     = 0;
+        core_release_cycle      = 0;
+        request_timeout         = 6000;
+        acknowledge_hold        = 0;
+        response_hold           = 0;
+        stray_state             = 0;
+        framing_state           = 0;
+        slice_reads_outstanding = 0;
+        measure_latency         = 0;
+        hit_latency_max         = 0;
+        read_latency_max        = 0;
+        hit_latency_count       = 0;
+        read_latency_count      = 0;
+        late_check              = 0;
+        late_checks             = 0;
+        late_peak               = 0;
+        arrival_with_activate   = 0;
+        arrival_with_precharge  = 0;
+        arrival_with_autopre    = 0;
+        enable_mirror           = 0;
+        update_maybe_pending    = 1;
+        apb_epoch               = 0;
+        apb_release_time        = 0.0;
+        active_set              = default_timing();
+        apb_reset_effects();
+
+        rst_n             = 0;
+        presetn           = 0;
+        scan_en           = 0;
+        test_mode         = 0;
+        scan_in           = '0;
+        apb_psel          = 0;
+        apb_penable       = 0;
+        apb_pwrite        = 0;
+        apb_paddr         = '0;
+        apb_pwdata        = '0;
+        dfi_init_complete = 1;
+        dfi_rddata_valid  = 0;
+        dfi_rddata        = '0;
+        noc_req_valid     = 0;
+        noc_req_write     = 0;
+        noc_req_addr      = '0;
+        noc_req_tag       = '0;
+        noc_wdata_valid   = 0;
+        noc_wdata_data    = '0;
+        noc_wdata_strb    = '0;
+        noc_wdata_last    = 0;
+        noc_rsp_ready     = 1;
+        noc_wack_ready    = 1;
+
+        fork
+            begin
+                #(watchdog_ns);
+                fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+            end
+        join_none
+
+        case (test_name)
+            "workload":   test_workload();
+            "latency":    test_latency();
+            "random":     test_random();
+            "collisions": test_collisions();
+            "queues":     test_queues();
+            "refresh":    test_refresh();
+            "resets":     test_resets();
+            "transfer":   test_transfer();
+            "together":   test_together();
+            "turnaround": test_turnaround();
+            "registers":  test_registers();
+            default:      fail({"unknown test ", test_name});
+        endcase
+        finish_bench();
+    end
+
+endmodule

@@ -1,0 +1,1194 @@
+// ----------------------------------------------------------------------
+// butterwort_mc_tests.svh   test sequences of the slice testbench
+// ----------------------------------------------------------------------
+
+    // ------------------------------------------------------------------
+    // Common sequences
+    // ------------------------------------------------------------------
+
+    function automatic real steady_rate(longint stamps [$], int first, int last);
+        if (stamps.size() <= last) begin
+            fail($sformatf("bench: %0d events recorded, %0d needed for the rate", stamps.size(), last + 1));
+            return 0.0;
+        end
+        return real'(stamps[last] - stamps[first]) / real'(last - first);
+    endfunction
+
+    function automatic real larger(real first, real second);
+        return (first > second) ? first : second;
+    endfunction
+
+    // Keep at most depth requests waiting in the NoC driver
+    task automatic wait_pending_below(int depth);
+        int waited;
+        waited = 0;
+        while (noc.pending.size() >= depth) begin
+            step_cycle();
+            waited++;
+            if (waited > 20000) begin
+                fail("requests were not accepted for 20000 cycles");
+            end
+        end
+    endtask
+
+    // Wait until no request has been accepted for the given number of cycles
+    task automatic wait_stalled(int quiet_cycles, int limit);
+        longint taken;
+        int     unchanged;
+        int     waited;
+        taken     = noc.requests_taken;
+        unchanged = 0;
+        waited    = 0;
+        while (unchanged < quiet_cycles) begin
+            step_cycle();
+            waited++;
+            if (noc.requests_taken != taken) begin
+                taken     = noc.requests_taken;
+                unchanged = 0;
+            end else begin
+                unchanged++;
+            end
+            if (waited > limit) begin
+                fail($sformatf("noc_req_ready did not stay low for %0d cycles within %0d cycles", quiet_cycles, limit));
+            end
+        end
+    endtask
+
+    // Read back every line of a region; the model checks the data
+    task automatic read_region(int banks [$], int rows, int columns);
+        foreach (banks[index]) begin
+            for (int row = 0; row < rows; row++) begin
+                for (int column = 0; column < columns; column++) begin
+                    noc.read(address_of(banks[index], row, column));
+                end
+            end
+        end
+        wait_drained();
+    endtask
+
+    localparam int EVENT_ACTIVATE = 0;
+    localparam int EVENT_WRITE    = 1;
+    localparam int EVENT_REFRESH  = 2;
+
+    function automatic longint event_stamp(int kind);
+        case (kind)
+            EVENT_ACTIVATE: return dram.last_activate_cycle;
+            EVENT_WRITE:    return dram.last_write_cycle;
+            default:        return dram.last_refresh_cycle;
+        endcase
+    endfunction
+
+    task automatic wait_for_event(int kind, longint after, int limit, string what);
+        int waited;
+        waited = 0;
+        while (event_stamp(kind) <= after) begin
+            step_cycle();
+            waited++;
+            if (waited > limit) begin
+                fail($sformatf("bench: no %s within %0d cycles", what, limit));
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // 1. Workload: read stream, write stream, idle with refresh
+    // ------------------------------------------------------------------
+
+    task automatic test_workload();
+        timing_set_t set;
+        logic [33:0] base;
+        int          request_start;
+        int          response_start;
+        int          beat_start;
+        int          acknowledge_start;
+        real         read_rate;
+        real         write_rate;
+        real         full_start_ns;
+        real         full_end_ns;
+        real         idle_start_ns;
+        real         idle_end_ns;
+
+        set = default_timing();
+        startup(set);
+        set_enable(1);
+        wait_cycles(2500);
+
+        // Open the rows of the sixteen banks the streams use
+        base = address_of(0, 3, 0);
+        for (int group = 0; group < 4; group++) begin
+            for (int bank = 0; bank < 4; bank++) begin
+                noc.read(base + 34'(64 * (64 * group + bank)));
+            end
+        end
+        wait_drained();
+        wait_cycles(20);
+
+        // Row-hit reads to consecutive lines
+        full_start_ns  = $realtime;
+        request_start  = noc.request_cycles.size();
+        response_start = response_cycles.size();
+        for (int line = 0; line < 256; line++) begin
+            noc.read(base + 34'(64 * line));
+        end
+        wait_drained();
+        read_rate = larger(steady_rate(noc.request_cycles, request_start + 64, request_start + 192),
+                           steady_rate(response_cycles, response_start + 64, response_start + 192));
+
+        // Row-hit writes to the same lines
+        request_start     = noc.request_cycles.size();
+        beat_start        = beat_cycles.size();
+        acknowledge_start = acknowledge_cycles.size();
+        for (int line = 0; line < 256; line++) begin
+            noc.write(base + 34'(64 * line), noc.random_line(), '1);
+        end
+        wait_drained();
+        write_rate = larger(steady_rate(noc.request_cycles, request_start + 64, request_start + 192),
+                            larger(2.0 * steady_rate(beat_cycles, beat_start + 129, beat_start + 385),
+                                   steady_rate(acknowledge_cycles, acknowledge_start + 64, acknowledge_start + 192)));
+        full_end_ns = $realtime;
+
+        // Idle with refresh running for two refresh intervals
+        wait_cycles(10);
+        idle_start_ns = $realtime;
+        wait_cycles(set.refi + 200);
+        idle_end_ns = $realtime;
+
+        $display("FIGURE read_cycles_per_line %0.3f", read_rate);
+        $display("FIGURE write_cycles_per_line %0.3f", write_rate);
+        $display("FIGURE full_start_ns %0.1f", full_start_ns);
+        $display("FIGURE full_end_ns %0.1f", full_end_ns);
+        $display("FIGURE idle_start_ns %0.1f", idle_start_ns);
+        $display("FIGURE idle_end_ns %0.1f", idle_end_ns);
+        if (read_rate > 2.0) begin
+            fail($sformatf("read stream takes %0.3f cycles per line, more than 2.0", read_rate));
+        end
+        if (write_rate > 2.0) begin
+            fail($sformatf("write stream takes %0.3f cycles per line, more than 2.0", write_rate));
+        end
+    endtask
+
+    // Distinct values, so that a parameter taken from the wrong register shows
+    function automatic timing_set_t tight_timing(int pass);
+        timing_set_t set;
+        set.rcd    = 10;
+        set.rp     = 12;
+        set.ras    = 20;
+        set.rc     = 34;
+        set.rrd    = 9;
+        set.faw    = 37;
+        set.ccd_s  = 3;
+        set.ccd_l  = 7;
+        set.wtr    = 14;
+        set.rtw    = 11;
+        set.rtp    = (pass == 0) ? 9 : pass;
+        set.wr     = (pass == 0) ? 15 : pass + 1;
+        set.rfcpb  = 30;
+        set.refi   = 16384;
+        set.raaimt = 200;
+        set.raammt = 400;
+        set.wrlat  = 5;
+        set.settle = 0;
+        set.settle = settle_for(set);
+        return set;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // 2. Latency without contention
+    // ------------------------------------------------------------------
+
+    task automatic test_latency();
+        timing_set_t set;
+        int          banks [$];
+
+        set      = fast_timing();
+        set.refi = 8192;
+        startup(set);
+        set_enable(1);
+        wait_cycles(600);
+
+        banks = '{0, 5, 10, 17, 31};
+        measure_latency = 1;
+        foreach (banks[index]) begin
+            noc.read(address_of(banks[index], 7, 0));
+            wait_drained();
+            wait_cycles(20);
+            noc.read(address_of(banks[index], 7, 1));
+            wait_drained();
+            wait_cycles(10);
+            noc.write(address_of(banks[index], 7, 2), noc.random_line(), '1);
+            wait_drained();
+            wait_cycles(10);
+            noc.write(address_of(banks[index], 7, 3), noc.random_line(), noc.random_strobe(), 0, 10, 3);
+            wait_drained();
+            wait_cycles(10);
+            noc.read(address_of(banks[index], 7, 2));
+            wait_drained();
+            wait_cycles(10);
+        end
+
+        // A request in the first cycle after a long idle
+        wait_cycles(3000);
+        noc.read(address_of(0, 7, 3));
+        wait_drained();
+        wait_cycles(1500);
+        noc.write(address_of(5, 7, 4), noc.random_line(), '1);
+        noc.read(address_of(5, 7, 4), 6);
+        wait_drained();
+        measure_latency = 0;
+
+        // Commands follow their programmed timing without delay when nothing competes
+        for (int pass = 0; pass < 4; pass++) begin
+            program_timing(tight_timing(pass));
+            wait_cycles(300);
+            late_check = 1;
+            for (int bank = 0; bank < BANKS; bank++) begin
+                if (pass == 0) begin
+                    noc.read(address_of(bank, 1, 0));
+                    noc.read(address_of(bank, 2, 0));
+                    noc.read(address_of((bank + 5) % 32, 1, 0));
+                    wait_drained();
+                end else begin
+                    noc.read(address_of(bank, 2, 0));
+                    wait_drained();
+                end
+
+                // Precharge after a read, then after a write, each to a row open for long
+                wait_cycles(20);
+                noc.read(address_of(bank, 2, 1));
+                noc.read(address_of(bank, 3, 0));
+                wait_drained();
+                wait_cycles(20);
+                noc.write(address_of(bank, 3, 1), noc.random_line(), '1);
+                noc.read(address_of(bank, 4, 0));
+                wait_drained();
+
+                // Turnarounds and activates to several banks
+                if (pass == 0 && bank % 4 == 0) begin
+                    noc.write(address_of(bank, 4, 1), noc.random_line(), '1);
+                    noc.read(address_of(bank, 4, 2));
+                    noc.write(address_of((bank + 5) % 32, 1, 3), noc.random_line(), '1, 0, 4);
+                    wait_drained();
+                    noc.read(address_of(bank, 4, 3));
+                    noc.write(address_of(bank, 4, 4), noc.random_line(), noc.random_strobe());
+                    wait_drained();
+                    for (int other = 1; other < 7; other++) begin
+                        noc.read(address_of((bank + 9 * other) % 32, 5, bank % 16));
+                    end
+                    wait_drained();
+                end
+            end
+            late_check = 0;
+        end
+        $display("note: %0d commands checked for lateness, at most %0d nCK late", late_checks, late_peak);
+
+        if (hit_latency_count < 10 || read_latency_count < 5 || late_checks < 60) begin
+            fail($sformatf("bench: only %0d hit and %0d read latencies and %0d command lateness checks",
+                           hit_latency_count, read_latency_count, late_checks));
+        end
+        $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
+        $display("FIGURE read_latency_cycles %0d", read_latency_max);
+        if (hit_latency_max > 6) begin
+            fail($sformatf("row-hit request reached the DFI column port after %0d cycles, more than 6", hit_latency_max));
+        end
+        if (read_latency_max > 5) begin
+            fail($sformatf("in-order read data reached noc_rsp after %0d cycles, more than 5", read_latency_max));
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // 3, 4. Random traffic with backpressure
+    // ------------------------------------------------------------------
+
+    task automatic test_random();
+        timing_set_t set;
+        int          banks [$];
+        int          first;
+        logic [31:0] value;
+
+        set = random_timing();
+        $display("note: seed %0d, read latency %0d, tRCD %0d tRP %0d tRAS %0d tRC %0d tRRD %0d tFAW %0d tCCD %0d/%0d tWTR %0d tRTW %0d tRTP %0d tWR %0d tRFCpb %0d tREFI %0d RAA %0d/%0d wrlat %0d",
+                 seed, read_latency, set.rcd, set.rp, set.ras, set.rc, set.rrd, set.faw, set.ccd_s, set.ccd_l, set.wtr,
+                 set.rtw, set.rtp, set.wr, set.rfcpb, set.refi, set.raaimt, set.raammt, set.wrlat);
+        startup(set);
+        set_enable(1);
+        wait_cycles(300);
+
+        first = random.range(0, 31);
+        banks = '{first, first ^ 4, first ^ 1, first ^ 16, random.range(0, 31), random.range(0, 31)};
+        for (int phase = 0; phase < 12; phase++) begin
+            noc.response_stall_percent    = random.range(0, 3) * 20;
+            noc.acknowledge_stall_percent = random.range(0, 3) * 20;
+            random_traffic(100, banks, random.range(1, 4), random.range(2, 8), random.range(20, 80), 8, 40);
+            if (random.chance(50)) begin
+                wait_cycles(random.range(20, 100));
+                noc.response_block = 1;
+                wait_cycles(random.range(50, 200));
+                noc.response_block = 0;
+            end
+            if (random.chance(40)) begin
+                noc.acknowledge_block = 1;
+                wait_cycles(random.range(30, 150));
+                noc.acknowledge_block = 0;
+            end
+            apb_read(12'(PARAMETER_BASE + 4 * random.range(0, PARAMETER_COUNT - 1)), value);
+            read_status(value);
+            wait_pending_below(random.range(0, 30));
+        end
+        wait_drained();
+        noc.response_stall_percent    = 0;
+        noc.acknowledge_stall_percent = 0;
+        read_region(banks, 4, 8);
+    endtask
+
+    // ------------------------------------------------------------------
+    // 5. Directed collisions
+    // ------------------------------------------------------------------
+
+    task automatic test_collisions();
+        timing_set_t set;
+        timing_set_t short_set;
+        logic [33:0] address;
+        int          read_tag;
+
+        set = fast_timing();
+        startup(set);
+        set_enable(1);
+        wait_cycles(300);
+
+        // Same line: read after write, write after write
+        for (int round = 0; round < 8; round++) begin
+            address = address_of(3, 1, round);
+            noc.write(address, noc.random_line(), noc.random_strobe(), 0, 2 * round, round % 3);
+            noc.read(address);
+            noc.write(address, noc.random_line(), noc.random_strobe());
+            noc.write(address, noc.random_line(), noc.random_strobe(), 0, 5, 1);
+            noc.read(address);
+            noc.read(address, round % 2);
+            noc.write(address, noc.random_line(), noc.random_strobe(), round % 4);
+        end
+        wait_drained();
+
+        // Same bank, different rows
+        for (int round = 0; round < 60; round++) begin
+            if (random.chance(50)) begin
+                noc.write(address_of(9, random.range(0, 3), random.range(0, 3)), noc.random_line(),
+                          noc.random_strobe(), random.range(0, 3), random.range(0, 8));
+            end else begin
+                noc.read(address_of(9, random.range(0, 3), random.range(0, 3)), random.range(0, 3));
+            end
+        end
+        wait_drained();
+
+        // A waiting miss against a stream of younger hits to its bank
+        for (int round = 0; round < 4; round++) begin
+            noc.read(address_of(10, 1, 0));
+            wait_drained();
+            if (round % 2 == 0) begin
+                noc.read(address_of(10, 2 + round, 0));
+            end else begin
+                noc.write(address_of(10, 2 + round, 0), noc.random_line(), '1);
+            end
+            for (int hit = 0; hit < 30; hit++) begin
+                noc.read(address_of(10, 1, hit % 16));
+            end
+            wait_drained();
+        end
+        $display("note: a waiting miss was passed by at most %0d younger hits", model.passing_peak);
+
+        // Misses behind many older hits to the open row: the older hits are served before the precharge
+        read_region('{0, 1, 2, 4, 8, 16}, 3, 16);
+
+        // Arrivals in the cycle of a precharge and an activate to their bank
+        for (int offset = 0; offset < 28; offset++) begin
+            noc.read(address_of(12, 1, 0));
+            wait_drained();
+            noc.read(address_of(12, 2, 0));
+            noc.read(address_of(12, 2, 1), offset);
+            noc.write(address_of(12, 1, 3), noc.random_line(), '1);
+            wait_drained();
+        end
+
+        // Arrivals in the cycle of an auto-precharge to their bank
+        for (int offset = 0; offset < 28; offset++) begin
+            noc.read(address_of(20, 1, 0));
+            wait_drained();
+            noc.read(address_of(20, 1, 1));
+            noc.read(address_of(20, 1, 2));
+            noc.read(address_of(20, 2, 0));
+            noc.read(address_of(20, 1, 3), offset);
+            noc.write(address_of(20, 2, 4), noc.random_line(), '1, offset % 5);
+            wait_drained();
+        end
+        $display("note: arrivals with ACT %0d, with PRE %0d, with auto-precharge %0d",
+                 arrival_with_activate, arrival_with_precharge, arrival_with_autopre);
+        if (arrival_with_activate == 0 || arrival_with_precharge == 0 || arrival_with_autopre == 0) begin
+            fail("bench: an arrival in the cycle of an activate, precharge or auto-precharge was not reached");
+        end
+
+        // A single hit with a waiting miss at the shortest tRTP
+        short_set       = set;
+        short_set.rtp   = 0;
+        short_set.ccd_l = 10;
+        short_set.wr    = 2;
+        program_timing(short_set);
+        for (int round = 0; round < 8; round++) begin
+            noc.read(address_of(6, 1, 0));
+            wait_drained();
+            if (round % 2 == 0) begin
+                noc.read(address_of(6, 1, round));
+            end else begin
+                noc.write(address_of(6, 1, round), noc.random_line(), '1);
+            end
+            noc.read(address_of(6, 2, round));
+            wait_drained();
+        end
+        program_timing(set);
+
+        // Writes whose data is delayed 0 to 40 cycles
+        noc.read(address_of(14, 2, 0));
+        wait_drained();
+        for (int delay = 0; delay <= 40; delay++) begin
+            noc.write(address_of(14, 2, delay % 16), noc.random_line(), noc.random_strobe(), 0, delay, delay % 3);
+            noc.read(address_of(14, 2, (delay + 1) % 16));
+            noc.read(address_of(14, 2, delay % 16));
+            if (delay % 4 == 3) begin
+                noc.read(address_of(14, 3, delay % 16));
+            end
+            wait_drained();
+        end
+
+        // Write data that comes only after a read response to another row of the bank
+        for (int round = 0; round < 4; round++) begin
+            noc.read(address_of(22, 1, 0));
+            wait_drained();
+            read_tag = int'(noc.next_tag);
+            noc.read(address_of(22, 1, round + 1));
+            noc.write(address_of(22, 2, round), noc.random_line(), '1, 0, 0, 0, read_tag);
+            wait_drained();
+            read_tag = (int'(noc.next_tag) + 1) % 256;
+            noc.write(address_of(22, 2, round + 4), noc.random_line(), '1, 0, 0, 0, read_tag);
+            noc.read(address_of(22, 1, round + 8));
+            wait_drained();
+        end
+
+        // Data offered in the cycle of its own request
+        noc.early_data = 1;
+        for (int round = 0; round < 8; round++) begin
+            noc.write(address_of(25, 0, round), noc.random_line(), '1, 3);
+        end
+        wait_drained();
+        noc.early_data = 0;
+        read_region('{3, 9, 12, 14, 20, 22, 25}, 3, 8);
+    endtask
+
+    // ------------------------------------------------------------------
+    // 6. Full queues
+    // ------------------------------------------------------------------
+
+    task automatic test_queues();
+        timing_set_t set;
+        int          count;
+
+        set = fast_timing();
+        startup(set);
+        set_enable(1);
+        wait_cycles(300);
+        request_timeout = 20000;
+
+        // Read reorder buffer full
+        noc.response_block = 1;
+        for (int line = 0; line < 90; line++) begin
+            noc.read(address_of(line % 8, 0, (line / 8) % 16));
+        end
+        wait_stalled(300, 5000);
+        count = model.responses_owed();
+        $display("note: %0d reads accepted with noc_rsp_ready low", count);
+        if (count < 60 || count > 68) begin
+            fail($sformatf("noc_req_ready fell with %0d reads outstanding; the read reorder buffer holds 64 lines", count));
+        end
+        if (noc_req_ready) begin
+            fail("noc_req_ready high with the read reorder buffer full");
+        end
+        noc.response_block = 0;
+        wait_drained();
+
+        // Request queue full of writes that wait for their data
+        noc.data_block = 1;
+        for (int line = 0; line < 70; line++) begin
+            noc.write(address_of(8 + line % 8, 1, (line / 8) % 16), noc.random_line(), noc.random_strobe());
+        end
+        wait_stalled(300, 5000);
+        count = model.writes_lacking_data();
+        $display("note: %0d writes accepted without data", count);
+        if (count < 24 || count > 50) begin
+            fail($sformatf("noc_req_ready fell with %0d writes queued; the request queue holds 24 to 48", count));
+        end
+        if (!noc_wdata_ready) begin
+            fail("noc_wdata_ready low while accepted writes lack data");
+        end
+        noc.data_block = 0;
+        wait_drained();
+
+        // A full queue of misses to one bank, each to its own row
+        noc.data_block = 1;
+        for (int line = 0; line < 40; line++) begin
+            if (line % 3 == 0) begin
+                noc.read(address_of(5, 40 + line, line % 16));
+            end else begin
+                noc.write(address_of(5, 40 + line, line % 16), noc.random_line(), '1);
+            end
+        end
+        wait_stalled(100, 5000);
+        noc.data_block = 0;
+        wait_drained();
+        for (int line = 0; line < 40; line++) begin
+            noc.read(address_of(6 + 8 * (line % 2), 80 + line % 20, line % 16));
+        end
+        wait_drained();
+
+        // Write acknowledge FIFO full
+        noc.acknowledge_block = 1;
+        for (int line = 0; line < 16; line++) begin
+            noc.write(address_of(16 + line % 4, 2, line / 4), noc.random_line(), '1);
+        end
+        wait_cycles(400);
+        count = model.acknowledges_owed();
+        $display("note: %0d acknowledges owed with noc_wack_ready low", count);
+        if (count < 4 || model.writes_lacking_data() == 0) begin
+            fail($sformatf("with noc_wack_ready low, %0d acknowledges owed and %0d writes lacking data",
+                           count, model.writes_lacking_data()));
+        end
+        noc.acknowledge_block = 0;
+        wait_drained();
+
+        // Everything blocked under mixed traffic, then released
+        noc.response_block    = 1;
+        noc.acknowledge_block = 1;
+        random_traffic(150, '{0, 1, 2, 4, 8, 16}, 3, 16, 50, 2, 10);
+        wait_cycles(1500);
+        noc.response_block = 0;
+        wait_cycles(200);
+        noc.acknowledge_block = 0;
+        wait_drained();
+        request_timeout = 6000;
+        read_region('{0, 1, 2, 4, 8, 16}, 3, 16);
+    endtask
+
+    // ------------------------------------------------------------------
+    // 7. Refresh and refresh management at their limits
+    // ------------------------------------------------------------------
+
+    task automatic test_refresh();
+        timing_set_t set;
+        longint      start;
+        int          earlier [BANKS];
+        int          rfm_before;
+        int          rfm_earlier [BANKS];
+        int          interval_cycles;
+        int          count;
+
+        set        = fast_timing();
+        set.refi   = 512;
+        set.rfcpb  = 16;
+        set.raaimt = 4;
+        set.raammt = 10;
+        startup(set);
+        set_enable(1);
+        wait_cycles(400);
+        interval_cycles = set.refi / 2;
+
+        // One-row hit loop for ten refresh intervals
+        noc.read(address_of(2, 9, 0));
+        wait_drained();
+        for (int bank = 0; bank < BANKS; bank++) begin
+            earlier[bank] = dram.refresh_total[bank];
+        end
+        start = cycle;
+        while (cycle - start < 10 * interval_cycles + 100) begin
+            if (noc.pending.size() < 6) begin
+                if (random.chance(70)) begin
+                    noc.read(address_of(2, 9, random.range(0, 15)));
+                end else begin
+                    noc.write(address_of(2, 9, random.range(0, 15)), noc.random_line(), noc.random_strobe());
+                end
+            end
+            step_cycle();
+        end
+        wait_drained();
+        count = dram.refresh_total[2] - earlier[2];
+        $display("note: bank 2 refreshed %0d times during the hit loop", count);
+        if (count < 8) begin
+            fail($sformatf("bank 2 refreshed %0d times in ten refresh intervals of row hits", count));
+        end
+
+        // Row misses to one bank drive its RAA count to RAAIMT and RAAMMT
+        rfm_before = dram.rfm_total[7];
+        for (int round = 0; round < 80; round++) begin
+            if (round % 4 == 3) begin
+                noc.write(address_of(7, 16 + round, round % 16), noc.random_line(), '1);
+            end else begin
+                noc.read(address_of(7, 16 + round, round % 16));
+            end
+        end
+        wait_drained();
+        $display("note: bank 7 RAA peak %0d, %0d RFM, %0d ACT", dram.raa_peak[7], dram.rfm_total[7] - rfm_before,
+                 dram.activate_total[7]);
+        if (dram.raa_peak[7] < set.raaimt || dram.rfm_total[7] == rfm_before) begin
+            fail("bank 7 row misses did not reach RAAIMT or drew no RFM");
+        end
+
+        // Misses over every bank with odd thresholds, so that each bank draws RFM
+        set.raaimt = 3;
+        set.raammt = 7;
+        set.refi   = 4096;
+        program_timing(set);
+        for (int bank = 0; bank < BANKS; bank++) begin
+            rfm_earlier[bank] = dram.rfm_total[bank];
+        end
+        for (int round = 0; round < 16; round++) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                if ((round + bank) % 5 == 0) begin
+                    noc.write(address_of(bank, 100 + round, bank % 16), noc.random_line(), '1);
+                end else begin
+                    noc.read(address_of(bank, 100 + round, bank % 16));
+                end
+            end
+            wait_pending_below(40);
+        end
+        wait_drained();
+        for (int bank = 0; bank < BANKS; bank++) begin
+            if (dram.rfm_total[bank] == rfm_earlier[bank]) begin
+                fail($sformatf("bank %0d drew no RFM from 16 activates with RAAIMT 3 and RAAMMT 7", bank));
+            end
+        end
+
+        // Refreshes per bank over two intervals of idle, once every bank is closed
+        set.refi = 512;
+        program_timing(set);
+        wait_cycles(6 * interval_cycles);
+        for (int bank = 0; bank < BANKS; bank++) begin
+            earlier[bank] = dram.refresh_total[bank];
+        end
+        dram.refresh_log.delete();
+        dram.refresh_logging = 1;
+        wait_cycles(2 * interval_cycles);
+        dram.refresh_logging = 0;
+
+        // Idle refreshes follow the refresh timer, one bank per tick in bank order
+        for (int index = 1; index < dram.refresh_log.size(); index++) begin
+            if (dram.refresh_log[index].bank != (dram.refresh_log[index - 1].bank + 1) % BANKS
+                || dram.refresh_log[index].cycle - dram.refresh_log[index - 1].cycle > set.refi / 64 + 1
+                || dram.refresh_log[index].cycle - dram.refresh_log[index - 1].cycle < set.refi / 64 - 1) begin
+                fail($sformatf("idle REFPB to bank %0d in cycle %0d follows bank %0d in cycle %0d; one bank every %0d cycles expected",
+                               dram.refresh_log[index].bank, dram.refresh_log[index].cycle, dram.refresh_log[index - 1].bank,
+                               dram.refresh_log[index - 1].cycle, set.refi / 64));
+            end
+        end
+        for (int bank = 0; bank < BANKS; bank++) begin
+            count = dram.refresh_total[bank] - earlier[bank];
+            if (count < 1 || count > 3) begin
+                fail($sformatf("bank %0d refreshed %0d times in two refresh intervals of idle, expected 2", bank, count));
+            end
+        end
+        noc.read(address_of(7, 0, 0));
+        wait_drained();
+    endtask
+
+    // ------------------------------------------------------------------
+    // 8. Each reset alone in mid-traffic
+    // ------------------------------------------------------------------
+
+    task automatic start_reset_traffic(int count);
+        int banks [$];
+        for (int bank = 0; bank < BANKS; bank++) begin
+            banks.push_back(bank);
+        end
+        random_traffic(count, banks, 4, 4, 50, 2, 6);
+    endtask
+
+    // Reset a quarter cycle after an edge, which is inside the cycle an event was seen in
+    task automatic core_reset_after(int kind, int offset, string what);
+        wait_for_event(kind, event_stamp(kind), 4000, what);
+        wait_cycles(offset);
+        core_reset_pulse(minimum_reset_ns());
+        wait_reload();
+        wait_drained();
+    endtask
+
+    task automatic test_resets();
+        timing_set_t set;
+        logic [31:0] value;
+        bit          aborted;
+        int          tries;
+
+        set = fast_timing();
+        startup(set);
+        set_enable(1);
+        wait_cycles(300);
+
+        // Core reset around an activate, a write and a refresh
+        for (int offset = 0; offset < 4; offset++) begin
+            start_reset_traffic(40);
+            core_reset_after(EVENT_ACTIVATE, offset, "activate");
+            start_reset_traffic(40);
+            core_reset_after(EVENT_WRITE, offset, "write command");
+            start_reset_traffic(10);
+            core_reset_after(EVENT_REFRESH, offset, "refresh");
+        end
+
+        // Refresh debt and RAA count across a reset
+        for (int round = 0; round < 30; round++) begin
+            noc.read(address_of(5, round % 4, 0));
+        end
+        wait_cycles(60);
+        core_reset_pulse(minimum_reset_ns());
+        for (int round = 0; round < 10; round++) begin
+            noc.read(address_of(5, round % 4, 1));
+        end
+        wait_reload();
+        wait_drained();
+
+        // Status while a long core reset holds
+        start_reset_traffic(20);
+        wait_cycles(30);
+        rst_n = 0;
+        #(12 * apb_period);
+        read_status(value);
+        if (value[0] || value[2] || value[3]) begin
+            fail($sformatf("STATUS %h during a core reset: loaded, stray_read and framing_error must be 0", value));
+        end
+        rst_n = 1;
+        update_maybe_pending = 1;
+        wait_reload();
+        wait_drained();
+
+        // A request handshake offered in the cycle the core reset asserts
+        for (int round = 0; round < 2; round++) begin
+            tries = 0;
+            noc.read(address_of(3, 0, round));
+            noc.write(address_of(3, 0, round + 2), noc.random_line(), '1);
+            noc.read(address_of(3, 1, round), 0);
+            do begin
+                step_cycle();
+                #(clock_period * 0.35);
+                tries++;
+            end while (!((round == 0 && noc_req_valid && noc_req_ready)
+                         || (round == 1 && noc_wdata_valid && noc_wdata_ready)) && tries < 200);
+            if (tries >= 200) begin
+                fail("bench: no handshake was offered to reset into");
+            end
+            core_reset_pulse(minimum_reset_ns());
+            wait_reload();
+            wait_drained();
+        end
+
+        // An APB transfer in its access phase when presetn asserts
+        for (int round = 0; round < 2; round++) begin
+            fork
+                apb_transfer(round, ADDRESS_STATUS, 0, value, aborted);
+                begin
+                    wait (apb_psel && apb_penable);
+                    #(apb_period * 0.1);
+                    apb_reset_pulse(minimum_reset_ns());
+                end
+            join
+            if (!aborted) begin
+                fail("an APB transfer completed although presetn asserted in its access phase");
+            end
+            wait_cycles(10);
+            apb_read(ADDRESS_CTRL, value);
+            set_enable(1);
+            start_reset_traffic(20);
+            wait_drained();
+        end
+
+        // A request in the first cycle after each reset ends
+        noc.read(address_of(1, 0, 0));
+        core_reset_pulse(minimum_reset_ns());
+        wait_reload();
+        wait_drained();
+        noc.write(address_of(1, 0, 0), noc.random_line(), '1);
+        apb_reset_pulse(minimum_reset_ns());
+        apb_read(ADDRESS_CTRL, value);
+        set_enable(1);
+        wait_drained();
+        read_region('{1, 2, 3, 4, 5}, 1, 4);
+    endtask
+
+    // ------------------------------------------------------------------
+    // 9. Resets during a parameter transfer between the clocks
+    // ------------------------------------------------------------------
+
+    // The old set is the reset set with a shorter settle time, so an APB reset changes one register
+    function automatic timing_set_t transfer_timing();
+        timing_set_t set;
+        set        = default_timing();
+        set.settle = settle_for(set);
+        return set;
+    endfunction
+
+    function automatic timing_set_t other_timing();
+        timing_set_t set;
+        set       = transfer_timing();
+        set.rcd   = 30;
+        set.rp    = 28;
+        set.ras   = 60;
+        set.rc    = 90;
+        set.wtr   = 30;
+        set.rtw   = 22;
+        set.wrlat = 6;
+        return set;
+    endfunction
+
+    task automatic short_traffic();
+        random_traffic(24, '{0, 4, 8, 12, 16}, 2, 4, 50, 2, 4);
+        wait_drained();
+    endtask
+
+    task automatic test_transfer();
+        timing_set_t old_set;
+        timing_set_t new_set;
+        logic [31:0] value;
+        parameter_values_t values;
+
+        old_set = transfer_timing();
+        new_set = other_timing();
+        startup(old_set);
+        set_enable(1);
+        wait_cycles(200);
+
+        // APB reset in each pclk cycle of the update transfer
+        for (int offset = 0; offset < 10; offset++) begin
+            write_parameters(new_set);
+            dram.open_window(new_set, cycle);
+            update_maybe_pending = 1;
+            fork
+                apb_write(ADDRESS_CTRL, 32'd3);
+                begin
+                    repeat (offset) @(posedge pclk);
+                    #(apb_period * 0.3);
+                    apb_reset_pulse(minimum_reset_ns());
+                end
+            join
+            wait_cycles(40);
+            read_status(value);
+            if (value[1] || value[5]) begin
+                fail($sformatf("STATUS %h after an APB reset: update_pending and dirty must be 0", value));
+            end
+            apb_read(ADDRESS_CTRL, value);
+            apb_read(12'(PARAMETER_BASE + 4 * 16), value);
+            update_maybe_pending = 0;
+            set_enable(1);
+            short_traffic();
+            program_timing(old_set);
+        end
+
+        // Core reset in each pclk cycle of the update transfer
+        for (int offset = 0; offset < 8; offset++) begin
+            write_parameters(new_set);
+            dram.open_window(new_set, cycle);
+            update_maybe_pending = 1;
+            fork
+                apb_write(ADDRESS_CTRL, 32'd3);
+                begin
+                    repeat (offset) @(posedge pclk);
+                    #(apb_period * 0.3);
+                    core_reset_pulse(minimum_reset_ns());
+                end
+            join
+            wait_reload();
+            short_traffic();
+            program_timing(old_set);
+        end
+
+        // Core reset with only part of a new set written
+        values = values_from_timing(new_set);
+        for (int index = 0; index < 6; index++) begin
+            apb_write(12'(PARAMETER_BASE + 4 * index), values[index]);
+        end
+        apb_write(12'(PARAMETER_BASE + 4 * 16), values[16]);
+        noc.read(address_of(4, 1, 1));
+        core_reset_pulse(minimum_reset_ns());
+        dram.hold = 1;
+        noc.read(address_of(4, 1, 2));
+        wait_cycles(400);
+        read_status(value);
+        if (value[0] || !value[5]) begin
+            fail($sformatf("STATUS %h with a partial set written across a core reset: loaded 0 and dirty 1 expected", value));
+        end
+        for (int index = 6; index < PARAMETER_COUNT; index++) begin
+            apb_write(12'(PARAMETER_BASE + 4 * index), values[index]);
+        end
+        dram.hold = 0;
+        commit_parameters();
+        wait_drained();
+        short_traffic();
+        program_timing(old_set);
+        short_traffic();
+    endtask
+
+    // ------------------------------------------------------------------
+    // 10. Both resets together at their minimum length
+    // ------------------------------------------------------------------
+
+    task automatic test_together();
+        timing_set_t set;
+        logic [31:0] value;
+        real         offset;
+
+        set = fast_timing();
+        startup(set);
+        set_enable(1);
+        wait_cycles(200);
+
+        for (int round = 0; round < 6; round++) begin
+            random_traffic(random.range(10, 60), '{0, 3, 6, 9, 12, 24}, 3, 4, 50, 3, 10);
+            wait_cycles(random.range(20, 300));
+            // An update in flight when the resets hit
+            if (round % 2 == 1) begin
+                timing_set_t changed;
+                changed     = set;
+                changed.rcd = 7;
+                dram.open_window(changed, cycle);
+                update_maybe_pending = 1;
+                fork
+                    begin
+                        int epoch;
+                        epoch = apb_epoch;
+                        apb_write(12'(PARAMETER_BASE), 32'd7);
+                        if (epoch == apb_epoch) begin
+                            apb_write(ADDRESS_CTRL, 32'd3);
+                        end
+                    end
+                join_none
+                wait_cycles(random.range(2, 60));
+            end
+
+            // Both resets assert together and release in either order
+            offset = real'(random.range(0, 9)) * clock_period / 10.0;
+            #(offset);
+            rst_n   = 0;
+            presetn = 0;
+            apb_epoch++;
+            apb_reset_effects();
+            apb_psel    = 0;
+            apb_penable = 0;
+            #(minimum_reset_ns());
+            if (round % 3 == 0) begin
+                presetn = 1;
+                #(real'(random.range(0, 20)) * clock_period / 4.0);
+                rst_n = 1;
+            end else begin
+                rst_n = 1;
+                #(real'(random.range(0, 20)) * clock_period / 4.0);
+                presetn = 1;
+            end
+            update_maybe_pending = 1;
+            dram.hold = 1;
+            dram.open_window(default_timing(), cycle);
+            wait_reload();
+            for (int index = 0; index < PARAMETER_COUNT; index++) begin
+                apb_read(12'(PARAMETER_BASE + 4 * index), value);
+            end
+            apb_read(ADDRESS_CTRL, value);
+            program_timing(set);
+            set_enable(1);
+            wait_drained();
+        end
+        read_region('{0, 3, 6, 9, 12, 24}, 3, 4);
+    endtask
+
+    // ------------------------------------------------------------------
+    // 11. Turnaround starvation
+    // ------------------------------------------------------------------
+
+    task automatic test_turnaround();
+        timing_set_t set;
+        longint      start;
+        int          blocked_tag;
+
+        set     = fast_timing();
+        set.wtr = 20;
+        set.rtw = 16;
+        startup(set);
+        set_enable(1);
+        wait_cycles(300);
+
+        for (int bank = 0; bank < 9; bank++) begin
+            noc.read(address_of(bank, 4, 0));
+        end
+        wait_drained();
+
+        for (int round = 0; round < 3; round++) begin
+            // A read hit against a stream of write hits to other banks
+            for (int index = 0; index < 40; index++) begin
+                noc.write(address_of(1 + index % 8, 4, (index / 8) % 16), noc.random_line(), '1);
+            end
+            blocked_tag = int'(noc.next_tag);
+            watch_tags[blocked_tag] = 64;
+            noc.read(address_of(0, 4, 5 + round));
+            for (int index = 40; index < 160; index++) begin
+                noc.write(address_of(1 + index % 8, 4, (index / 8) % 16), noc.random_line(), '1);
+            end
+            start = cycle;
+            wait_drained();
+
+            // A write hit against a stream of read hits to other banks
+            for (int index = 0; index < 40; index++) begin
+                noc.read(address_of(1 + index % 8, 4, (index / 8) % 16));
+            end
+            blocked_tag = int'(noc.next_tag);
+            watch_tags[blocked_tag] = 64;
+            noc.write(address_of(0, 4, 9 + round), noc.random_line(), '1);
+            for (int index = 40; index < 160; index++) begin
+                noc.read(address_of(1 + index % 8, 4, (index / 8) % 16));
+            end
+            wait_drained();
+        end
+        read_region('{0}, 5, 16);
+    endtask
+
+    // ------------------------------------------------------------------
+    // 12. Registers, parameter updates under traffic, status bits
+    // ------------------------------------------------------------------
+
+    task automatic test_registers();
+        timing_set_t       set;
+        timing_set_t       variant;
+        parameter_values_t saved;
+        logic [31:0]       value;
+        int                unmapped [$];
+
+        // Nothing issues before dfi_init_complete
+        set = fast_timing();
+        startup(set, 1);
+        set_enable(1);
+        wait_cycles(300);
+        read_status(value);
+        if (dram.first_command_cycle >= 0) begin
+            fail("a DFI command issued before dfi_init_complete rose");
+        end
+        dfi_init_complete = 1;
+        init_change_time  = $realtime;
+        noc.read(address_of(2, 2, 2));
+        wait_drained();
+        wait_cycles(20);
+        read_status(value);
+
+        // Register read-back and reserved bits
+        for (int index = 0; index < PARAMETER_COUNT; index++) begin
+            saved[index] = parameter_mirror[index];
+        end
+        for (int index = 0; index < PARAMETER_COUNT; index++) begin
+            apb_write(12'(PARAMETER_BASE + 4 * index), 32'hffff_ffff);
+            apb_read(12'(PARAMETER_BASE + 4 * index), value);
+            apb_write(12'(PARAMETER_BASE + 4 * index), 32'h0000_0000);
+            apb_read(12'(PARAMETER_BASE + 4 * index), value);
+            apb_write(12'(PARAMETER_BASE + 4 * index), saved[index]);
+        end
+        read_status(value);
+        if (!value[5]) begin
+            fail($sformatf("STATUS %h after parameter writes: dirty expected", value));
+        end
+        apb_write(ADDRESS_CTRL, 32'hffff_fffd);
+        apb_read(ADDRESS_CTRL, value);
+        apb_write(ADDRESS_STATUS, 32'hffff_ffff);
+        read_status(value);
+
+        // Unmapped addresses answer with pslverr
+        unmapped = '{'h008, 'h00c, 'h058, 'h05c, 'h060, 'h100, 'h400, 'h7fc, 'hffc};
+        foreach (unmapped[index]) begin
+            apb_write(12'(unmapped[index]), 32'hffff_ffff);
+            apb_read(12'(unmapped[index]), value);
+        end
+        for (int index = 0; index < PARAMETER_COUNT; index++) begin
+            apb_read(12'(PARAMETER_BASE + 4 * index), value);
+        end
+        commit_parameters();
+        random_traffic(40, '{1, 2, 3}, 2, 4, 50, 2, 4);
+        wait_drained();
+
+        // Write latency below 3 acts as 3
+        for (int latency = 0; latency < 9; latency += 2) begin
+            apb_write(12'(PARAMETER_BASE + 4 * 16), latency);
+            commit_parameters();
+            apb_read(12'(PARAMETER_BASE + 4 * 16), value);
+            random_traffic(30, '{1, 2, 3}, 2, 4, 70, 2, 4);
+            wait_drained();
+        end
+        program_timing(set);
+
+        // A parameter write waits while an update is pending and is not part of it
+        apb_write(12'(PARAMETER_BASE), 32'd9);
+        variant = mirror_set();
+        dram.open_window(variant, cycle);
+        update_maybe_pending = 1;
+        apb_write(ADDRESS_CTRL, 32'd3);
+        apb_write(12'(PARAMETER_BASE + 4), 32'd11);
+        apb_read(ADDRESS_CTRL, value);
+        if (value[1]) begin
+            fail("a parameter write completed while CTRL.update was still pending");
+        end
+        update_maybe_pending = 0;
+        dram.set_timing(variant, cycle);
+        read_status(value);
+        if (!value[5] || value[1]) begin
+            fail($sformatf("STATUS %h after a parameter write held across an update: dirty expected", value));
+        end
+        random_traffic(30, '{1, 2, 3}, 2, 4, 50, 2, 4);
+        wait_drained();
+        commit_parameters();
+
+        // Parameter updates against traffic
+        for (int round = 0; round < 4; round++) begin
+            variant       = set;
+            variant.rcd   = 4 + 2 * round;
+            variant.rp    = 8 - round;
+            variant.ras   = variant.rcd + 8;
+            variant.rc    = variant.ras + variant.rp + 2;
+            variant.wtr   = 4 + 3 * round;
+            variant.rtw   = 10 - 2 * round;
+            variant.ccd_l = 4 + round;
+            variant.refi  = 1024 + 512 * (round % 2);
+            random_traffic(60, '{0, 1, 2, 3, 4, 5, 6, 7}, 3, 4, 50, 2, 6);
+            wait_cycles(random.range(10, 60));
+            program_timing(variant);
+        end
+        wait_drained();
+        program_timing(set);
+
+        // Framing error is sticky
+        noc.write(address_of(4, 0, 0), noc.random_line(), '1);
+        noc.pending[noc.pending.size() - 1].last_first = 1;
+        noc.write(address_of(4, 0, 1), noc.random_line(), '1);
+        noc.pending[noc.pending.size() - 1].last_second = 0;
+        noc.read(address_of(4, 0, 0));
+        noc.read(address_of(4, 0, 1));
+        wait_drained();
+        read_status(value);
+        if (!value[3]) begin
+            fail("STATUS.framing_error not set after a wrong noc_wdata_last");
+        end
+
+        // Read data with no read outstanding
+        wait_cycles(20);
+        dram.stray_cycles.push_back(cycle + 5);
+        wait_cycles(20);
+        read_status(value);
+        if (!value[2]) begin
+            fail("STATUS.stray_read not set after read data with no read outstanding");
+        end
+        noc.read(address_of(4, 0, 1));
+        wait_drained();
+        read_status(value);
+
+        // A core reset clears both sticky bits
+        core_reset_pulse(minimum_reset_ns());
+        wait_reload();
+        read_status(value);
+        if (value[3:2] != 0) begin
+            fail($sformatf("STATUS %h after a core reset: sticky bits not cleared", value));
+        end
+        noc.read(address_of(4, 0, 0));
+        wait_drained();
+    endtask
