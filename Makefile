@@ -33,5 +33,5 @@ ci-early: ci-flow
 lock:
 	signoff lock
 
-signoff: final
+signoff: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)

@@ -71,7 +71,8 @@
       "+test=together",
       "+test=turnaround",
       "+test=registers"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/butterwort_mc_model.sv",
@@ -83,8 +84,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/butterwort_mc_func.sdc",
-      "constraints/butterwort_mc_shift.sdc"
+      "constraints/butterwort_mc_func.sdc"
     ]
   },
   "goal": {

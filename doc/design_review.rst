@@ -33,10 +33,10 @@ The plan review found the following faults.
    "R3", "A read written into the queue in the cycle its bank was precharged was marked a hit
    against the stale state, never got an activate and, at the head of the reorder buffer, hung every
    later response.", "serious", "The hit bit is compared against the bank's next state, or settles a
-   cycle later (4).", "``+test=collide``"
+   cycle later (4).", "``+test=collisions``"
    "R4", "Burst 1 of the only hit to a bank waited on ``tCCD_L``, the bank was precharged for a
    waiting miss, and burst 1 then read a closed bank.", "serious", "A hit or a half-issued line
-   blocks precharge, and auto-precharge goes on burst 1 (5.1).", "``+test=collide``"
+   blocks precharge, and auto-precharge goes on burst 1 (5.1).", "``+test=collisions``"
    "R5", "Bank gates enabled by any nonzero counter stayed on through idle because RAA counts stay
    nonzero after traffic, and about a quarter of the flops kept toggling.", "moderate", "Enables
    come from running timing counters and arriving events, and RAA and owed counters hold without a
@@ -45,19 +45,19 @@ The plan review found the following faults.
    precharge all about 14 nCK later broke ``tRAS``, ``tWR`` and ``tRFCpb``, while read data of an
    earlier read returned into an empty return-order FIFO.", "serious", "Wait for
    ``dfi_init_complete``, the reload and ``T_SETTLE``, drop stray read data, and leave lines with
-   writes in flight undefined (12.3).", "``+test=core_reset``"
+   writes in flight undefined (12.3).", "``+test=resets``"
    "R7", "An APB reset flipped the toggle of a toggle handshake back, and the core loaded the
    defaults in mid-traffic.", "serious", "A four-phase handshake that commits only if the request is
-   still present three cycles after capture, also used for the reload (9).", "``+test=apb_reset``,
-   ``+test=params``"
+   still present three cycles after capture, also used for the reload (9).", "``+test=transfer``,
+   ``+test=registers``"
    "R8", "After idle a request was accepted while the queue's gate was still off, because its enable
    flop had seen nothing the cycle before, and the request was lost.", "serious", "Enables come from
    the waking event itself, and the refresh tick is raised a cycle early
    (11).", "``+test=workload``, ``+test=refresh``"
    "R9", "``rst_n`` fell just after an edge, the ready flop stayed high until the next one, and the
    NoC saw a transfer that the reset then lost.", "moderate", "Ready outputs are gated by the
-   asynchronously asserted reset synchronizer output (4).", "``+test=core_reset``,
-   ``+test=apb_reset``"
+   asynchronously asserted reset synchronizer output (4).", "``+test=resets``,
+   ``+test=transfer``"
    "R10", "The loop budget left 90 ps for clock-to-output and setup, underated, without clock derate
    or skew between gated branches, which leaves 870 to 925 ps of logic.", "serious", "The loop is
    planned at 850 ps with LVT flops and 30 ps of branch skew (16).", "placement, placed timing at SS
@@ -97,16 +97,16 @@ was worked through against the plan's rules before the fix was added.
    "S2", "A write without data protects its row, and a master that sends the data of a copy only
    after the read returns deadlocks when the read needs another row of that bank, with the bank's
    refresh blocked.", "serious", "A write asks for an activate or protects its row only with both
-   beats stored, one registered flag for both schedulers (4).", "``+test=collide``, copy case"
+   beats stored, one registered flag for both schedulers (4).", "``+test=collisions``, copy case"
    "S3", "A core reset alone forgets the refreshes and RAA counts that the DRAM still has, and the
    slice can let a bank's debt pass eight or activate it past ``RAAMMT``.", "serious", "Every bank
    starts at 8 owed with its RAA count at ``RAAMMT``, and a core reset that keeps the DRAM contents
    ends within 3 ``tREFI`` of its assertion, 11 us at the defaults (12.3,
-   12.4).", "``+test=core_reset``"
+   12.4).", "``+test=resets``"
    "S4", "A bank clock-gate enable taken from the grant adds the gate's setup to the end of the
    one-cycle loop.", "serious", "The enable comes from registered state covering every possible
    grant, a running counter and the early tick (11).", "placed and routed timing of the gate
    enables, idle power from ``+test=workload``"
    "S5", "A core reset while software is part way through writing a parameter set loads the
    half-written set.", "serious", "A dirty flag, set by any parameter write and cleared by the
-   update bit or an APB reset, holds the reload (9).", "``+test=apb_reset``"
+   update bit or an APB reset, holds the reload (9).", "``+test=transfer``"

@@ -548,13 +548,31 @@ full load, both taken from the workload run's activity at TT.
 
 ``QUEUE_DEPTH`` is a parameter of ``butterwort_mc``, allowed from 24 to 48. The line rate holds
 across that range, while the row-hit rate falls with fewer entries. The depth is set after the
-first synthesis to bring the cell count nearest 50,000. Until then the default of 32 stands.
+first synthesis to bring the cell count nearest 50,000. The first synthesis (run synth-1) gave
+90,048 cells and 10,574 flops at a depth of 32, so the lowest depth of the range, 24, comes
+nearest. The default stays at 32 until a synthesis at 24 has been run and recorded.
 
 18. Model checking
 ==================
 
-This section records what the Murphi models of the ordering rules and of the pick-and-update
-pipeline check, what they leave out and what they found.
+Two Murphi models were checked with rumur before the scheduler RTL was written. The ordering
+model covers requests, write data, acknowledges, column and row commands, read data and
+responses as separate events, and checks same-line order, response and acknowledge order,
+commands to closed banks, precharge of a half-issued line, refresh debt and deadlock. The
+pipeline model steps the pick-and-update loop cycle by cycle with both schedulers, the hit bit
+written in Q1, the cap and refresh urgency. Their sizes, what they leave out (tags, RFM, refresh
+on more than one bank) and their run times are given in the model documentation of the
+repository (Butterwort-MC scheduling protocol models, sections 2 to 5).
+
+The models confirmed the review's races R2, R3 and R4 and the turnaround starvation on the plan
+as first written, and passed with the fixes of sections 5 and 6. They found one further fault:
+a read queued behind a same-line write that still lacks its data holds its row open as an
+uncapped hit, so a master that copies from that row deadlocks. The rule that removes it is that
+a request behind an older same-line write without data neither asks for an activate nor protects
+its row. The RTL does not apply that rule yet, and the case is listed as open. The models also
+forced three decisions: a write without data is never a waiting miss, a closed bank with an
+urgent refresh is refreshed before it is activated, and the hit cap counts line starts and
+restarts at each activate.
 
 19. Verification and sign-off
 =============================
@@ -570,14 +588,14 @@ Run                                          Covers
 ``+test=workload``                           row-hit read and write streams, then idle with refresh
 ``+test=latency``                            hit latency and read data latency on an idle slice
 ``+test=random +seed=1``, ``+seed=2``        random traffic, write data delayed 0 to 40 cycles
-``+test=collide``                            one line, bank or row, and requests meeting a row command
-``+test=full``                               a full queue, full data queues, a full acknowledge FIFO
+``+test=collisions``                            one line, bank or row, and requests meeting a row command
+``+test=queues``                               a full queue, full data queues, a full acknowledge FIFO
 ``+test=refresh``                            refresh and RFM deadlines under a one-row hit loop and in idle
 ``+test=turnaround``                         a one-direction stream against an open-row request
-``+test=params``                             parameter updates in traffic, short programmed timing
-``+test=core_reset``                         core reset alone, mid-traffic and in each handshake cycle
-``+test=apb_reset``                          APB reset alone, mid-traffic and in each handshake cycle
-``+test=both_resets``                        both resets together from a random start
+``+test=registers``                             parameter updates in traffic, short programmed timing
+``+test=resets``                         core reset alone, mid-traffic and in each handshake cycle
+``+test=transfer``                          APB reset alone, mid-traffic and in each handshake cycle
+``+test=together``                        both resets together from a random start
 ===========================================  ====================================================
 
 The workload run prints ``FIGURE read_cycles_per_line`` and ``FIGURE write_cycles_per_line``

@@ -131,24 +131,16 @@ package butterwort_pkg;
     // Timing counters in nCK
     // ------------------------------------------------------------------
 
-    // A counter holds the nCK still to wait, counted from slot p0 of the
-    // current cycle, and drops by two each core cycle.
-    function automatic logic [9:0] count_down(input logic [9:0] count);
-        count_down = (count > 10'd2) ? count - 10'd2 : 10'd0;
-    endfunction
-
     // Value loaded by a command in slot p0 (slot = 0) or p1 (slot = 1),
     // counted from slot p0 of the cycle in which the load lands. A load one
     // cycle after the command takes two more nCK off (lag = 1).
     function automatic logic [9:0] count_load(input logic [9:0] spacing, input logic slot,
                                               input logic lag);
-        logic [11:0] total;
-        logic [11:0] passed;
-        logic [11:0] remaining;
-        total      = {2'b00, spacing} + {11'd0, slot};
-        passed     = lag ? 12'd4 : 12'd2;
-        remaining  = total - passed;
-        count_load = (total > passed) ? remaining[9:0] : 10'd0;
+        logic [10:0] total;
+        logic [10:0] passed;
+        total      = {1'b0, spacing} + {10'd0, slot};
+        passed     = lag ? 11'd4 : 11'd2;
+        count_load = (total > passed) ? 10'(total - passed) : 10'd0;
     endfunction
 
     // Ready flags of a loaded count, bit 0 for slot p0 and bit 1 for p1

@@ -204,7 +204,7 @@ module column_scheduler
 
     // Counts column commands that pass an entry held only by the bus
     // turnaround. At eight, no new line starts in the passing direction.
-    // The count follows the entry in the same cycle; the block uses the
+    // The count follows the entry in the same cycle, and the block uses the
     // registered flag, which keeps it off the loop.
     logic                   read_waiting;
     logic                   write_waiting;

@@ -10,8 +10,7 @@ module refresh
     input  logic                  reset_n,
     input  timing_params_t        params,
 
-    // Commands on the DFI port: the precharge all that starts operation,
-    // activates, per-bank refreshes and refresh management
+    // Commands on the DFI port
     input  logic                  start,
     input  logic [BANKS-1:0]      bank_activated,
     input  logic [BANKS-1:0]      bank_refreshed,

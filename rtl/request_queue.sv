@@ -98,7 +98,7 @@ module request_queue
         end
     end
 
-    // Loaded whenever the gate runs; only an accepted request is used
+    // Loaded whenever the gate runs, used only after an accept
     always_ff @(posedge clk_input) begin
         input_write <= noc_req_write;
         input_bank  <= {noc_req_addr[14], noc_req_addr[13:12], noc_req_addr[7:6]};
@@ -128,7 +128,7 @@ module request_queue
     logic [QUEUE_DEPTH-1:0][LINE_BITS-1:0]  line;
     logic [QUEUE_DEPTH-1:0][SLOT_BITS-1:0]  slot;
 
-    // Bank flags copied per entry from the bank's predicted state
+    // Bank flags copied per entry
     logic [QUEUE_DEPTH-1:0][1:0]            activate_ready;
     logic [QUEUE_DEPTH-1:0][1:0]            column_ready;
     logic [QUEUE_DEPTH-1:0]                 autoprecharge_ready;
@@ -179,11 +179,11 @@ module request_queue
         end
     end
 
-    // Commands of this cycle reach the new entry through the next cycle's
-    // update, because the entry is valid by then.
     assign input_dependent  = |line_match_input;
+
     // The bank state lags the port by a cycle, so the previous cycle's
-    // command to the bank decides first.
+    // command to the bank decides first. A command of this cycle reaches the
+    // new entry through the next cycle's hit update.
     always_comb begin
         if (last_precharge_all) begin
             input_hit = 1'b0;
@@ -197,13 +197,15 @@ module request_queue
             input_hit = bank_open[input_bank] & (bank_row[input_bank] == input_row);
         end
     end
+
     assign input_data_ready = !input_write | (data_done_valid & (data_done_slot == input_slot));
 
     // ------------------------------------------------------------------
     // Age and same-bank matrices
     // ------------------------------------------------------------------
 
-    // Only the upper triangle is stored; older[i][j] means i is older.
+    // Only the upper triangle is stored. Bit older[i][j] is set when entry i
+    // is older than entry j.
     for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_row
         for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_column
             if (i < j) begin : g_stored
@@ -259,8 +261,7 @@ module request_queue
         logic [QUEUE_DEPTH-1:0] younger_same_bank;
         logic [QUEUE_DEPTH-1:0] capping;
 
-        // younger_same_bank[j]: entry j is younger than i and in its bank;
-        // capping[j]: entry j is a full waiting miss older than i in its bank
+        // Younger entries in the bank, full waiting misses older in it
         for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_pair
             assign younger_same_bank[j] = same_bank[i][j] & older[i][j];
             assign capping[j]           = waiting_miss[j] & pass_full[j] & same_bank[i][j] & older[j][i];
@@ -497,14 +498,14 @@ module request_queue
     // Outputs
     // ------------------------------------------------------------------
 
-    assign entry_write = write;
-    assign entry_half  = half;
-    assign entry_bank  = bank;
+    assign entry_write       = write;
+    assign entry_half        = half;
+    assign entry_bank        = bank;
     assign entry_bank_select = bank_select;
-    assign entry_row   = row;
-    assign entry_line  = line;
-    assign entry_slot  = slot;
-    assign entry_older = older;
+    assign entry_row         = row;
+    assign entry_line        = line;
+    assign entry_slot        = slot;
+    assign entry_older       = older;
 
     assign queue_active       = |valid;
     assign queue_clock_enable = !reset_n | noc_req_valid | input_valid | queue_active

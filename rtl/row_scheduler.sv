@@ -97,19 +97,19 @@ module row_scheduler
     logic [ROW_BITS-1:0]  activate_row;
 
     always_comb begin
-        activate_bank   = '0;
-        activate_row    = '0;
+        activate_bank = '0;
+        activate_row  = '0;
         for (int i = 0; i < QUEUE_DEPTH; i++) begin
             if (activate_grant[i]) begin
-                activate_bank   = activate_bank | entry_bank[i];
-                activate_row    = activate_row | entry_row[i];
+                activate_bank = activate_bank | entry_bank[i];
+                activate_row  = activate_row | entry_row[i];
             end
         end
     end
 
     // The run condition arrives late in the cycle, so it gates the picks
     // rather than every candidate.
-    assign activate_issue  = (|eligible_p1) & run;
+    assign activate_issue = (|eligible_p1) & run;
     assign activate_p0    = |eligible_p0;
     assign activate_slot  = !activate_p0;
 
@@ -117,22 +117,22 @@ module row_scheduler
     // Precharge and refresh pick
     // ------------------------------------------------------------------
 
-    logic [BANKS-1:0] recent;
-    logic [BANKS-1:0] precharge_wanted;
-    logic [BANKS-1:0] refresh_due;
-    logic [BANKS-1:0] management_due;
-    logic [BANKS-1:0] close_p0;
-    logic [BANKS-1:0] close_p1;
-    logic [BANKS-1:0] close_pick;
+    logic [BANKS-1:0]     recent;
+    logic [BANKS-1:0]     precharge_wanted;
+    logic [BANKS-1:0]     refresh_due;
+    logic [BANKS-1:0]     management_due;
+    logic [BANKS-1:0]     close_p0;
+    logic [BANKS-1:0]     close_p1;
+    logic [BANKS-1:0]     close_pick;
     logic [BANK_BITS-1:0] close_bank;
-    logic [2:0]       close_command;
-    logic             close_issue;
-    logic             close_slot;
-    logic             precharge_all_issue;
-    logic             close_any;
-    logic             pick_p0;
-    logic             pick_precharge;
-    logic             pick_refresh;
+    logic [2:0]           close_command;
+    logic                 close_issue;
+    logic                 close_slot;
+    logic                 precharge_all_issue;
+    logic                 close_any;
+    logic                 pick_p0;
+    logic                 pick_precharge;
+    logic                 pick_refresh;
 
     // A bank that took any command in the previous cycle waits one cycle,
     // until its state and the queue's hit bits have caught up.
@@ -150,10 +150,10 @@ module row_scheduler
                             & (management_limit | ~bank_has_entry) & ~recent;
 
     for (genvar b = 0; b < BANKS; b++) begin : g_close
-        assign close_p0[b] = ((precharge_wanted[b] & precharge_ready[b][0])
-                           | ((refresh_due[b] | management_due[b]) & refresh_ready[b][0]));
-        assign close_p1[b] = ((precharge_wanted[b] & precharge_ready[b][1])
-                           | ((refresh_due[b] | management_due[b]) & refresh_ready[b][1]));
+        assign close_p0[b] = (precharge_wanted[b] & precharge_ready[b][0])
+                           | ((refresh_due[b] | management_due[b]) & refresh_ready[b][0]);
+        assign close_p1[b] = (precharge_wanted[b] & precharge_ready[b][1])
+                           | ((refresh_due[b] | management_due[b]) & refresh_ready[b][1]);
     end
 
     always_comb begin
@@ -276,8 +276,11 @@ module row_scheduler
         last_close_bank    <= close_bank;
     end
 
-    assign clock_active = (|activate_candidate) | (|bank_has_entry) | (|refresh_owed)
-                        | (|management_wanted) | precharge_all_request
+    // A refresh that is not urgent waits for a closed bank, so an open idle
+    // bank that owes one does not keep the clock running.
+    assign clock_active = (|activate_candidate) | (|bank_has_entry) | (|urgent)
+                        | (|((refresh_owed | management_wanted) & ~bank_open))
+                        | precharge_all_request
                         | dfi_row_valid_p0 | dfi_row_valid_p1
                         | last_activate_valid | last_close_valid | last_precharge_all;
 

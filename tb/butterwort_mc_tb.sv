@@ -144,6 +144,7 @@ module butterwort_mc_tb;
     int                 apb_completed;
     logic [31:0]        apb_read_values [int];
     bit                 apb_aborts [int];
+    int                 apb_last_waits;
     event               apb_kick;
     event               apb_done;
     timing_set_t        active_set;
@@ -166,6 +167,9 @@ module butterwort_mc_tb;
     bit                 late_check;
     int                 late_checks;
     int                 late_peak;
+    bit                 late_precharge;
+    bit                 slot_check_active;
+    row_record_t        idle_slot_suspects [$];
 
     // Requests watched for a bounded wait, by tag until accepted
     int                 watch_tags [int];
@@ -305,7 +309,7 @@ module butterwort_mc_tb;
     // A command for the only candidate of its kind must come within a few nCK of the later of its
     // timing and the request pipeline; parameters held at larger values show up here
     localparam int LATE_PIPELINE_CYCLES = 4;
-    localparam int LATE_SLACK_NCK       = 4;
+    localparam int LATE_SLACK_NCK       = 1;
 
     function automatic void check_one_late(string what, int serial, longint clock, longint earliest);
         longint start;
@@ -356,7 +360,8 @@ module butterwort_mc_tb;
                 && line_bank(model.requests[activate_candidates[0]].line) == sample.row_bank[slot]) begin
                 check_one_late("ACT", activate_candidates[0], clock, dram.earliest_row(COMMAND_ACT, sample.row_bank[slot]));
             end
-            if (sample.row_valid[slot] && sample.row_command[slot] == COMMAND_PRE && precharge_candidates.size() == 1
+            if (late_precharge && sample.row_valid[slot] && sample.row_command[slot] == COMMAND_PRE
+                && precharge_candidates.size() == 1
                 && line_bank(model.requests[precharge_candidates[0]].line) == sample.row_bank[slot]
                 && !bank_hit[sample.row_bank[slot]]) begin
                 check_one_late("PRE", precharge_candidates[0], clock, dram.earliest_row(COMMAND_PRE, sample.row_bank[slot]));
@@ -420,6 +425,20 @@ module butterwort_mc_tb;
         end
     endfunction
 
+    // With every request waiting, slot p0 stays empty only if no waiting activate is legal in it
+    function automatic void check_idle_row_slot();
+        int bank;
+        foreach (model.requests[serial]) begin
+            bank = int'(line_bank(model.requests[serial].line));
+            if (!model.requests[serial].write && model.requests[serial].bursts == 0
+                && model.requests[serial].accept_cycle < cycle - 4 && !dram.bank_open[bank]
+                && !dram.autopre_pending[bank]
+                && dram.row_rules(COMMAND_ACT, bank, line_row(model.requests[serial].line), 2 * cycle) == "") begin
+                idle_slot_suspects.push_back('{cycle, bank, COMMAND_ACT});
+            end
+        end
+    endfunction
+
     function automatic void monitor_dfi(bit reset_now);
         dfi_sample_t       sample;
         column_event_t     column_record;
@@ -470,6 +489,9 @@ module butterwort_mc_tb;
                 end
                 autopre_suspect[sample.row_bank[slot]] = "";
             end
+        end
+        if (slot_check_active && !sample.row_valid[0] && dram.row_log.size() > 0) begin
+            check_idle_row_slot();
         end
         if (late_check && !dram.window && !reset_now) begin
             check_lateness(sample);
@@ -879,6 +901,7 @@ module butterwort_mc_tb;
                 apb_penable = 0;
                 if (!aborted) begin
                     apb_completion(request, value, error);
+                    apb_last_waits = waits;
                 end
             end
             apb_read_values[apb_completed] = value;
@@ -1214,6 +1237,8 @@ module butterwort_mc_tb;
         late_check              = 0;
         late_checks             = 0;
         late_peak               = 0;
+        late_precharge          = 0;
+        slot_check_active       = 0;
         arrival_with_activate   = 0;
         arrival_with_precharge  = 0;
         arrival_with_autopre    = 0;

@@ -240,7 +240,8 @@
         for (int pass = 0; pass < 4; pass++) begin
             program_timing(tight_timing(pass));
             wait_cycles(300);
-            late_check = 1;
+            late_check     = 1;
+            late_precharge = 1;
             for (int bank = 0; bank < BANKS; bank++) begin
                 if (pass == 0) begin
                     noc.read(address_of(bank, 1, 0));
@@ -277,7 +278,8 @@
                     wait_drained();
                 end
             end
-            late_check = 0;
+            late_check     = 0;
+            late_precharge = 0;
         end
         $display("note: %0d commands checked for lateness, at most %0d nCK late", late_checks, late_peak);
 
@@ -485,8 +487,50 @@
     // 6. Full queues
     // ------------------------------------------------------------------
 
+    function automatic void check_activate_order();
+        longint activated [BANKS];
+        bit     delayed [BANKS];
+        int     count;
+        for (int bank = 0; bank < BANKS; bank++) begin
+            activated[bank] = -1;
+            delayed[bank]   = 0;
+        end
+        foreach (dram.row_log[index]) begin
+            if (dram.row_log[index].command == COMMAND_ACT) begin
+                if (activated[dram.row_log[index].bank] < 0) begin
+                    activated[dram.row_log[index].bank] = dram.row_log[index].cycle;
+                end
+            end else if (activated[dram.row_log[index].bank] < 0) begin
+                delayed[dram.row_log[index].bank] = 1;
+            end
+        end
+        count = 0;
+        for (int older = 0; older < 24; older++) begin
+            for (int younger = older + 1; younger < 24; younger++) begin
+                if (!delayed[(7 * older + 3) % 32] && !delayed[(7 * younger + 3) % 32]) begin
+                    count++;
+                    if (activated[(7 * younger + 3) % 32] < activated[(7 * older + 3) % 32]) begin
+                        fail($sformatf("ACT to bank %0d in cycle %0d went ahead of the older request's ACT to bank %0d in cycle %0d",
+                                       (7 * younger + 3) % 32, activated[(7 * younger + 3) % 32], (7 * older + 3) % 32,
+                                       activated[(7 * older + 3) % 32]));
+                    end
+                end
+            end
+        end
+        $display("note: %0d pairs of activates compared for age order", count);
+        foreach (idle_slot_suspects[index]) begin
+            if (!delayed[idle_slot_suspects[index].bank] && activated[idle_slot_suspects[index].bank] > idle_slot_suspects[index].cycle) begin
+                fail($sformatf("slot p0 of cycle %0d carried no row command although the waiting ACT to bank %0d was legal there (issued in cycle %0d)",
+                               idle_slot_suspects[index].cycle, idle_slot_suspects[index].bank,
+                               activated[idle_slot_suspects[index].bank]));
+            end
+        end
+    endfunction
+
+
     task automatic test_queues();
         timing_set_t set;
+        timing_set_t spread;
         int          count;
 
         set = fast_timing();
@@ -545,6 +589,30 @@
             noc.read(address_of(6 + 8 * (line % 2), 80 + line % 20, line % 16));
         end
         wait_drained();
+
+        // Activates follow request age once the schedulers are enabled with every request waiting.
+        // A bank that first needs a precharge, refresh or RFM is left out of the comparison.
+        spread      = set;
+        spread.rrd  = 0;
+        spread.faw  = 0;
+        program_timing(spread);
+        set_enable(0);
+        wait_cycles(40);
+        dram.hold = 1;
+        for (int index = 0; index < 24; index++) begin
+            noc.read(address_of((7 * index + 3) % 32, 60 + index, index % 16));
+        end
+        wait_cycles(80);
+        dram.row_log.delete();
+        idle_slot_suspects.delete();
+        dram.row_logging  = 1;
+        slot_check_active = 1;
+        set_enable(1);
+        wait_drained();
+        dram.row_logging  = 0;
+        slot_check_active = 0;
+        check_activate_order();
+        program_timing(set);
 
         // Write acknowledge FIFO full
         noc.acknowledge_block = 1;
@@ -878,6 +946,24 @@
             apb_read(ADDRESS_CTRL, value);
             apb_read(12'(PARAMETER_BASE + 4 * 16), value);
             update_maybe_pending = 0;
+            set_enable(1);
+            short_traffic();
+            program_timing(old_set);
+        end
+
+        // An APB reset right after an update write without wait states cuts the transfer before any
+        // commit, so the old set stays; with a wait state the request may have crossed already
+        for (int round = 0; round < 3; round++) begin
+            write_parameters(new_set);
+            update_maybe_pending = 1;
+            apb_write(ADDRESS_CTRL, 32'd3);
+            #(clock_period * 0.8 * round);
+            apb_reset_pulse(minimum_reset_ns());
+            if (apb_last_waits > 0) begin
+                dram.open_window(new_set, cycle);
+            end
+            update_maybe_pending = 0;
+            wait_cycles(40);
             set_enable(1);
             short_traffic();
             program_timing(old_set);

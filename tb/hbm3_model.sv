@@ -79,6 +79,12 @@ package hbm3_model_pkg;
     } refresh_record_t;
 
     typedef struct {
+        longint cycle;
+        int     bank;
+        int     command;
+    } row_record_t;
+
+    typedef struct {
         longint       due;
         logic [23:0]  key;
         int           index;
@@ -194,6 +200,8 @@ package hbm3_model_pkg;
         longint         last_write_cycle;
         longint         last_refresh_cycle;
         bit             refresh_logging;
+        bit             row_logging;
+        row_record_t    row_log [$];
         refresh_record_t refresh_log [$];
 
         function new(int latency);
@@ -209,6 +217,7 @@ package hbm3_model_pkg;
             last_write_cycle    = -1;
             last_refresh_cycle  = -1;
             refresh_logging     = 0;
+            row_logging         = 0;
             in_reset           = 1;
             precharge_all_due  = 1;
             release_cycle      = 0;
@@ -615,6 +624,9 @@ package hbm3_model_pkg;
         function automatic void row_commit(int command, int bank, logic [13:0] address, longint clock, longint cycle);
             stamp_t stamp;
             stamp = '{clock, current};
+            if (row_logging) begin
+                row_log.push_back('{cycle, bank, command});
+            end
             case (command)
                 COMMAND_ACT: begin
                     settle_bank(bank, clock);
@@ -631,6 +643,7 @@ package hbm3_model_pkg;
                     dram_raa_high[bank]++;
                     activate_total[bank]++;
                     last_activate_cycle = cycle;
+
                     raa_peak[bank] = maximum(raa_peak[bank], dram_raa_low[bank]);
                 end
                 COMMAND_PRE: begin
