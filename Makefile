@@ -20,7 +20,7 @@ ci:
 	$(MAKE) -j2 ci-signoff ci-flow
 	$(MAKE) ci-early check-floorplan
 
-ci-signoff:
+ci-signoff: kit
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff-ci
 
 ci-early: ci-flow

@@ -25,6 +25,7 @@ proc fail {message} {
 
 # The project's own SDC is read, not the flow's rewritten copy, so that a name matching nothing
 # shows as an STA warning in this log.
+puts "CI CONSTRAINTS"
 read_sdc $::env(PROJECT_ROOT)/constraints/butterwort_mc_$::env(CHECK_MODE).sdc
 estimate_parasitics -placement
 

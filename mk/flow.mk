@@ -81,6 +81,7 @@ place: global-place
 
 # CI stops at global placement. It fails on an unconstrained endpoint, an SDC name that matches
 # nothing, an illegal macro or an unconnected supply.
+# Warnings that reading the kit's Liberty prints come before the constraints and are not counted.
 ci-flow: global-place
 	@for mode in func shift; do \
 	    CHECK_MODE=$$mode CHECK_ODB=$(PLACED_ODB) \
@@ -90,7 +91,8 @@ ci-flow: global-place
 	@status=0; \
 	for mode in func shift; do \
 	    log=$(FLOW_LOGS)/ci_checks_$$mode.log; \
-	    if grep -E "\[(WARNING|ERROR) STA-[0-9]+\]" $$log; then status=1; fi; \
+	    if sed -n "/^CI CONSTRAINTS/,\$$p" $$log | grep -E "\[(WARNING|ERROR) STA-[0-9]+\]"; then status=1; fi; \
+	    grep -q "^CI CONSTRAINTS" $$log || { echo "ci_checks $$mode read no constraints: $$log"; status=1; }; \
 	    if grep -E "^CI FAIL" $$log; then status=1; fi; \
 	    if ! grep -q "^CI PASS" $$log; then echo "ci_checks $$mode did not finish: $$log"; status=1; fi; \
 	done; \
