@@ -15,10 +15,14 @@ include $(wildcard mk/*.mk)
 # Continuous integration
 # ----------------------------------------------------------------------
 
-# The bench and mutants run beside the flow, so the two share the cores.
+# The bench and mutants run beside the flow, so the two share the cores. CI places in a variant
+# of its own without timing-driven placement, whose repair takes 20 to 40 minutes at this size
+# and decides nothing that CI checks; the flow's own runs keep it.
+CI_FLOW = FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0
+
 ci:
-	$(MAKE) -j2 ci-signoff ci-flow
-	$(MAKE) ci-early check-floorplan
+	$(MAKE) -j2 $(CI_FLOW) ci-signoff ci-flow
+	$(MAKE) $(CI_FLOW) ci-early check-floorplan
 
 ci-signoff: kit
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff-ci
