@@ -18,8 +18,9 @@ PLACED_ODB     = $(FLOW_RESULTS)/3_3_place_gp.odb
 FLOW_DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) SDF*
 
-# Eight threads, pinned so that runs repeat exactly
-FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Eight threads, pinned so that runs repeat exactly. The stages run one at a time even under
+# make -j, since the platform's stage targets do not name each other as prerequisites.
+FLOW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
     NUM_CORES=8 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 

@@ -66,7 +66,9 @@ rumur for the protocol models (Debian package `rumur`, used outside CI).
 The test command, which CI runs, is `make ci`. It runs `signoff run signoff/butterwort_mc.toml
 --only lock,design,bench,mutants`, the flow through global placement with its checks for
 unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies,
-`signoff run --early` on the placed database, and the floorplan and scan check.
+`signoff run --early` on the placed database, and the floorplan and scan check. CI places in a
+flow variant of its own (`ci`) without timing-driven placement, whose repair takes too long for
+CI at this size; the flow's own runs keep it.
 
 Other targets: `make kit`, `make synth`, `make floorplan`, `make global-place`, `make place`,
 `make sim`, `make sim-icarus-reset`, `make model`, `make model-faults`, `make check-floorplan`,
