@@ -17,7 +17,14 @@ Run           Stage reached       WNS (ps)         TNS (ns)  Hold (ps)    Ovfl  
 ============  ==================  ===============  ========  ===========  ====  ========  =====  ========
 synth-1       synthesis           n/a              n/a       n/a          n/a   n/a       90048  13316
 trial-1       global placement    -510             -1227     not judged   12%   not run   90048  13398
+ci-1          global placement    not timed        n/a       not judged   n/a   not run   86607  13000
 ============  ==================  ===============  ========  ===========  ====  ========  =====  ========
+
+Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
+in the flow variant ``ci`` without timing-driven placement. It took 27 minutes and passed
+its checks (ci-flow, the early sign-off run and the floorplan and scan check); its chains held
+8 x 1,309 to 1,310 and 1 x 208 flops, 10,684 in all. Its cell count comes from the control RTL of
+that commit, which differs from trial-1's. Area is rounded as the synthesis report prints it.
 
 Records:
 
