@@ -6,6 +6,9 @@ SIM_DIR     := build/sim
 SIM_PERIOD  := 1.25
 SIM_THREADS := 4
 
+# Plusargs added to every run, for example +verilator+rand+reset+2 +verilator+seed+5 for a random start
+SIM_INIT    :=
+
 SIM_RTL    := rtl/butterwort_pkg.sv $(filter-out rtl/butterwort_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv models/asap7_icg.sv
 SIM_BENCH  := model/butterwort_mc_model.sv tb/bench_util_pkg.sv tb/hbm3_model.sv tb/noc_agent.sv \
@@ -38,7 +41,7 @@ sim: $(SIM_DIR)/obj/bench
 	for run in $(SIM_RUNS); do \
 	    plusargs="+$$(echo $$run | sed 's/,/ +/g')"; \
 	    log=$(SIM_DIR)/run.$$run.log; \
-	    $(SIM_DIR)/obj/bench +verilator+seed+1 $$plusargs +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	    $(SIM_DIR)/obj/bench +verilator+seed+1 $(SIM_INIT) $$plusargs +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	    verdict=$$(grep -E "^(BENCH PASS|BENCH FAIL)" $$log | tail -1); \
 	    printf "%-24s %s\n" "$$run" "$${verdict:-no verdict}"; \
 	    [ "$$verdict" = "BENCH PASS" ] || { failed=1; grep -m1 "^ERROR" $$log; }; \

@@ -20,8 +20,10 @@ module butterwort_mc_tb;
     logic         clk;
     logic         pclk;
 
-    logic         rst_n;
-    logic         presetn;
+    // Both resets start high, so the low level driven at time 0 is a falling edge that clears the
+    // reset synchronizers whatever their power-up state
+    logic         rst_n   = 1'b1;
+    logic         presetn = 1'b1;
     logic         scan_en;
     logic         test_mode;
     logic [8:0]   scan_in;
@@ -793,7 +795,10 @@ module butterwort_mc_tb;
         end
         monitor_acknowledge(reset_now);
         monitor_response(reset_now);
-        monitor_dfi(reset_now);
+        // The DFI flops reset synchronously, so at the first edge they still hold their power-up values
+        if (cycle > 0) begin
+            monitor_dfi(reset_now);
+        end
         monitor_requests(reset_now);
         monitor_timeouts();
         monitor_core_reset(reset_now);
