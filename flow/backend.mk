@@ -8,6 +8,7 @@
 
 export MIN_CLK_ROUTING_LAYER = M5
 export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_layers.tcl
 
 # ----------------------------------------------------------------------
 # Clock tree
@@ -18,17 +19,25 @@ export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE       = 16
 export CTS_CLUSTER_DIAMETER   = 30
-export CTS_BUF_DISTANCE       = 60
+export CTS_BUF_DISTANCE       = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export FLOW_SDC               = $(SDC_FILE)
 export CTS_SETUP_ITERATIONS   = 0
-export CTS_HOLD_REPAIR        ?= 1
+
+# Hold is not repaired at the tree for now. Its misses come from the 100 ps spread between the
+# gated subtrees, and in cts-6 the repair stalled at -33 ns TNS after 4,500 buffers. The spread
+# is the fix, after which hold repair returns here (CTS_HOLD_REPAIR=1).
+export CTS_HOLD_REPAIR        ?= 0
 
 # ----------------------------------------------------------------------
 # Routing and finishing
 # ----------------------------------------------------------------------
 
 export SKIP_REPORT_METRICS    = 1
+
+# Repair after global routing includes setup repair, which costs seconds a move at this size
+# (cts-1), so it is left out until the tree is balanced and few endpoints fail.
+export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 40

@@ -82,9 +82,11 @@ export BUMP_PITCH         = 40.0
 # Placement
 # ----------------------------------------------------------------------
 
-# Cells take about 52% of the area left beside the macros and their halos; repair adds 10 to
-# 20%, so the placer spreads to 65% and leaves room for buffers without a legalization jump.
-export PLACE_DENSITY          = 0.65
+# Cells take about 52% of the area left beside the macros and their halos. At a density of 0.65
+# the control block in the north packed to over 90% routing use in 1,659 gcells (grt-1) and
+# detailed routing stalled there (route-1), so the placer now spreads to 0.60, close to the
+# mean, and leaves the hot spot less to pack.
+export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100

@@ -11,6 +11,53 @@ proc center {box} {
 }
 
 # ----------------------------------------------------------------------
+# Clock gate drivers
+# ----------------------------------------------------------------------
+
+# The tree builder places each clock gate beside its own delay buffers, up to 90 um from the
+# registers it gates, and leaves the gate's small driver to run that wire (179 ps clock
+# transitions in cts-1). A gate with a load farther than 25 um gets a BUFx12f beside it.
+set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set reach         [expr {round(25.0 * $dbu)}]
+set drivers       0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    lassign [center [$inst getBBox]] gate_x gate_y
+    set far 0
+    foreach load [$gated getITerms] {
+        if {[$load getInst] eq $inst} {
+            continue
+        }
+        lassign [center [$load getBBox]] x y
+        if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
+            set far 1
+            break
+        }
+    }
+    if {!$far} {
+        continue
+    }
+    regsub -all {[^A-Za-z0-9_]} "[$inst getName]_drive" "_" name
+    set buffer [odb::dbInst_create $block $driver_master $name]
+    set net    [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm GCLK] disconnect
+    [$inst findITerm GCLK] connect $net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $gated
+    $buffer setLocation [expr {[[$inst getBBox] xMax]}] [[$inst getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    incr drivers
+}
+puts "Clock gate drivers: $drivers"
+
+# ----------------------------------------------------------------------
 # Macro clock buffers
 # ----------------------------------------------------------------------
 

@@ -24,6 +24,9 @@ FLOW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
     NUM_CORES=8 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 
+# Routing runs alone on the machine and takes fourteen threads, also pinned.
+FLOW_ORFS_ROUTE = $(subst NUM_CORES=8,NUM_CORES=14,$(FLOW_ORFS))
+
 # ----------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------
@@ -40,7 +43,7 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/floorplan.tcl flow/scan_replace.tcl
 GLOBAL_INPUTS    = $(FLOW_STAMPS)/floorplan flow/scan_stitch.tcl
 PLACE_INPUTS     = $(FLOW_STAMPS)/global_place
 CTS_INPUTS       = $(FLOW_STAMPS)/place flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl
-GRT_INPUTS       = $(FLOW_STAMPS)/cts flow/backend.mk flow/fastroute.tcl
+GRT_INPUTS       = $(FLOW_STAMPS)/cts flow/backend.mk flow/fastroute.tcl flow/grt_layers.tcl
 ROUTE_INPUTS     = $(FLOW_STAMPS)/grt flow/backend.mk
 FINAL_INPUTS     = $(FLOW_STAMPS)/route flow/backend.mk
 
@@ -85,10 +88,10 @@ cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(FLOW_ORFS) clean_cts && $(FLOW_ORFS) do-cts)
 
 grt: cts
-	$(call run_stage,grt,$(GRT_INPUTS),rm -f $(FLOW_RESULTS)/5_* && $(FLOW_ORFS) do-5_1_grt)
+	$(call run_stage,grt,$(GRT_INPUTS),rm -f $(FLOW_RESULTS)/5_* && $(FLOW_ORFS_ROUTE) do-5_1_grt)
 
 route: grt
-	$(call run_stage,route,$(ROUTE_INPUTS),$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call run_stage,route,$(ROUTE_INPUTS),$(FLOW_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Final report, fill and GDS
 final: route
