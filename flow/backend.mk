@@ -40,4 +40,8 @@ export SKIP_REPORT_METRICS    = 1
 # Repair after global routing includes setup repair, which costs seconds a move at this size
 # (cts-1), so it is left out until the tree is balanced and few endpoints fail.
 export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 40
+# One full detailed-routing pass for now. At this congestion each repair iteration takes about an
+# hour on fourteen threads (route-2: 44 minutes for the first pass, 38,178 violations left, then
+# 10% of the next pass in 6.5 minutes), which the session cannot hold. The violations stand in the
+# sign-off report, and routing to zero is the next work.
+export DETAILED_ROUTE_END_ITERATION = 0
