@@ -396,18 +396,29 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+set paths      [odb::dbWirePathItr]
+set path       [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
     }
-    foreach shape [[$net getWire] getShapes] {
-        if {[$shape isVia]} {
-            continue
+    set high 0
+    $paths begin [$net getWire]
+    while {!$high && [$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                continue
+            }
+            if {[[$shape getTechLayer] getRoutingLevel] > $top_signal} {
+                set high 1
+                break
+            }
         }
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_signal} {
-            lappend high_signal [$net getName]
-            break
-        }
+    }
+    if {$high} {
+        lappend high_signal [$net getName]
     }
 }
 check signal_layers [expr {![llength $high_signal]}] \
