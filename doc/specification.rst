@@ -429,6 +429,21 @@ the site grid (0.054 um) and the row height (0.27 um) the core is 108.0 um wide 
 (600 rows) tall, 17,496 um2 at 54.2%. The outline is recomputed from the first synthesis and
 frozen at RTL freeze.
 
+The flow derives the outline from the synthesized netlist in the same way, with every flop
+counted at the scan flop's area. The netlist of the frozen RTL (82,581 cells, 12,622 um2 of
+cells and macros) gives the outline in the following table, which is frozen with the RTL and
+joins the limits as a goal (run place-6).
+
+==========  ===========  ===========  ==========
+Outline     Width (um)   Height (um)  Area (um2)
+==========  ===========  ===========  ==========
+Die         133.056      196.560      26,153.5
+Core        128.736      192.240      24,748.2
+==========  ===========  ===========  ==========
+
+The core margin is 2.16 um on every side, and the starting utilization is 54.29% at an aspect
+of 1.49.
+
 15.2 Floorplan
 --------------
 
@@ -623,6 +638,9 @@ The workload run prints ``FIGURE read_cycles_per_line`` and ``FIGURE write_cycle
 with the window times for power, and the latency run prints ``FIGURE hit_latency_cycles`` and
 ``FIGURE read_latency_cycles``. Every reset run applies its reset at the minimum length of
 section 12.2 and offers an access in the first cycle after the reset ends.
+
+The RTL is frozen at commit ``d24c461``. A later change to ``rtl/`` needs a reason from a
+report, a review or a failing test, named in its commit.
 
 The installed ``signoff`` command is the sign-off, with one configuration for the one level.
 The level is flat, with no hardened partition, so sign-off's timing already covers every path

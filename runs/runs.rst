@@ -11,24 +11,32 @@ The following table lists every flow run that decided something. Slack is at the
 with the aged derate (1.113 late) and 38 ps of setup uncertainty, in ps, with ideal clocks up to
 placement and the built tree after it. Overflow is the placer's routing estimate at global
 placement (share of tiles), or the global router's. Area is the synthesized cell area including
-the nine macros. No run has finished detailed routing. The DRC figure of route-1 is the
-router's count after its first pass, where the run was stopped.
+the nine macros. The DRC figure of route-1 and route-2 is the router's count after its first
+pass, where the run was stopped. route-3's row holds sign-off's figures (run signoff-1, SS,
+extracted parasitics): its DRC column is the routing check's marker count, and its cells and
+area are the placed standard cells after the tree.
 
-============  ===================  ===============  ========  ===========  ====  ========  =====  ========
-Run           Stage reached        WNS (ps)         TNS (ns)  Hold (ps)    Ovfl  DRC       Cells  Area um2
-============  ===================  ===============  ========  ===========  ====  ========  =====  ========
-synth-1       synthesis            n/a              n/a       n/a          n/a   n/a       90048  13316
-trial-1       global placement     -510             -1227     not judged   12%   not run   90048  13398
-ci-1          global placement     not timed        n/a       not judged   n/a   not run   86607  13000
-place-2       detailed placement   -157             -5.50     not judged   3.6%  not run   82656  12575
-cts-1         clock tree           -249             -33.5     -175         n/a   not run   82656  12575
-grt-1         global routing       not timed        n/a       not judged   0     not run   82656  12575
-route-1       detailed routing     stopped          n/a       n/a          0     55987     82656  12575
-place-3       detailed placement   -209             -8.17     not judged   3.4%  not run   85018  12812
-place-4       detailed placement   -187             -8.19     not judged   3.1%  not run   86055  12929
-place-5       detailed placement   -63              -0.21     not judged   3.0%  not run   82581  12622
-cts-2         clock tree           -176             -5.56     -128         n/a   not run   82581  12622
-============  ===================  ===============  ========  ===========  ====  ========  =====  ========
+============  ===================  ===============  ========  ===========  ====  ========  ======  ========
+Run           Stage reached        WNS (ps)         TNS (ns)  Hold (ps)    Ovfl  DRC       Cells   Area um2
+============  ===================  ===============  ========  ===========  ====  ========  ======  ========
+synth-1       synthesis            n/a              n/a       n/a          n/a   n/a       90048   13316
+trial-1       global placement     -510             -1227     not judged   12%   not run   90048   13398
+ci-1          global placement     not timed        n/a       not judged   n/a   not run   86607   13000
+place-2       detailed placement   -157             -5.50     not judged   3.6%  not run   82656   12575
+cts-1         clock tree           -249             -33.5     -175         n/a   not run   82656   12575
+grt-1         global routing       not timed        n/a       not judged   0     not run   82656   12575
+route-1       detailed routing     stopped          n/a       n/a          0     55987     82656   12575
+place-3       detailed placement   -209             -8.17     not judged   3.4%  not run   85018   12812
+place-4       detailed placement   -187             -8.19     not judged   3.1%  not run   86055   12929
+place-5       detailed placement   -63              -0.21     not judged   3.0%  not run   82581   12622
+cts-2         clock tree           -176             -5.56     -128         n/a   not run   82581   12622
+place-6       detailed placement   -61              -0.97     not judged   2.9%  not run   82581   12622
+cts-6         clock tree, stopped  n/a              n/a       -124         n/a   not run   82581   12622
+cts-7         clock tree           -168             -9.82     -130         n/a   not run   82581   12622
+grt-2         global routing       not timed        n/a       not judged   0     not run   82581   12622
+route-2       detailed routing     stopped          n/a       n/a          0     38178     82581   12622
+route-3       GDS, sign-off        -251             -35.9     -156         0     28469     101278  13449
+============  ===================  ===============  ========  ===========  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
 in the flow variant ``ci`` without timing-driven placement. It took 27 minutes and passed
@@ -45,3 +53,5 @@ Records:
 * trial-1: the first full-size placement, in trial-1.rst.
 * place-2 to place-5: the loop work at depth 24, in place-2.rst.
 * cts-1, cts-2, grt-1 and route-1: the first clock trees and routing, in route-1.rst.
+* place-6 to route-3, with the tree trials cts-3 to cts-5 and hold-1: the first GDS, in
+  route-2.rst.
