@@ -3,14 +3,6 @@
 # ----------------------------------------------------------------------
 
 # ----------------------------------------------------------------------
-# Routing layers
-# ----------------------------------------------------------------------
-
-export MIN_CLK_ROUTING_LAYER = M5
-export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_layers.tcl
-
-# ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
 
@@ -47,23 +39,21 @@ export CTS_HOLD_REPAIR        ?= 1
 # after global routing and on the routed block take the rest.
 export HOLD_MAX_BUFFER_PERCENT = 2
 
+# The cap does not bound that stall: the repair counts buffers afresh in each pass over the
+# failing endpoints, and -max_iterations does not bound hold either (cts-21 went past 3,500).
+# Paths from input ports, on which it stalled, get delay cells of their own first
+# (flow/port_hold.tcl, at most six rounds), and each hold repair stops after four passes, which
+# took cts-20 to -2.56 ns in about 35 minutes.
+export HOLD_MAX_PASSES         = 4
+export PORT_HOLD_CELL          = HB4xp67_ASAP7_75t_R
+export PORT_HOLD_ROUNDS        = 6
+
 # ----------------------------------------------------------------------
-# Routing and finishing
+# Reports
 # ----------------------------------------------------------------------
 
 export SKIP_REPORT_METRICS    = 1
 
-# Repair after global routing mends slew, capacitance, setup and hold on the routing estimates.
-export SKIP_INCREMENTAL_REPAIR = 0
-# One full detailed-routing pass for now. At this congestion each repair iteration takes about an
-# hour on fourteen threads (route-2: 44 minutes for the first pass, 38,178 violations left, then
-# 10% of the next pass in 6.5 minutes), which the session cannot hold. The violations stand in the
-# sign-off report, and routing to zero is the next work.
-export DETAILED_ROUTE_END_ITERATION = 0
-
-# ----------------------------------------------------------------------
-# ECO on the routed block
-# ----------------------------------------------------------------------
-
-# ECO_SKIP_SETUP=1 leaves setup repair out of the ECO, for a round that mends hold and slew only.
-export ECO_SKIP_SETUP ?= 0
+# Routing and finishing settings are kept apart, so that changing them does not count as a new
+# input of the tree stage.
+include $(FLOW_DIR)/route.mk

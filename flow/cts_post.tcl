@@ -166,8 +166,11 @@ if {$::env(CTS_SETUP_ITERATIONS) > 0} {
 }
 # A repair that reaches the buffer cap stops with RSZ-0060, which is an error, and the flow goes
 # on from where it stopped.
+source $::env(PROJECT_ROOT)/flow/port_hold.tcl
 if {$::env(CTS_HOLD_REPAIR)} {
-    if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)} message]} {
+    pad_port_hold cts -placement
+    if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) \
+                    -max_passes $::env(HOLD_MAX_PASSES)} message]} {
         puts "Hold repair stopped: $message"
     }
 }

@@ -65,7 +65,10 @@ if {!$::env(ECO_SKIP_SETUP)} {
     repair_timing_helper -setup
     set ::sta_crpr_enabled 1
 }
-if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)} message]} {
+source $::env(PROJECT_ROOT)/flow/port_hold.tcl
+pad_port_hold eco ""
+if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) \
+                -max_passes $::env(HOLD_MAX_PASSES)} message]} {
     puts "Hold repair stopped: $message"
 }
 

@@ -28,13 +28,16 @@ foreach net [[ord::get_db_block] getNets] {
 
 # Repair after global routing runs setup and hold in one call. Setup is repaired without
 # reconvergence pessimism removal, which costs seconds a move at this size, and hold with it.
+source $::env(PROJECT_ROOT)/flow/port_hold.tcl
 if {[info procs repair_timing_both] eq ""} {
     rename repair_timing_helper repair_timing_both
     proc repair_timing_helper {args} {
         set ::sta_crpr_enabled 0
         repair_timing_both -setup {*}$args
         set ::sta_crpr_enabled 1
-        if {[catch {repair_timing_both -hold -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) {*}$args} message]} {
+        pad_port_hold grt -global_routing
+        if {[catch {repair_timing_both -hold -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) \
+                        -max_passes $::env(HOLD_MAX_PASSES) {*}$args} message]} {
             puts "Hold repair stopped: $message"
         }
     }

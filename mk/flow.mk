@@ -49,11 +49,12 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/place.mk flow/floorplan.tcl flow/sc
 GLOBAL_INPUTS    = $(FLOW_STAMPS)/floorplan flow/scan_stitch.tcl
 PLACE_INPUTS     = $(FLOW_STAMPS)/global_place
 CTS_INPUTS       = $(FLOW_STAMPS)/place flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl \
-                   flow/clock_balance.tcl
-GRT_INPUTS       = $(FLOW_STAMPS)/cts flow/backend.mk flow/fastroute.tcl flow/grt_layers.tcl
-ROUTE_INPUTS     = $(FLOW_STAMPS)/grt flow/backend.mk
-ECO_INPUTS       = $(FLOW_STAMPS)/route flow/backend.mk flow/eco.tcl
-FINAL_INPUTS     = $(FLOW_STAMPS)/eco flow/backend.mk
+                   flow/clock_balance.tcl flow/port_hold.tcl
+GRT_INPUTS       = $(FLOW_STAMPS)/cts flow/route.mk flow/fastroute.tcl flow/grt_layers.tcl \
+                   flow/port_hold.tcl
+ROUTE_INPUTS     = $(FLOW_STAMPS)/grt flow/route.mk
+ECO_INPUTS       = $(FLOW_STAMPS)/route flow/route.mk flow/eco.tcl flow/port_hold.tcl
+FINAL_INPUTS     = $(FLOW_STAMPS)/eco flow/route.mk
 
 # stage name, input files, commands; the cell list given to the platform counts as an input
 define run_stage

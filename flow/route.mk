@@ -1,0 +1,29 @@
+# ----------------------------------------------------------------------
+# route.mk                  global and detailed routing, ECO settings
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------
+
+export MIN_CLK_ROUTING_LAYER = M5
+export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_layers.tcl
+
+# ----------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------
+
+# Repair after global routing mends slew, capacitance, setup and hold on the routing estimates.
+export SKIP_INCREMENTAL_REPAIR = 0
+# Detailed routing runs its repair iterations to the end. Route-2 left 38,178 violations after
+# the first pass (44 minutes on fourteen threads) before the wider global-route adjustments of
+# grt-3, which route-4 is the first to take through detailed routing.
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# ----------------------------------------------------------------------
+# ECO on the routed block
+# ----------------------------------------------------------------------
+
+# ECO_SKIP_SETUP=1 leaves setup repair out of the ECO, for a round that mends hold and slew only.
+export ECO_SKIP_SETUP ?= 0
