@@ -190,10 +190,10 @@ module bank_state
         end
     end
 
+    // The row holds through logic rather than an enable. As an enable of fourteen flops it
+    // would get a second gate under the bank gate.
     always_ff @(posedge clk) begin
-        if (activate) begin
-            bank_row <= activate_row;
-        end
+        bank_row <= ({ROW_BITS{activate}} & activate_row) | ({ROW_BITS{!activate}} & bank_row);
     end
 
     // ------------------------------------------------------------------

@@ -113,7 +113,6 @@ module butterwort_mc
     logic                                    precharge_all_request;
 
     logic                                    queue_input_clk;
-    logic                                    queue_clk;
     logic                                    row_clk;
     logic                                    column_clk;
     logic                                    startup_clk;
@@ -145,7 +144,6 @@ module butterwort_mc
     logic [BANKS-1:0]                        bank_waiting;
     logic [BANKS-1:0]                        bank_protected;
     logic                                    queue_input_enable;
-    logic                                    queue_enable;
     logic                                    queue_active;
 
     logic [BANKS-1:0]                        bank_open;
@@ -209,7 +207,7 @@ module butterwort_mc
     );
 
     // ------------------------------------------------------------------
-    // Unit clock gates
+    // Clock gates
     // ------------------------------------------------------------------
 
     clock_gate #(.DRIVE(4)) u_queue_input_gate (
@@ -217,13 +215,6 @@ module butterwort_mc
         .enable      (queue_input_enable),
         .test_enable (scan_en),
         .gated_clk   (queue_input_clk)
-    );
-
-    clock_gate #(.DRIVE(8)) u_queue_gate (
-        .clk         (clk),
-        .enable      (queue_enable),
-        .test_enable (scan_en),
-        .gated_clk   (queue_clk)
     );
 
     clock_gate #(.DRIVE(4)) u_row_gate (
@@ -304,7 +295,7 @@ module butterwort_mc
 
     request_queue #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_request_queue (
         .clk_input                (queue_input_clk),
-        .clk_queue                (queue_clk),
+        .clk_queue                (clk),
         .reset_n                  (core_reset_n),
         .noc_req_valid            (noc_req_valid),
         .noc_req_write            (noc_req_write),
@@ -352,7 +343,6 @@ module butterwort_mc
         .bank_waiting             (bank_waiting),
         .bank_protected           (bank_protected),
         .input_clock_enable       (queue_input_enable),
-        .queue_clock_enable       (queue_enable),
         .queue_active             (queue_active)
     );
 

@@ -102,6 +102,10 @@ module read_buffer (
                        | noc_rsp_valid
                        | stray_read;
 
+    // The unit gate is the only gate of the registers that have no enable of their own or one
+    // too small for synthesis to gate, and of the register files, whose view charges clock
+    // energy at every edge whatever their enables. Registers with a larger enable run on clk
+    // and get a gate of their own.
     clock_gate #(.DRIVE(8)) u_unit_gate (
         .clk         (clk),
         .enable      (unit_enable),
@@ -154,7 +158,7 @@ module read_buffer (
         end
     end
 
-    always_ff @(posedge unit_clk) begin
+    always_ff @(posedge clk) begin
         if (alloc) begin
             tag_table[alloc_slot] <= alloc_tag;
         end
@@ -167,9 +171,15 @@ module read_buffer (
     assign order_empty = order_count == 8'd0;
     assign order_pop   = dfi_rddata_valid & ~order_empty;
 
-    always_ff @(posedge unit_clk) begin
+    // The entries load as logic under the issue valid rather than with an enable each, because
+    // seven flops are below the smallest group that synthesis gates. This also takes them off
+    // the unit gate, whose enable arrives late from the ports.
+    always_ff @(posedge clk) begin
         if (issue_valid) begin
-            order_entry[order_write_pointer] <= {issue_slot, issue_burst};
+            for (int k = 0; k < ORDER_DEPTH; k++) begin
+                order_entry[k] <= ({7{order_write_pointer == 7'(k)}} & {issue_slot, issue_burst})
+                                | ({7{order_write_pointer != 7'(k)}} & order_entry[k]);
+            end
         end
     end
 
@@ -259,7 +269,7 @@ module read_buffer (
         end
     end
 
-    always_ff @(posedge unit_clk) begin
+    always_ff @(posedge clk) begin
         if (read_advance) begin
             read_slot <= head_line;
             read_beat <= head_beat;
@@ -267,7 +277,7 @@ module read_buffer (
         end
     end
 
-    always_ff @(posedge unit_clk) begin
+    always_ff @(posedge clk) begin
         if (read_fire) begin
             held_tag  <= read_tag;
             held_last <= read_beat;

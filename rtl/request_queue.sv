@@ -74,9 +74,10 @@ module request_queue
 
     // Clock enables
     output logic                                    input_clock_enable,
-    output logic                                    queue_clock_enable,
     output logic                                    queue_active
 );
+
+    logic queue_enable;
 
     // ------------------------------------------------------------------
     // Input register (Q0)
@@ -218,13 +219,15 @@ module request_queue
                 logic older_bit;
                 logic same_bank_bit;
 
+                // Each pair is written as logic under the input valid, not with an enable of
+                // its own, because two flops are below the smallest group that synthesis gates
+                // and the pair would otherwise run on the free clock.
                 always_ff @(posedge clk_queue) begin
-                    if (write_now[j]) begin
-                        older_bit     <= 1'b1;
-                        same_bank_bit <= bank_match_input[i];
-                    end else if (write_now[i]) begin
-                        older_bit     <= 1'b0;
-                        same_bank_bit <= bank_match_input[j];
+                    if (input_valid) begin
+                        older_bit     <= write_now[j] | (older_bit & !write_now[i]);
+                        same_bank_bit <= (write_now[j] & bank_match_input[i])
+                                       | (write_now[i] & bank_match_input[j])
+                                       | (!write_now[j] & !write_now[i] & same_bank_bit);
                     end
                 end
 
@@ -324,10 +327,12 @@ module request_queue
     logic [BANKS-1:0]       started_bank;
 
     always_ff @(posedge clk_queue) begin
-        if (!reset_n) begin
-            started <= '0;
-        end else begin
-            started <= line_start;
+        if (queue_enable) begin
+            if (!reset_n) begin
+                started <= '0;
+            end else begin
+                started <= line_start;
+            end
         end
     end
 
@@ -341,13 +346,14 @@ module request_queue
         assign counted      = waited & !cleared & (|(started & younger_same_bank_of[i]));
         assign pass_full[i] = pass_count[i][3] | ((pass_count[i] == 4'd7) & counted);
 
+        // The counts hold through an add of zero rather than an enable, for the same reason
+        // as the age matrix.
         always_ff @(posedge clk_queue) begin
-            waited  <= waiting_miss[i];
-            cleared <= !reset_n | write_now[i];
-            if (!reset_n | write_now[i]) begin
-                pass_count[i] <= '0;
-            end else if (counted & !pass_count[i][3]) begin
-                pass_count[i] <= pass_count[i] + 4'd1;
+            if (queue_enable) begin
+                waited        <= waiting_miss[i];
+                cleared       <= !reset_n | write_now[i];
+                pass_count[i] <= (!reset_n | write_now[i]) ? 4'd0
+                               : pass_count[i] + 4'(counted & !pass_count[i][3]);
             end
         end
     end
@@ -378,11 +384,9 @@ module request_queue
         assign urgent_full[b]      = urgent_at_cap[b] | (urgent_below_cap[b] & started_bank[b]);
 
         always_ff @(posedge clk_queue) begin
-            cleared <= clear;
-            if (clear) begin
-                urgent_count[b] <= '0;
-            end else if (counted & !urgent_count[b][3]) begin
-                urgent_count[b] <= urgent_count[b] + 4'd1;
+            if (queue_enable) begin
+                cleared         <= clear;
+                urgent_count[b] <= clear ? 4'd0 : urgent_count[b] + 4'(counted & !urgent_count[b][3]);
             end
         end
     end
@@ -414,15 +418,19 @@ module request_queue
     end
 
     always_ff @(posedge clk_queue) begin
-        if (!reset_n) begin
-            retire_valid <= 1'b0;
-        end else begin
-            retire_valid <= |(column_grant & half);
+        if (queue_enable) begin
+            if (!reset_n) begin
+                retire_valid <= 1'b0;
+            end else begin
+                retire_valid <= |(column_grant & half);
+            end
         end
     end
 
     always_ff @(posedge clk_queue) begin
-        retire_index <= retire_index_next;
+        if (queue_enable) begin
+            retire_index <= retire_index_next;
+        end
     end
 
     // ------------------------------------------------------------------
@@ -473,49 +481,40 @@ module request_queue
             end
         end
 
-        // Flags
+        // Flags. Each one holds through its own logic rather than an enable, so that the
+        // flags stay under the queue's gate.
         always_ff @(posedge clk_queue) begin
-            if (!reset_n) begin
-                valid[i]      <= 1'b0;
-                hit[i]        <= 1'b0;
-                half[i]       <= 1'b0;
-                data_ready[i] <= 1'b0;
-                dependent[i]  <= 1'b0;
-                held_back[i]  <= 1'b0;
-                tail[i]       <= 1'b0;
-                capped[i]     <= 1'b0;
-            end else if (write_now[i]) begin
-                valid[i]      <= 1'b1;
-                hit[i]        <= input_hit;
-                half[i]       <= 1'b0;
-                data_ready[i] <= input_data_ready;
-                dependent[i]  <= input_dependent;
-                held_back[i]  <= input_held_back;
-                tail[i]       <= 1'b1;
-                capped[i]     <= input_capped;
-            end else begin
-                if (column_grant[i] & half[i]) begin
-                    valid[i] <= 1'b0;
+            if (queue_enable) begin
+                if (!reset_n) begin
+                    valid[i]      <= 1'b0;
+                    hit[i]        <= 1'b0;
+                    half[i]       <= 1'b0;
+                    data_ready[i] <= 1'b0;
+                    dependent[i]  <= 1'b0;
+                    held_back[i]  <= 1'b0;
+                    tail[i]       <= 1'b0;
+                    capped[i]     <= 1'b0;
+                end else if (write_now[i]) begin
+                    valid[i]      <= 1'b1;
+                    hit[i]        <= input_hit;
+                    half[i]       <= 1'b0;
+                    data_ready[i] <= input_data_ready;
+                    dependent[i]  <= input_dependent;
+                    held_back[i]  <= input_held_back;
+                    tail[i]       <= 1'b1;
+                    capped[i]     <= input_capped;
+                end else begin
+                    valid[i]      <= valid[i] & !(column_grant[i] & half[i]);
+                    hit[i]        <= !close_here
+                                   & (hit[i] | (activate_here & (last_activate_row == row[i])));
+                    half[i]       <= half[i] | column_grant[i];
+                    data_ready[i] <= data_ready[i]
+                                   | (data_done_valid & write[i] & (data_done_slot == slot[i]));
+                    dependent[i]  <= dependent[i] & !(retire_valid & (wait_index[i] == retire_index));
+                    tail[i]       <= tail[i] & !(input_valid & line_match_input[i]);
+                    held_back[i]  <= dependent[i] & holding[wait_index[i]];
+                    capped[i]     <= capped_next[i];
                 end
-                if (close_here) begin
-                    hit[i] <= 1'b0;
-                end else if (activate_here & (last_activate_row == row[i])) begin
-                    hit[i] <= 1'b1;
-                end
-                if (column_grant[i]) begin
-                    half[i] <= 1'b1;
-                end
-                if (data_done_valid & write[i] & (data_done_slot == slot[i])) begin
-                    data_ready[i] <= 1'b1;
-                end
-                if (retire_valid & (wait_index[i] == retire_index)) begin
-                    dependent[i] <= 1'b0;
-                end
-                if (input_valid & line_match_input[i]) begin
-                    tail[i] <= 1'b0;
-                end
-                held_back[i] <= dependent[i] & holding[wait_index[i]];
-                capped[i] <= capped_next[i];
             end
         end
 
@@ -531,30 +530,34 @@ module request_queue
                          | (last_close_valid & (last_close_bank == bank[i]));
 
         always_ff @(posedge clk_queue) begin
-            if (!reset_n) begin
-                recent_command[i]  <= 1'b0;
-                line_start_held[i] <= 1'b0;
-            end else begin
-                recent_command[i]  <= write_now[i] ? |((activate_taken | line_closing) & bank_match_input)
-                                                   : activate_taken[i]
-                                                     | (|((activate_taken | line_closing) & same_bank[i]));
-                line_start_held[i] <= write_now[i] ? |(line_start & bank_match_input)
-                                                   : |(line_start & same_bank[i]);
+            if (queue_enable) begin
+                if (!reset_n) begin
+                    recent_command[i]  <= 1'b0;
+                    line_start_held[i] <= 1'b0;
+                end else begin
+                    recent_command[i]  <= write_now[i] ? |((activate_taken | line_closing) & bank_match_input)
+                                                       : activate_taken[i]
+                                                         | (|((activate_taken | line_closing) & same_bank[i]));
+                    line_start_held[i] <= write_now[i] ? |(line_start & bank_match_input)
+                                                       : |(line_start & same_bank[i]);
+                end
             end
         end
 
         // Copied bank flags, ready for the next cycle. A new entry takes the
         // input request's copy, so every select here is a register.
         always_ff @(posedge clk_queue) begin
-            if (write_now[i]) begin
-                activate_ready[i]      <= input_activate_ready;
-                column_ready[i]        <= input_column_ready;
-                autoprecharge_ready[i] <= input_autoprecharge_ready;
-            end else begin
-                activate_ready[i]      <= activate_allowed_next[bank[i]];
-                column_ready[i]        <= column_ready_next[bank[i]];
-                autoprecharge_ready[i] <= write[i] ? write_autoprecharge_next[bank[i]]
-                                                   : read_autoprecharge_next[bank[i]];
+            if (queue_enable) begin
+                if (write_now[i]) begin
+                    activate_ready[i]      <= input_activate_ready;
+                    column_ready[i]        <= input_column_ready;
+                    autoprecharge_ready[i] <= input_autoprecharge_ready;
+                end else begin
+                    activate_ready[i]      <= activate_allowed_next[bank[i]];
+                    column_ready[i]        <= column_ready_next[bank[i]];
+                    autoprecharge_ready[i] <= write[i] ? write_autoprecharge_next[bank[i]]
+                                                       : read_autoprecharge_next[bank[i]];
+                end
             end
         end
     end
@@ -576,12 +579,14 @@ module request_queue
                                              : (credits_returned >= COUNT_BITS'(1));
 
     always_ff @(posedge clk_queue) begin
-        if (!reset_n) begin
-            credits       <= COUNT_BITS'(QUEUE_DEPTH);
-            request_ready <= 1'b0;
-        end else begin
-            credits       <= credits_returned - COUNT_BITS'(request_accept);
-            request_ready <= entry_available & write_line_available & read_line_available;
+        if (queue_enable) begin
+            if (!reset_n) begin
+                credits       <= COUNT_BITS'(QUEUE_DEPTH);
+                request_ready <= 1'b0;
+            end else begin
+                credits       <= credits_returned - COUNT_BITS'(request_accept);
+                request_ready <= entry_available & write_line_available & read_line_available;
+            end
         end
     end
 
@@ -598,8 +603,8 @@ module request_queue
     assign entry_slot        = slot;
     assign entry_older       = older;
 
-    assign queue_active       = |valid;
-    assign queue_clock_enable = !reset_n | noc_req_valid | input_valid | queue_active
-                              | retire_valid | data_done_valid;
+    assign queue_active = |valid;
+    assign queue_enable = !reset_n | noc_req_valid | input_valid | queue_active
+                        | retire_valid | data_done_valid;
 
 endmodule

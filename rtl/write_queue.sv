@@ -117,6 +117,10 @@ module write_queue (
                        | read_data_valid
                        | dfi_wrdata_en;
 
+    // The unit gate is the only gate of the registers that have no enable of their own or one
+    // too small for synthesis to gate, and of the register files, whose view charges clock
+    // energy at every edge whatever their enables. Registers with a larger enable run on clk
+    // and get a gate of their own.
     clock_gate #(.DRIVE(8)) u_unit_gate (
         .clk         (clk),
         .enable      (unit_enable),
@@ -186,7 +190,7 @@ module write_queue (
     // Lines awaiting data, in request order
     // ------------------------------------------------------------------
 
-    always_ff @(posedge unit_clk) begin
+    always_ff @(posedge clk) begin
         if (alloc) begin
             pending_entry[pending_write_pointer] <= {alloc_tag, alloc_slot};
         end
@@ -243,7 +247,7 @@ module write_queue (
         end
     end
 
-    always_ff @(posedge unit_clk) begin
+    always_ff @(posedge clk) begin
         if (wdata_accept) begin
             stage_beat <= wdata_beat;
             stage_slot <= head_slot;
@@ -291,12 +295,15 @@ module write_queue (
         end
     end
 
-    always_ff @(posedge unit_clk) begin
-        for (int i = 0; i < ACK_DEPTH; i++) begin
-            if (i == 0) begin
-                ack_tag[i] <= (ack_push & ~ack_valid_shifted[i]) ? stage_tag : ack_tag_shifted[i];
-            end else begin
-                ack_tag[i] <= (ack_push & ~ack_valid_shifted[i] & ack_valid_shifted[i - 1]) ? stage_tag : ack_tag_shifted[i];
+    always_ff @(posedge clk) begin
+        if (unit_enable) begin
+            for (int i = 0; i < ACK_DEPTH; i++) begin
+                if (i == 0) begin
+                    ack_tag[i] <= (ack_push & ~ack_valid_shifted[i]) ? stage_tag : ack_tag_shifted[i];
+                end else begin
+                    ack_tag[i] <= (ack_push & ~ack_valid_shifted[i] & ack_valid_shifted[i - 1]) ? stage_tag
+                                                                                              : ack_tag_shifted[i];
+                end
             end
         end
     end
