@@ -268,16 +268,82 @@ uncertainty 8 ps in every mode.
 ================
 
 Idle standard-cell power must stay within 15% of full load while refresh keeps running, and most
-flops must therefore sit behind clock gates. Every gate is an ASAP7 ICG behind the ``clock_gate``
-wrapper, with its test enable on ``scan_en``.
+flops must therefore sit behind clock gates. Every gate is an ASAP7 ICG with its test enable on
+``scan_en``. Every register has at most one gate between the clock port and its clock pin, so the
+gates all sit at the leaves of the tree and the tree builder sees them as siblings.
 
-Each unit sits behind its own gate near the clock root. The enable of each gate is formed from
-the waking event itself, and nothing is lost in the first cycle after idle. The input registers
-behind ``noc_req_valid``, ``noc_wdata_valid`` and ``apb_psel`` are enabled by those ports. Finer
-gates are inferred per enable group below the unit gates.
+11.1 Gate enables
+-----------------
 
-The bank counters are not behind a unit gate. Each bank has its own gate, whose enable is the OR
-of three terms.
+Synthesis infers one ICGx2 for each enable that at least eight flops share. A condition that
+covers a whole unit is therefore folded into the enables of the unit's registers. A register with
+an enable of its own takes it together with the unit's condition, or alone where it implies that
+condition, and a register without one takes the unit's condition as its enable. Each enable is
+formed from the waking event itself, and nothing is lost in the first cycle after idle. The input
+registers behind ``noc_req_valid``, ``noc_wdata_valid`` and ``apb_psel`` are enabled by those
+ports.
+
+A register whose own enable covers fewer than eight flops is not gated by synthesis and would run
+on the free clock. Such registers either hold through logic under a wider enable, which synthesis
+then gates, or stay behind a gate written in the RTL through the ``clock_gate`` wrapper. The
+following table gives the gates that synthesis infers.
+
+=====================  =====  ==========  ====================================================
+Enable                 Gates  Flops each  Registers
+=====================  =====  ==========  ====================================================
+Queue enable           1      700         request queue flags, copied bank flags, hit-cap and
+                                          urgent counts, credits, some held through logic
+Input valid            1      552         age and same-bank matrices, held through logic
+Issue valid            1      896         read return-order entries, held through logic
+Entry write            24     35          fields of one queue entry
+Read line allocation   64     8           response tag of one read line
+Write line allocation  64     14          pending entry of one write line
+Acknowledge shift      4      8           one write acknowledge tag
+Read advance           1      15          read buffer read address and tag
+Read fire              1      9           read buffer held tag
+Write data accept      1      15          write data stage slot, beat and tag
+=====================  =====  ==========  ====================================================
+
+The following table gives the gates written in the RTL. Synthesis infers no gate behind them.
+
+=====================================  =====  =====  ================================================
+Gate                                   Drive  Flops  Registers
+=====================================  =====  =====  ================================================
+``u_queue_input_gate``                 x4     31     request queue input register (Q0)
+``u_row_gate``                         x4     106    row scheduler
+``u_column_gate``                      x4     133    column scheduler
+``u_startup_gate``                     x1     16     start-up state and settle count
+``u_read_buffer.u_unit_gate``          x8     185    line ring, return-order pointers, beat and valid
+                                                     flags, four register files
+``u_read_buffer.u_input_gate``         x8     256    east edge read data register
+``u_read_buffer.u_head_gate``          x8     265    west edge response register
+``u_read_buffer.u_skid_gate``          x8     265    skid buffer
+``u_write_queue.u_unit_gate``          x8     215    free list, pointers, acknowledge flags, write
+                                                     latency delay line, five register files
+``u_write_queue.u_input_gate``         x8     288    west edge write data register
+``u_write_queue.u_output_gate``        x8     288    east edge write data register
+``u_apb_registers.u_input_gate``       x2     29     APB input register (``pclk``)
+``u_apb_registers.u_register_gate``    x4     157    APB register file (``pclk``)
+``u_apb_registers.u_capture_gate``     x4     151    captured parameter set
+``u_apb_registers.u_shadow_gate``      x4     151    shadow parameter set
+``u_bank_array.g_bank[*].u_gate``      x2     91     state, counters and refresh credits of one bank
+``u_bank_array.u_window_gate``         x1     42     activate spacing and four-activate window
+=====================================  =====  =====  ================================================
+
+The register files stay behind the unit gates of the read buffer and the write queue. Their
+behavioural model would allow them on ``clk`` with their own read and write enables, but their
+Liberty view charges 1.345 pJ at every edge of ``rclk`` and ``wclk`` whatever the enables, about
+2.2 mW for each of the 18 clock pins at 800 MHz, which idle would then pay in full.
+
+An ICGx4 at SS meets the 45 ps clock transition limit up to about 13 fF, about 20 clock pins, and
+the platform does not resize gates. The wrapper's drive is chosen per use, a gate over a large
+group drives a buffer tree, and every gated net is named to the tree builder. A gate output that
+drives buffers is above the leaf level and routes on M5 to M7.
+
+11.2 Bank gates
+---------------
+
+Each bank has its own gate, whose enable is the OR of three terms.
 
 * Registered state that covers every grant the bank could receive in the next cycle: a valid
   queue entry for the bank, or a pending precharge, refresh or refresh management command to it.
@@ -285,14 +351,20 @@ of three terms.
 * The refresh tick, raised one cycle early.
 
 The enable is never taken from the grant, because the grant comes at the end of the 850 ps loop
-and would lengthen it. The RAA and owed counters hold their value without a clock. During idle
-only the banks being refreshed toggle. Only the refresh interval timer, the gate enables, the
-synchronizers and the reset synchronizers are ungated, under 2% of the flops.
+and would lengthen it. The bank gate is the only gate of the bank's registers, the refresh credits
+and RAA counts included, and the open row holds through logic rather than an enable of its own.
+The RAA and owed counters hold their value without a clock. During idle only the banks being
+refreshed toggle.
 
-An ICGx4 at SS meets the 45 ps clock transition limit up to about 13 fF, about 20 clock pins, and
-the platform does not resize gates. The wrapper's drive is chosen per use, a gate over a large
-group drives a buffer tree, and every gated net is named to the tree builder. A gate output that
-drives buffers is above the leaf level and routes on M5 to M7.
+11.3 Ungated flops
+------------------
+
+Only the refresh interval timer, the commit and status registers of the crossing on the core
+side, the APB handshake and read data registers, the synchronizers and the reset synchronizers
+are ungated, and they must stay under 2% of the flops. The synthesized netlist of variant
+``sgl`` has 10,482 flops, of which 10,405 sit behind exactly one gate and 77 (0.73%) behind
+none. The 18 register file clock pins sit behind exactly one gate, and no gate is clocked through
+another.
 
 12. Resets
 ==========
@@ -518,7 +590,7 @@ the former drop (8.28% and 10.74%, signoff-1) lay in M9, where each bump's curre
 15.4 Clock tree
 ---------------
 
-``clk`` enters at the middle of the south edge. Its trunk runs on M5 to M7 to the unit gates, and
+``clk`` enters at the middle of the south edge. Its trunk runs on M5 to M7 to the clock gates, and
 the leaf nets below the last buffer use the signal layers. The tree is built against the 45 ps
 transition limit at SS, with leaf clusters of at most 12 sinks within 20 um and buffers every
 30 um, and clock wires are estimated on M5. The trunk nets keep double spacing on M5 to M7.
