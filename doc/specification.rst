@@ -620,9 +620,13 @@ on the register tree after the tree is built, at the level that matches the flop
 because the tree builder otherwise clocks the macros early on a separate branch. The skew between
 macro and register clocks is held within the macros' 50 ps hold requirement.
 
-The two-level gating of section 11 limits the tree. The tree builder reaches the unit gates
-after 3 to 10 buffers (185 to 421 ps at SS, cts-7), because it balances the subtrees below them by
-delay buffers ahead of the gates, so the insertion target is not met by the flow alone.
+Every gate of section 11 hangs directly on the trunk, so each subtree is balanced once, at its
+gate's clock pin. The trunk still limits the insertion delay. On the trial tree of variant ``sgl``
+at SS before repair, a register of ``clk`` lies on average 6.4 tree buffers and 3.7 delay cells
+below the port and 2.5 buffers below its gate. The gates are clocked at 417 ps on average and the
+registers at 464 ps (488 ps at most), so the insertion target is not met by the flow alone. The
+subtree means lie within 24 ps of each other, those of the queue and bank-state branches within
+18 ps, and the port registers within 64 ps.
 
 15.5 Routing
 ------------
