@@ -110,3 +110,58 @@ was worked through against the plan's rules before the fix was added.
    "S5", "A core reset while software is part way through writing a parameter set loads the
    half-written set.", "serious", "A dirty flag, set by any parameter write and cleared by the
    update bit or an APB reset, holds the reload (9).", "``+test=transfer``"
+
+3. Third reading
+================
+
+A fresh reading of the specification as changed for one gate level, given only the requirements
+and the specification, hunted faults by concrete cases. Each case was then judged against the RTL
+and the flow, and run where a bench run or a check could show it, on the one-level RTL and on the
+two-level RTL before it. The checks are in ``make check-gates``, and each was seen to fail on a
+copy of the RTL with the fault put in. The wording fixes are in the specification.
+
+.. csv-table::
+   :header: "No.", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 5 38 9 26 22
+
+   "T1", "A gated register misses its synchronous reset while its enable is 0: an idle bank keeps 0
+   owed and an RAA count of 2, the start-up state stays done and skips ``T_SETTLE``, and
+   ``CTRL.enable`` stays 1 through an APB reset with ``apb_psel`` at 0.", "serious", "Not a fault:
+   every gate over registers with a reset has its domain's reset synchronizer output in its
+   enable, which also forces the enable to 1 from an unknown state at power-up, and synthesis gates
+   only flops whose reset lies under the enable. Section 11.1 now says so.", "``+test=resets``,
+   ``+test=transfer``, ``+test=together``, the last also from random starts, with the reset-state
+   checks of ``make check-gates``"
+   "T2", "The tick term of a bank gate is raised a cycle before the tick, so the gate is closed
+   when the tick adds to owed and every tick to an idle bank is lost.", "serious", "Not a fault:
+   the tick comes from a register, so the term and the increment fall in the same cycle. In 11.2
+   the tick is now called a register output.", "``+test=refresh``, idle part, with the
+   owed and RAA check of ``make check-gates``"
+   "T3", "Synthesis ties the test enable of every inferred gate low, and in shift mode a group whose
+   enable is 0 misses shift edges.", "serious", "Not a fault: the scan stitch moves the test
+   enable of every inferred gate from its tie to the ``scan_en`` tree. Section 13 names this
+   step.", "trial sgl: 0 of 210 gates off ``scan_en`` on its placed and tree databases, read by a script outside the flow"
+   "T4", "The queue gate closes before credits come back from other units, the DFI column register
+   repeats its last READ when the column gate closes, and a frozen ``tWTR`` count delays a read to
+   14 cycles. The gate tables add to 9,957 flops against 10,405.", "serious", "Not a fault:
+   credits return at the retire, a term of the queue enable, the column gate stays on while a
+   column command is valid or any of its ``tCCD``, ``tWTR`` and ``tRTW`` counters runs, and the
+   bank gate holds 105 flops with the open row. Section 11.1 lists these terms and gives
+   105.", "all runs, with the credit, request ready, column register and column counter
+   checks of ``make check-gates``"
+   "T5", "The 896-flop Issue valid gate takes its enable from the column grant at the end of the
+   loop, 70 ps too late for a gate clocked 170 ps before its flops.", "moderate", "Not a fault:
+   Issue valid is a register of the column scheduler and reaches the gate with 836 ps to spare.
+   Every gate enable meets setup, the tightest (read buffer, from ``dfi_rddata_valid``) by
+   0.5 ps.", "trial sgl, gate enable timing at SS after the tree"
+   "T6", "About 210 gate clock pins as the tree's sinks, 12 of them on one BUFx4 leaf, reach
+   about 95 ps against the 45 ps limit.", "moderate", "Not a fault: the 210 gate clock pins reach
+   at most 41.6 ps at SS. The 70 flop clock pins above 45 ps (up to 89 ps) hang on BUFx8 leaf
+   buffers of 8 to 16 loads, a separate fault of the leaf clusters that stays open.", "gate clock
+   transitions at SS after the tree of trial sgl"
+   "T7", "The gates are reached at about 400 ps and the registers near 500 ps against the insertion
+   target of about 300 ps, and the DFI output budget of 487 - 1.113 L ps is negative above about
+   440 ps. The last paragraph of 15.4 still described two-level gating.", "moderate", "The target
+   is missed, with the registers at about 470 ps below the port at SS. Section 15.4 states the
+   one-level figure. The DFI budget holds because the port budgets count from the mean register
+   arrival (worst DFI output slack 263 ps), and the paragraph has been rewritten.", "open (``clocks`` in the pending list)"

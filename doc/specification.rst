@@ -281,7 +281,15 @@ an enable of its own takes it together with the unit's condition, or alone where
 condition, and a register without one takes the unit's condition as its enable. Each enable is
 formed from the waking event itself, and nothing is lost in the first cycle after idle. The input
 registers behind ``noc_req_valid``, ``noc_wdata_valid`` and ``apb_psel`` are enabled by those
-ports.
+ports. Each enable also holds the terms that other units raise toward it (the queue enable takes
+the retire, at which credits return) and every running counter of its registers (the column
+enable takes the DFI column valids and the ``tCCD``, ``tWTR`` and ``tRTW`` counters).
+
+Every enable over registers with a reset includes the inverted output of its domain's reset
+synchronizer, so that the registers see the reset whatever the unit is doing and the enable is
+forced to 1 from an unknown state at power-up. Synthesis gates a flop with a synchronous reset
+only when the reset lies under the enable. No enable is taken from a pick or grant of the loop
+of section 5.2.
 
 A register whose own enable covers fewer than eight flops is not gated by synthesis and would run
 on the free clock. Such registers either hold through logic under a wider enable, which synthesis
@@ -326,7 +334,8 @@ Gate                                   Drive  Flops  Registers
 ``u_apb_registers.u_register_gate``    x4     157    APB register file (``pclk``)
 ``u_apb_registers.u_capture_gate``     x4     151    captured parameter set
 ``u_apb_registers.u_shadow_gate``      x4     151    shadow parameter set
-``u_bank_array.g_bank[*].u_gate``      x2     91     state, counters and refresh credits of one bank
+``u_bank_array.g_bank[*].u_gate``      x2     105    state, counters, refresh credits and open row of
+                                                     one bank
 ``u_bank_array.u_window_gate``         x1     42     activate spacing and four-activate window
 =====================================  =====  =====  ================================================
 
@@ -348,7 +357,8 @@ Each bank has its own gate, whose enable is the OR of three terms.
 * Registered state that covers every grant the bank could receive in the next cycle: a valid
   queue entry for the bank, or a pending precharge, refresh or refresh management command to it.
 * Any running timing counter of the bank.
-* The refresh tick, raised one cycle early.
+* The refresh tick, which is a register output, so the term and the owed increment fall in the
+  same cycle.
 
 The enable is never taken from the grant, because the grant comes at the end of the 850 ps loop
 and would lengthen it. The bank gate is the only gate of the bank's registers, the refresh credits
@@ -452,7 +462,9 @@ synchronizers and the clock-crossing synchronizers stay out of the chains. Flops
 SDFH scan flops after the floorplan and stitched by location after global placement. The RTL keeps
 ``scan_in`` as unused inputs and ties ``scan_out`` to 0. SDFH has only an inverted output, and the
 scan shift simulation expects the data to invert at every flop of a chain. At 100 MHz a chain of
-1,000 flops loads in 10 us.
+1,000 flops loads in 10 us. Synthesis ties the test enable of every inferred clock gate low, and
+the stitch moves each of them onto the ``scan_en`` tree, so that every gate passes the clock in
+shift.
 
 14. Technology and the derived kit
 ==================================

@@ -25,7 +25,8 @@ check_libs = $(sort $(wildcard build/kit/asap7sc7p5t_*_$(1)_nldm_*)) \
         FORCE
 FORCE:
 
-checks: check-slvt-share check-clock-layers check-transitions check-scan-shift check-power-ratio
+checks: check-slvt-share check-clock-layers check-transitions check-scan-shift check-power-ratio \
+        check-gates
 
 # check name, log, command. The verdict is the script's PASS or FAIL line; a run that prints
 # none, or exits non-zero, fails.

@@ -20,7 +20,7 @@ SIM_RUNS := test=workload test=latency test=random,seed=1 test=random,seed=2 tes
             test=queues test=refresh test=resets test=transfer test=together test=turnaround \
             test=registers
 
-.PHONY: sim sim-build sim-icarus-reset
+.PHONY: sim sim-build sim-icarus-reset check-gates
 
 # ----------------------------------------------------------------------
 # Verilator
@@ -44,6 +44,34 @@ sim: $(SIM_DIR)/obj/bench
 	    $(SIM_DIR)/obj/bench +verilator+seed+1 $(SIM_INIT) $$plusargs +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	    verdict=$$(grep -E "^(BENCH PASS|BENCH FAIL)" $$log | tail -1); \
 	    printf "%-24s %s\n" "$$run" "$${verdict:-no verdict}"; \
+	    [ "$$verdict" = "BENCH PASS" ] || { failed=1; grep -m1 "^ERROR" $$log; }; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------
+# Clock gate checks
+# ----------------------------------------------------------------------
+
+# The bench with tb/gate_checks.sv bound in: resets, refresh counts, credits and the column
+# registers under their gates, for the design review's third reading. The checks read the
+# design's internal state, which the sign-off bench may not, so they run in a build of their own.
+GATE_DIR := build/sim-gates
+
+$(GATE_DIR)/obj/bench: $(SIM_SOURCES) tb/gate_checks.sv
+	@mkdir -p $(GATE_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+	    -Itb --top-module butterwort_mc_tb $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) tb/gate_checks.sv \
+	    --Mdir $(GATE_DIR)/obj -o bench -j $(SIM_THREADS) > $(GATE_DIR)/build.log 2>&1 \
+	    || { tail -20 $(GATE_DIR)/build.log; exit 1; }
+
+check-gates: $(GATE_DIR)/obj/bench
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+	    plusargs="+$$(echo $$run | sed 's/,/ +/g')"; \
+	    log=$(GATE_DIR)/run.$$run.log; \
+	    $(GATE_DIR)/obj/bench +verilator+seed+1 $$plusargs +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	    verdict=$$(grep -E "^(BENCH PASS|BENCH FAIL)" $$log | tail -1); \
+	    printf "%-24s %s %s\n" "$$run" "$${verdict:-no verdict}" "$$(grep -m1 '^GATE CHECKS' $$log)"; \
 	    [ "$$verdict" = "BENCH PASS" ] || { failed=1; grep -m1 "^ERROR" $$log; }; \
 	done; \
 	exit $$failed

@@ -644,6 +644,28 @@
                            held_row_closes - copy_closes));
         end
 
+        // Same-bank relation of two queue entries far apart. The last hit to row 1 of bank 15 sits in
+        // entry 11 and a hit to bank 16 in entry 22. If the two counted as one bank, the later hit
+        // would protect the row and take the auto-precharge off the last hit of bank 15.
+        noc.read(address_of(15, 1, 0));
+        noc.read(address_of(16, 1, 0));
+        wait_drained();
+        set_enable(0);
+        wait_cycles(20);
+        noc.read(address_of(15, 2, 0));
+        for (int pad = 0; pad < 10; pad++) begin
+            noc.read(address_of(17, 1, pad));
+        end
+        noc.read(address_of(15, 1, 1));
+        for (int pad = 0; pad < 10; pad++) begin
+            noc.read(address_of(18, 1, pad));
+        end
+        noc.read(address_of(16, 1, 1));
+        wait_pending_below(1);
+        wait_cycles(8);
+        set_enable(1);
+        wait_drained();
+
         // Data offered in the cycle of its own request
         noc.early_data = 1;
         for (int round = 0; round < 8; round++) begin
