@@ -61,6 +61,10 @@ export CLOCK_GATE_MIN_FLOPS  = 8
 
 export STARTING_UTILIZATION = 0.54
 export OUTLINE_ASPECT       = 1.5
+
+# Core of the outline frozen at the RTL freeze (die 133.056 x 196.560 um)
+export CORE_OUTLINE         = 128.736 192.240
+
 export MACRO_HALO           = 2.0
 export MACRO_CHANNEL        = 12.0
 export APB_STRIP            = 8.0

@@ -42,10 +42,15 @@ if {[llength [$block getRows]] == 0} {
         }
     }
 
-    # Every flop counts at the scan flop's area, since the swap follows right after.
-    set core_area [expr {($cell_area + $macro_area) / $::env(STARTING_UTILIZATION)}]
-    set width     [snap [expr {sqrt($core_area / $::env(OUTLINE_ASPECT))}] $x_grid]
-    set height    [snap [expr {$width * $::env(OUTLINE_ASPECT)}] $y_grid]
+    # Every flop counts at the scan flop's area, since the swap follows right after. Once the
+    # outline is frozen, CORE_OUTLINE gives the core, and the bumps and grid stay where they are.
+    if {[info exists ::env(CORE_OUTLINE)] && $::env(CORE_OUTLINE) ne ""} {
+        lassign $::env(CORE_OUTLINE) width height
+    } else {
+        set core_area [expr {($cell_area + $macro_area) / $::env(STARTING_UTILIZATION)}]
+        set width     [snap [expr {sqrt($core_area / $::env(OUTLINE_ASPECT))}] $x_grid]
+        set height    [snap [expr {$width * $::env(OUTLINE_ASPECT)}] $y_grid]
+    }
     set die_x     [expr {$width + 2 * $core_margin}]
     set die_y     [expr {$height + 2 * $core_margin}]
 
