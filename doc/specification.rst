@@ -619,12 +619,14 @@ Port skew, spread of arrivals at the port registers      62.5 ps
 Clock transition at every clock pin                      45 ps
 =======================================================  ===========================
 
-Every register of one gated subtree is placed together. Before the tree is built, each register
-of a bank subtree that lies more than 40 um from the median of its bank's registers is moved to
-it and legalized. These are the refresh activate counters, which read the APB parameters and
-would otherwise sit by the APB strip. After the tree, each clock gate whose load lies farther than
-25 um gets a BUFx12f driver, and delay cells (BUFx2, about 24 ps each) ahead of the early gates'
-clock pins bring every gated subtree to the latest mean among its siblings, from the leaves up.
+The registers of a bank subtree are not all placed together. The refresh activate counters read
+the APB parameters and sit by the APB strip, up to 160 um from the rest of their bank. Moving
+them to their bank after placement added 16 to 19% of wire and overflowed global routing over the
+bank state, so the flow leaves them where the placer puts them (``BANK_REACH`` 0), and their
+leaf nets must then be buffered to the clock transition limit. After the tree, each clock gate
+whose load lies farther than 25 um gets a BUFx12f driver, and delay cells (BUFx2, about 24 ps
+each) ahead of the early gates' clock pins bring every gated subtree to the latest mean among its
+siblings, from the leaves up.
 
 Each of the 18 macro clock pins (``rclk`` and ``wclk`` of nine macros) loads 25 fF, as much as
 about 50 flops, and gets its own BUFx12f-class buffer in the pin channel. These buffers are hung

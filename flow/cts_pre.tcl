@@ -44,7 +44,8 @@ set_wire_rc -clock -layer M5
 # The refresh activate counters are clocked through the bank gates but read the APB parameters,
 # and the placer puts them by the APB strip, up to 160 um from the rest of their bank. One leaf
 # net then spans both groups and the bank's registers see two arrivals. Every register of a bank
-# subtree farther than BANK_REACH from the bank's median is moved to it, and legalized.
+# subtree farther than BANK_REACH from the bank's median is moved to it, and legalized. A reach of
+# 0 leaves every register where the placer put it.
 proc gated_sinks {net} {
     set found {}
     foreach load [$net getITerms] {
@@ -70,29 +71,31 @@ proc center {box} {
 set dbu   [$block getDbUnitsPerMicron]
 set reach [expr {round($::env(BANK_REACH) * $dbu)}]
 set moved 0
-foreach gate [$block getInsts] {
-    if {![string match {u_bank_array.g_bank*u_gate*} [$gate getName]] ||
-        ![string match ICG* [[$gate getMaster] getName]]} {
-        continue
-    }
-    set sinks [gated_sinks [[$gate findITerm GCLK] getNet]]
-    set xs {}
-    set ys {}
-    foreach inst $sinks {
-        if {[string match u_bank_array* [$inst getName]]} {
-            lassign [center [$inst getBBox]] x y
-            lappend xs $x
-            lappend ys $y
+if {$::env(BANK_REACH) > 0} {
+    foreach gate [$block getInsts] {
+        if {![string match {u_bank_array.g_bank*u_gate*} [$gate getName]] ||
+            ![string match ICG* [[$gate getMaster] getName]]} {
+            continue
         }
-    }
-    set median_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
-    set median_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
-    foreach inst $sinks {
-        lassign [center [$inst getBBox]] x y
-        if {abs($x - $median_x) + abs($y - $median_y) > $reach} {
-            $inst setLocation $median_x $median_y
-            $inst setPlacementStatus PLACED
-            incr moved
+        set sinks [gated_sinks [[$gate findITerm GCLK] getNet]]
+        set xs {}
+        set ys {}
+        foreach inst $sinks {
+            if {[string match u_bank_array* [$inst getName]]} {
+                lassign [center [$inst getBBox]] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        set median_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+        set median_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+        foreach inst $sinks {
+            lassign [center [$inst getBBox]] x y
+            if {abs($x - $median_x) + abs($y - $median_y) > $reach} {
+                $inst setLocation $median_x $median_y
+                $inst setPlacementStatus PLACED
+                incr moved
+            }
         }
     }
 }
