@@ -19,41 +19,49 @@ above, read reorder buffer below) in the south data band, and the signal routing
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made. The RTL is frozen at commit
-`d24c461` (see the Specification, section 19). The last routed database is route-3, and the last
-whole sign-off run is signoff-1 on it (commit `6ff11cf`). Function, structure, equivalence,
-crossings, placement, macros, grid, antennas, power and corners pass there. The first closure
-pass (runs/closure-1.rst) traced each open class to its cause and put a fix for each into the
-flow. IR drop is met with the new grid (1.10% and 1.11%, run grid-2), and setup repair, which had
-cost 16 s a move, now takes 0.35 s. Run r4, which rebuilds the level with every fix, had not
-reached routing when this pass ended, so the routed figures below are still route-3's.
+The block is **not signed off**, and release 1.0 has not been made. The RTL was frozen at commit
+`d24c461` (see the Specification, section 19) and changed under the freeze at `1cd712b` to one
+clock-gate level between the root and every register, the fix of the clock structure that the
+first closure pass found at the root of the hold, skew and gate-enable misses. The last routed
+database is route-3, and the last whole sign-off run is signoff-1 on it (commit `6ff11cf`), both
+of the RTL before that change. Function, structure, equivalence, crossings, placement, macros,
+grid, antennas, power and corners pass there. The first closure pass (runs/closure-1.rst) traced
+each open class to its cause and put a fix for each into the flow. The second
+(runs/closure-2.rst) bounded hold repair, gave the input-port hold paths delay cells of their own,
+and took the one-level RTL through a tree trial (trial sgl) and into run r5. IR drop is met with
+the new grid (1.10% and 1.11%, run grid-2). No run has yet been routed with the fixes of either
+pass, so the routed figures below are still route-3's.
 
 The open items stand in `signoff/pending` with their figures:
 
 - routing, DRC and LVS: the detailed routing of route-3 stopped after one pass (38,178 router
-  violations), and all 443 DRC markers and 2,453 LVS shorts come from it
-- slack: setup -251 ps and hold -156 ps at SS on route-3, which had no repair after the tree
-- clocks: clock slew 229.7 ps and port skew 76.3 ps on route-3; no flow-level tree reaches an
-  insertion delay near 300 ps (three structures tried), and the single gate level of the RTL is
-  the next step
+  violations), and all 443 DRC markers and 2,453 LVS shorts come from it; global routing of r4
+  overflowed because of the bank-register move, which is now off (grt-4 to grt-6)
+- slack: setup -251 ps and hold -156 ps at SS on route-3, which had no repair after the tree;
+  setup meets after repair at the tree of the one-level RTL (trial sgl, r5nb)
+- clocks: clock slew 229.7 ps and port skew 76.3 ps on route-3; with one gate level and without
+  the bank move, insertion is 415 ps against about 300, subtree means within 23.4 ps and port
+  registers within 40.4 ps, but 764 clock pins exceed 45 ps on the scattered bank subtrees
+  (r5nb, before repair)
 - electrical: data slew 448.5 ps and 13 unbuffered scan ports on route-3, both now repaired in
   the flow and not yet judged on a routed run
 - record: runs/signoff.csv needs a whole run with `--record`
 - own checks: clock transition, clock layers, and the clock-gate enable of the read buffer
-  (second review case 4), the last setup endpoint after repair at -23.7 ps (cts-17)
+  (second review case 4), which meets setup at the tree with one gate level (+0.5 ps, trial sgl)
+  but has no routed figure yet
 
 The following table holds the targets against the measured results.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Setup at SS, aged derate (placement) | WNS >= -63 ps before routing | -60.9 ps | place-6, cfb4ff2 |
-| Setup after the tree and repair | >= 0 | -23.7 ps, one endpoint (clock-gate enable), read without pessimism removal | cts-17 (r4), 04748d2 |
+| Setup after the tree and repair | >= 0 | +0.25 ps with one gate level (trial sgl, 1cd712b); -23.1 ps, one clock-gate enable, on the two-level RTL | trial sgl; cts-22 (r4), 9ab6931 |
 | Setup, routed, func mode | >= 0 | -251 ps at SS (310 endpoints), +115 ps at TT, +216 ps at FF | signoff-1 on route-3, 6ff11cf |
 | Hold, routed | >= 0 | -156 ps at SS (2,583 endpoints), -89 ps at TT, -72 ps at FF | signoff-1 |
-| Hold after the tree and repair | >= 0 | -54.2 ps, -2.4 ns, repair stalled | cts-17 (r4) |
-| Clock insertion delay at SS | about 300 ps | 502 ps mean | cts-12 |
-| Skew between gated subtrees | 30 ps | 49 ps (means 478 to 527 ps); route-3's tree 124 ps | cts-12, cts-7 |
-| Port skew | <= 62.5 ps | 76.3 ps routed; 62.8 ps with placement estimates | signoff-1, cts-12 |
+| Hold after the tree and repair | >= 0 | -49.9 ps after 1,919 port delay cells and 2,180 hold buffers (two-level RTL) | cts-22 (r4), 9ab6931 |
+| Clock insertion delay at SS | about 300 ps | 464 ps mean with one gate level; 495 ps on r4 | trial sgl; cts-17 |
+| Skew between gated subtrees | 30 ps | 23.9 ps with one gate level; 53.5 ps on r4 | trial sgl; cts-17 |
+| Port skew | <= 62.5 ps | 76.3 ps routed; 60.4 ps with placement estimates and one gate level | signoff-1; trial sgl |
 | SLVT share of cells | <= 28% | 8.6% | route-3 (make check-slvt-share) |
 | Data / clock transition at SS | 75 / 45 ps | 448.5 / 234.4 ps | route-3 (make check-transitions) |
 | Clock nets above leaf on M5-M7 | routed check | 1,018 shapes outside | route-3 (make check-clock-layers) |
@@ -66,11 +74,12 @@ The following table holds the targets against the measured results.
 | Write stream, cycles per line | <= 2.0 | 2.000 | bench `+test=workload` |
 | Open-row hit latency | <= 6 cycles | 3 | bench `+test=latency` |
 | In-order read latency | <= 5 cycles | 4 | bench `+test=latency` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | signoff-1 |
-| Line and branch coverage | >= 90% | 98.88%, 98.34% | signoff-1 (also in CI) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) on the one-level RTL before the test for mutant 23; 90%, 90% at signoff-1 | verify-1 (f4917c3); signoff-1 |
+| Line and branch coverage | >= 90% | 98.88%, 98.35% on the one-level RTL | verify-1 (also in CI) |
+| Clock gate checks (design review T1 to T6) | pass | pass in all twelve runs | `make check-gates`, c9a051d |
 | Cells (plan about 50,000; limit 150,000) | QUEUE_DEPTH 24..48 | 82,581 at depth 24 synthesized, 101,278 placed after the tree | synth-6, route-3 |
 | Starting utilization, aspect | 54%, 1.5 | 54.4%, 1.49 | route-3 (make check-floorplan) |
-| Die area at RTL freeze | <= 26,153.5 um2 | 26,153.5 um2 (133.056 x 196.560 um) | place-6 |
+| Die area at RTL freeze | <= 26,153.5 um2 | 26,153.5 um2 (133.056 x 196.560 um), now held by `CORE_OUTLINE` | place-6; r5 (53.95% starting utilization) |
 | Scan shift, reset simulation | pass | nine chains shift; no control output unknown after reset | route-3 |
 | Global routing overflow | 0 | 0 (1,117,657 um of wire) | grt-2 |
 
@@ -109,7 +118,8 @@ with the changed nets routed again), `make final` (final report and GDS), `make 
 `make sim-icarus-reset`, `make model`, `make model-faults`, `make check-floorplan`,
 `make picture-placed`, `make picture-routed`, `make picture-congestion`, `make bump-sources`,
 and the project's own checks (`make checks`: SLVT share, clock layers, transitions, scan shift,
-idle against full power). `make signoff` rebuilds the level to GDS and runs the full sign-off and
+idle against full power, and the clock gate checks of the design review's third reading, also
+run alone by `make check-gates`). `make signoff` rebuilds the level to GDS and runs the full sign-off and
 the own checks.
 
 `make views` writes the hand-off views into `build/views` from the final database (GDS, LEF
@@ -125,11 +135,13 @@ The following table gives the stage times of run r4 on this machine (15 cores, 4
 | Global placement with scan stitch | 8 | 19 min | r4 |
 | Resize and detailed placement | 8 | 4 min | r4 |
 | Clock tree, balance and setup repair | 8 | about 10 min | cts-17 (r4) |
-| Hold repair at the tree | 8 | over 40 min uncapped; 7 min to a 1% cap | cts-17 to cts-19 |
-| Global routing | 14 | 16 min before repair | grt-2 |
+| Port delay cells and hold repair at the tree | 8 | about 25 min together | cts-22 (r4) |
+| Whole tree stage | 8 | 33 min | cts-22 (r4) |
+| Global routing | 14 | 16 min before repair (route-3's placement); r4's placement did not converge in 100 min | grt-2, grt-4 |
 | One detailed-routing pass | 14 | 44 min (34 GB) | route-2 |
 | Final report and GDS | 8 | about 10 min | route-3 |
 | Sign-off run | 6 jobs | 45 min | signoff-1 |
 
-A whole build does not yet finish within the 5 hours that the schedule allows, because hold repair
-and detailed routing are not yet bounded by their results (runs/closure-1.rst).
+A whole build does not yet finish within the 5 hours that the schedule allows. Hold repair is now
+bounded (runs/closure-2.rst), but global routing of r4's placement overflowed in the bank-state
+region and detailed routing has not been bounded by a converging run.
