@@ -186,8 +186,10 @@ Tree, with the move          stopped      figures of section 3; hold repair stoo
 ===========================  ===========  ===================================================
 
 The tree stage was then started again from the same placement without the move (commit
-``40ff3aa``), followed by global routing. Neither had finished when this pass landed, and no
-figure here comes from them.
+``40ff3aa``, cts-23): 35 minutes, 1,511 port delay cells and 2,131 hold buffers (the repair
+stopped at its cap), setup met (WNS 0.00 ps, TNS 0) and hold at -59.8 ps with placement
+parasitics. Its clock figures were not measured. Global routing of r5 followed and had not
+finished when this pass landed; no figure here comes from it.
 
 5. What was not run
 ===================
@@ -196,3 +198,12 @@ No run of this pass reached detailed routing, so routing, DRC, LVS, routed slack
 port skew and electrical figures are still those of route-3 (signoff-1). The third reading's
 checks ran on the RTL only. The mutant stage was not run again after the test for mutant 23 was
 added. The idle and full-load power of the one-level RTL was not measured.
+
+6. Continuous integration (ci8)
+===============================
+
+``.ci/run`` on a clean clone of commit ``0f5885e`` with an empty HOME passed in 33 minutes: design,
+bench (twelve runs), coverage and mutants (27 of 30, and 19 of 20 in control, with survivors 8,
+18, 26 and 96, which also survived on the RTL before), the flow to global placement with its
+checks, the early sign-off run and the floorplan and scan check (starting utilization 54.07% on
+the frozen outline, nine chains of 1,281 to 1,282 and 208 flops).

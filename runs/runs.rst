@@ -44,6 +44,7 @@ grt-4         global routing (r4)  stopped          n/a       n/a          n/c  
 trial sgl     clock tree trial     +0.25            0         -87.5        n/a   not run   81941   12537
 synth-7       synthesis (r5)       n/a              n/a       n/a          n/a   n/a       81941   12537
 r5nb          clock tree trial     +0.07            0         -121.8       893   not run   81941   12537
+cts-23        clock tree (r5)      0.00             0         -59.8        n/a   not run   81941   12537
 ============  ===================  ===============  ========  ===========  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -67,7 +68,8 @@ Records:
   run r4 (synth-6, cts-17 to cts-20): the first closure pass, in closure-1.rst. cts-17's setup is
   read without reconvergence pessimism removal after repair, and its hold is where the repair
   was stopped.
-* cts-21, cts-22, hold-2, grt-4 to grt-6, trial sgl, verify-1, trial r5nb and run r5 (synth-7):
+* cts-21, cts-22, hold-2, grt-4 to grt-6, trial sgl, verify-1, trial r5nb, ci8 and run r5
+  (synth-7, cts-23):
   the second closure pass, in closure-2.rst. Hold of trial sgl and r5nb is before hold repair
   (both were built without it). Overflow of r5nb is grt-6's after one overflow iteration; n/c
   marks grt-4, stopped with overflow left after 35 iterations. Cells of cts-22 are all placed

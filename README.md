@@ -55,10 +55,10 @@ The following table holds the targets against the measured results.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Setup at SS, aged derate (placement) | WNS >= -63 ps before routing | -60.9 ps | place-6, cfb4ff2 |
-| Setup after the tree and repair | >= 0 | +0.25 ps with one gate level (trial sgl, 1cd712b); -23.1 ps, one clock-gate enable, on the two-level RTL | trial sgl; cts-22 (r4), 9ab6931 |
+| Setup after the tree and repair | >= 0 | 0.00 ps, TNS 0, with one gate level and no bank move; -23.1 ps, one clock-gate enable, on the two-level RTL | cts-23 (r5), 40ff3aa; cts-22 (r4), 9ab6931 |
 | Setup, routed, func mode | >= 0 | -251 ps at SS (310 endpoints), +115 ps at TT, +216 ps at FF | signoff-1 on route-3, 6ff11cf |
 | Hold, routed | >= 0 | -156 ps at SS (2,583 endpoints), -89 ps at TT, -72 ps at FF | signoff-1 |
-| Hold after the tree and repair | >= 0 | -49.9 ps after 1,919 port delay cells and 2,180 hold buffers (two-level RTL) | cts-22 (r4), 9ab6931 |
+| Hold after the tree and repair | >= 0 | -59.8 ps after 1,511 port delay cells and 2,131 hold buffers (repair cap) | cts-23 (r5), 40ff3aa |
 | Clock insertion delay at SS | about 300 ps | 464 ps mean with one gate level; 495 ps on r4 | trial sgl; cts-17 |
 | Skew between gated subtrees | 30 ps | 23.9 ps with one gate level; 53.5 ps on r4 | trial sgl; cts-17 |
 | Port skew | <= 62.5 ps | 76.3 ps routed; 60.4 ps with placement estimates and one gate level | signoff-1; trial sgl |
@@ -74,7 +74,7 @@ The following table holds the targets against the measured results.
 | Write stream, cycles per line | <= 2.0 | 2.000 | bench `+test=workload` |
 | Open-row hit latency | <= 6 cycles | 3 | bench `+test=latency` |
 | In-order read latency | <= 5 cycles | 4 | bench `+test=latency` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) on the one-level RTL before the test for mutant 23; 90%, 90% at signoff-1 | verify-1 (f4917c3); signoff-1 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20); survivors 8, 18, 26 and 96 | ci8 (`.ci/run` on a clean clone), 0f5885e |
 | Line and branch coverage | >= 90% | 98.88%, 98.35% on the one-level RTL | verify-1 (also in CI) |
 | Clock gate checks (design review T1 to T6) | pass | pass in all twelve runs | `make check-gates`, c9a051d |
 | Cells (plan about 50,000; limit 150,000) | QUEUE_DEPTH 24..48 | 82,581 at depth 24 synthesized, 101,278 placed after the tree | synth-6, route-3 |
@@ -126,17 +126,17 @@ the own checks.
 abstract, netlist, a Liberty model and a SPEF for SS, TT and FF, and the SDC of each mode), and
 `make check-views` reads them back; doc/integration.rst says which to use for what.
 
-The following table gives the stage times of run r4 on this machine (15 cores, 48 GB).
+The following table gives the stage times of runs r4 and r5 on this machine (15 cores, 48 GB).
 
 | Stage | Threads | Time | Run |
 |---|---|---|---|
-| Synthesis | 1 | 13 min | synth-6 (r4) |
-| Floorplan and power grid | 1 | 2 min | r4 |
-| Global placement with scan stitch | 8 | 19 min | r4 |
-| Resize and detailed placement | 8 | 4 min | r4 |
+| Synthesis | 1 | 15 min | synth-7 (r5) |
+| Floorplan and power grid | 1 | 1 min | r5 |
+| Global placement with scan stitch | 8 | 21 min | r5 |
+| Resize and detailed placement | 8 | 4 min | r5 |
 | Clock tree, balance and setup repair | 8 | about 10 min | cts-17 (r4) |
 | Port delay cells and hold repair at the tree | 8 | about 25 min together | cts-22 (r4) |
-| Whole tree stage | 8 | 33 min | cts-22 (r4) |
+| Whole tree stage | 8 | 33 to 35 min | cts-22 (r4), cts-23 (r5) |
 | Global routing | 14 | 16 min before repair (route-3's placement); r4's placement did not converge in 100 min | grt-2, grt-4 |
 | One detailed-routing pass | 14 | 44 min (34 GB) | route-2 |
 | Final report and GDS | 8 | about 10 min | route-3 |
