@@ -346,7 +346,9 @@ Liberty view charges 1.345 pJ at every edge of ``rclk`` and ``wclk`` whatever th
 
 An ICGx4 at SS meets the 45 ps clock transition limit up to about 13 fF, about 20 clock pins, and
 the platform does not resize gates. The wrapper's drive is chosen per use, a gate over a large
-group drives a buffer tree, and every gated net is named to the tree builder. A gate output that
+group drives a buffer tree, and every gated net is named to the tree builder. A gate whose
+registers are placed in two distant groups is copied for the smaller group before the tree is
+built (section 15.4), so the counts above are per enable, not per gate instance. A gate output that
 drives buffers is above the leaf level and routes on M5 to M7.
 
 11.2 Bank gates
@@ -620,13 +622,17 @@ Clock transition at every clock pin                      45 ps
 =======================================================  ===========================
 
 The registers of a bank subtree are not all placed together. The refresh activate counters read
-the APB parameters and sit by the APB strip, up to 160 um from the rest of their bank. Moving
+the APB parameters and sit by the APB strip, up to 175 um from the rest of their bank. Moving
 them to their bank after placement added 16 to 19% of wire and overflowed global routing over the
-bank state, so the flow leaves them where the placer puts them (``BANK_REACH`` 0), and their
-leaf nets must then be buffered to the clock transition limit. After the tree, each clock gate
-whose load lies farther than 25 um gets a BUFx12f driver, and delay cells (BUFx2, about 24 ps
-each) ahead of the early gates' clock pins bring every gated subtree to the latest mean among its
-siblings, from the leaves up.
+bank state, so the flow leaves them where the placer puts them. Before the tree is built, every
+gate whose registers fall into two groups with centres more than 60 um apart
+(``GATE_CLONE_DISTANCE``) is copied, with the same clock, enable and test enable, and the copy is
+placed at the smaller group and clocks it. Each group then has its own subtree, and every register
+still sits behind exactly one gate. The copies are listed in the tree stage's report of clones.
+
+After the tree, each clock gate whose load lies farther than 25 um gets a BUFx12f driver, and
+delay cells (BUFx2, about 24 ps each) ahead of the early gates' clock pins bring every gated
+subtree to the latest mean among its siblings, from the leaves up.
 
 Each of the 18 macro clock pins (``rclk`` and ``wclk`` of nine macros) loads 25 fF, as much as
 about 50 flops, and gets its own BUFx12f-class buffer in the pin channel. These buffers are hung

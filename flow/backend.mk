@@ -18,13 +18,12 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export FLOW_SDC               = $(SDC_FILE)
 export CTS_SETUP_ITERATIONS   = 1000
 
-# Registers of a bank subtree farther than this from their bank's median are moved to it; 0 moves
-# none. The move added 16 to 19% of wire after placement (r4, r5), and global routing of r4's
-# tree overflowed on M3 over the bank state (13,611 after one iteration, grt-5) where route-3's
-# tree, without it, had 795. Without the move r5's tree had 893 (grt-6), the subtree means
-# stayed within 23.4 ps and setup met after repair, while the scattered bank subtrees raised the
-# worst clock pin from 80 to 180 ps (closure-2).
-export BANK_REACH             = 0
+# A clock gate whose registers fall into two groups with centres farther apart than this (um)
+# gets a copy for the smaller group; 0 clones none. Without it the refresh activate counters by
+# the APB strip share leaf nets with the rest of their bank, up to 175 um away, and their clock
+# pins reached 179.5 ps (trial r5nb). Moving those registers to their bank instead (the earlier
+# bank move) added 16 to 19% of wire and overflowed global routing (grt-5).
+export GATE_CLONE_DISTANCE    = 60
 
 # Subtree balance: BUFx2 steps of about 24 ps, gates within 6 ps of their latest sibling left
 # alone, four passes from the leaves upward

@@ -38,68 +38,136 @@ puts "Macro clock pins taken off the tree builder: [llength $::macro_clock_pins]
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------
-# Bank registers together
+# Clock gate clones
 # ----------------------------------------------------------------------
 
 # The refresh activate counters are clocked through the bank gates but read the APB parameters,
-# and the placer puts them by the APB strip, up to 160 um from the rest of their bank. One leaf
-# net then spans both groups and the bank's registers see two arrivals. Every register of a bank
-# subtree farther than BANK_REACH from the bank's median is moved to it, and legalized. A reach of
-# 0 leaves every register where the placer put it.
-proc gated_sinks {net} {
-    set found {}
-    foreach load [$net getITerms] {
-        if {![$load isInputSignal]} {
-            continue
+# and the placer puts them by the APB strip, up to 175 um from the rest of their bank. With one
+# gate for both groups the tree builder hangs registers of both on one leaf net (180 um long,
+# clock pins up to 179.5 ps at SS in trial r5nb). Moving the counters to their bank added 16 to 19%
+# of wire (grt-5). Instead each gate whose registers fall into two groups farther apart than
+# GATE_CLONE_DISTANCE gets a copy, with the same clock, enable and test enable, placed at the
+# smaller group and clocking it, so that each group has a subtree of its own. A distance of 0
+# clones nothing.
+proc sink_center {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc manhattan {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc centroid {points} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+# Two groups by k-means, seeded with the first sink and the sink farthest from it. Returns the
+# two lists of iterms and their centres.
+proc split_sinks {iterms} {
+    set points {}
+    foreach iterm $iterms {
+        lappend points [sink_center $iterm]
+    }
+    set center_a [lindex $points 0]
+    set center_b $center_a
+    set farthest -1
+    foreach point $points {
+        if {[manhattan $point $center_a] > $farthest} {
+            set farthest [manhattan $point $center_a]
+            set center_b $point
         }
-        set inst [$load getInst]
-        lappend found $inst
+    }
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set group_a {}
+        set group_b {}
+        set points_a {}
+        set points_b {}
+        foreach iterm $iterms point $points {
+            if {[manhattan $point $center_a] <= [manhattan $point $center_b]} {
+                lappend group_a $iterm
+                lappend points_a $point
+            } else {
+                lappend group_b $iterm
+                lappend points_b $point
+            }
+        }
+        if {[llength $points_b] == 0} {
+            break
+        }
+        set center_a [centroid $points_a]
+        set center_b [centroid $points_b]
+    }
+    return [list $group_a $center_a $group_b $center_b]
+}
+
+set dbu      [$block getDbUnitsPerMicron]
+set distance [expr {$::env(GATE_CLONE_DISTANCE) * $dbu}]
+set clones   0
+set report   [open $::env(REPORTS_DIR)/4_gate_clones.rpt w]
+if {$::env(GATE_CLONE_DISTANCE) > 0} {
+    set gates {}
+    foreach inst [$block getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]]} {
-            set gated [[$inst findITerm GCLK] getNet]
-            if {$gated ne "NULL"} {
-                lappend found {*}[gated_sinks $gated]
-            }
+            lappend gates $inst
         }
     }
-    return $found
-}
-
-proc center {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-set dbu   [$block getDbUnitsPerMicron]
-set reach [expr {round($::env(BANK_REACH) * $dbu)}]
-set moved 0
-if {$::env(BANK_REACH) > 0} {
-    foreach gate [$block getInsts] {
-        if {![string match {u_bank_array.g_bank*u_gate*} [$gate getName]] ||
-            ![string match ICG* [[$gate getMaster] getName]]} {
+    foreach gate $gates {
+        set gated [[$gate findITerm GCLK] getNet]
+        if {$gated eq "NULL"} {
             continue
         }
-        set sinks [gated_sinks [[$gate findITerm GCLK] getNet]]
-        set xs {}
-        set ys {}
-        foreach inst $sinks {
-            if {[string match u_bank_array* [$inst getName]]} {
-                lassign [center [$inst getBBox]] x y
-                lappend xs $x
-                lappend ys $y
+        set sinks {}
+        foreach load [$gated getITerms] {
+            if {[$load getIoType] eq "INPUT"} {
+                lappend sinks $load
             }
         }
-        set median_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
-        set median_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
-        foreach inst $sinks {
-            lassign [center [$inst getBBox]] x y
-            if {abs($x - $median_x) + abs($y - $median_y) > $reach} {
-                $inst setLocation $median_x $median_y
-                $inst setPlacementStatus PLACED
-                incr moved
-            }
+        if {[llength $sinks] < 2} {
+            continue
         }
+        lassign [split_sinks $sinks] group_a center_a group_b center_b
+        if {[llength $group_b] == 0 || [manhattan $center_a $center_b] <= $distance} {
+            continue
+        }
+        # The clone takes the smaller group.
+        if {[llength $group_b] > [llength $group_a]} {
+            lassign [list $group_a $center_a $group_b $center_b] group_b center_b group_a center_a
+        }
+        regsub -all {[^A-Za-z0-9_]} "[$gate getName]_clone" "_" name
+        set clone [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach iterm [$gate getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            [$clone findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach load $group_b {
+            $load disconnect
+            $load connect $net
+        }
+        $clone setLocation [expr {round([lindex $center_b 0])}] [expr {round([lindex $center_b 1])}]
+        $clone setPlacementStatus PLACED
+        puts $report [format "%-60s %4d sinks kept, %4d to the clone at %.1f %.1f um, %.1f um away" \
+            [$gate getName] [llength $group_a] [llength $group_b] \
+            [expr {[lindex $center_b 0] / $dbu}] [expr {[lindex $center_b 1] / $dbu}] \
+            [expr {[manhattan $center_a $center_b] / $dbu}]]
+        incr clones
     }
 }
-puts "Bank registers moved to their bank: $moved"
+close $report
+global_connect
+puts "Clock gate clones: $clones"
 
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
