@@ -58,6 +58,23 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# ----------------------------------------------------------------------
+# Clock buffers
+# ----------------------------------------------------------------------
+
+# The first pass reads the routed parasitics, the later ones the placement estimate of the tree
+# stage, and the gated subtrees are then balanced again as at the tree. The routed parasitics are
+# read back for the repair, without those of the nets changed here, which are routed again below.
+source $::env(PROJECT_ROOT)/flow/clock_leaves.tcl
+mend_clock_buffers $::env(ECO_CLOCK_SLEW)
+set_wire_rc -clock -layer M5
+for {set pass 1} {$pass < $::env(ECO_CLOCK_PASSES)} {incr pass} {
+    estimate_parasitics -placement
+    mend_clock_buffers $::env(ECO_CLOCK_SLEW)
+}
+source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
+read_spef $spef
+
 # Setup first, without reconvergence pessimism removal, which costs seconds a move at this size.
 repair_design_helper
 if {!$::env(ECO_SKIP_SETUP)} {

@@ -21,9 +21,5 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # grt-3, which route-4 is the first to take through detailed routing.
 export DETAILED_ROUTE_END_ITERATION = 30
 
-# ----------------------------------------------------------------------
-# ECO on the routed block
-# ----------------------------------------------------------------------
-
-# ECO_SKIP_SETUP=1 leaves setup repair out of the ECO, for a round that mends hold and slew only.
-export ECO_SKIP_SETUP ?= 0
+# ECO settings live apart, so that changing them leaves the routed database standing.
+include $(FLOW_DIR)/eco.mk

@@ -1,0 +1,18 @@
+# ----------------------------------------------------------------------
+# eco.mk                    settings of the ECO on the routed block
+# ----------------------------------------------------------------------
+
+# ECO_SKIP_SETUP=1 leaves setup repair out of the ECO, for a round that mends hold and slew only.
+export ECO_SKIP_SETUP ?= 0
+
+# Clock buffers with a load pin slower than this (ps, routed parasitics, slowest corner) are
+# upsized and moved to the middle of their loads, 5 ps inside the 45 ps limit.
+export ECO_CLOCK_SLEW ?= 40
+
+# Loads of such a buffer spread over more than this half perimeter (um) are parted between it and
+# a second BUFx12f.
+export CLOCK_SPLIT_SPAN ?= 30
+
+# Passes of that mend: the first on the routed parasitics, the rest on the placement estimate.
+# Five left no clock pin over 45 ps on r6's tree.
+export ECO_CLOCK_PASSES ?= 5
