@@ -165,3 +165,37 @@ copy of the RTL with the fault put in. The wording fixes are in the specificatio
    is missed, with the registers at about 470 ps below the port at SS. Section 15.4 states the
    one-level figure. The DFI budget holds because the port budgets count from the mean register
    arrival (worst DFI output slack 263 ps), and the paragraph has been rewritten.", "open (``clocks`` in the pending list)"
+
+4. Surviving mutants
+====================
+
+The four mutants that survived the sign-off's mutation check on CI run ci8 were each worked
+through against the specification and the RTL, applied by hand to a copy of the RTL and run on
+all twelve bench runs, with the runs' port traces compared against the design's. One of them
+showed a fault of the design.
+
+.. csv-table::
+   :header: "No.", "Mutant", "Finding", "Action", "Covered by"
+   :widths: 5 30 35 14 16
+
+   "M8", "The enable of the shadow parameter gate inverted", "Not equivalent. A new ``T_REFI``
+   takes effect two cycles before the commit instead of at it, moving at most two refresh ticks
+   by one or two cycles (runs ``collisions`` and ``queues``). The specification does not fix the
+   refresh timer to the cycle, so no test can fail the mutant without fixing it.", "none; listed",
+   "survivor"
+   "M18", "The reset term of bank 20's gate enable stuck at 1, so the bank's clock always runs",
+   "Equivalent apart from power. Whenever the design's enable is 0 every register of the bank
+   reloads its own value (181,705 such edges over the twelve runs, none changing state).",
+   "none", "survivor"
+   "M26", "Entry 20 ignores entry 14's line start in the held line-start term", "Shows a fault of
+   the design. The held line start keeps a waiting entry out of ``column_candidate`` for one cycle,
+   which restarts its count of passing column commands, so with one line in four of the opposing
+   stream in the waiting request's own bank a read waits 294 to 554 cycles against the turnaround
+   rule of 5.1 (S1). The hold itself changes no command choice, because the first line's second
+   burst always takes priority. The mutant drops one such restart and so comes closer to the
+   specification; no test can fail it while the design keeps the fault.", "RTL fix open (the held
+   term leaves ``column_candidate``); listed", "``make check-turnaround`` (fails on the design)"
+   "M96", "``start`` stuck at 0 in the refresh tick's ``!start`` term", "Equivalent. Start is the
+   precharge-all command issued once after each core reset, and the same reset clears
+   ``timer_running``, which only start sets (54 starts over the twelve runs, none with the timer
+   running).", "none", "survivor"

@@ -20,7 +20,7 @@ SIM_RUNS := test=workload test=latency test=random,seed=1 test=random,seed=2 tes
             test=queues test=refresh test=resets test=transfer test=together test=turnaround \
             test=registers
 
-.PHONY: sim sim-build sim-icarus-reset check-gates
+.PHONY: sim sim-build sim-icarus-reset check-gates check-turnaround
 
 # ----------------------------------------------------------------------
 # Verilator
@@ -75,6 +75,31 @@ check-gates: $(GATE_DIR)/obj/bench
 	    [ "$$verdict" = "BENCH PASS" ] || { failed=1; grep -m1 "^ERROR" $$log; }; \
 	done; \
 	exit $$failed
+
+# ----------------------------------------------------------------------
+# Turnaround with the stream in the waiting bank
+# ----------------------------------------------------------------------
+
+# The case is kept out of the sign-off bench's runs because the design fails it. A line start in
+# the waiting request's bank restarts the count of commands passing the request.
+TURNAROUND_LOG     := $(SIM_DIR)/run.test=turnaround_own_bank.log
+TURNAROUND_SECONDS := 120
+
+check-turnaround: $(SIM_DIR)/obj/bench
+	@timeout -k 10 $(TURNAROUND_SECONDS) $(SIM_DIR)/obj/bench +verilator+seed+1 $(SIM_INIT) \
+	    +test=turnaround_own_bank +period_ns=$(SIM_PERIOD) > $(TURNAROUND_LOG) 2>&1; status=$$?; \
+	verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(TURNAROUND_LOG) | tail -1); \
+	error=$$(grep -m1 "^ERROR" $(TURNAROUND_LOG) | sed "s/^ERROR //"); \
+	if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
+	    echo "FAIL  turnaround  no verdict within $(TURNAROUND_SECONDS) s, see $(TURNAROUND_LOG)"; exit 1; \
+	elif [ "$$verdict" = "BENCH PASS" ] && [ $$status -eq 0 ] && [ -z "$$error" ]; then \
+	    echo "PASS  turnaround  read and write hits served beside an own-bank stream, see $(TURNAROUND_LOG)"; \
+	elif [ "$$verdict" = "BENCH FAIL" ]; then \
+	    echo "FAIL  turnaround  $${error:-no message}"; exit 1; \
+	else \
+	    echo "FAIL  turnaround  $${verdict:-no verdict} with exit $$status, see $(TURNAROUND_LOG)"; \
+	    tail -5 $(TURNAROUND_LOG); exit 1; \
+	fi
 
 # ----------------------------------------------------------------------
 # Icarus four-state reset check

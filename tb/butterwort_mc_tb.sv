@@ -1419,6 +1419,7 @@ module butterwort_mc_tb;
             "transfer":   test_transfer();
             "together":   test_together();
             "turnaround": test_turnaround();
+            "turnaround_own_bank": test_turnaround_own_bank();
             "registers":  test_registers();
             default:      fail({"unknown test ", test_name});
         endcase

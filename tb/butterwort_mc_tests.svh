@@ -1410,6 +1410,10 @@
     // 11. Turnaround starvation
     // ------------------------------------------------------------------
 
+    // Cycles from acceptance to burst 0 of a request held by the turnaround. Eight passing column
+    // commands, the lines they leave half issued and the programmed turnaround take well under this.
+    localparam int TURNAROUND_WAIT_LIMIT = 64;
+
     task automatic test_turnaround();
         timing_set_t set;
         longint      start;
@@ -1433,7 +1437,7 @@
                 noc.write(address_of(1 + index % 8, 4, (index / 8) % 16), noc.random_line(), '1);
             end
             blocked_tag = int'(noc.next_tag);
-            watch_tags[blocked_tag] = 64;
+            watch_tags[blocked_tag] = TURNAROUND_WAIT_LIMIT;
             noc.read(address_of(0, 4, 5 + round));
             for (int index = 40; index < 160; index++) begin
                 noc.write(address_of(1 + index % 8, 4, (index / 8) % 16), noc.random_line(), '1);
@@ -1446,7 +1450,7 @@
                 noc.read(address_of(1 + index % 8, 4, (index / 8) % 16));
             end
             blocked_tag = int'(noc.next_tag);
-            watch_tags[blocked_tag] = 64;
+            watch_tags[blocked_tag] = TURNAROUND_WAIT_LIMIT;
             noc.write(address_of(0, 4, 9 + round), noc.random_line(), '1);
             for (int index = 40; index < 160; index++) begin
                 noc.read(address_of(1 + index % 8, 4, (index / 8) % 16));
@@ -1599,4 +1603,60 @@
         end
         noc.read(address_of(4, 0, 0));
         wait_drained();
+    endtask
+
+    // ------------------------------------------------------------------
+    // 13. Turnaround starvation with the stream in the waiting bank
+    // ------------------------------------------------------------------
+
+    // Row 4 of banks 1 to 8, and of bank 0 for every fourth line
+    function automatic logic [33:0] stream_address(int index);
+        return address_of((index % 4 == 0) ? 0 : 1 + index % 8, 4, (index / 8) % 4);
+    endfunction
+
+    // One line in four of the stream goes to the waiting request's own bank. A line start there
+    // keeps the request from starting in the next cycle, and that must not restart the count of
+    // commands passing it.
+    task automatic test_turnaround_own_bank();
+        timing_set_t set;
+        int          blocked_tag;
+
+        set     = fast_timing();
+        set.wtr = 20;
+        set.rtw = 16;
+        startup(set);
+        set_enable(1);
+        wait_cycles(300);
+
+        for (int bank = 0; bank < 9; bank++) begin
+            noc.read(address_of(bank, 4, 0));
+        end
+        wait_drained();
+
+        for (int round = 0; round < 2; round++) begin
+            // A read hit against a write stream
+            for (int index = 0; index < 40; index++) begin
+                noc.write(stream_address(index), noc.random_line(), '1);
+            end
+            blocked_tag = int'(noc.next_tag);
+            watch_tags[blocked_tag] = TURNAROUND_WAIT_LIMIT;
+            noc.read(address_of(0, 4, 12 + round));
+            for (int index = 40; index < 160; index++) begin
+                noc.write(stream_address(index), noc.random_line(), '1);
+            end
+            wait_drained();
+
+            // A write hit against a read stream
+            for (int index = 0; index < 40; index++) begin
+                noc.read(stream_address(index));
+            end
+            blocked_tag = int'(noc.next_tag);
+            watch_tags[blocked_tag] = TURNAROUND_WAIT_LIMIT;
+            noc.write(address_of(0, 4, 14 + round), noc.random_line(), '1);
+            for (int index = 40; index < 160; index++) begin
+                noc.read(stream_address(index));
+            end
+            wait_drained();
+        end
+        read_region('{0}, 5, 16);
     endtask
