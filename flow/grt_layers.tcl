@@ -27,7 +27,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # Repair after global routing runs setup and hold in one call. Setup is repaired without
-# reconvergence pessimism removal, which costs seconds a move at this size, and hold with it.
+# reconvergence pessimism removal, which costs seconds a move at this size, and hold with it,
+# unless GRT_HOLD_REPAIR is 0.
 source $::env(PROJECT_ROOT)/flow/port_hold.tcl
 if {[info procs repair_timing_both] eq ""} {
     rename repair_timing_helper repair_timing_both
@@ -36,7 +37,8 @@ if {[info procs repair_timing_both] eq ""} {
         repair_timing_both -setup {*}$args
         set ::sta_crpr_enabled 1
         pad_port_hold grt -global_routing
-        if {[catch {repair_timing_both -hold -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) \
+        if {$::env(GRT_HOLD_REPAIR) &&
+            [catch {repair_timing_both -hold -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) \
                         -max_passes $::env(HOLD_MAX_PASSES) {*}$args} message]} {
             puts "Hold repair stopped: $message"
         }
