@@ -5,6 +5,10 @@
 # ECO_SKIP_SETUP=1 leaves setup repair out of the ECO, for a round that mends hold and slew only.
 export ECO_SKIP_SETUP ?= 0
 
+# Hold repair on the routed block stops after this many passes over the failing endpoints, each
+# capped at HOLD_MAX_BUFFER_PERCENT of the cells, to bound the stage's time.
+export ECO_HOLD_PASSES ?= 2
+
 # Clock buffers with a load pin slower than this (ps, routed parasitics, slowest corner) are
 # upsized and moved to the middle of their loads, 5 ps inside the 45 ps limit.
 export ECO_CLOCK_SLEW ?= 40

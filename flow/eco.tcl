@@ -85,7 +85,7 @@ if {!$::env(ECO_SKIP_SETUP)} {
 source $::env(PROJECT_ROOT)/flow/port_hold.tcl
 pad_port_hold eco ""
 if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) \
-                -max_passes $::env(HOLD_MAX_PASSES)} message]} {
+                -max_passes $::env(ECO_HOLD_PASSES)} message]} {
     puts "Hold repair stopped: $message"
 }
 
