@@ -38,10 +38,12 @@ lock:
 	signoff lock
 
 # The whole sign-off run and the project's own checks all run, and the target fails if any of
-# them failed. The picture of the routed design is refreshed on the way.
+# them failed. The picture of the routed design is refreshed on the way. SIGNOFF_ARGS=--record
+# writes runs/signoff.csv.
 signoff: final
 	@status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff || status=1; \
+	signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_JOBS) --out build/signoff \
+	    $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks sim-icarus-reset || status=1; \
 	$(MAKE) check-floorplan CHECK_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) picture-routed || status=1; \

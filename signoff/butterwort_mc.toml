@@ -8,10 +8,14 @@ design  = "design.json"
 # Each tool gets three times its usual time at this size (about 110,000 cells after routing).
 patience = 3
 
+# The flow variant to judge: signoff run ... -D variant=r6
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/butterwort_mc/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/butterwort_mc/base/6_final.odb"
-gds   = "build/flow/results/asap7/butterwort_mc/base/6_final.gds"
+synth = "build/flow/results/asap7/butterwort_mc/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/butterwort_mc/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/butterwort_mc/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
