@@ -51,12 +51,48 @@ foreach net [$block getNets] {
     dict set net_before [$net getName] [net_state $net]
 }
 
+# A net is routed again when a pin of it was added, removed, moved or resized. Its old wire
+# would otherwise stand on a pin that is no longer there.
+proc drop_changed_wires {} {
+    upvar #0 block block inst_before inst_before net_before net_before
+    set changed [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $inst_before $name] && [dict get $inst_before $name] eq [inst_state $inst]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_state $net]} {
+            dict set changed $name $net
+        }
+    }
+    set rewired 0
+    dict for {name net} $changed {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rewired
+        }
+    }
+    puts "ECO: [dict size $changed] nets changed, $rewired wires removed"
+}
+
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
 
 remove_fillers
-global_route -start_incremental
 
 # ----------------------------------------------------------------------
 # Clock buffers
@@ -74,6 +110,11 @@ for {set pass 1} {$pass < $::env(ECO_CLOCK_PASSES)} {incr pass} {
 }
 source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
 read_spef $spef
+
+# The clock nets changed here lose their wires before incremental global routing starts, which
+# otherwise stops on a moved pin that its old wire does not reach (GRT-0703, first ECO of r6).
+drop_changed_wires
+global_route -start_incremental
 
 # Setup first, without reconvergence pessimism removal, which costs seconds a move at this size.
 repair_design_helper
@@ -99,39 +140,7 @@ check_placement -verbose
 # Nets to route again
 # ----------------------------------------------------------------------
 
-# A net is routed again when a pin of it was added, removed, moved or resized. Its old wire
-# would otherwise stand on a pin that is no longer there.
-set changed [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $inst_before $name] && [dict get $inst_before $name] eq [inst_state $inst]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed [$net getName] $net
-        }
-    }
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_state $net]} {
-        dict set changed $name $net
-    }
-}
-set rewired 0
-dict for {name net} $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rewired
-    }
-}
-puts "ECO: [dict size $changed] nets changed, $rewired wires removed"
+drop_changed_wires
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
