@@ -45,6 +45,11 @@ trial sgl     clock tree trial     +0.25            0         -87.5        n/a  
 synth-7       synthesis (r5)       n/a              n/a       n/a          n/a   n/a       81941   12537
 r5nb          clock tree trial     +0.07            0         -121.8       893   not run   81941   12537
 cts-23        clock tree (r5)      0.00             0         -59.8        n/a   not run   81941   12537
+cts-24        clock tree (r6)      -1.23            n/a       -33.1        n/a   not run   108956  n/a
+grt-7         global routing (r6)  -25.4            n/a       stopped      0     not run   108956  n/a
+grt-8         global routing (r6)  -25.4            n/a       not repaired 0     not run   109884  n/a
+route-4       detailed routing     not timed        n/a       n/a          0     0         109884  n/a
+signoff-2     sign-off (r6pre)     -54.5            -0.19     -41.8        0     pass      n/a     13736
 ============  ===================  ===============  ========  ===========  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -74,3 +79,9 @@ Records:
   (both were built without it). Overflow of r5nb is grt-6's after one overflow iteration; n/c
   marks grt-4, stopped with overflow left after 35 iterations. Cells of cts-22 are all placed
   instances after the tree, port delay cells and hold buffers included.
+* cts-24, trial mend-1 (the clock buffer mend on cts-24's tree before repair), grt-7, grt-8,
+  route-4, signoff-2 (r6's routed database before its ECO) and ci9: the third closure pass, in
+  closure-3.rst. Run r6 is r5's placement with the gate clones. Slack and hold of cts-24 to grt-8
+  are the flow's, with both corners loaded, and cells are all placed instances, taps included.
+  grt-7 was stopped in its hold repair; grt-8 repeats it with hold repair left to the ECO.
+  route-4's DRC figure is the router's count at its end.

@@ -13,9 +13,10 @@ DFI-style 1:2 port, and returns read data in request order. It is implemented fl
 
 ![routed design](runs/routed.png)
 
-The picture shows run route-3 after one detailed-routing pass, drawn without the M8 and M9
-straps: the control logic in the north, the two rows of register-file macros (write data queue
-above, read reorder buffer below) in the south data band, and the signal routing over both.
+The picture shows r6 after detailed routing (route-4, before its ECO), drawn without the M8 and
+M9 straps: the control logic in the north, the two rows of register-file macros (write data
+queue above, read reorder buffer below) in the south data band, and the signal routing over
+both, which still hides most of the cell rows.
 
 ## Status
 
@@ -28,60 +29,75 @@ of the RTL before that change. Function, structure, equivalence, crossings, plac
 grid, antennas, power and corners pass there. The first closure pass (runs/closure-1.rst) traced
 each open class to its cause and put a fix for each into the flow. The second
 (runs/closure-2.rst) bounded hold repair, gave the input-port hold paths delay cells of their own,
-and took the one-level RTL through a tree trial (trial sgl) and into run r5. IR drop is met with
-the new grid (1.10% and 1.11%, run grid-2). No run has yet been routed with the fixes of either
-pass, so the routed figures below are still route-3's.
+and took the one-level RTL through a tree trial (trial sgl) and into run r5. The third
+(runs/closure-3.rst) copies clock gates whose registers lie in two distant groups, which took the
+worst register clock pin from 179.5 to 67.2 ps, adds a clock buffer mend to the ECO, leaves hold
+repair out of global routing, and took run r6 through global routing with no overflow and detailed routing to no violation
+(route-4, 2 hours 17 minutes), the first routing of the block to finish. IR drop is met with
+the new grid (1.10% and 1.11%, run grid-2). One whole sign-off run on r6's routed
+database before its ECO (signoff-2) passes routing, DRC and LVS and every other check but setup
+(-54.5 ps), hold (-41.8 ps, not yet repaired after the tree), clock slew (68.7 ps on 85 pins),
+data slew and the record; the ECO that repairs those stopped on an incremental-routing fault, now
+fixed and not yet run again. A fault of the request queue was found from a
+surviving mutant: a read beside a stream with one line in four in its own bank can wait 294 to
+554 cycles against the turnaround rule. It is a listed miss (`make check-turnaround` fails), and
+its RTL fix needs a run from synthesis.
 
 The open items stand in `signoff/pending` with their figures:
 
 - routing, DRC and LVS: the detailed routing of route-3 stopped after one pass (38,178 router
-  violations), and all 443 DRC markers and 2,453 LVS shorts come from it; global routing of r4
-  overflowed because of the bank-register move, which is now off (grt-4 to grt-6)
+  violations), and all 443 DRC markers and 2,453 LVS shorts come from it; r6's global routing has
+  no overflow (grt-8), its detailed routing ends with no violation (route-4), and signoff-2 passes
+  routing, DRC and LVS on it, so those rows have left the pending list
 - slack: setup -251 ps and hold -156 ps at SS on route-3, which had no repair after the tree;
   setup meets after repair at the tree of the one-level RTL (trial sgl, r5nb)
-- clocks: clock slew 229.7 ps and port skew 76.3 ps on route-3; with one gate level and without
-  the bank move, insertion is 415 ps against about 300, subtree means within 23.4 ps and port
-  registers within 40.4 ps, but 764 clock pins exceed 45 ps on the scattered bank subtrees
-  (r5nb, before repair)
+- clocks: clock slew 229.7 ps and port skew 76.3 ps on route-3; on r6's tree (cts-24) insertion
+  is 431.5 ps against about 300, subtree means within 25.4 ps, port registers within 30.7 ps,
+  and 72 register clock pins exceed 45 ps (worst 67.3 ps), which the ECO's clock buffer mend took
+  to none in a trial with placement parasitics
 - electrical: data slew 448.5 ps and 13 unbuffered scan ports on route-3, both now repaired in
   the flow and not yet judged on a routed run
 - record: runs/signoff.csv needs a whole run with `--record`
-- own checks: clock transition, clock layers, and the clock-gate enable of the read buffer
-  (second review case 4), which meets setup at the tree with one gate level (+0.5 ps, trial sgl)
-  but has no routed figure yet
+- own checks: clock transition, clock layers, the clock-gate enable of the read buffer (second
+  review case 4), which is again the worst setup endpoint after the tree of r6 (-5.1 ps with one
+  corner loaded) and has no routed figure yet, and the turnaround check above
 
 The following table holds the targets against the measured results.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Setup at SS, aged derate (placement) | WNS >= -63 ps before routing | -60.9 ps | place-6, cfb4ff2 |
-| Setup after the tree and repair | >= 0 | 0.00 ps, TNS 0, with one gate level and no bank move; -23.1 ps, one clock-gate enable, on the two-level RTL | cts-23 (r5), 40ff3aa; cts-22 (r4), 9ab6931 |
-| Setup, routed, func mode | >= 0 | -251 ps at SS (310 endpoints), +115 ps at TT, +216 ps at FF | signoff-1 on route-3, 6ff11cf |
-| Hold, routed | >= 0 | -156 ps at SS (2,583 endpoints), -89 ps at TT, -72 ps at FF | signoff-1 |
-| Hold after the tree and repair | >= 0 | -59.8 ps after 1,511 port delay cells and 2,131 hold buffers (repair cap) | cts-23 (r5), 40ff3aa |
-| Clock insertion delay at SS | about 300 ps | 464 ps mean with one gate level; 495 ps on r4 | trial sgl; cts-17 |
-| Skew between gated subtrees | 30 ps | 23.9 ps with one gate level; 53.5 ps on r4 | trial sgl; cts-17 |
-| Port skew | <= 62.5 ps | 76.3 ps routed; 60.4 ps with placement estimates and one gate level | signoff-1; trial sgl |
+| Setup after the tree and repair | >= 0 | -1.23 ps with gate clones; 0.00 ps, TNS 0, with one gate level and no bank move | cts-24 (r6), 8849dc6; cts-23 (r5), 40ff3aa |
+| Setup after global routing and repair | >= 0 | -25.4 ps | grt-8 (r6), 5f02291 |
+| Setup, routed, func mode | >= 0 | -54.5 ps at SS (14 endpoints), before the ECO | signoff-2 on r6, 097dc4f |
+| Hold, routed | >= 0 | -41.8 ps at SS (1,196 endpoints), -20.7 ps at TT, -24.4 ps at FF, before the ECO | signoff-2 |
+| Hold after the tree and repair | >= 0 | -33.1 ps after 1,419 port delay cells and the hold buffer cap; -59.8 ps on r5 | cts-24 (r6), 8849dc6; cts-23 (r5) |
+| Clock insertion delay at SS | about 300 ps | 431.5 ps mean; 495 ps on r4 | cts-24 (r6); cts-17 |
+| Skew between gated subtrees | 30 ps | 25.4 ps; 53.5 ps on r4 | cts-24 (r6); cts-17 |
+| Port skew | <= 62.5 ps | 43.3 ps at SS routed | signoff-2 |
+| Register clock pins at SS, placed | 45 ps | 67.3 ps (72 pins over); 179.5 ps (764) without gate clones | cts-24 (r6); trial r5nb |
 | SLVT share of cells | <= 28% | 8.6% | route-3 (make check-slvt-share) |
-| Data / clock transition at SS | 75 / 45 ps | 448.5 / 234.4 ps | route-3 (make check-transitions) |
+| Data / clock transition | 75 / 45 ps | 301.7 ps at SS (1,903 pins) / 68.7 ps at TT (85 pins), before the ECO | signoff-2 |
 | Clock nets above leaf on M5-M7 | routed check | 1,018 shapes outside | route-3 (make check-clock-layers) |
 | Idle / full-load standard-cell power | <= 15% | 9.93% (1.161 of 11.687 mW at TT) | route-3 (make check-power-ratio) |
-| Static IR drop per rail | <= 3% | 1.10% VDD, 1.11% VSS (8.28% and 10.74% with the old grid) | grid-2 on route-3, 21ce219 |
-| Detailed routing | clean | 28,469 markers, 443 DRC beyond stock, 2,453 LVS shorts | signoff-1 |
+| Static IR drop per rail | <= 3% | 1.33% VDD, 1.36% VSS | signoff-2 |
+| Detailed routing, DRC, LVS | clean | pass, pass (56 of 280 windows), pass | signoff-2 |
 | Structure (constants, unread inputs) | none unlisted | pass, with the unused APB and address bits allowed | route-3 (signoff --only structure), 9ba57bd |
 | Hand-off views read back | pass | pass, negative check fails as it must | views-1 on route-3, 6f93579 |
 | Read stream, cycles per line | <= 2.0 | 2.000 | bench `+test=workload` |
 | Write stream, cycles per line | <= 2.0 | 2.000 | bench `+test=workload` |
 | Open-row hit latency | <= 6 cycles | 3 | bench `+test=latency` |
 | In-order read latency | <= 5 cycles | 4 | bench `+test=latency` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20); survivors 8, 18, 26 and 96 | ci8 (`.ci/run` on a clean clone), 0f5885e |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20); survivors 8, 18, 26 and 96 (design review, section 4) | ci9 (`.ci/run` on a clean clone), 097dc4f |
+| Turnaround beside an own-bank stream | turnaround rule | fails: a read waits over 64 cycles (294 to 554) | `make check-turnaround`, ecb894a |
 | Line and branch coverage | >= 90% | 98.88%, 98.35% on the one-level RTL | verify-1 (also in CI) |
 | Clock gate checks (design review T1 to T6) | pass | pass in all twelve runs | `make check-gates`, c9a051d |
 | Cells (plan about 50,000; limit 150,000) | QUEUE_DEPTH 24..48 | 82,581 at depth 24 synthesized, 101,278 placed after the tree | synth-6, route-3 |
 | Starting utilization, aspect | 54%, 1.5 | 54.4%, 1.49 | route-3 (make check-floorplan) |
 | Die area at RTL freeze | <= 26,153.5 um2 | 26,153.5 um2 (133.056 x 196.560 um), now held by `CORE_OUTLINE` | place-6; r5 (53.95% starting utilization) |
 | Scan shift, reset simulation | pass | nine chains shift; no control output unknown after reset | route-3 |
-| Global routing overflow | 0 | 0 (1,117,657 um of wire) | grt-2 |
+| Global routing overflow | 0 | 0 (1,085,233 um of wire) | grt-8 (r6), 5f02291 |
+| Detailed routing violations | 0 | 0 after seven iterations (31,240 after the first) | route-4 (r6), 5f02291 |
 
 ## Layout of the repository
 
@@ -126,7 +142,7 @@ the own checks.
 abstract, netlist, a Liberty model and a SPEF for SS, TT and FF, and the SDC of each mode), and
 `make check-views` reads them back; doc/integration.rst says which to use for what.
 
-The following table gives the stage times of runs r4 and r5 on this machine (15 cores, 48 GB).
+The following table gives the stage times of runs r4 to r6 on this machine (15 cores, 48 GB).
 
 | Stage | Threads | Time | Run |
 |---|---|---|---|
@@ -136,12 +152,13 @@ The following table gives the stage times of runs r4 and r5 on this machine (15 
 | Resize and detailed placement | 8 | 4 min | r5 |
 | Clock tree, balance and setup repair | 8 | about 10 min | cts-17 (r4) |
 | Port delay cells and hold repair at the tree | 8 | about 25 min together | cts-22 (r4) |
-| Whole tree stage | 8 | 33 to 35 min | cts-22 (r4), cts-23 (r5) |
-| Global routing | 14 | 16 min before repair (route-3's placement); r4's placement did not converge in 100 min | grt-2, grt-4 |
-| One detailed-routing pass | 14 | 44 min (34 GB) | route-2 |
+| Whole tree stage | 8 | 33 to 35 min | cts-22 (r4), cts-23 (r5), cts-24 (r6) |
+| Global routing with slew and setup repair | 14 | 38 min (pin access 8.5 min, routing 4.7 min) | grt-8 (r6) |
+| Detailed routing to no violation | 14 | 2 h 17 min with pin access (36 GB peak); one pass shared the cores with CI | route-4 (r6) |
 | Final report and GDS | 8 | about 10 min | route-3 |
 | Sign-off run | 6 jobs | 45 min | signoff-1 |
 
-A whole build does not yet finish within the 5 hours that the schedule allows. Hold repair is now
-bounded (runs/closure-2.rst), but global routing of r4's placement overflowed in the bank-state
-region and detailed routing has not been bounded by a converging run.
+Synthesis to detailed routing took about 4 hours 10 minutes for r5 and r6 (1 hour 55 minutes to
+global routing, 2 hours 17 minutes of detailed routing), so a whole build with the ECO, the final
+report and the sign-off run (45 minutes) does not yet fit within the 5 hours that the schedule
+allows.
