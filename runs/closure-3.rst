@@ -212,10 +212,14 @@ after routing, the clock pins that the mend leaves, and the setup of the pick-an
 The first ECO of r6 (commit ``e70312b``) extracted the routed block (setup -54.5 ps, hold
 -41.8 ps in the flow's own timing, agreeing with signoff-2), mended the clock buffers in five
 passes (63, 33, 6, 2 and 1 buffers, 38 of them parted) and balanced the subtrees again, then
-stopped in setup repair with GRT-0703: the mend had moved pins after incremental global routing
-started, and a repaired net's old wire no longer reached its pin. The mend now runs before
-incremental routing and the wires of every net it changed are removed first (commit
-``0df875b``). That ECO was started again at landing; no figure here comes from it.
+stopped in setup repair with GRT-0703 (no routing segment reaches a pin position). Taking the
+mend as the cause, the mend was moved ahead of incremental routing with the wires of every net it
+changed removed first (commit ``0df875b``, 535 nets, 282 wires). The second ECO stopped with the
+same error at the same step, so the cause lies elsewhere: incremental global routing reads the
+detailed wires of the unchanged nets, and one of those that setup repair touches does not reach
+its pin where the router expects it. Finding that net, or repairing on the routed block without
+incremental global routing (removing the wires of every changed net and routing them from new
+guides), is the first step of the next pass. No ECO figure exists.
 
 8. What was not run
 ===================

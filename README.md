@@ -37,8 +37,8 @@ repair out of global routing, and took run r6 through global routing with no ove
 the new grid (1.10% and 1.11%, run grid-2). One whole sign-off run on r6's routed
 database before its ECO (signoff-2) passes routing, DRC and LVS and every other check but setup
 (-54.5 ps), hold (-41.8 ps, not yet repaired after the tree), clock slew (68.7 ps on 85 pins),
-data slew and the record; the ECO that repairs those stopped on an incremental-routing fault, now
-fixed and not yet run again. A fault of the request queue was found from a
+data slew and the record. The ECO that repairs those stops in setup repair on an
+incremental global-routing fault (GRT-0703), twice, and its cause is not yet found. A fault of the request queue was found from a
 surviving mutant: a read beside a stream with one line in four in its own bank can wait 294 to
 554 cycles against the turnaround rule. It is a listed miss (`make check-turnaround` fails), and
 its RTL fix needs a run from synthesis.
