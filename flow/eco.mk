@@ -17,6 +17,11 @@ export ECO_CLOCK_SLEW ?= 40
 # a second BUFx12f.
 export CLOCK_SPLIT_SPAN ?= 30
 
+# The gated subtrees are balanced again after the mend only if this is 1. On r6 the balance added
+# 206 delay cells on placement estimates and the first setup repair began at -195.6 ps, on the
+# row gate's enable, against -54.5 ps before the ECO (its second ECO).
+export ECO_CLOCK_BALANCE ?= 0
+
 # Passes of that mend: the first on the routed parasitics, the rest on the placement estimate.
 # Five left no clock pin over 45 ps on r6's tree.
 export ECO_CLOCK_PASSES ?= 5

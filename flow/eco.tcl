@@ -94,13 +94,18 @@ proc drop_changed_wires {} {
 
 remove_fillers
 
+# Incremental global routing starts before any change, so that it sees every net changed below
+# and gives each new guides at its end.
+global_route -start_incremental
+
 # ----------------------------------------------------------------------
 # Clock buffers
 # ----------------------------------------------------------------------
 
 # The first pass reads the routed parasitics, the later ones the placement estimate of the tree
-# stage, and the gated subtrees are then balanced again as at the tree. The routed parasitics are
-# read back for the repair, without those of the nets changed here, which are routed again below.
+# stage. The routed parasitics are then read back for the repair: the nets changed here keep
+# their old routed values where their names stand, and new nets keep the placement estimate,
+# which is also what the repair gives each net it changes.
 source $::env(PROJECT_ROOT)/flow/clock_leaves.tcl
 mend_clock_buffers $::env(ECO_CLOCK_SLEW)
 set_wire_rc -clock -layer M5
@@ -108,19 +113,20 @@ for {set pass 1} {$pass < $::env(ECO_CLOCK_PASSES)} {incr pass} {
     estimate_parasitics -placement
     mend_clock_buffers $::env(ECO_CLOCK_SLEW)
 }
-source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
+estimate_parasitics -placement
+if {$::env(ECO_CLOCK_BALANCE)} {
+    source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
+}
 read_spef $spef
-
-# The clock nets changed here lose their wires before incremental global routing starts, which
-# otherwise stops on a moved pin that its old wire does not reach (GRT-0703, first ECO of r6).
-drop_changed_wires
-global_route -start_incremental
 
 # Setup first, without reconvergence pessimism removal, which costs seconds a move at this size.
 repair_design_helper
 if {!$::env(ECO_SKIP_SETUP)} {
     set ::sta_crpr_enabled 0
-    repair_timing_helper -setup
+    # No buffer is removed: joining the global routes of a removed buffer's two nets stops
+    # incremental global routing where a route has no end at the buffer's pin (GRT-0703, both
+    # ECOs of r6, in the setup repair's buffer removal).
+    repair_timing_helper -setup -skip_buffer_removal
     set ::sta_crpr_enabled 1
 }
 source $::env(PROJECT_ROOT)/flow/port_hold.tcl
@@ -133,7 +139,29 @@ if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(HOLD_MAX_BUFFE
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
+# Cells that the ECO did not touch are locked while the new and changed ones are legalised, so
+# that few routed nets move; if that leaves a new cell no room, all are legalised together.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $inst_before $name] &&
+        [dict get $inst_before $name] eq [inst_state $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "ECO: [llength $locked] unchanged cells locked for legalisation"
+if {[catch {detailed_placement} message]} {
+    puts "ECO legalisation with unchanged cells locked stopped: $message"
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set locked {}
+    detailed_placement
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # ----------------------------------------------------------------------
