@@ -29,8 +29,10 @@ report_tns -min
 # Snapshot of placement and connectivity
 # ----------------------------------------------------------------------
 
+# The threshold flavours of a cell share its layout, so a Vt swap keeps the routing.
 proc inst_state {inst} {
-    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] "" footprint
+    return [list $footprint {*}[$inst getLocation] [$inst getOrient]]
 }
 
 proc net_state {net} {
