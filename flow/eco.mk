@@ -9,6 +9,11 @@ export ECO_SKIP_SETUP ?= 0
 # capped at HOLD_MAX_BUFFER_PERCENT of the cells, to bound the stage's time.
 export ECO_HOLD_PASSES ?= 2
 
+# Hold margin of the ECO (ps). On r6 the ECO's routed parasitics gave -41.80 ps of hold before
+# repair, as sign-off did at SS (signoff-2), where the 20 ps margin of the earlier stages left
+# 9,241 endpoints to repair and took 51 minutes.
+export ECO_HOLD_MARGIN ?= 5
+
 # Clock buffers with a load pin slower than this (ps, routed parasitics, slowest corner) are
 # upsized and moved to the middle of their loads, 5 ps inside the 45 ps limit.
 export ECO_CLOCK_SLEW ?= 40

@@ -131,6 +131,9 @@ if {!$::env(ECO_SKIP_SETUP)} {
     repair_timing_helper -setup -skip_buffer_removal
     set ::sta_crpr_enabled 1
 }
+# Hold is repaired to the ECO's own margin, since its routed parasitics gave the same hold as
+# sign-off.
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
 source $::env(PROJECT_ROOT)/flow/port_hold.tcl
 pad_port_hold eco ""
 if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) \
@@ -165,6 +168,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/6_1_repaired.odb
 
 # ----------------------------------------------------------------------
 # Nets to route again
