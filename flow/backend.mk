@@ -25,6 +25,13 @@ export CTS_SETUP_ITERATIONS   = 1000
 # bank move) added 16 to 19% of wire and overflowed global routing (grt-5).
 export GATE_CLONE_DISTANCE    = 60
 
+# Clock buffers with a load pin slower than CLOCK_MEND_SLEW (ps) after the tree are upsized, moved
+# among their loads or parted where the loads spread over CLOCK_SPLIT_SPAN (um, half perimeter).
+# Five passes left every clock pin of r6's tree within 45 ps with placement parasitics.
+export CLOCK_MEND_SLEW         = 40
+export CLOCK_MEND_PASSES       = 5
+export CLOCK_SPLIT_SPAN        = 30
+
 # Subtree balance: BUFx2 steps of about 24 ps, gates within 6 ps of their latest sibling left
 # alone, four passes from the leaves upward
 export CLOCK_DELAY_CELL        = BUFx2_ASAP7_75t_L

@@ -131,6 +131,19 @@ global_connect
 puts "Macro clock buffers: [llength $::macro_clock_pins]"
 
 # ----------------------------------------------------------------------
+# Clock buffers
+# ----------------------------------------------------------------------
+
+# Leaf buffers far from their loads, leaf nets spread wide and upper nets with many loads are
+# mended to the transition limit with the placement estimate, before the subtrees are balanced.
+source $::env(PROJECT_ROOT)/flow/clock_leaves.tcl
+set_propagated_clock [all_clocks]
+for {set pass 0} {$pass < $::env(CLOCK_MEND_PASSES)} {incr pass} {
+    estimate_parasitics -placement
+    mend_clock_buffers $::env(CLOCK_MEND_SLEW)
+}
+
+# ----------------------------------------------------------------------
 # Subtree balance
 # ----------------------------------------------------------------------
 

@@ -13,10 +13,6 @@ export ECO_HOLD_PASSES ?= 2
 # upsized and moved to the middle of their loads, 5 ps inside the 45 ps limit.
 export ECO_CLOCK_SLEW ?= 40
 
-# Loads of such a buffer spread over more than this half perimeter (um) are parted between it and
-# a second BUFx12f.
-export CLOCK_SPLIT_SPAN ?= 30
-
 # The gated subtrees are balanced again after the mend only if this is 1. On r6 the balance added
 # 206 delay cells on placement estimates and the first setup repair began at -195.6 ps, on the
 # row gate's enable, against -54.5 ps before the ECO (its second ECO).

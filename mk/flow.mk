@@ -48,7 +48,7 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/place.mk flow/floorplan.tcl flow/sc
                    flow/pdn.tcl
 GLOBAL_INPUTS    = $(FLOW_STAMPS)/floorplan flow/scan_stitch.tcl
 PLACE_INPUTS     = $(FLOW_STAMPS)/global_place
-CTS_INPUTS       = $(FLOW_STAMPS)/place flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl \
+CTS_INPUTS       = $(FLOW_STAMPS)/place flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_leaves.tcl \
                    flow/clock_balance.tcl flow/port_hold.tcl
 GRT_INPUTS       = $(FLOW_STAMPS)/cts flow/route.mk flow/fastroute.tcl flow/grt_layers.tcl \
                    flow/port_hold.tcl
