@@ -290,7 +290,7 @@ module request_queue
                                           & autoprecharge_ready[i];
 
         assign column_candidate[i]   = {2{valid[i] & hit[i] & data_ready[i] & !dependent[i]
-                                        & ((!capped[i] & !line_start_held[i]) | half[i])
+                                        & (!capped[i] | half[i])
                                         & !recent[i]}} & column_ready[i];
         assign activate_candidate[i] = {2{valid[i] & !hit[i] & data_ready[i] & !recent[i] & !held_back[i]}}
                                      & activate_ready[i];
