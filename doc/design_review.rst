@@ -187,15 +187,21 @@ showed a fault of the design.
    "Equivalent apart from power. Whenever the design's enable is 0 every register of the bank
    reloads its own value (181,705 such edges over the twelve runs, none changing state).",
    "none", "survivor"
-   "M26", "Entry 20 ignores entry 14's line start in the held line-start term", "Shows a fault of
-   the design. The held line start keeps a waiting entry out of ``column_candidate`` for one cycle,
-   which restarts its count of passing column commands, so with one line in four of the opposing
-   stream in the waiting request's own bank a read waits 294 to 554 cycles against the turnaround
-   rule of 5.1 (S1). The hold itself changes no command choice, because the first line's second
-   burst always takes priority. The mutant drops one such restart and so comes closer to the
-   specification; no test can fail it while the design keeps the fault.", "RTL fix open (the held
-   term leaves ``column_candidate``); listed", "``make check-turnaround`` (fails on the design)"
+   "M26", "Entry 20 ignores entry 14's line start in the held line-start term", "Showed a fault of
+   the design. The held line start kept a waiting entry out of ``column_candidate`` for one cycle,
+   which restarted its count of passing column commands, so with one line in four of the opposing
+   stream in the waiting request's own bank a read waited 294 to 554 cycles against the turnaround
+   rule of 5.1 (S1). The hold changed no command choice, because burst 1 of the started line is
+   eligible whenever another entry of its bank is and is picked first. No entry that the term
+   would have held was granted in the twelve runs or the own-bank case. With the term gone the held
+   line start drives nothing, so the mutant is no longer drawn, and its place in the draw holds a
+   mutant that ``+test=refresh`` catches. The register ``line_start_held`` stays in the RTL unread
+   (lint reports it, synthesis removes it).", "Fixed, the held term has left
+   ``column_candidate``", "``make check-turnaround`` (waits of 20 to 22 cycles against 64)"
    "M96", "``start`` stuck at 0 in the refresh tick's ``!start`` term", "Equivalent. Start is the
    precharge-all command issued once after each core reset, and the same reset clears
    ``timer_running``, which only start sets (54 starts over the twelve runs, none with the timer
    running).", "none", "survivor"
+
+On the fixed RTL the mutation check catches 28 of 30 mutants, and 19 of 20 in control logic.
+Mutants 8, 18 and 96 survive as before.
