@@ -299,7 +299,7 @@ following table gives the gates that synthesis infers.
 =====================  =====  ==========  ====================================================
 Enable                 Gates  Flops each  Registers
 =====================  =====  ==========  ====================================================
-Queue enable           1      700         request queue flags, copied bank flags, hit-cap and
+Queue enable           1      676         request queue flags, copied bank flags, hit-cap and
                                           urgent counts, credits, some held through logic
 Input valid            1      552         age and same-bank matrices, held through logic
 Issue valid            1      896         read return-order entries, held through logic
