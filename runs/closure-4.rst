@@ -120,3 +120,69 @@ Tree (cts-r7)                      setup -1.34 ps, hold -46.5 ps at the cap
 Global routing (grt-r7)            0 overflow, 1,105,590 um, setup +0.19 ps
                                    after repair (-388.1 ps before), 44.6 min
 =================================  ==========================================
+
+5. Detailed routing of r7 (route-5)
+===================================
+
+Detailed routing of grt-r7's database converged with no violation in eight iterations, in 2 hours
+5 minutes of routing after 7 minutes of pin access (fourteen threads, 34.9 GB peak). It waited 43
+minutes at its start, stopped, while eco-3's router held the memory, and its first two passes shared
+the cores with CI run ci10.
+
+=========  ============  ==========  ===============================================
+Iteration  Violations    Time        Largest classes
+=========  ============  ==========  ===============================================
+0          28,560        28.8 min    M2 eolKeepOut 11,097, M2 recheck 3,531, M2 short 1,741
+1          4,939         43.6 min
+2          3,910         31.3 min
+3          87            15.5 min    M2 eolKeepOut 45, M2 short 13
+4 to 6     5, 3, 3       3.1 min     guide tiles
+7          0             2.6 min     stubborn tiles
+=========  ============  ==========  ===============================================
+
+The routed block has 904,790 um of wire and 1,233,472 vias. The database was finished by the
+flow's own fill, report and GDS steps without the ECO (variant r7pre, 12 minutes), since the ECO
+in its present form cannot route a change of eco-3's size.
+
+6. Sign-off of r7 before any ECO (signoff-3)
+============================================
+
+The routed database of r7, finished without an ECO (variant r7pre), was judged by one whole
+sign-off run, ``signoff run signoff/butterwort_mc.toml -D variant=r7pre -j 12`` at commit
+``a126fe0`` (the flow's results of r7, which was built from ``5eda316`` with the same flow and
+RTL files). Its main lines::
+
+    OPEN  slack        fail setup/func/SS: -0.026899 ns, u_request_queue.valid[8] to
+                       u_row_scheduler.dfi_row_bank_p1[1]; 10 of 32592 endpoints miss
+                       fail hold/func/SS: -0.055872 ns, u_write_queue.delay_slot[2][0] to
+                       u_write_queue.stage_data[191]/SI; 596 of 32222 endpoints miss
+                       fail hold/func/TT: -0.035836 ns; 236 miss
+                       fail hold/func/FF: -0.046467 ns, u_write_queue.stage_data[251] to
+                       u_write_queue.g_data[3].u_sram.u_regfile/wdata_in[59]; 721 miss
+    OPEN  electrical   fail slew/func/SS: 1547 pins over; worst _130658_/C 0.1977 ns
+    FAIL  clocks       fail pending/*: nothing fails under the pending row butterwort_mc:clocks
+    PASS  routing, drc (56 of 280 windows), lvs, ir, power, equiv, gatesim, rtl, mutants
+    SIGNOFF FAIL butterwort_mc (not signed off): 25 passed; failed: clocks; open: slack,
+                 electrical, record
+
+=============================  ===========================  ===========================
+Class                          signoff-2 (r6 before ECO)    signoff-3 (r7 before ECO)
+=============================  ===========================  ===========================
+Setup at SS, func              -54.5 ps (14)                -26.9 ps (10)
+Hold at SS / TT / FF           -41.8 / -20.7 / -24.4 ps     -55.9 / -35.8 / -46.5 ps
+Hold endpoints at SS / FF      1,196 / n/a                  596 / 721
+Data slew at SS                1,903 pins, 301.7 ps         1,547 pins, 197.7 ps
+Clock slew                     68.7 ps at TT (85 pins)      44.4 ps at TT (none over)
+Port skew at SS                43.3 ps                      55.4 ps
+Insertion at SS (routed)       n/a                          406.7 ps
+IR drop                        1.33% / 1.36%                1.34%
+Routing, DRC, LVS              pass                         pass
+=============================  ===========================  ===========================
+
+The clock checks pass on r7, the first routed run to meet clock slew, since the tree stage now
+mends the clock buffers; the row ``clocks`` leaves the pending list. Port skew rose from 43.3 to
+55.4 ps, as cts-r7 foretold, and stays within its 62.5 ps. Setup improved on the loop (the worst endpoint is now the row scheduler's bank register, reached
+from the queue's valid flags). Hold at TT and FF got worse on the write queue's path into the
+register files' write data, which r7's tree stage left at the hold buffer cap, and no hold repair
+followed it. Neither run had an ECO, so these figures show what the routed block needs from the
+repair that is still to be placed before detailed routing.

@@ -50,6 +50,12 @@ grt-7         global routing (r6)  -25.4            n/a       stopped      0    
 grt-8         global routing (r6)  -25.4            n/a       not repaired 0     not run   109884  n/a
 route-4       detailed routing     not timed        n/a       n/a          0     0         109884  n/a
 signoff-2     sign-off (r6pre)     -54.5            -0.19     -41.8        0     pass      n/a     13736
+eco-3         ECO (r6), stopped    -31.0            n/a       -22.6        n/a   2329994   119383  n/a
+synth-r7      synthesis (r7)       n/a              n/a       n/a          n/a   n/a       82155   12565
+cts-r7        clock tree (r7)      -1.34            n/a       -46.5        n/a   not run   105218  n/a
+grt-r7        global routing (r7)  +0.19            n/a       not repaired 0     not run   n/a     n/a
+route-5       detailed routing     not timed        n/a       n/a          0     0         110970  n/a
+signoff-3     sign-off (r7pre)     -26.9            -0.14     -55.9        0     pass      n/a     n/a
 ============  ===================  ===============  ========  ===========  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -85,3 +91,9 @@ Records:
   are the flow's, with both corners loaded, and cells are all placed instances, taps included.
   grt-7 was stopped in its hold repair; grt-8 repeats it with hold repair left to the ECO.
   route-4's DRC figure is the router's count at its end.
+* eco-3 (r6's ECO at 08aaba1), mend-probe, verify-2 (the turnaround fix), ci10, synth-r7,
+  cts-r7, grt-r7, route-5 and signoff-3 (r7's routed database without an ECO): the fourth
+  closure pass, in closure-4.rst. eco-3's slack and hold are the flow's at the end of its repair
+  (hold within its 20 ps margin), and its DRC figure is the router's count at 70% of its first
+  pass, where it was stopped. cts-r7's cells are the movable instances after legalisation.
+  signoff-3's area column is left empty, since its figures hold no cell area.
