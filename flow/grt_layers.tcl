@@ -26,21 +26,45 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-# Repair after global routing runs setup and hold in one call. Setup is repaired without
-# reconvergence pessimism removal, which costs seconds a move at this size, and hold with it,
-# unless GRT_HOLD_REPAIR is 0.
+# Repair after global routing runs setup and hold in one call; it is split here.
+# Setup is repaired without reconvergence pessimism removal, which costs seconds a move at this
+# size, with a margin of its own: r7's worst setup slack fell from +0.19 ps after this repair to
+# -26.9 ps routed (grt-r7, signoff-3). Buffer removal is off, since it joins nets that the
+# slew repair had split (r7 left 305 pins over 75 ps at the global-route estimate after this
+# repair). Hold then gets delay cells on the scan inputs and on data inputs with setup room
+# (flow/scan_hold.tcl), and hold repair, with the pessimism removal on, takes the rest to its own
+# margin unless GRT_HOLD_REPAIR is 0. Slew and capacitance are repaired once more at the end, with
+# the margin that the routed slews need over the estimate (r7: 1.18 times on average).
 source $::env(PROJECT_ROOT)/flow/port_hold.tcl
+source $::env(PROJECT_ROOT)/flow/scan_hold.tcl
+set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
+set ::env(CAP_MARGIN)  $::env(GRT_SLEW_MARGIN)
 if {[info procs repair_timing_both] eq ""} {
     rename repair_timing_helper repair_timing_both
     proc repair_timing_helper {args} {
+        set ::env(SETUP_SLACK_MARGIN)  $::env(GRT_SETUP_MARGIN)
+        set ::env(SKIP_BUFFER_REMOVAL) 1
         set ::sta_crpr_enabled 0
         repair_timing_both -setup {*}$args
         set ::sta_crpr_enabled 1
         pad_port_hold grt -global_routing
+        pad_hold_endpoints grt -global_routing scan $::env(GRT_SCAN_HOLD_MARGIN) 4
+        pad_hold_endpoints grt -global_routing data $::env(GRT_HOLD_MARGIN) 4
+        set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_MARGIN)
         if {$::env(GRT_HOLD_REPAIR) &&
             [catch {repair_timing_both -hold -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) \
                         -max_passes $::env(HOLD_MAX_PASSES) {*}$args} message]} {
             puts "Hold repair stopped: $message"
         }
+        repair_design_helper
+        puts "After repair at global routing"
+        report_worst_slack -max
+        report_worst_slack -min
+        report_tns
+        report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_1_grt_slew.rpt
+        set report [open $::env(REPORTS_DIR)/5_1_grt_slew.rpt]
+        set over [regexp -all {VIOLATED} [read $report]]
+        close $report
+        puts "Slew and capacitance violators: $over"
     }
 }

@@ -51,7 +51,7 @@ PLACE_INPUTS     = $(FLOW_STAMPS)/global_place
 CTS_INPUTS       = $(FLOW_STAMPS)/place flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_leaves.tcl \
                    flow/clock_balance.tcl flow/port_hold.tcl
 GRT_INPUTS       = $(FLOW_STAMPS)/cts flow/route.mk flow/fastroute.tcl flow/grt_layers.tcl \
-                   flow/port_hold.tcl
+                   flow/port_hold.tcl flow/scan_hold.tcl
 ROUTE_INPUTS     = $(FLOW_STAMPS)/grt flow/route.mk
 ECO_INPUTS       = $(FLOW_STAMPS)/route flow/route.mk flow/eco.mk flow/eco.tcl flow/clock_leaves.tcl flow/clock_balance.tcl flow/port_hold.tcl
 FINAL_INPUTS     = $(FLOW_STAMPS)/eco flow/route.mk flow/eco.mk
