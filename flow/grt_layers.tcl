@@ -37,6 +37,17 @@ foreach net [[ord::get_db_block] getNets] {
 # the margin that the routed slews need over the estimate (r7: 1.18 times on average).
 source $::env(PROJECT_ROOT)/flow/port_hold.tcl
 source $::env(PROJECT_ROOT)/flow/scan_hold.tcl
+# Scan inputs first get their delay cells on the placement estimate, before anything is routed.
+# At that point an insertion is cheap; with the routes in place, r8's 8,900 insertions took over
+# 45 minutes. The pass after global routing then mends only what the estimate misjudged.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+pad_hold_endpoints grt_placed -placement scan $::env(PLACED_SCAN_HOLD_MARGIN) 4
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
 set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
 set ::env(CAP_MARGIN)  $::env(GRT_SLEW_MARGIN)
 if {[info procs repair_timing_both] eq ""} {

@@ -23,6 +23,9 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # against signoff-3), and hold repair takes the few data endpoints left below its own margin.
 export GRT_HOLD_REPAIR      = 1
 export GRT_SCAN_HOLD_MARGIN = 25
+# Scan inputs are padded first on the placement estimate, whose routed error is wider (sd 10.4 ps
+# against 7.7 ps at global route, r7).
+export PLACED_SCAN_HOLD_MARGIN = 30
 export GRT_HOLD_MARGIN      = 10
 # Setup margin of the repair after global routing (ps): r7 went from +0.19 ps there to -26.9 ps
 # routed (grt-r7, signoff-3).
