@@ -15,10 +15,21 @@ module butterwort_mc_tb;
     // Clocks and ports
     // ------------------------------------------------------------------
 
-    real          clock_period;
-    real          apb_period;
+    function automatic real period_plusarg(string format, real default_period);
+        real period;
+        if (!$value$plusargs(format, period)) begin
+            period = default_period;
+        end
+        return period;
+    endfunction
+
+    // The periods are set in their declarations, so they are known before the clock blocks take
+    // their first delays at time 0
+    real          clock_period = period_plusarg("period_ns=%f", 1.25);
+    real          apb_period   = period_plusarg("pclk_ns=%f", 10.0);
     logic         clk;
     logic         pclk;
+    bit           pclk_started = 1'b0;
 
     // Both resets start high, so the low level driven at time 0 is a falling edge that clears the
     // reset synchronizers whatever their power-up state
@@ -198,21 +209,21 @@ module butterwort_mc_tb;
     // ------------------------------------------------------------------
 
     initial begin
-        if (!$value$plusargs("period_ns=%f", clock_period)) begin
-            clock_period = 1.25;
-        end
-        if (!$value$plusargs("pclk_ns=%f", apb_period)) begin
-            apb_period = 10.0;
-        end
         clk  = 0;
         pclk = 0;
-        fork
-            forever #(clock_period / 2.0) clk = ~clk;
-            begin
-                #(apb_period * 0.37);
-                forever #(apb_period / 2.0) pclk = ~pclk;
-            end
-        join_none
+    end
+
+    // The clocks toggle in always blocks, not in forever loops. With --trace, Verilator 5.046
+    // misplaces the trace activity flag of a forever loop that waits only on a delay: under a fork
+    // the build stops with an internal error, elsewhere the edges are left out of the dump.
+    always #(clock_period / 2.0) clk = ~clk;
+
+    always begin
+        if (!pclk_started) begin
+            pclk_started = 1'b1;
+            #(apb_period * 0.37);
+        end
+        #(apb_period / 2.0) pclk = ~pclk;
     end
 
     // ------------------------------------------------------------------
