@@ -17,17 +17,17 @@ at 100 MHz. The level signs off at SS (0.63 V, 100 C, aged derate), and TT and F
 well.
 
 The ports, registers and protocols are given in the Butterwort-MC Interface. This datasheet gives
-what the top needs to place, connect, time and test the block. Figures marked "run route-3" were
-measured on the final database of that run, which is not signed off, and they will change with
-the next layout.
+what the top needs to place, connect, time and test the block. Figures marked "run r7" were
+measured on the routed database of that run, finished without an ECO and judged by sign-off run
+signoff-3. It is not signed off, and the figures will change with the next layout.
 
 2. Ports and placement
 ======================
 
 Every signal pin is a rectangle of 0.084 x 0.024 um on M4 on the west and east edges, and
 0.024 x 0.084 um on M5 on the south edge. The north edge has no pins. The following table gives
-the port groups and where their pins lie, in um from the south-west corner of the die (run
-route-3).
+the port groups and where their pins lie, in um from the south-west corner of the die (runs
+route-3 and r7, whose pins are the same).
 
 ======================================  =====  =====  ====  ================
 Group                                   Edge   Layer  Pins  Span (um)
@@ -108,23 +108,24 @@ The budgets do not count from the clock port. They count from the mean clock arr
 block's port registers, which is the clock edge at the port plus the mean insertion delay of
 that clock. The top must therefore balance its own registers at the NoC, DFI and APB to that
 arrival. The following table gives the mean insertion delay and the port skew, the largest
-distance of a port register's clock arrival from that mean, in functional mode (run route-3).
+distance of a port register's clock arrival from that mean, in functional mode (run r7,
+signoff-3).
 
 ========  ======  =========================  ==============  ==========
 Clock     Corner  Mean insertion delay (ps)  Port skew (ps)  Limit (ps)
 ========  ======  =========================  ==============  ==========
-``clk``   SS      425.6                      76.3            62.5
-``clk``   TT      303.9                      54.8            62.5
-``clk``   FF      242.7                      53.0            62.5
-``pclk``  SS      156.1                      5.0             500
-``pclk``  TT      111.1                      4.6             500
-``pclk``  FF      88.2                       4.3             500
+``clk``   SS      406.7                      55.4            62.5
+``clk``   TT      293.8                      48.1            62.5
+``clk``   FF      236.6                      43.8            62.5
+``pclk``  SS      150.5                      11.2            500
+``pclk``  TT      108.4                      7.5             500
+``pclk``  FF      87.0                       5.5             500
 ========  ======  =========================  ==============  ==========
 
-The port skew of ``clk`` at SS is over its limit of 5% of the period on this layout. The timing
-models carry the derated spread of the insertion delay as clock tree paths. For a rising edge of
-``clk`` it runs from 307 to 456 ps at SS, 231 to 351 ps at TT and 187 to 291 ps at FF (run
-route-3).
+The latest port register of ``clk`` is ``u_write_queue.stage_data[182]`` at every corner. The
+timing models carry the derated spread of the insertion delay as clock tree paths. For a rising
+edge of ``clk`` it runs from 336 to 456 ps at SS, 254 to 365 ps at TT and 206 to 295 ps at FF
+(run r7, views-2).
 
 5. Resets and start-up
 ======================
@@ -163,13 +164,13 @@ the Butterwort-MC Specification, section 12.
 
 Full scan uses nine chains of SDFH scan flops, stitched by location. No chain crosses clocks, so
 no lockup latch is needed. The reset and crossing synchronizers are left out of the chains. The
-following table gives the chains (run route-3).
+following table gives the chains (run r7, ``make check-scan-shift``).
 
 ==========  ========  =====
 Chains      Clock     Flops
 ==========  ========  =====
-0, 2, 4, 6  ``clk``   1,281
-1, 3, 5, 7  ``clk``   1,282
+0, 2, 4, 6  ``clk``   1,278
+1, 3, 5, 7  ``clk``   1,279
 8           ``pclk``  208
 ==========  ========  =====
 
@@ -179,8 +180,8 @@ The tester shifts at 100 MHz (10 ns on both clocks), with ``scan_en`` and ``test
 a load of the longest chain takes 12.8 us. SDFH has only an inverted output, so the data inverts
 at every flop of a chain and a chain of odd length returns the complement of what was shifted in.
 Every clock gate takes ``scan_en`` as its test enable. ``test_mode`` is held at 1 throughout scan
-test and at 0 in functional operation. It reaches no cell in the netlist of run route-3, but the
-top must drive it as described.
+test and at 0 in functional operation. It reaches no cell in the netlist of run r7, but the top
+must drive it as described.
 
 7. Supply
 =========
@@ -217,35 +218,66 @@ it, 240 points on VDD and 222 on VSS, where the north row of VSS pads overhangs 
 
 Static IR drop must stay within 3% of the supply on each rail, from the bump to the cell. The
 block is one level, and the whole 3% belongs to it, so the top must deliver the nominal supply at
-the bumps. The grid of this release drops 1.10% on VDD and 1.11% on VSS on the routed database of
-run route-3 (run grid-2).
+the bumps. The grid drops 1.34% on VDD and 1.21% on VSS on the routed database of run r7
+(signoff-3).
 
 7.3 Power
 ---------
 
-The following table gives the power of the block on the routed database of run route-3, from the
+The following table gives the power of the block on the routed database of run r7, from the
 activity of the testbench's workload run. Standard cells are counted apart from the register
 files.
 
-==================================  ======  ==========  =========
+==================================  ======  ==========  ===========================
 Case                                Corner  Power (mW)  Run
-==================================  ======  ==========  =========
-Standard cells, full load           TT      11.687      route-3
-Standard cells, idle with refresh   TT      1.161       route-3
-Idle against full load              TT      9.93%       route-3
-Register files, nine macros         TT      31.5        signoff-1
-==================================  ======  ==========  =========
+==================================  ======  ==========  ===========================
+Standard cells, full load           TT      12.550      r7, make check-power-ratio
+Standard cells, idle with refresh   TT      2.361       r7, make check-power-ratio
+Idle against full load              TT      18.81%      r7, make check-power-ratio
+Register files, nine macros         TT      31.5        signoff-3
+Block, full load                    TT      44.1        signoff-3
+==================================  ======  ==========  ===========================
 
-The idle share must stay within 15%. Each register file counts 3.5 mW, of which 1.2 mW is an
-estimate that the sign-off adds to the view's own figure.
-Leakage at SS was not measured separately.
+The idle share must stay within 15%, and r7 misses it (route-3 had 9.93%). The always-on part of
+the clock tree draws 1.60 mW of the idle power: the delay cells that balance the gated subtrees
+in front of the gates' clock pins, the tree builder's own delay buffers and the buffers between
+the root and the gates. Each register file counts 3.5 mW, of which 1.2 mW is an estimate that
+the sign-off adds to the view's own figure. Leakage at SS was not measured separately.
 
-8. Views
+8. Kit and derates
+==================
+
+The block and its neighbours must be timed on the same derived kit. ``make kit`` writes it into
+``build/kit`` from the installed ASAP7 views with ``kit/derive_kit.py``, which lowers the maximum
+transition to 75 ps on data pins and 45 ps on clock pins (Butterwort-MC Specification, section
+14) and writes the aging derates as ``build/kit/derates.tcl``. That file sets one Tcl dictionary,
+``kit_derates``, with a list of four factors for each corner: the late and early derates of cells
+and nets, then the late and early derates of the register files. The following table gives its
+values.
+
+======  =====  =====  ====================  =====================
+Corner  Late   Early  Register files, late  Register files, early
+======  =====  =====  ====================  =====================
+SS      1.113  0.950  1.166                 0.900
+TT      1.050  0.950  1.100                 0.900
+FF      1.050  0.950  1.100                 0.900
+======  =====  =====  ====================  =====================
+
+A user of the kit sources the file in the constraints of each corner's session and applies the
+factors with ``set_timing_derate -late`` and ``-early`` on ``-cell_delay`` and ``-net_delay``, and
+the register files' pair with ``-cell_delay`` on their cells, as the block's own constraints do.
+The timing models of section 9 already carry the block's derates, so the top derates only its
+own cells and nets.
+
+9. Views
 ========
 
 ``make views`` writes the views into ``build/views`` from the final database of the flow
 variant, or from another database given as ``VIEWS_ODB``, and ``make check-views`` reads each of
-them back. The following table gives the views and their use.
+them back. On r7's database (run views-2, ``make views check-views check-views-negative
+FLOW_VARIANT=r7pre``) every view was written and read back, with 1,337 ports in each timing
+model, 1,293 of them with arcs, and no unannotated driver in any SPEF, and the damaged LEF and
+SPEF of the negative check failed. The following table gives the views and their use.
 
 .. list-table::
    :header-rows: 1
@@ -280,8 +312,8 @@ corners loaded a fast model takes the slow clock-to-output, which hides hold mis
 The models carry no input driver, so the top adds its own, and they include the clock insertion
 delay of the block. For flat timing, the top reads the netlist with the SPEF of each corner.
 
-9. Figures on the typical-only register-file model
-==================================================
+10. Figures on the typical-only register-file model
+===================================================
 
 The nine register files have a typical view only, which serves every corner with a wider derate
 (1.166 late and 0.90 early at SS, 1.10 and 0.90 at TT and FF). The following figures rest on that
@@ -297,7 +329,7 @@ view and are estimates until the macros have views of their own.
 Every port of the block is registered at the edge, so the arcs of the timing models start or end
 at flops and do not pass through a register file.
 
-10. Open items
+11. Open items
 ==============
 
 The block is not signed off. The following items are open, each with its figure in the project's
@@ -306,17 +338,18 @@ pending list and its cause in the run records.
 =================================  ==========================================================
 Item                               Figure and run
 =================================  ==========================================================
-Detailed routing, DRC, LVS         one routing pass only: 38,178 router violations, 443 DRC
-                                   markers and 2,453 LVS shorts (route-3, signoff-1)
-Setup and hold                     setup -251 ps, hold -156 ps at SS without repair after the
-                                   tree (signoff-1); -23.7 ps and -54.2 ps after repair at the
-                                   tree (cts-17)
-Clock tree                         insertion 502 ps against about 300 ps, subtree spread 49 ps
-                                   against 30 ps (cts-12); clock slew 229.7 ps and port skew
-                                   76.3 ps routed (signoff-1)
-Data transitions                   448.5 ps at SS against 75 ps (signoff-1)
-Clock layers                       1,018 clock shapes above the leaf level outside M5 to M7
-                                   (route-3)
+Setup                              -26.9 ps at SS on 10 endpoints, routed without an ECO
+                                   (signoff-3)
+Hold                               -55.9 ps at SS (596 endpoints, 588 on scan inputs),
+                                   -35.8 ps at TT, -46.5 ps at FF (signoff-3)
+Data transitions                   197.7 ps at SS against 75 ps, 1,547 pins (signoff-3)
+Clock transitions at SS            68.5 ps at a tree buffer input against 45 ps (r7, make
+                                   check-transitions); 44.4 ps at TT, none over (signoff-3)
+Clock layers                       689 clock shapes above the leaf level outside M5 to M7
+                                   (r7, make check-clock-layers)
+Gate enable of the read buffer     -0.5 ps after the tree (cts-r7); no routed repair yet
+Idle power                         18.81% of full load against 15% (r7)
+Clock insertion delay              406.7 ps at SS against about 300 ps (signoff-3)
 =================================  ==========================================================
 
 The insertion delay, port skew and every timing figure of this datasheet will change with the

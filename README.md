@@ -25,7 +25,7 @@ The block is **not signed off**, and release 1.0 has not been made. The RTL was 
 to one clock-gate level between the root and every register, and at `5eda316` to fix a request
 queue fault that a surviving mutant exposed (a read beside a stream with one line in four in its
 own bank waited up to 554 cycles against the turnaround rule). The closure passes are recorded
-in runs/closure-1.rst to runs/closure-4.rst.
+in runs/closure-1.rst to runs/closure-5.rst.
 
 The last whole run is r7, from synthesis at `5eda316` with the turnaround fix and the clock buffer
 mend at the tree stage. It routes globally with no overflow (grt-r7) and in detail to no
@@ -37,16 +37,21 @@ pass there. Setup (-26.9 ps on 10 endpoints), hold (-55.9 ps at SS, 596 endpoint
 for the first time: clock slew 44.4 ps at TT against 45 ps, and port skew 55.4 ps at SS against
 62.5 ps.
 
-The ECO that was to repair them found its first fault: setup repair's buffer removal stops
-incremental global routing (GRT-0703), and it no longer removes buffers. Its third run on r6
-(eco-3) then repaired setup to -31.0 ps and hold within a 20 ps margin with about 10,000 cell
-changes, but detailed routing of the 20,184 changed nets did not converge (2.3 million violations
-in the first pass, 43.6 GB) and was stopped. Hold, which was most of that change, must be
-repaired before detailed routing, so that the ECO stays small; that change of the flow is the
-next step and is not yet made.
+Nearly all of r7's routed hold misses end on scan inputs (588 of 596 at SS), where two subtrees'
+clock arrivals drift apart once the leaf nets are routed, and the routed slews are 1.18 times the
+global-route estimate (runs/closure-5.rst). The flow therefore now repairs hold and slew before
+detailed routing, so that no large ECO is needed: every scan input below its hold margin gets an
+HB delay cell sized to its deficit, on the placement estimate ahead of global routing, and after
+global routing the remaining hold, setup (20 ps margin) and slew (20% margin) are repaired. Runs
+r8 and r8b take this from r7's tree; neither has been routed in detail yet.
+
+The power bench builds again after a Verilator trace fault was worked round in the testbench, and
+the idle check now fails on r7: idle is 18.81% of full load against 15%, because the always-on
+clock cells (the subtree balance's delay cells in front of the gates and the tree builder's delay
+buffers) draw 1.60 mW of the 2.36 mW idle power.
 
 The open items stand in `signoff/pending` with their figures: slack, electrical, record,
-and the own checks clock_transition, clock_layers and bank_gate_enable_timing.
+and the own checks clock_transition, clock_layers, bank_gate_enable_timing and power_ratio.
 
 The following table holds the targets against the measured results.
 
@@ -62,14 +67,15 @@ The following table holds the targets against the measured results.
 | Skew between gated subtrees | 30 ps | 24.9 ps | cts-r7 |
 | Port skew | <= 62.5 ps | 55.4 ps at SS routed (48.1 ps TT, 43.8 ps FF) | signoff-3 |
 | Register clock pins at SS, placed | 45 ps | 41.5 ps, none over, with the mend at the tree stage; 67.3 ps (72 over) without | cts-r7; cts-24 |
-| SLVT share of cells | <= 28% | 8.6% | route-3 (make check-slvt-share) |
+| SLVT share of cells | <= 28% | 7.8% | route-5 (r7pre, make check-slvt-share) |
 | Data / clock transition | 75 / 45 ps | 197.7 ps at SS (1,547 pins), no ECO / 44.4 ps at TT, none over | signoff-3 |
-| Clock nets above leaf on M5-M7 | routed check | 777 shapes outside (1,056 nets above the leaf level) | route-4 (r6, make check-clock-layers) |
-| Idle / full-load standard-cell power | <= 15% | 9.93% (1.161 of 11.687 mW at TT) | route-3 (make check-power-ratio) |
+| Clock nets above leaf on M5-M7 | routed check | 689 shapes outside (1,053 nets above the leaf level) | route-5 (r7pre, make check-clock-layers) |
+| Clock transition at SS, every clock pin | 45 ps | 68.5 ps at a tree buffer input | route-5 (r7pre, make check-transitions) |
+| Idle / full-load standard-cell power | <= 15% | 18.81% (2.361 of 12.550 mW at TT), missed; 9.93% on route-3 | route-5 (r7pre, make check-power-ratio) |
 | Static IR drop per rail | <= 3% | 1.34% (9.4 mV) | signoff-3 |
 | Detailed routing, DRC, LVS | clean | pass, pass (56 of 280 windows), pass | signoff-3 |
 | Structure (constants, unread inputs) | none unlisted | pass, with the unused APB and address bits allowed | route-3 (signoff --only structure), 9ba57bd |
-| Hand-off views read back | pass | pass, negative check fails as it must | views-1 on route-3, 6f93579 |
+| Hand-off views read back | pass | pass, negative check fails as it must | views-2 on r7pre, a4e7698 |
 | Read stream, cycles per line | <= 2.0 | 2.000 | bench `+test=workload` |
 | Write stream, cycles per line | <= 2.0 | 2.000 | bench `+test=workload` |
 | Open-row hit latency | <= 6 cycles | 3 | bench `+test=latency` |
@@ -81,7 +87,7 @@ The following table holds the targets against the measured results.
 | Cells (plan about 50,000; limit 150,000) | QUEUE_DEPTH 24..48 | 82,155 at depth 24 synthesized, 110,970 instances routed (taps included) | synth-r7, route-5 |
 | Starting utilization, aspect | 54%, 1.5 | 54.4%, 1.49 | route-3 (make check-floorplan) |
 | Die area at RTL freeze | <= 26,153.5 um2 | 26,153.5 um2 (133.056 x 196.560 um), now held by `CORE_OUTLINE` | place-6; r5 (53.95% starting utilization) |
-| Scan shift, reset simulation | pass | nine chains shift; no control output unknown after reset | route-3 |
+| Scan shift, reset simulation | pass | nine chains shift (1,278, 1,279 and 208 flops); no control output unknown after reset | route-5 (r7pre); route-3 |
 | Global routing overflow | 0 | 0 (1,105,590 um of wire) | grt-r7, 5eda316 |
 | Detailed routing violations | 0 | 0 after eight iterations (28,560 after the first) | route-5 (r7), 5eda316 |
 
