@@ -103,7 +103,7 @@ Setup repair, 20 ps margin         432 endpoints below the margin, -142.3 ps at 
                                    10 left below the margin at the end, 323 buffers, 4,110
                                    resized of which 3,225 Vt swaps, 18.3 min
 Port delay cells                   401 in four rounds
-Scan-input delay cells             over 45 minutes for the first round
+Scan-input delay cells             first round unfinished after 82 minutes; run stopped
 =================================  ==========================================================
 
 With the routes in place, each insertion costs far more than on the placement estimate. Trial
@@ -112,3 +112,81 @@ of pin access and global routing, with a 30 ps margin for the estimate's wider e
 pass after global routing mends only what that estimate misjudged. On r8b this step put in 9,789
 cells (3,350 HB1, 2,473 HB2, 1,267 HB3 and 2,699 HB4) in two rounds, and legalisation moved cells
 by 0.1 um on average and 16.3 um at most, all in under two minutes.
+
+5. Views and own checks on r7
+=============================
+
+The hand-off views were written from r7's routed database and read back (views-2, ``make views
+check-views check-views-negative FLOW_VARIANT=r7pre`` at ``a4e7698``), and the own checks were run
+on the same database (``make -k checks FLOW_VARIANT=r7pre``). The power bench first stopped in
+Verilator (an internal error in V3Localize at the testbench's clock generator with ``--trace``);
+the testbench now starts its clocks from always blocks (commit ``ee0e410``), which gave the same
+bench results and let the check run.
+
+=================================  ==========================================================
+Check                              Result on r7 (route-5, variant r7pre)
+=================================  ==========================================================
+Views read back                    pass: LEF 133.056 x 196.56 um, 1,339 pins; every Liberty
+                                   with 1,337 ports (1,293 with arcs); no unannotated driver
+Views, damaged copies              the LEF without ``noc_req_valid`` and the SPEF without its
+                                   first net both fail, as they must
+SLVT share                         pass, 7.8% (8,330 of 106,802 cells)
+Clock layers                       fail, 689 shapes outside M5 to M7, 1,053 nets above the
+                                   leaf level (777 on r6's route-4)
+Transitions at SS                  fail, clock 68.5 ps at a tree buffer input, data 197.7 ps
+Scan shift                         pass, nine chains of 1,278, 1,279 and 208 flops
+Idle against full load             fail, 18.81% (2.361 of 12.550 mW at TT) against 15%
+=================================  ==========================================================
+
+The idle miss is new. Summed over the idle window's activity by cell group, the standard cells
+draw 2.36 mW, of which the clock network that never stops takes most:
+
+==========================================  =======  =========  =========
+Group                                       Cells    Idle (mW)  Full (mW)
+==========================================  =======  =========  =========
+Subtree balance delay cells (gate inputs)   296      0.499      0.499
+Tree builder's delay buffers                83       0.375      0.375
+Tree buffers                                1,566    0.723      3.328
+Clock gates                                 241      0.077      0.138
+Register-file clock buffers                 18       0.000      0.132
+Registers                                   10,458   0.239      3.853
+Other standard cells                        n/a      0.447      4.225
+==========================================  =======  =========  =========
+
+Route-3 had no balance delay cells and 9.93%. A delay cell after a gate would toggle only while
+the gate is open, but it would also move the gate's clock pin earlier, which costs its enable
+the same time (review case S4). Both kinds of delay cell are a matter for the next tree.
+
+6. Global routing of r8b (grt-r8b)
+==================================
+
+Trial r8b is r7's tree with the repair of section 4 and the scan-input cells put in ahead of
+global routing (commit ``bcb6726``, fourteen threads). The following table gives its steps. Its
+slack figures are the flow's, with both corners loaded.
+
+=================================  ==========================================================
+Step of grt-r8b                    Result
+=================================  ==========================================================
+Scan-input cells, placement        9,789 cells in two rounds, under two minutes
+Pin access, global routing         10.4 min, 1.1 min; 0 overflow, 1,140,543 um
+Slew repair, 20% margin            3,674 violations, 2,897 buffers in 1,989 nets, 2,402
+                                   resized, 43.2 min
+Setup repair, 20 ps margin         515 endpoints below the margin, one left at the end, 226
+                                   buffers, 3,363 resized of which 2,735 Vt swaps, 15.2 min
+Port delay cells                   281
+Scan-input cells, global route     368
+Data-input cells                   503 (setup room over 150 ps)
+Hold repair, 10 ps margin          one endpoint, one buffer, 44 s
+Slew repair again                  603 violations, 467 buffers in 487 nets, 418 resized,
+                                   7.2 min
+After the repairs                  setup -24.4 ps (TNS -50.5 ps), hold -10.6 ps, 23 pins
+                                   over their slew or capacitance limit with the margin
+Whole stage                        105.5 min, 4.8 GB
+=================================  ==========================================================
+
+Setup had been within its margin at every endpoint but one after its repair, and ended 24.4 ps
+short after the last slew repair. The worst path, from ``u_column_scheduler.read_ready[1]`` into
+``u_request_queue.recent_command[10]``, ends in a chain of five BUFx2 (``wire80459`` to
+``wire80463``, about 115 ps) on one long wire. A last setup repair now follows the last slew
+repair (commit ``2d6268f``, not yet run). r8b's detailed routing was started from this database,
+since the few setup misses are left to the ECO on the routed block.
