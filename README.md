@@ -42,8 +42,11 @@ clock arrivals drift apart once the leaf nets are routed, and the routed slews a
 global-route estimate (runs/closure-5.rst). The flow therefore now repairs hold and slew before
 detailed routing, so that no large ECO is needed: every scan input below its hold margin gets an
 HB delay cell sized to its deficit, on the placement estimate ahead of global routing, and after
-global routing the remaining hold, setup (20 ps margin) and slew (20% margin) are repaired. Runs
-r8 and r8b take this from r7's tree; neither has been routed in detail yet.
+global routing the remaining hold, setup (20 ps margin) and slew (20% margin) are repaired. Run r8
+put the scan-input cells in after global routing and was stopped there, since each insertion
+with the routes in place was slow. Trial r8b puts them in ahead of global routing and routes
+globally with no overflow, ending at setup -24.4 ps and hold -10.6 ps (grt-r8b). Its setup loss
+comes from the last slew repair, which a last setup repair now follows (not yet run).
 
 The power bench builds again after a Verilator trace fault was worked round in the testbench, and
 the idle check now fails on r7: idle is 18.81% of full load against 15%, because the always-on
@@ -59,7 +62,8 @@ The following table holds the targets against the measured results.
 |---|---|---|---|
 | Setup at SS, aged derate (placement) | WNS >= -63 ps before routing | -60.9 ps | place-6, cfb4ff2 |
 | Setup after the tree and repair | >= 0 | -1.23 ps with gate clones; 0.00 ps, TNS 0, with one gate level and no bank move | cts-24 (r6), 8849dc6; cts-23 (r5), 40ff3aa |
-| Setup after global routing and repair | >= 0 | +0.19 ps | grt-r7, 5eda316 |
+| Setup after global routing and repair | >= 0 | +0.19 ps; -24.4 ps after the last slew repair | grt-r7, 5eda316; grt-r8b, bcb6726 |
+| Hold after global routing and repair | >= 0 | -10.6 ps, both corners loaded | grt-r8b, bcb6726 |
 | Setup, routed, func mode | >= 0 | -26.9 ps at SS (10 endpoints), no ECO | signoff-3 on r7pre, a126fe0 |
 | Hold, routed | >= 0 | -55.9 ps at SS (596 endpoints), -35.8 ps at TT, -46.5 ps at FF, no ECO | signoff-3 |
 | Hold after the tree and repair | >= 0 | -46.5 ps at the hold buffer cap (2,145 buffers, 971 port delay cells); -20.6 ps with the slow corner alone | cts-r7, 5eda316 |
