@@ -339,10 +339,13 @@ pending list and its cause in the run records.
 Item                               Figure and run
 =================================  ==========================================================
 Setup                              -26.9 ps at SS on 10 endpoints, routed without an ECO
-                                   (signoff-3)
-Hold                               -55.9 ps at SS (596 endpoints, 588 on scan inputs),
-                                   -35.8 ps at TT, -46.5 ps at FF (signoff-3)
-Data transitions                   197.7 ps at SS against 75 ps, 1,547 pins (signoff-3)
+                                   (signoff-3); -68.6 ps on 34 endpoints on run r8b, whose hold
+                                   repair before detailed routing met hold at every corner
+                                   (signoff-4)
+Hold                               met on run r8b (+6.9 ps at FF, signoff-4); -55.9 ps at SS on
+                                   run r7 (signoff-3)
+Data transitions                   133.1 ps at SS against 75 ps, 265 pins, on run r8b
+                                   (signoff-4); 197.7 ps, 1,547 pins on run r7 (signoff-3)
 Clock transitions at SS            68.5 ps at a tree buffer input against 45 ps (r7, make
                                    check-transitions); 44.4 ps at TT, none over (signoff-3)
 Clock layers                       689 clock shapes above the leaf level outside M5 to M7

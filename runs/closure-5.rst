@@ -190,3 +190,81 @@ short after the last slew repair. The worst path, from ``u_column_scheduler.read
 ``wire80463``, about 115 ps) on one long wire. A last setup repair now follows the last slew
 repair (commit ``2d6268f``, not yet run). r8b's detailed routing was started from this database,
 since the few setup misses are left to the ECO on the routed block.
+
+7. Detailed routing of r8b (route-6)
+====================================
+
+Detailed routing of grt-r8b's database converged with no violation in six passes (fourteen
+threads, 38.0 GB peak, 2 hours 3 minutes for the stage), against eight on r7's. The 10,660 delay
+cells and the extra slew buffers cost 4.5% more wire and 8.9% more vias than route-5.
+
+=========  ============  ==========
+Iteration  Violations    Time
+=========  ============  ==========
+0          31,086        29.6 min
+1          5,277         39.7 min
+2          4,475         25.1 min
+3          125           14.7 min
+4          4             1.6 min
+5          0             0.1 min
+=========  ============  ==========
+
+The routed block has 945,339 um of wire and 1,343,775 vias (route-5: 904,790 um and 1,233,472).
+The database was finished by the flow's fill, report and GDS steps without the ECO (variant
+r8bpre, 8 minutes).
+
+8. Sign-off of r8b before any ECO (signoff-4)
+=============================================
+
+The routed database of r8b, finished without an ECO (variant r8bpre), was judged by one whole
+sign-off run, ``signoff run signoff/butterwort_mc.toml -D variant=r8bpre -j 12`` at commit
+``4476a11`` (the flow's results of r8b, built from ``bcb6726``). Its main lines::
+
+    OPEN  slack        41 of 42 items passed
+                       fail setup/func/SS: -0.068618 ns, u_column_scheduler.read_ready[1] to
+                       u_request_queue.recent_command[10]; 34 of 32592 endpoints miss
+    OPEN  electrical   fail slew/func/SS: 265 pins over; worst place58006/A 0.1331 ns
+                       fail slew/func/TT: 10 pins over; worst noc_rsp_data[80] 0.09288 ns
+                       fail slew/func/FF: 2 pins over
+    PASS  clocks, routing, drc, lvs, ir, power, equiv, gatesim, rtl, mutants
+    SIGNOFF OPEN butterwort_mc (not signed off): 26 passed; open: slack, electrical, record
+
+The following table sets it against signoff-3.
+
+=============================  ===========================  ===========================
+Class                          signoff-3 (r7 before ECO)    signoff-4 (r8b before ECO)
+=============================  ===========================  ===========================
+Setup at SS, func              -26.9 ps (10)                -68.6 ps (34)
+Hold at SS / TT / FF           -55.9 / -35.8 / -46.5 ps     +15.0 / +17.9 / +6.9 ps
+Hold endpoints missed          596 / 236 / 721              none
+Data slew at SS                1,547 pins, 197.7 ps         265 pins, 133.1 ps
+Data slew at TT / FF           225 / 190 pins               10 / 2 pins (output ports)
+Clock slew at TT               44.4 ps                      44.4 ps
+Port skew at SS / TT / FF      55.4 / 48.1 / 43.8 ps        50.9 / 43.5 / 40.1 ps
+Insertion at SS (routed)       406.7 ps                     412.5 ps
+IR drop VDD / VSS              1.34% / 1.21%                1.39% / 1.36%
+Power at TT, workload          44.1 mW                      44.6 mW
+Cells, cell area               106,802, 13,926 um2          119,752, 14,962 um2
+Routing, DRC, LVS              pass                         pass
+=============================  ===========================  ===========================
+
+Hold is met at every corner in both modes for the first time, with no ECO, so hold repair before
+detailed routing works as intended. Data slew fell to a sixth. Setup is worse, on the path that
+the last slew repair at global routing lengthened (section 6), which the last setup repair of
+commit ``2d6268f`` is meant to take back. The 10 slew misses at TT are output ports of the read
+response (``noc_rsp_data``, up to 92.9 ps); their cause was not read.
+
+The own checks on r8b (``make -k checks FLOW_VARIANT=r8bpre``) give the same results as on r7 for
+the parts that follow the tree: clock layers 689 shapes outside M5 to M7, clock transition
+69.6 ps at SS at the root buffer's input, idle power 18.62% (2.432 of 13.060 mW). SLVT is 8.7%,
+scan shift and the turnaround check pass, and the data transition at SS is 133.1 ps.
+
+9. What remains
+===============
+
+* Setup: the last setup repair after global routing (``2d6268f``), then the ECO on the routed
+  block for the residue, which is now small enough for its detailed routing.
+* Data slew: 265 pins at SS, for the ECO's slew repair.
+* Clock transition at SS and idle power: both follow the tree, whose always-on delay cells and
+  root input are the next tree's work.
+* Record: a whole ``make signoff`` with ``--record`` on the database that closes.

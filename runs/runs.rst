@@ -58,6 +58,8 @@ route-5       detailed routing     not timed        n/a       n/a          0    
 signoff-3     sign-off (r7pre)     -26.9            -0.14     -55.9        0     pass      n/a     n/a
 grt-r8        global routing (r8)  stopped          n/a       stopped      0     not run   n/a     n/a
 grt-r8b       global routing (r8b) -24.4            -0.05     -10.6        0     not run   n/a     n/a
+route-6       detailed routing     not timed        n/a       n/a          0     0         n/a     n/a
+signoff-4     sign-off (r8bpre)    -68.6            -0.62     +6.9         0     pass      119752  n/a
 ============  ===================  ===============  ========  ===========  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -99,6 +101,8 @@ Records:
   (hold within its 20 ps margin), and its DRC figure is the router's count at 70% of its first
   pass, where it was stopped. cts-r7's cells are the movable instances after legalisation.
   signoff-3's area column is left empty, since its figures hold no cell area.
-* views-2 and the own checks on r7's routed database, grt-r8 (stopped in its scan-input step)
-  and grt-r8b: the fifth closure pass, in closure-5.rst. grt-r8b's slack and hold are the flow's
-  after its repairs, with both corners loaded.
+* views-2 and the own checks on r7's routed database, grt-r8 (stopped in its scan-input step),
+  grt-r8b, route-6 and signoff-4 (r8b's routed database without an ECO): the fifth closure pass,
+  in closure-5.rst. grt-r8b's slack and hold are the flow's after its repairs, with both corners
+  loaded. signoff-4's hold is the worst over its corners (FF), and its cells are the placed
+  instances that sign-off counts.

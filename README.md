@@ -13,7 +13,7 @@ DFI-style 1:2 port, and returns read data in request order. It is implemented fl
 
 ![routed design](runs/routed.png)
 
-The picture shows r7 after detailed routing (route-5, before any ECO), drawn without the M8 and
+The picture shows r8b after detailed routing (route-6, before any ECO), drawn without the M8 and
 M9 straps: the control logic in the north, the two rows of register-file macros (write data
 queue above, read reorder buffer below) in the south data band, and the signal routing over
 both, which still hides most of the cell rows.
@@ -37,16 +37,20 @@ pass there. Setup (-26.9 ps on 10 endpoints), hold (-55.9 ps at SS, 596 endpoint
 for the first time: clock slew 44.4 ps at TT against 45 ps, and port skew 55.4 ps at SS against
 62.5 ps.
 
-Nearly all of r7's routed hold misses end on scan inputs (588 of 596 at SS), where two subtrees'
-clock arrivals drift apart once the leaf nets are routed, and the routed slews are 1.18 times the
+Nearly all of r7's routed hold misses ended on scan inputs (588 of 596 at SS), where two subtrees'
+clock arrivals drift apart once the leaf nets are routed, and the routed slews were 1.18 times the
 global-route estimate (runs/closure-5.rst). The flow therefore now repairs hold and slew before
 detailed routing, so that no large ECO is needed: every scan input below its hold margin gets an
 HB delay cell sized to its deficit, on the placement estimate ahead of global routing, and after
-global routing the remaining hold, setup (20 ps margin) and slew (20% margin) are repaired. Run r8
-put the scan-input cells in after global routing and was stopped there, since each insertion
-with the routes in place was slow. Trial r8b puts them in ahead of global routing and routes
-globally with no overflow, ending at setup -24.4 ps and hold -10.6 ps (grt-r8b). Its setup loss
-comes from the last slew repair, which a last setup repair now follows (not yet run).
+global routing the remaining hold, setup (20 ps margin) and slew (20% margin) are repaired. Trial
+r8b takes this from r7's tree (commit `bcb6726`), routes globally with no overflow (grt-r8b) and
+in detail to no violation in six passes (route-6). Judged before any ECO by one whole sign-off
+run (signoff-4), **hold is met at SS, TT and FF in both modes** for the first time (worst +6.9 ps
+at FF), data slew at SS fell from 1,547 to 265 pins, and clocks, routing, DRC, LVS, IR drop and
+power pass. Setup is open at -68.6 ps on 34 endpoints, on a path that the last slew repair at
+global routing lengthened; a last setup repair now follows it in the flow (commit `2d6268f`, not
+yet run). Run r8, which put the same cells in after global routing, was stopped there, since each
+insertion with the routes in place was slow.
 
 The power bench builds again after a Verilator trace fault was worked round in the testbench, and
 the idle check now fails on r7: idle is 18.81% of full load against 15%, because the always-on
@@ -64,20 +68,20 @@ The following table holds the targets against the measured results.
 | Setup after the tree and repair | >= 0 | -1.23 ps with gate clones; 0.00 ps, TNS 0, with one gate level and no bank move | cts-24 (r6), 8849dc6; cts-23 (r5), 40ff3aa |
 | Setup after global routing and repair | >= 0 | +0.19 ps; -24.4 ps after the last slew repair | grt-r7, 5eda316; grt-r8b, bcb6726 |
 | Hold after global routing and repair | >= 0 | -10.6 ps, both corners loaded | grt-r8b, bcb6726 |
-| Setup, routed, func mode | >= 0 | -26.9 ps at SS (10 endpoints), no ECO | signoff-3 on r7pre, a126fe0 |
-| Hold, routed | >= 0 | -55.9 ps at SS (596 endpoints), -35.8 ps at TT, -46.5 ps at FF, no ECO | signoff-3 |
+| Setup, routed, func mode | >= 0 | -68.6 ps at SS (34 endpoints), met at TT and FF, no ECO; -26.9 ps on r7 | signoff-4 on r8bpre, 4476a11; signoff-3 |
+| Hold, routed | >= 0 | met: +15.0 ps at SS, +17.9 ps at TT, +6.9 ps at FF, both modes, no ECO | signoff-4 on r8bpre, 4476a11 |
 | Hold after the tree and repair | >= 0 | -46.5 ps at the hold buffer cap (2,145 buffers, 971 port delay cells); -20.6 ps with the slow corner alone | cts-r7, 5eda316 |
-| Clock insertion delay at SS | about 300 ps | 406.7 ps mean routed; 417.4 ps placed | signoff-3; cts-r7 |
+| Clock insertion delay at SS | about 300 ps | 412.5 ps mean routed; 417.4 ps placed | signoff-4; cts-r7 |
 | Skew between gated subtrees | 30 ps | 24.9 ps | cts-r7 |
-| Port skew | <= 62.5 ps | 55.4 ps at SS routed (48.1 ps TT, 43.8 ps FF) | signoff-3 |
+| Port skew | <= 62.5 ps | 50.9 ps at SS routed (43.5 ps TT, 40.1 ps FF) | signoff-4 |
 | Register clock pins at SS, placed | 45 ps | 41.5 ps, none over, with the mend at the tree stage; 67.3 ps (72 over) without | cts-r7; cts-24 |
-| SLVT share of cells | <= 28% | 7.8% | route-5 (r7pre, make check-slvt-share) |
-| Data / clock transition | 75 / 45 ps | 197.7 ps at SS (1,547 pins), no ECO / 44.4 ps at TT, none over | signoff-3 |
-| Clock nets above leaf on M5-M7 | routed check | 689 shapes outside (1,053 nets above the leaf level) | route-5 (r7pre, make check-clock-layers) |
-| Clock transition at SS, every clock pin | 45 ps | 68.5 ps at a tree buffer input | route-5 (r7pre, make check-transitions) |
-| Idle / full-load standard-cell power | <= 15% | 18.81% (2.361 of 12.550 mW at TT), missed; 9.93% on route-3 | route-5 (r7pre, make check-power-ratio) |
-| Static IR drop per rail | <= 3% | 1.34% (9.4 mV) | signoff-3 |
-| Detailed routing, DRC, LVS | clean | pass, pass (56 of 280 windows), pass | signoff-3 |
+| SLVT share of cells | <= 28% | 8.7% | route-6 (r8bpre, make check-slvt-share) |
+| Data / clock transition | 75 / 45 ps | 133.1 ps at SS (265 pins; 10 at TT, 2 at FF), no ECO / 44.4 ps at TT, none over | signoff-4 |
+| Clock nets above leaf on M5-M7 | routed check | 689 shapes outside (1,053 nets above the leaf level) | route-5 and route-6 (make check-clock-layers) |
+| Clock transition at SS, every clock pin | 45 ps | 69.6 ps at the root buffer's input | route-6 (r8bpre, make check-transitions) |
+| Idle / full-load standard-cell power | <= 15% | 18.62% (2.432 of 13.060 mW at TT), missed; 9.93% on route-3 | route-6 (r8bpre, make check-power-ratio) |
+| Static IR drop per rail | <= 3% | 1.39% VDD, 1.36% VSS | signoff-4 |
+| Detailed routing, DRC, LVS | clean | pass, pass, pass | signoff-4 |
 | Structure (constants, unread inputs) | none unlisted | pass, with the unused APB and address bits allowed | route-3 (signoff --only structure), 9ba57bd |
 | Hand-off views read back | pass | pass, negative check fails as it must | views-2 on r7pre, a4e7698 |
 | Read stream, cycles per line | <= 2.0 | 2.000 | bench `+test=workload` |
@@ -93,7 +97,7 @@ The following table holds the targets against the measured results.
 | Die area at RTL freeze | <= 26,153.5 um2 | 26,153.5 um2 (133.056 x 196.560 um), now held by `CORE_OUTLINE` | place-6; r5 (53.95% starting utilization) |
 | Scan shift, reset simulation | pass | nine chains shift (1,278, 1,279 and 208 flops); no control output unknown after reset | route-5 (r7pre); route-3 |
 | Global routing overflow | 0 | 0 (1,105,590 um of wire) | grt-r7, 5eda316 |
-| Detailed routing violations | 0 | 0 after eight iterations (28,560 after the first) | route-5 (r7), 5eda316 |
+| Detailed routing violations | 0 | 0 after six passes (31,086 after the first) | route-6 (r8b), bcb6726 |
 
 ## Layout of the repository
 
@@ -148,11 +152,13 @@ The following table gives the stage times of run r7 on this machine (15 cores, 4
 | Resize and detailed placement | 8 | 3.5 min | r7 |
 | Tree stage (tree, mend, balance, setup and capped hold repair) | 8 | 29.6 min | cts-r7 |
 | Global routing with slew and setup repair | 14 | 44.6 min (pin access 8 min) | grt-r7 |
-| Detailed routing to no violation | 14 | 2 h 12 min with pin access (34.9 GB peak) | route-5 |
+| Global routing with the repairs of closure pass 5 | 14 | 105.5 min (pin access 10.4 min, slew repair 43.2 min) | grt-r8b |
+| Detailed routing to no violation | 14 | 2 h 12 min with pin access (34.9 GB peak); 2 h 3 min (38.0 GB) | route-5; route-6 |
 | Final report and GDS | 8 | 12 min | r7pre |
 | ECO on the routed block | 14 | does not finish (eco-3, stopped after 2 h 31 min) | eco-3 (r6) |
 | Sign-off run | 12 jobs | about 45 min | signoff-3 |
 
 Synthesis to detailed routing took 4 hours for r7 (with one pass of detailed routing sharing the
-cores with CI), so a whole build without an ECO, with the final report and the sign-off run,
-takes about 5 hours on this machine; the ECO that the block still needs is not within it.
+cores with CI). The repairs of closure pass 5 add about an hour to global routing (grt-r8b), so a
+whole build without an ECO, with the final report and the sign-off run, now takes about 6 hours
+on this machine, over the 5 hours a whole build must keep to; the ECO is not within it either.
