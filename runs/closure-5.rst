@@ -218,7 +218,7 @@ r8bpre, 8 minutes).
 
 The routed database of r8b, finished without an ECO (variant r8bpre), was judged by one whole
 sign-off run, ``signoff run signoff/butterwort_mc.toml -D variant=r8bpre -j 12`` at commit
-``4476a11`` (the flow's results of r8b, built from ``bcb6726``). Its main lines::
+``a67a610`` (the flow's results of r8b, built from ``bcb6726``). Its main lines::
 
     OPEN  slack        41 of 42 items passed
                        fail setup/func/SS: -0.068618 ns, u_column_scheduler.read_ready[1] to

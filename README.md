@@ -68,8 +68,8 @@ The following table holds the targets against the measured results.
 | Setup after the tree and repair | >= 0 | -1.23 ps with gate clones; 0.00 ps, TNS 0, with one gate level and no bank move | cts-24 (r6), 8849dc6; cts-23 (r5), 40ff3aa |
 | Setup after global routing and repair | >= 0 | +0.19 ps; -24.4 ps after the last slew repair | grt-r7, 5eda316; grt-r8b, bcb6726 |
 | Hold after global routing and repair | >= 0 | -10.6 ps, both corners loaded | grt-r8b, bcb6726 |
-| Setup, routed, func mode | >= 0 | -68.6 ps at SS (34 endpoints), met at TT and FF, no ECO; -26.9 ps on r7 | signoff-4 on r8bpre, 4476a11; signoff-3 |
-| Hold, routed | >= 0 | met: +15.0 ps at SS, +17.9 ps at TT, +6.9 ps at FF, both modes, no ECO | signoff-4 on r8bpre, 4476a11 |
+| Setup, routed, func mode | >= 0 | -68.6 ps at SS (34 endpoints), met at TT and FF, no ECO; -26.9 ps on r7 | signoff-4 on r8bpre, a67a610; signoff-3 |
+| Hold, routed | >= 0 | met: +15.0 ps at SS, +17.9 ps at TT, +6.9 ps at FF, both modes, no ECO | signoff-4 on r8bpre, a67a610 |
 | Hold after the tree and repair | >= 0 | -46.5 ps at the hold buffer cap (2,145 buffers, 971 port delay cells); -20.6 ps with the slow corner alone | cts-r7, 5eda316 |
 | Clock insertion delay at SS | about 300 ps | 412.5 ps mean routed; 417.4 ps placed | signoff-4; cts-r7 |
 | Skew between gated subtrees | 30 ps | 24.9 ps | cts-r7 |
