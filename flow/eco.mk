@@ -26,3 +26,12 @@ export ECO_CLOCK_BALANCE ?= 0
 # Passes of that mend: the first on the routed parasitics, the rest on the placement estimate.
 # Five left no clock pin over 45 ps on r6's tree.
 export ECO_CLOCK_PASSES ?= 5
+
+# Setup margin of the ECO (ps). Its routed extraction read the same setup as sign-off before any
+# change (eco-3: -54.54 ps against signoff-2's -54.5 ps); the margin covers the nets that the
+# ECO routes again, which the repair sees with the placement estimate only.
+export ECO_SETUP_MARGIN ?= 10
+
+# Slew and capacitance margin of the ECO's design repair (percent), for the same reason: on r7
+# routed slews were 1.18 times the global-route estimate (closure-5).
+export ECO_SLEW_MARGIN ?= 10

@@ -121,15 +121,25 @@ if {$::env(ECO_CLOCK_BALANCE)} {
 }
 read_spef $spef
 
-# Setup first, without reconvergence pessimism removal, which costs seconds a move at this size.
+# Slew and capacitance first, then setup without reconvergence pessimism removal, which costs
+# seconds a move at this size.
+set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
+set ::env(CAP_MARGIN)  $::env(ECO_SLEW_MARGIN)
 repair_design_helper
+puts "ECO after design repair"
+report_worst_slack -max
+report_worst_slack -min
 if {!$::env(ECO_SKIP_SETUP)} {
+    set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
     set ::sta_crpr_enabled 0
     # No buffer is removed: joining the global routes of a removed buffer's two nets stops
     # incremental global routing where a route has no end at the buffer's pin (GRT-0703, both
     # ECOs of r6, in the setup repair's buffer removal).
     repair_timing_helper -setup -skip_buffer_removal
     set ::sta_crpr_enabled 1
+    puts "ECO after setup repair"
+    report_worst_slack -max
+    report_worst_slack -min
 }
 # Hold is repaired to the ECO's own margin, since its routed parasitics gave the same hold as
 # sign-off.

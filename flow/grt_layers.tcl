@@ -68,13 +68,6 @@ if {[info procs repair_timing_both] eq ""} {
             puts "Hold repair stopped: $message"
         }
         repair_design_helper
-
-        # The last slew repair can undo the setup repair: r8b ended at -24.4 ps after its setup
-        # repair had left every endpoint but one within the margin (grt-r8b), and its worst path
-        # carries a chain of five BUFx2 on one long wire. A last setup repair follows it.
-        set ::sta_crpr_enabled 0
-        repair_timing_both -setup {*}$args
-        set ::sta_crpr_enabled 1
         puts "After repair at global routing"
         report_worst_slack -max
         report_worst_slack -min
