@@ -23,6 +23,10 @@ export ECO_CLOCK_SLEW ?= 40
 # row gate's enable, against -54.5 ps before the ECO (its second ECO).
 export ECO_CLOCK_BALANCE ?= 0
 
+# Loads of a clock port farther than this (um) from the port hang on a repeater halfway to them
+# when the port net is mended (clock_roots.tcl).
+export CLOCK_PORT_REACH ?= 40
+
 # Passes of that mend: the first on the routed parasitics, the rest on the placement estimate.
 # Five left no clock pin over 45 ps on r6's tree.
 export ECO_CLOCK_PASSES ?= 5
@@ -35,3 +39,7 @@ export ECO_SETUP_MARGIN ?= 10
 # Slew and capacitance margin of the ECO's design repair (percent), for the same reason: on r7
 # routed slews were 1.18 times the global-route estimate (closure-5).
 export ECO_SLEW_MARGIN ?= 10
+
+# The ECO routes the whole block again from its guides if this is 1, and only the changed nets
+# otherwise (eco.tcl says why).
+export ECO_REROUTE_ALL ?= 1

@@ -109,6 +109,8 @@ global_route -start_incremental
 # their old routed values where their names stand, and new nets keep the placement estimate,
 # which is also what the repair gives each net it changes.
 source $::env(PROJECT_ROOT)/flow/clock_leaves.tcl
+source $::env(PROJECT_ROOT)/flow/clock_roots.tcl
+mend_clock_roots $::env(ECO_CLOCK_SLEW) {clk pclk}
 mend_clock_buffers $::env(ECO_CLOCK_SLEW)
 set_wire_rc -clock -layer M5
 for {set pass 1} {$pass < $::env(ECO_CLOCK_PASSES)} {incr pass} {
@@ -187,6 +189,23 @@ orfs_write_db $::env(RESULTS_DIR)/6_1_repaired.odb
 drop_changed_wires
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# With the unchanged nets' wires kept, the router's first pass over r8b's ECO (1,765 nets changed)
+# stood at 1,778,700 violations at 40% and 44.5 GB, as eco-3's had at 2,329,994 (eco-4, stopped).
+# Its cause was not read further; every net has a guide there, so the router may be routing them
+# all again over the wires already in place. Every signal wire is therefore removed and the block
+# routed again from its guides, which global routing kept for the unchanged nets and made new for
+# the changed ones; route-6 took that path from scratch in six passes.
+if {$::env(ECO_REROUTE_ALL)} {
+    set removed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
+    }
+    puts "ECO: all $removed signal wires removed, the block is routed again from its guides"
+}
 
 # ----------------------------------------------------------------------
 # Detailed routing and fill

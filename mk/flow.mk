@@ -53,7 +53,7 @@ CTS_INPUTS       = $(FLOW_STAMPS)/place flow/backend.mk flow/cts_pre.tcl flow/ct
 GRT_INPUTS       = $(FLOW_STAMPS)/cts flow/route.mk flow/fastroute.tcl flow/grt_layers.tcl \
                    flow/port_hold.tcl flow/scan_hold.tcl
 ROUTE_INPUTS     = $(FLOW_STAMPS)/grt flow/route.mk
-ECO_INPUTS       = $(FLOW_STAMPS)/route flow/route.mk flow/eco.mk flow/eco.tcl flow/clock_leaves.tcl flow/clock_balance.tcl flow/port_hold.tcl
+ECO_INPUTS       = $(FLOW_STAMPS)/route flow/route.mk flow/eco.mk flow/eco.tcl flow/clock_leaves.tcl flow/clock_roots.tcl flow/clock_balance.tcl flow/port_hold.tcl
 FINAL_INPUTS     = $(FLOW_STAMPS)/eco flow/route.mk flow/eco.mk
 
 # stage name, input files, commands; the cell list given to the platform counts as an input
