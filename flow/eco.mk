@@ -14,6 +14,14 @@ export ECO_HOLD_PASSES ?= 2
 # 9,241 endpoints to repair and took 51 minutes.
 export ECO_HOLD_MARGIN ?= 5
 
+# The clock port, gate and buffer mends of the ECO run only if this is 1. In eco-5 they moved and
+# upsized tree buffers by the placement estimate, the changed clock nets were routed on M2 and M3,
+# and hold at FF fell from +6.9 ps (signoff-4) to -61.8 ps (a scratch timing session at FF) under
+# the write queue's input subtree (closure-6). The layer settings are now given to the ECO's
+# global routing, but the mends have not been judged routed since, so they stay off and the clock
+# transitions stay open.
+export ECO_CLOCK_MEND ?= 0
+
 # Clock buffers with a load pin slower than this (ps, routed parasitics, slowest corner) are
 # upsized and moved to the middle of their loads, 5 ps inside the 45 ps limit.
 export ECO_CLOCK_SLEW ?= 40

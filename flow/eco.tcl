@@ -97,7 +97,11 @@ proc drop_changed_wires {} {
 remove_fillers
 
 # Incremental global routing starts before any change, so that it sees every net changed below
-# and gives each new guides at its end.
+# and gives each new guides at its end. It takes the flow's layer settings first: without them
+# the clock nets that eco-5 changed got guides on M2 and M3 (r8b's split buffer net of the write
+# queue's input subtree: 73 um of M3 and 45 um of M2, against M5 to M7 on route-6), and their
+# registers' clock came up to 60 ps late, the hold misses of eco-5 at FF.
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # ----------------------------------------------------------------------
@@ -110,18 +114,20 @@ global_route -start_incremental
 # which is also what the repair gives each net it changes.
 source $::env(PROJECT_ROOT)/flow/clock_leaves.tcl
 source $::env(PROJECT_ROOT)/flow/clock_roots.tcl
-mend_clock_roots $::env(ECO_CLOCK_SLEW) {clk pclk}
-mend_clock_buffers $::env(ECO_CLOCK_SLEW)
-set_wire_rc -clock -layer M5
-for {set pass 1} {$pass < $::env(ECO_CLOCK_PASSES)} {incr pass} {
-    estimate_parasitics -placement
+if {$::env(ECO_CLOCK_MEND)} {
+    mend_clock_roots $::env(ECO_CLOCK_SLEW) {clk pclk}
     mend_clock_buffers $::env(ECO_CLOCK_SLEW)
+    set_wire_rc -clock -layer M5
+    for {set pass 1} {$pass < $::env(ECO_CLOCK_PASSES)} {incr pass} {
+        estimate_parasitics -placement
+        mend_clock_buffers $::env(ECO_CLOCK_SLEW)
+    }
+    estimate_parasitics -placement
+    if {$::env(ECO_CLOCK_BALANCE)} {
+        source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
+    }
+    read_spef $spef
 }
-estimate_parasitics -placement
-if {$::env(ECO_CLOCK_BALANCE)} {
-    source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
-}
-read_spef $spef
 
 # Slew and capacitance first, then setup without reconvergence pessimism removal, which costs
 # seconds a move at this size.
