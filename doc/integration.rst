@@ -350,11 +350,14 @@ Clock transitions at SS            68.5 ps at a tree buffer input against 45 ps 
                                    check-transitions); 44.4 ps at TT, none over (signoff-3)
 Clock layers                       689 clock shapes above the leaf level outside M5 to M7
                                    (r7, make check-clock-layers)
-Gate enable of the read buffer     -0.5 ps after the tree (cts-r7); no routed repair yet
+ECO on the routed database        eco-5 took setup to -44.3 ps on 5 endpoints but broke hold
+                                   (-61.8 ps at FF), slew (368.8 ps), DRC and LVS (signoff-5);
+                                   the ECO was changed and run again (eco-6), not yet judged
 Idle power                         18.81% of full load against 15% (r7)
 Clock insertion delay              406.7 ps at SS against about 300 ps (signoff-3)
 =================================  ==========================================================
 
-The insertion delay, port skew and every timing figure of this datasheet will change with the
-clock structure that closes these items. The views of ``make views`` follow the final database
-and are written again for each run.
+The clock-gate enables, an open item of earlier notes, meet setup at SS on the routed runs (read
+buffer unit gate +51.7 ps, signoff-4). The insertion delay, port skew and every timing figure of
+this datasheet will change with the clock structure that closes these items. The views of ``make
+views`` follow the final database and are written again for each run.

@@ -121,3 +121,125 @@ They are short detours of the detailed router off the M5 guides of global routin
 pins that the check allows for, not clock trunks routed low. The global router keeps clock nets on
 M5 and above (``MIN_CLK_ROUTING_LAYER``); the flow gives the detailed router no such bound. The ECO
 of this pass routes the block again from the same guides and does not change that.
+
+5. Second ECO on r8b (eco-5)
+============================
+
+The second ECO ran from commit ``75330fe`` on route-6's database (fourteen threads, 23:58 to
+02:57 for the stage, final report and GDS 8 minutes more). Slack figures in the table are the
+flow's, with both corners loaded and the routed extraction read once.
+
+=================================  ==========================================================
+Step of eco-5                      Result
+=================================  ==========================================================
+Before repair                      setup -68.62 ps (TNS -616.7 ps), hold -11.11 ps
+Clock port and gate mend           one port buffer with its repeater; five bank gates ICGx5
+Clock buffer mend                  26 buffers (11 split), then 6 (1 split), then none
+Design repair, 10% margin          398 slew violations, 286 buffers in 319 nets, 162 resized;
+                                   setup then -86.64 ps, hold -14.37 ps
+Setup repair, 10 ps margin         153 endpoints, 81 buffers, 762 resized of which 519 Vt
+                                   swaps (253 s); setup +14.30 ps
+Hold repair, 5 ps margin           79 endpoints, 12 buffers (82 s)
+Legalisation                       854 cells moved, 119,349 locked, at most 31.2 um
+Nets changed                       1,787; then every one of 117,857 signal wires removed
+Pin access                         11.9 min
+Detailed routing                   0 violations in six passes (32,251; 5,633; 4,672; 146; 6;
+                                   0), 2 h 26 min, 40.7 GB peak; 950,996 um, 1,352,564 vias
+After routing, flow's view         setup -44.27 ps (TNS -98.0 ps), hold -88.84 ps (TNS
+                                   -7,627 ps)
+=================================  ==========================================================
+
+The router converged as route-6 had, in the same number of passes, so the whole-block route of
+the ECO works and costs about as much as detailed routing from global routing. Timing did not
+hold. A scratch timing session with the FF corner alone and the ECO's extraction read hold at
+-61.8 ps on ``u_write_queue.stage_data[134]`` (input ``noc_wdata_data[134]``), and every miss
+lies under the write queue's input subtree: its clock path runs through
+``clkbuf_2_3__f_u_write_queue_input_clk_split`` (72.3 ps at FF) and
+``clkbuf_leaf_19_u_write_queue.input_clk`` (63.7 ps), and reaches the registers at 411.5 ps
+against 244.6 ps for the launching bank register. The wires of that subtree's nets, summed by
+layer on the two databases (scratch script on ``6_final.odb``):
+
+=============================================  =========================  =========================
+Net driven by                                  route-6 (r8bpre)           eco-5
+=============================================  =========================  =========================
+clkbuf_2_3__f_u_write_queue_input_clk_split    M5 23.7, M6 66.2, M7 12.2  M2 45.2, M3 73.3, M4 9.7,
+                                               um, 4 loads                M6 15.4 um, 5 loads
+clkbuf_1_1_0_u_write_queue.input_clk           BUFx12f at x 47.6 um       BUFx24 at x 30.8 um
+clkbuf_2_1_0_clk                               BUFx12f                    BUFx24, moved
+=============================================  =========================  =========================
+
+The buffer mend had upsized and moved the subtree's upper buffers and changed the split
+buffer's net, and incremental global routing, which ran in the ECO's session without the flow's
+layer settings, gave that clock net guides on M2 and M3. The ECO now sources those settings
+before its global routing, and its clock mends are off (``ECO_CLOCK_MEND``, commit
+``a748ba8``) until a routed run has judged them; the clock transitions stay open meanwhile.
+
+6. Sign-off of eco-5 (signoff-5)
+================================
+
+eco-5's database (variant ``base``, built at ``75330fe``) was judged by ``make signoff
+SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` at commit ``a748ba8``, which changes only the ECO, not
+eco-5's stages. The run was stopped after 35.7 minutes, before its clock, routing and record
+checks, to leave the memory to eco-6's router (section 7); the project's own checks after it did
+not start, and ``make check-transitions`` ran alone. No ``runs/signoff.csv`` was written. Its main
+lines::
+
+    OPEN  slack        35 of 42 items passed
+                       fail setup/func/SS: -0.044269 ns, u_refresh.g_bank[13].limit to
+                       u_request_queue.recent_command[11]; 5 of 32592 endpoints miss
+                       fail hold/func/SS: -0.056849 ns, scan_en to
+                       u_write_queue.stage_data[182]/SE; 20 of 32222 endpoints miss
+                       fail hold/func/FF: -0.061834 ns, noc_wdata_data[134] to
+                       u_write_queue.stage_data[134]/D; 94 of 32222 endpoints miss
+    OPEN  electrical   fail slew/func/SS: 179 pins over; worst wire85375/A 0.3688 ns
+    FAIL  lvs          fail gds/wires: 6 wires, vias or pins of the database are missing from
+                       the GDS, all on M2
+    FAIL  drc          fail rule/V1.M2.EN.2: 24150; rule/M3.S.6: 1774; rule/M2.S.6: 362;
+                       rule/V1.S.3: 6; rule/M4.S.2: 2; gds/wires: 6
+    PASS  placement, size, design, structure, grid, bench, coverage, crossings, macros,
+          parasitics, corners, equiv, power, gatesim, ir, mutants
+
+=============================  ===========================  ===========================
+Class                          signoff-4 (r8b, no ECO)      signoff-5 (eco-5)
+=============================  ===========================  ===========================
+Setup at SS, func              -68.6 ps (34)                -44.3 ps (5)
+Hold at SS / TT / FF, func     +15.0 / +17.9 / +6.9 ps      -56.8 / -50.5 / -61.8 ps
+Hold endpoints missed, func    none                         20 / 24 / 94
+Hold at SS / TT / FF, shift    met                          -32.2 / -39.9 / -61.8 ps
+Data slew at SS / TT / FF      265 / 10 / 2 pins, 133.1 ps  179 / 60 / 42 pins, 368.8 ps
+Clock transition at SS (own)   69.6 ps at the root buffer   126.0 ps at the write queue's
+                                                            split buffer
+DRC, LVS                       pass, pass                   fail, fail
+IR drop, power                 pass                         pass
+=============================  ===========================  ===========================
+
+The ECO took setup from 34 to 5 endpoints and its worst from -68.6 to -44.3 ps, but it broke
+hold under the write queue's input subtree (section 5), and its own repair buffers carry the
+worst data slew (``wire85375``, 368.8 ps), so nets that it changed were routed far from what its
+repair saw. Incremental global routing without the flow's layer settings explains the clock
+nets (section 5); the routes of the data nets were not read.
+
+The clock-gate enables (second review, case S4) meet setup at SS on both routed runs: the read
+buffer's unit gate at +51.7 ps (signoff-4) and +49.5 ps (signoff-5), and on eco-5 every gate
+enable, worst +31.5 ps at ``_151416_/ENA`` (``sta.tsv`` of the func SS run of each). signoff-4's
+only enable miss was a column gate clone at -33.2 ps, one of its 34 setup misses, which the ECO
+repaired. The item ``bank_gate_enable_timing`` is therefore closed and left the pending list.
+
+The DRC classes are new: none of them was in signoff-4 or in a stock block. At the first marker
+of V1.M2.EN.2, (52.27, 183.91) um, net ``_038933_`` leaves a pin of ``_105117_`` (OA33x2) by a
+stack of VIA12 and VIA23 straight to M3, with no M2 wire around the V1 cut (scratch listing of the
+net's shapes). The router reported no violation there. Since the ECO routes the whole block
+with the router of the flow's own routing stage, the difference lies in the ECO's session; it was
+not found in this pass. The six M2 wires that the GDS lacks are where KLayout's DEF reader
+joined paths with short end segments (six warnings in ``6_1_merge.log``, at the same places).
+
+7. Third ECO on r8b (eco-6)
+===========================
+
+eco-6 runs the ECO of commit ``a748ba8`` on route-6's database in a variant of its own (``d``,
+with r8b's stages through detailed routing, whose content digests ``make`` found unchanged): no
+clock mend, the flow's layer settings given to incremental global routing, every signal wire
+routed again. Its repair took setup from -68.61 to +11.09 ps in the flow's view (290 slew
+buffers, 405 resized of which 282 Vt swaps) and put 54 hold buffers on 65 endpoints; its router
+was in its first pass when this pass landed, and its result is judged in the next pass. If it
+has the DRC classes of eco-5 too, the ECO's routing session is their cause, not the clock mend.

@@ -60,6 +60,9 @@ grt-r8        global routing (r8)  stopped          n/a       stopped      0    
 grt-r8b       global routing (r8b) -24.4            -0.05     -10.6        0     not run   n/a     n/a
 route-6       detailed routing     not timed        n/a       n/a          0     0         n/a     n/a
 signoff-4     sign-off (r8bpre)    -68.6            -0.62     +6.9         0     pass      119752  n/a
+eco-4         ECO (r8b), stopped   +13.3            n/a       not read     n/a   1778700   n/a     n/a
+eco-5         ECO (r8b), routed    -44.3            -0.10     -88.8        n/a   0         n/a     n/a
+signoff-5     sign-off (eco-5)     -44.3            -0.10     -61.8        0     fail      n/a     n/a
 ============  ===================  ===============  ========  ===========  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -106,3 +109,13 @@ Records:
   in closure-5.rst. grt-r8b's slack and hold are the flow's after its repairs, with both corners
   loaded. signoff-4's hold is the worst over its corners (FF), and its cells are the placed
   instances that sign-off counts.
+* eco-4 (the ECO on r8b at c6813b4, stopped in its router), eco-5 (the ECO at 75330fe, which
+  routes the whole block again) and signoff-5 (sign-off of eco-5's database): the sixth closure
+  pass, in closure-6.rst. eco-4's slack is the flow's after its setup repair; its hold after hold
+  repair was not printed, and its DRC figure is the router's count at 40% of its first pass.
+  eco-5's slack and hold are the flow's after routing, with both corners loaded and the
+  extraction read once. signoff-5 was stopped before its clock, routing and record checks; its
+  hold is the worst over its corners (FF), and its DRC column is the deck's verdict (24,150
+  V1.M2.EN.2 markers and five more classes). eco-6 (the ECO at a748ba8, variant d) was routing
+  when the pass landed. ci14 is ``.ci/run`` on a clean clone of 4d98fe2 with an empty HOME
+  (passed, 30.9 minutes, beside eco-5's final steps and signoff-5).

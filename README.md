@@ -13,52 +13,46 @@ DFI-style 1:2 port, and returns read data in request order. It is implemented fl
 
 ![routed design](runs/routed.png)
 
-The picture shows r8b after detailed routing (route-6, before any ECO), drawn without the M8 and
-M9 straps: the control logic in the north, the two rows of register-file macros (write data
-queue above, read reorder buffer below) in the south data band, and the signal routing over
-both, which still hides most of the cell rows.
+The picture shows r8b after detailed routing (route-6, the routed database that signoff-4
+judged), drawn twice without the M8 and M9 straps: on the left the cells, macros and power grid,
+on the right the same block with its signal routing. The control logic fills the north, and the
+two rows of register-file macros (write data queue above, read reorder buffer below) sit in the
+south data band.
 
 ## Status
 
 The block is **not signed off**, and release 1.0 has not been made. The RTL was frozen at commit
 `d24c461` (see the Specification, section 19) and changed under the freeze twice: at `1cd712b`
 to one clock-gate level between the root and every register, and at `5eda316` to fix a request
-queue fault that a surviving mutant exposed (a read beside a stream with one line in four in its
-own bank waited up to 554 cycles against the turnaround rule). The closure passes are recorded
-in runs/closure-1.rst to runs/closure-5.rst.
+queue fault that a surviving mutant exposed. The closure passes are recorded in
+runs/closure-1.rst to runs/closure-6.rst.
 
-The last whole run is r7, from synthesis at `5eda316` with the turnaround fix and the clock buffer
-mend at the tree stage. It routes globally with no overflow (grt-r7) and in detail to no
-violation (route-5). Its routed database, finished without an ECO (variant r7pre), was judged by
-one whole sign-off run (signoff-3, at `a126fe0`). Function, structure, equivalence, crossings,
-gate-level simulation, placement, macros, grid, routing, DRC, LVS, power, IR drop and corners
-pass there. Setup (-26.9 ps on 10 endpoints), hold (-55.9 ps at SS, 596 endpoints), data slew
-(1,547 pins at SS) are open, because nothing repairs the routed block yet. The clock checks pass
-for the first time: clock slew 44.4 ps at TT against 45 ps, and port skew 55.4 ps at SS against
-62.5 ps.
+The best routed database is r8b's (route-6: zero router violations), judged before any ECO by
+one whole sign-off run (signoff-4 at `a67a610`): hold met at SS, TT and FF in both modes,
+routing, DRC, LVS, IR drop, power and clocks pass; setup is open at -68.6 ps on 34 endpoints and
+data slew on 265 pins at SS.
 
-Nearly all of r7's routed hold misses ended on scan inputs (588 of 596 at SS), where two subtrees'
-clock arrivals drift apart once the leaf nets are routed, and the routed slews were 1.18 times the
-global-route estimate (runs/closure-5.rst). The flow therefore now repairs hold and slew before
-detailed routing, so that no large ECO is needed: every scan input below its hold margin gets an
-HB delay cell sized to its deficit, on the placement estimate ahead of global routing, and after
-global routing the remaining hold, setup (20 ps margin) and slew (20% margin) are repaired. Trial
-r8b takes this from r7's tree (commit `bcb6726`), routes globally with no overflow (grt-r8b) and
-in detail to no violation in six passes (route-6). Judged before any ECO by one whole sign-off
-run (signoff-4), **hold is met at SS, TT and FF in both modes** for the first time (worst +6.9 ps
-at FF), data slew at SS fell from 1,547 to 265 pins, and clocks, routing, DRC, LVS, IR drop and
-power pass. Setup is open at -68.6 ps on 34 endpoints, on a path that the last slew repair at
-global routing lengthened; a last setup repair now follows it in the flow (commit `2d6268f`, not
-yet run). Run r8, which put the same cells in after global routing, was stopped there, since each
-insertion with the routes in place was slow.
+The sixth closure pass tried to close r8b by the ECO on its routed database. The first ECO
+(eco-4) repaired setup to +13.3 ps in the flow's view, but its router's first pass ran to
+1,778,700 violations and 44.5 GB and was stopped, as an earlier ECO's had; the ECO now routes the
+whole block again from its guides. The second (eco-5) then routed to zero violations in six
+passes, and sign-off (signoff-5) read setup -44.3 ps on 5 endpoints, but hold broke under the
+write queue's input subtree (-61.8 ps at FF, 94 endpoints), data slew reached 368.8 ps on the
+ECO's own buffers, and DRC (24,150 V1.M2.EN.2 markers and five more classes) and LVS (six M2
+wires missing from the GDS) failed. The clock nets that the ECO's clock mend changed were routed
+on M2 and M3, because its incremental global routing ran without the flow's layer settings. The
+ECO now takes those settings and leaves the clock tree alone (commit `a748ba8`); that third ECO
+(eco-6) was routing when this pass landed. The DRC classes of eco-5 have no cause found yet.
 
-The power bench builds again after a Verilator trace fault was worked round in the testbench, and
-the idle check now fails on r7: idle is 18.81% of full load against 15%, because the always-on
-clock cells (the subtree balance's delay cells in front of the gates and the tree builder's delay
-buffers) draw 1.60 mW of the 2.36 mW idle power.
+The clock-gate enables (second review, case S4) meet setup at SS on both routed runs (read
+buffer unit gate +51.7 ps in signoff-4, +49.5 ps in signoff-5), and that item is closed.
 
-The open items stand in `signoff/pending` with their figures: slack, electrical, record,
-and the own checks clock_transition, clock_layers, bank_gate_enable_timing and power_ratio.
+The open items stand in `signoff/pending` with their figures: slack, electrical, drc, lvs,
+record, and the own checks clock_transition, clock_layers and power_ratio. The idle power
+(18.62% of full load against 15% on r8b) and the clock layers (689 short router detours off the
+M5 guides) need the next tree and routing settings; the clock transitions at SS (69.6 ps at the
+root buffer's input on r8b) have a mend for the clock port and the bank gates
+(flow/clock_roots.tcl), off in the ECO until a routed run has judged it.
 
 The following table holds the targets against the measured results.
 
@@ -68,8 +62,9 @@ The following table holds the targets against the measured results.
 | Setup after the tree and repair | >= 0 | -1.23 ps with gate clones; 0.00 ps, TNS 0, with one gate level and no bank move | cts-24 (r6), 8849dc6; cts-23 (r5), 40ff3aa |
 | Setup after global routing and repair | >= 0 | +0.19 ps; -24.4 ps after the last slew repair | grt-r7, 5eda316; grt-r8b, bcb6726 |
 | Hold after global routing and repair | >= 0 | -10.6 ps, both corners loaded | grt-r8b, bcb6726 |
-| Setup, routed, func mode | >= 0 | -68.6 ps at SS (34 endpoints), met at TT and FF, no ECO; -26.9 ps on r7 | signoff-4 on r8bpre, a67a610; signoff-3 |
-| Hold, routed | >= 0 | met: +15.0 ps at SS, +17.9 ps at TT, +6.9 ps at FF, both modes, no ECO | signoff-4 on r8bpre, a67a610 |
+| Setup, routed, func mode | >= 0 | -68.6 ps at SS (34 endpoints), met at TT and FF, no ECO; -44.3 ps (5 endpoints) after the ECO, which broke hold, DRC and LVS | signoff-4 on r8bpre, a67a610; signoff-5 on eco-5, a748ba8 |
+| Hold, routed | >= 0 | met: +15.0 ps at SS, +17.9 ps at TT, +6.9 ps at FF, both modes, no ECO; -61.8 ps at FF after eco-5 | signoff-4 on r8bpre, a67a610; signoff-5 |
+| Clock-gate enables, routed (review case S4) | >= 0 | read buffer unit gate +51.7 ps at SS; every gate enable met on eco-5 (worst +31.5 ps) | signoff-4; signoff-5 |
 | Hold after the tree and repair | >= 0 | -46.5 ps at the hold buffer cap (2,145 buffers, 971 port delay cells); -20.6 ps with the slow corner alone | cts-r7, 5eda316 |
 | Clock insertion delay at SS | about 300 ps | 412.5 ps mean routed; 417.4 ps placed | signoff-4; cts-r7 |
 | Skew between gated subtrees | 30 ps | 24.9 ps | cts-r7 |
@@ -78,10 +73,10 @@ The following table holds the targets against the measured results.
 | SLVT share of cells | <= 28% | 8.7% | route-6 (r8bpre, make check-slvt-share) |
 | Data / clock transition | 75 / 45 ps | 133.1 ps at SS (265 pins; 10 at TT, 2 at FF), no ECO / 44.4 ps at TT, none over | signoff-4 |
 | Clock nets above leaf on M5-M7 | routed check | 689 shapes outside (1,053 nets above the leaf level) | route-5 and route-6 (make check-clock-layers) |
-| Clock transition at SS, every clock pin | 45 ps | 69.6 ps at the root buffer's input | route-6 (r8bpre, make check-transitions) |
+| Clock transition at SS, every clock pin | 45 ps | 69.6 ps at the root buffer's input (43 pins over); 126.0 ps after eco-5 | route-6 (r8bpre, make check-transitions); eco-5 |
 | Idle / full-load standard-cell power | <= 15% | 18.62% (2.432 of 13.060 mW at TT), missed; 9.93% on route-3 | route-6 (r8bpre, make check-power-ratio) |
 | Static IR drop per rail | <= 3% | 1.39% VDD, 1.36% VSS | signoff-4 |
-| Detailed routing, DRC, LVS | clean | pass, pass, pass | signoff-4 |
+| Detailed routing, DRC, LVS | clean | pass, pass, pass; after eco-5: router clean, DRC and LVS fail | signoff-4; signoff-5 |
 | Structure (constants, unread inputs) | none unlisted | pass, with the unused APB and address bits allowed | route-3 (signoff --only structure), 9ba57bd |
 | Hand-off views read back | pass | pass, negative check fails as it must | views-2 on r7pre, a4e7698 |
 | Read stream, cycles per line | <= 2.0 | 2.000 | bench `+test=workload` |
@@ -155,10 +150,13 @@ The following table gives the stage times of run r7 on this machine (15 cores, 4
 | Global routing with the repairs of closure pass 5 | 14 | 105.5 min (pin access 10.4 min, slew repair 43.2 min) | grt-r8b |
 | Detailed routing to no violation | 14 | 2 h 12 min with pin access (34.9 GB peak); 2 h 3 min (38.0 GB) | route-5; route-6 |
 | Final report and GDS | 8 | 12 min | r7pre |
-| ECO on the routed block | 14 | does not finish (eco-3, stopped after 2 h 31 min) | eco-3 (r6) |
+| ECO on the routed block (repair, whole block routed again) | 14 | 3 h: repair 13 min, pin access 12 min, routing 2 h 26 min in six passes (40.7 GB) | eco-5 (r8b) |
 | Sign-off run | 12 jobs | about 45 min | signoff-3 |
 
 Synthesis to detailed routing took 4 hours for r7 (with one pass of detailed routing sharing the
 cores with CI). The repairs of closure pass 5 add about an hour to global routing (grt-r8b), so a
 whole build without an ECO, with the final report and the sign-off run, now takes about 6 hours
-on this machine, over the 5 hours a whole build must keep to; the ECO is not within it either.
+on this machine, over the 5 hours a whole build must keep to. The ECO, which routes the whole
+block again (eco-5), adds 3 hours, so a whole build with it takes about 9 hours: routing twice is
+the cost to remove, by closing before detailed routing or by an ECO whose router keeps the
+unchanged wires (eco-4's did not converge).
