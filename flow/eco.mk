@@ -49,5 +49,7 @@ export ECO_SETUP_MARGIN ?= 10
 export ECO_SLEW_MARGIN ?= 10
 
 # The ECO routes the whole block again from its guides if this is 1, and only the changed nets
-# otherwise (eco.tcl says why).
-export ECO_REROUTE_ALL ?= 1
+# otherwise. eco-4's router, which routed only the changed nets, met 1.78 million violations in
+# its first pass; its unchanged wires had lost the router's patch shapes to the extraction in the
+# same session (eco.tcl), which no longer happens. The whole block took 2 h 26 min (eco-5).
+export ECO_REROUTE_ALL ?= 0

@@ -13,10 +13,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Parasitics of the routed wires
 # ----------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The extraction runs in a session of its own (eco_extract.tcl). Extraction rewrites every wire
+# of the database it runs on and drops the router's patch shapes: r8bpre's database held 224,512
+# of them, and none was left after extract_parasitics (scratch session). A database written after
+# an extraction in the same session so loses them; eco-5's did, and failed DRC on V1 enclosure
+# and corner spacing (signoff-5). The unchanged wires of an ECO that routes only its changed nets
+# also lost them, which the router then met as violations at every cell pin.
 set spef $::env(RESULTS_DIR)/6_1_routed.spef
-write_spef $spef
 read_spef $spef
 
 puts "ECO before repair"
@@ -196,12 +199,11 @@ drop_changed_wires
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# With the unchanged nets' wires kept, the router's first pass over r8b's ECO (1,765 nets changed)
-# stood at 1,778,700 violations at 40% and 44.5 GB, as eco-3's had at 2,329,994 (eco-4, stopped).
-# Its cause was not read further; every net has a guide there, so the router may be routing them
-# all again over the wires already in place. Every signal wire is therefore removed and the block
-# routed again from its guides, which global routing kept for the unchanged nets and made new for
-# the changed ones; route-6 took that path from scratch in six passes.
+# With ECO_REROUTE_ALL, every signal wire is removed and the block routed again from its guides,
+# which global routing kept for the unchanged nets and made new for the changed ones (eco-5: six
+# passes, 2 h 26 min). Without it only the changed nets are routed again; eco-4 did so on wires
+# that an extraction in its session had stripped of their patch shapes, and its router's first
+# pass stood at 1,778,700 violations at 40% (closure-6).
 if {$::env(ECO_REROUTE_ALL)} {
     set removed 0
     foreach net [$block getNets] {
@@ -271,13 +273,16 @@ foreach inst $held {
 # Result
 # ----------------------------------------------------------------------
 
+# The database is written before the extraction that reports the result, which would drop the
+# router's patch shapes from it.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
+write_spef $::env(RESULTS_DIR)/6_1_fill.spef
+read_spef $::env(RESULTS_DIR)/6_1_fill.spef
 puts "ECO after repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_tns -min
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -53,7 +53,7 @@ CTS_INPUTS       = $(FLOW_STAMPS)/place flow/backend.mk flow/cts_pre.tcl flow/ct
 GRT_INPUTS       = $(FLOW_STAMPS)/cts flow/route.mk flow/fastroute.tcl flow/grt_layers.tcl \
                    flow/port_hold.tcl flow/scan_hold.tcl
 ROUTE_INPUTS     = $(FLOW_STAMPS)/grt flow/route.mk
-ECO_INPUTS       = $(FLOW_STAMPS)/route flow/route.mk flow/eco.mk flow/eco.tcl flow/clock_leaves.tcl flow/clock_roots.tcl flow/clock_balance.tcl flow/port_hold.tcl
+ECO_INPUTS       = $(FLOW_STAMPS)/route flow/route.mk flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/clock_leaves.tcl flow/clock_roots.tcl flow/clock_balance.tcl flow/port_hold.tcl
 FINAL_INPUTS     = $(FLOW_STAMPS)/eco flow/route.mk flow/eco.mk
 
 # stage name, input files, commands; the cell list given to the platform counts as an input
@@ -107,6 +107,7 @@ route: grt
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc && \
 	    mv $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_routed.odb && \
+	    $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_1_extract && \
 	    $(FLOW_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco && \
 	    test -s $(FLOW_RESULTS)/6_1_fill.odb)
 
