@@ -227,19 +227,33 @@ repaired. The item ``bank_gate_enable_timing`` is therefore closed and left the 
 
 The DRC classes are new: none of them was in signoff-4 or in a stock block. At the first marker
 of V1.M2.EN.2, (52.27, 183.91) um, net ``_038933_`` leaves a pin of ``_105117_`` (OA33x2) by a
-stack of VIA12 and VIA23 straight to M3, with no M2 wire around the V1 cut (scratch listing of the
-net's shapes). The router reported no violation there. Since the ECO routes the whole block
-with the router of the flow's own routing stage, the difference lies in the ECO's session; it was
-not found in this pass. The six M2 wires that the GDS lacks are where KLayout's DEF reader
-joined paths with short end segments (six warnings in ``6_1_merge.log``, at the same places).
+stack of VIA12 and VIA23 to M3. Route-6 has the same stack there, with an M2 patch of the router
+around the cut (``RECT ( -23 -9 0 9 )`` in r8bpre's ``6_final.def``); eco-5's DEF has no patch
+on that net, and none at all in its nets, against 224,512 in r8bpre's. A scratch session that
+read r8bpre's database, ran ``extract_parasitics`` and wrote the DEF again left 0 of them: the
+extraction rewrites every wire of the database it runs on and drops the router's patches, and
+eco-5 wrote its database after its closing extraction. The missing patches are the cause of the
+V1 enclosure markers as far as the first marker shows; the corner-spacing classes lie where the
+patches would have been filled and were not read one by one. The six M2 wires that the GDS lacks
+are where KLayout's DEF reader joined paths with short end segments (six warnings in
+``6_1_merge.log``), which the patches had lengthened on route-6.
 
-7. Third ECO on r8b (eco-6)
-===========================
+The same extraction ran at the start of every ECO, before its repair, on the routed wires that an
+ECO keeps: eco-3's and eco-4's routers then met wires without patches at every cell pin, which
+would explain their first passes of two million violations. The ECO now extracts in a session of
+its own (``flow/eco_extract.tcl``), writes its database before its closing extraction, and
+routes only the changed nets again (commit ``c56dab7``).
 
-eco-6 runs the ECO of commit ``a748ba8`` on route-6's database in a variant of its own (``d``,
+7. Third and fourth ECO on r8b (eco-6, eco-7)
+=============================================
+
+eco-6 ran the ECO of commit ``a748ba8`` on route-6's database in a variant of its own (``d``,
 with r8b's stages through detailed routing, whose content digests ``make`` found unchanged): no
 clock mend, the flow's layer settings given to incremental global routing, every signal wire
 routed again. Its repair took setup from -68.61 to +11.09 ps in the flow's view (290 slew
-buffers, 405 resized of which 282 Vt swaps) and put 54 hold buffers on 65 endpoints; its router
-was in its first pass when this pass landed, and its result is judged in the next pass. If it
-has the DRC classes of eco-5 too, the ECO's routing session is their cause, not the clock mend.
+buffers, 405 resized of which 282 Vt swaps) and put 54 hold buffers on 65 endpoints. It was
+stopped in its router's first pass once the patch finding above showed that its database would
+lose the router's patches as eco-5's had.
+
+eco-7 runs the ECO of commit ``c56dab7`` in the same variant: extraction in its own session, no
+clock mend, the flow's layer settings, only the changed nets routed again.

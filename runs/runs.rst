@@ -116,6 +116,7 @@ Records:
   eco-5's slack and hold are the flow's after routing, with both corners loaded and the
   extraction read once. signoff-5 was stopped before its clock, routing and record checks; its
   hold is the worst over its corners (FF), and its DRC column is the deck's verdict (24,150
-  V1.M2.EN.2 markers and five more classes). eco-6 (the ECO at a748ba8, variant d) was routing
-  when the pass landed. ci14 is ``.ci/run`` on a clean clone of 4d98fe2 with an empty HOME
+  V1.M2.EN.2 markers and five more classes). eco-6 (the ECO at a748ba8, variant d) was stopped
+  in its router's first pass; eco-7 (the ECO at c56dab7, variant d) was running when the pass
+  landed. ci14 is ``.ci/run`` on a clean clone of 4d98fe2 with an empty HOME
   (passed, 30.9 minutes, beside eco-5's final steps and signoff-5).

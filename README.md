@@ -40,9 +40,14 @@ passes, and sign-off (signoff-5) read setup -44.3 ps on 5 endpoints, but hold br
 write queue's input subtree (-61.8 ps at FF, 94 endpoints), data slew reached 368.8 ps on the
 ECO's own buffers, and DRC (24,150 V1.M2.EN.2 markers and five more classes) and LVS (six M2
 wires missing from the GDS) failed. The clock nets that the ECO's clock mend changed were routed
-on M2 and M3, because its incremental global routing ran without the flow's layer settings. The
-ECO now takes those settings and leaves the clock tree alone (commit `a748ba8`); that third ECO
-(eco-6) was routing when this pass landed. The DRC classes of eco-5 have no cause found yet.
+on M2 and M3, because its incremental global routing ran without the flow's layer settings, and
+the DRC and LVS failures came from the router's patch shapes, which an extraction in the ECO's
+own session dropped from every wire before the database was written (224,512 patches on r8b,
+none on eco-5). The same extraction had stripped the kept wires of earlier ECOs, which would
+explain their routers' millions of violations. The ECO now extracts in a session of its own,
+writes its database first, takes the flow's layer settings, leaves the clock tree alone and
+routes only the changed nets again (commits `a748ba8`, `c56dab7`); that ECO (eco-7) was running
+when this pass landed.
 
 The clock-gate enables (second review, case S4) meet setup at SS on both routed runs (read
 buffer unit gate +51.7 ps in signoff-4, +49.5 ps in signoff-5), and that item is closed.
