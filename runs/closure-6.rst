@@ -256,4 +256,9 @@ stopped in its router's first pass once the patch finding above showed that its 
 lose the router's patches as eco-5's had.
 
 eco-7 runs the ECO of commit ``c56dab7`` in the same variant: extraction in its own session, no
-clock mend, the flow's layer settings, only the changed nets routed again.
+clock mend, the flow's layer settings, only the changed nets routed again. Its repair matched
+eco-6's (setup +11.09 ps in the flow's view, 54 hold buffers), 1,307 nets changed and 963 wires
+were removed. When this pass landed its router's first pass stood at 3,726 violations at 30%
+(36.7 GB), against 1,778,700 for eco-4 at the same point with the same kind of change and 6,987
+for eco-5, which routed the whole block: the kept wires with their patches no longer meet the
+router as violations. Its end, timing, DRC and LVS are judged in the next pass.

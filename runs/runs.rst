@@ -63,6 +63,7 @@ signoff-4     sign-off (r8bpre)    -68.6            -0.62     +6.9         0    
 eco-4         ECO (r8b), stopped   +13.3            n/a       not read     n/a   1778700   n/a     n/a
 eco-5         ECO (r8b), routed    -44.3            -0.10     -88.8        n/a   0         n/a     n/a
 signoff-5     sign-off (eco-5)     -44.3            -0.10     -61.8        0     fail      n/a     n/a
+eco-6         ECO (r8b), stopped   +11.1            n/a       not read     n/a   not run   n/a     n/a
 ============  ===================  ===============  ========  ===========  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -117,6 +118,7 @@ Records:
   extraction read once. signoff-5 was stopped before its clock, routing and record checks; its
   hold is the worst over its corners (FF), and its DRC column is the deck's verdict (24,150
   V1.M2.EN.2 markers and five more classes). eco-6 (the ECO at a748ba8, variant d) was stopped
-  in its router's first pass; eco-7 (the ECO at c56dab7, variant d) was running when the pass
+  in its router's first pass, its slack is the flow's after its setup repair; eco-7 (the ECO at c56dab7, variant d) was running when the pass
   landed. ci14 is ``.ci/run`` on a clean clone of 4d98fe2 with an empty HOME
-  (passed, 30.9 minutes, beside eco-5's final steps and signoff-5).
+  (passed, 30.9 minutes, beside eco-5's final steps and signoff-5), and ci15 the same on e063697
+  (passed, 25.5 minutes, beside eco-7's repair and the start of its router).

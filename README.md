@@ -46,8 +46,9 @@ own session dropped from every wire before the database was written (224,512 pat
 none on eco-5). The same extraction had stripped the kept wires of earlier ECOs, which would
 explain their routers' millions of violations. The ECO now extracts in a session of its own,
 writes its database first, takes the flow's layer settings, leaves the clock tree alone and
-routes only the changed nets again (commits `a748ba8`, `c56dab7`); that ECO (eco-7) was running
-when this pass landed.
+routes only the changed nets again (commits `a748ba8`, `c56dab7`). That ECO (eco-7) was in its
+router when this pass landed, its first pass at 3,726 violations at 30% against eco-4's
+1,778,700 at the same point; its result is judged in the next pass.
 
 The clock-gate enables (second review, case S4) meet setup at SS on both routed runs (read
 buffer unit gate +51.7 ps in signoff-4, +49.5 ps in signoff-5), and that item is closed.
