@@ -9,6 +9,14 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The HB delay cells are kept out of every repair but hold's. Left free, design and setup repair
+# took them as buffers: eco-7 inserted 634 HB "wire" and "load_slew" buffers (HB1xp67 mostly),
+# which drove 200 of the 218 driver pins over the slew limit at SS in signoff-6 (wire85205:
+# 280.5 ps, 135.2 ps of delay) and 217 ps of its worst setup path (-160.8 ps at SS, where the
+# flow's view before routing read +11.1 ps). They are freed below for hold repair only.
+set hb_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set_dont_use $hb_cells
+
 # ----------------------------------------------------------------------
 # Parasitics of the routed wires
 # ----------------------------------------------------------------------
@@ -155,6 +163,7 @@ if {!$::env(ECO_SKIP_SETUP)} {
 # Hold is repaired to the ECO's own margin, since its routed parasitics gave the same hold as
 # sign-off.
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
+unset_dont_use $hb_cells
 source $::env(PROJECT_ROOT)/flow/port_hold.tcl
 pad_port_hold eco ""
 if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) \

@@ -64,6 +64,8 @@ eco-4         ECO (r8b), stopped   +13.3            n/a       not read     n/a  
 eco-5         ECO (r8b), routed    -44.3            -0.10     -88.8        n/a   0         n/a     n/a
 signoff-5     sign-off (eco-5)     -44.3            -0.10     -61.8        0     fail      n/a     n/a
 eco-6         ECO (r8b), stopped   +11.1            n/a       not read     n/a   not run   n/a     n/a
+eco-7         ECO (r8b), routed    -160.8           -5.61     +5.2         n/a   0         n/a     n/a
+signoff-6     sign-off (eco-7)     -160.8           -5.60     +11.5        0     pass      120096  n/a
 ============  ===================  ===============  ========  ===========  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -119,6 +121,11 @@ Records:
   hold is the worst over its corners (FF), and its DRC column is the deck's verdict (24,150
   V1.M2.EN.2 markers and five more classes). eco-6 (the ECO at a748ba8, variant d) was stopped
   in its router's first pass, its slack is the flow's after its setup repair; eco-7 (the ECO at c56dab7, variant d) was running when the pass
-  landed. ci14 is ``.ci/run`` on a clean clone of 4d98fe2 with an empty HOME
+  landed, and is recorded with the seventh pass. ci14 is ``.ci/run`` on a clean clone of 4d98fe2 with an empty HOME
   (passed, 30.9 minutes, beside eco-5's final steps and signoff-5), and ci15 the same on e063697
   (passed, 25.5 minutes, beside eco-7's repair and the start of its router).
+* eco-7 (the ECO at c56dab7, variant d, routing only the changed nets) and signoff-6 (sign-off of
+  eco-7's database at 9c74e1b, ``-D variant=d``): the seventh closure pass, in closure-7.rst.
+  eco-7's slack and hold are the flow's after routing, with both corners loaded. signoff-6's hold
+  is the worst over its corners (FF), its DRC column is the deck's verdict, and its cells are the
+  placed instances that sign-off counts.
