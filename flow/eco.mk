@@ -22,6 +22,12 @@ export ECO_HOLD_MARGIN ?= 5
 # transitions stay open.
 export ECO_CLOCK_MEND ?= 0
 
+# With the mends above off, ECO_CLOCK_ROOTS=1 still mends the clock ports and the bank gates
+# (clock_roots.tcl): on eco-7 the clock port net reached 71.4 ps at SS at the root buffer's input
+# (make check-transitions), the worst clock pin of the block. The mended nets are new clock
+# nets, which the ECO's global routing keeps on M5 to M7 with the flow's layer settings.
+export ECO_CLOCK_ROOTS ?= 1
+
 # Clock buffers with a load pin slower than this (ps, routed parasitics, slowest corner) are
 # upsized and moved to the middle of their loads, 5 ps inside the 45 ps limit.
 export ECO_CLOCK_SLEW ?= 40

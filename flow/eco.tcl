@@ -138,6 +138,12 @@ if {$::env(ECO_CLOCK_MEND)} {
         source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
     }
     read_spef $spef
+} elseif {$::env(ECO_CLOCK_ROOTS)} {
+    # The port and gate mend alone, without the buffer mend that moved eco-5's tree buffers.
+    mend_clock_roots $::env(ECO_CLOCK_SLEW) {clk pclk}
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    read_spef $spef
 }
 
 # Slew and capacitance first, then setup without reconvergence pessimism removal, which costs
