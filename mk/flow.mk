@@ -10,6 +10,8 @@ FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/butterwort_mc/$(FLOW_VARIANT)
 FLOW_REPORTS   = $(FLOW_WORK)/reports/asap7/butterwort_mc/$(FLOW_VARIANT)
 FLOW_LOGS      = $(FLOW_WORK)/logs/asap7/butterwort_mc/$(FLOW_VARIANT)
 KIT_SOURCE     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+include flow/eco2.mk
 PLACED_ODB     = $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no
@@ -54,7 +56,8 @@ GRT_INPUTS       = $(FLOW_STAMPS)/cts flow/route.mk flow/fastroute.tcl flow/grt_
                    flow/port_hold.tcl flow/scan_hold.tcl
 ROUTE_INPUTS     = $(FLOW_STAMPS)/grt flow/route.mk
 ECO_INPUTS       = $(FLOW_STAMPS)/route flow/route.mk flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/clock_leaves.tcl flow/clock_roots.tcl flow/clock_balance.tcl flow/port_hold.tcl
-FINAL_INPUTS     = $(FLOW_STAMPS)/eco flow/route.mk flow/eco.mk
+ECO2_INPUTS      = $(FLOW_STAMPS)/eco flow/eco2.mk
+FINAL_INPUTS     = $(FLOW_STAMPS)/eco2 flow/route.mk flow/eco.mk
 
 # stage name, input files, commands; the cell list given to the platform counts as an input
 define run_stage
@@ -71,7 +74,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: kit synth floorplan global-place place cts grt route eco final ci-flow check-floorplan \
+.PHONY: kit synth floorplan global-place place cts grt route eco eco2 final ci-flow check-floorplan \
         picture-placed picture-routed picture-congestion bump-sources
 
 kit:
@@ -103,16 +106,31 @@ route: grt
 	$(call run_stage,route,$(ROUTE_INPUTS),$(FLOW_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Timing and slew repair on the routed block, with its own extraction, and the nets it changed
-# routed again. The routed database before the ECO stays as 6_1_routed.odb.
+# routed again. The routed database before the ECO is kept as 6_1_route.odb, the first round's
+# result as 6_1_eco1.odb and its log as 6_1_eco1.log.
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc && \
 	    mv $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_routed.odb && \
+	    cp $(FLOW_RESULTS)/6_1_routed.odb $(FLOW_RESULTS)/6_1_route.odb && \
 	    $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_1_extract && \
 	    $(FLOW_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco && \
-	    test -s $(FLOW_RESULTS)/6_1_fill.odb)
+	    test -s $(FLOW_RESULTS)/6_1_fill.odb && \
+	    cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_eco1.odb && \
+	    cp $(FLOW_LOGS)/6_1_eco.log $(FLOW_LOGS)/6_1_eco1.log)
+
+# Second ECO round on the first round's routed result (flow/eco2.mk). It writes 6_1_fill.odb
+# again, which the final report reads.
+eco2: eco
+	$(call run_stage,eco2,$(ECO2_INPUTS),test -s $(FLOW_RESULTS)/6_1_eco1.odb && \
+	    cp $(FLOW_RESULTS)/6_1_eco1.odb $(FLOW_RESULTS)/6_1_routed.odb && \
+	    $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_2_extract && \
+	    $(FLOW_ORFS_ROUTE) $(ECO2_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	        RUN_LOG_NAME_STEM=6_1_eco && \
+	    test -s $(FLOW_RESULTS)/6_1_fill.odb && \
+	    cp $(FLOW_LOGS)/6_1_eco.log $(FLOW_LOGS)/6_2_eco.log)
 
 # Final report and GDS
-final: eco
+final: eco2
 	$(call run_stage,final,$(FINAL_INPUTS),$(FLOW_ORFS) do-6_final.sdc do-6_report elapsed && \
 	    $(FLOW_ORFS) do-gds)
 
