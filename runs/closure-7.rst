@@ -91,3 +91,75 @@ hold repair (``flow/eco.tcl``). The global-route stage has the same fault (934 H
 buffers in r8bpre), but changing it would rebuild global and detailed routing (about 3 h 45 min)
 before any ECO; the ECO's setup repair may resize those on failing paths to BUF cells, since an
 HB cell's equivalents are the buffers once HB is dont_use.
+
+4. ECO without HB buffers, with the clock port mend (eco-8)
+===========================================================
+
+eco-8 ran the ECO of commit ``b6bd68b`` on route-6's database in a variant of its own (``e``,
+with r8b's stages through detailed routing copied from ``d``, which ``make`` found unchanged by
+their content digests): HB cells dont_use until hold repair, and the clock port and bank gate
+mend of ``clock_roots.tcl`` (``ECO_CLOCK_ROOTS``) without the buffer mend. Fourteen threads,
+07:06 to 09:22 for the stage, final report and GDS 12 minutes more. Slack figures in the table
+are the flow's, with both corners loaded.
+
+=================================  ==========================================================
+Step of eco-8                      Result
+=================================  ==========================================================
+Before repair                      setup -68.62 ps (TNS -616.7 ps), hold -11.11 ps
+Clock port and gate mend           ``clk``: 69.6 ps at ``clkbuf_0_clk/A``, a BUFx12f at the
+                                   port and one halfway to the two loads; five bank gates
+                                   (51.1 to 68.1 ps) ICGx2 to ICGx5
+Design repair, 10% margin          398 slew violations, 256 buffers in 300 nets, 179 resized
+                                   (111 s); setup -68.52 ps
+Setup repair, 10 ps margin         101 endpoints, 67 buffers, 477 resized of which 303 Vt
+                                   swaps, pins swapped on 60 (178 s); setup +10.79 ps
+Hold repair, 5 ps margin           68 endpoints, 54 buffers (68 s)
+Nets changed                       1,514, 1,134 wires removed; 119,415 cells locked
+Detailed routing                   0 violations after 11,960; 868; 524; 26 (passes 0 to 3),
+                                   1 h 39 min with pin access, 40.9 GB peak
+After routing, flow's view         setup -20.17 ps (TNS -39.3 ps), hold -7.49 ps
+=================================  ==========================================================
+
+A scratch timing session at SS alone on eco-8's final database and SPEF (sign-off's constraints
+and derived kit, a scratch script outside the repository) read setup -20.2 ps on three
+endpoints (``u_request_queue.recent_command[11]``, ``[10]`` and ``[8]``), hold +12.6 ps, and 76
+pins over the slew limit, worst 169.1 ps at ``u_write_queue.dfi_wrdata[122]/SI`` behind a scan
+hold delay cell of global routing (``grt_placed_scan_hold_172472381``, HB), the rest 106.8 ps
+and below. The clock port net, now buffered at the port, has 20.7 ps at the port and 15.9 ps out
+of its buffer. The repair against the placement estimate of its changed nets lost 31 ps on the
+worst paths once they were routed, three times the 10 ps margin.
+
+``make check-transitions FLOW_VARIANT=e CHECKS_DIR=build/checks-e1`` on eco-8's first round:
+clock 59.7 ps at ``clkload212/A`` (a dummy load of the tree builder on
+``clknet_4_8_0_column_clk``), data 169.0 ps. A scratch listing of every clock pin over 45 ps at
+SS found 28, on nets that tree buffers drive: the column clock's level-4 net, ``clk``'s leaf 31
+and level-3 nets, the write queue's input subtree, a read buffer skid leaf and the write queue's
+output gate clone (45.4 to 59.7 ps). The clock port net that held the worst pin on eco-7 (71.4
+ps) now stands at 20.7 ps, and no bank gate output is over. The buffer mend that would take the
+28 (``clock_leaves.tcl``) stays off in the ECO: on eco-5 it moved tree buffers whose nets were
+then routed on M2 and M3 and broke hold, and with the layer fault since fixed it has not been
+judged routed.
+
+5. Second ECO round (eco-9)
+===========================
+
+The ECO's repair against the placement estimate had lost 31 ps on eco-8's routed paths, and the
+first round's routed result left slews over the limit on nets that it had not changed. A second
+round of the same script on the first round's routed result (a new stage, ``eco2``, commit
+``3aacf86``, settings in ``flow/eco2.mk``) takes the residue with a setup margin of 30 ps, the
+loss measured on eco-8.
+
+Its first try, with a 20% slew margin and the clock mends off, was stopped before routing: design
+repair found 1,218 violations against the 20% margin and put 991 buffers on 894 nets, which took
+setup from -20.17 to -38.83 ps, and setup repair then ended at -53.24 ps, worse than it began.
+The log shows why: ``[WARNING EST-0027] no estimated parasitics. Using wire load models.`` With
+no clock mend, eco.tcl reads the routed extraction and never sets the placement estimate, so
+every net that the repair changes is timed with no wire at all, and the repair judges its moves
+on nets that look free. eco-7's log has the same warning three times (design, setup and hold
+repair), which joins the HB buffers as a cause of its -160.8 ps; eco-8's first round, whose
+clock port mend sets the estimate before reading the extraction back, has none.
+
+The second try runs that branch with a threshold of 50 ps, over every port and gate output of
+eco-8 (worst 45.5 ps), so that it mends nothing and sets the estimate, and goes back to the 10%
+slew margin of the first round. eco.tcl itself is to set the estimate in every branch at its
+next change; changing it now would run the first round again (2 h 15 min).
