@@ -25,40 +25,25 @@ The block is **not signed off**, and release 1.0 has not been made. The RTL was 
 `d24c461` (see the Specification, section 19) and changed under the freeze twice: at `1cd712b`
 to one clock-gate level between the root and every register, and at `5eda316` to fix a request
 queue fault that a surviving mutant exposed. The closure passes are recorded in
-runs/closure-1.rst to runs/closure-6.rst.
+runs/closure-1.rst to runs/closure-7.rst.
 
-The best routed database is r8b's (route-6: zero router violations), judged before any ECO by
-one whole sign-off run (signoff-4 at `a67a610`): hold met at SS, TT and FF in both modes,
-routing, DRC, LVS, IR drop, power and clocks pass; setup is open at -68.6 ps on 34 endpoints and
-data slew on 265 pins at SS.
+The layout is r8b's routed database (route-6: zero router violations) closed by the ECO stage
+of the flow on its own extraction, in two rounds: the first (eco-8) with the HB delay cells kept
+out of design and setup repair and the clock port net buffered, the second (eco-9, stage
+`eco2`) on the first round's routed result. Before the ECO, r8b met hold at every corner and
+missed setup by 68.6 ps on 34 endpoints (signoff-4). eco-7, the ECO before those two fixes,
+routed clean and passed DRC, LVS, routing, clocks and hold at every corner in sign-off
+(signoff-6), but its design repair had used HB1xp67 delay cells as buffers and timed every net
+it changed with no wire, and setup fell to -160.8 ps. eco-8's routed result reads -20.2 ps on
+three endpoints at SS (a scratch timing session), with 76 pins over the data slew limit, and
+eco-9 was in its router when this pass was written.
 
-The sixth closure pass tried to close r8b by the ECO on its routed database. The first ECO
-(eco-4) repaired setup to +13.3 ps in the flow's view, but its router's first pass ran to
-1,778,700 violations and 44.5 GB and was stopped, as an earlier ECO's had; the ECO now routes the
-whole block again from its guides. The second (eco-5) then routed to zero violations in six
-passes, and sign-off (signoff-5) read setup -44.3 ps on 5 endpoints, but hold broke under the
-write queue's input subtree (-61.8 ps at FF, 94 endpoints), data slew reached 368.8 ps on the
-ECO's own buffers, and DRC (24,150 V1.M2.EN.2 markers and five more classes) and LVS (six M2
-wires missing from the GDS) failed. The clock nets that the ECO's clock mend changed were routed
-on M2 and M3, because its incremental global routing ran without the flow's layer settings, and
-the DRC and LVS failures came from the router's patch shapes, which an extraction in the ECO's
-own session dropped from every wire before the database was written (224,512 patches on r8b,
-none on eco-5). The same extraction had stripped the kept wires of earlier ECOs, which would
-explain their routers' millions of violations. The ECO now extracts in a session of its own,
-writes its database first, takes the flow's layer settings, leaves the clock tree alone and
-routes only the changed nets again (commits `a748ba8`, `c56dab7`). That ECO (eco-7) was in its
-router when this pass landed, its first pass at 3,726 violations at 30% against eco-4's
-1,778,700 at the same point; its result is judged in the next pass.
-
-The clock-gate enables (second review, case S4) meet setup at SS on both routed runs (read
-buffer unit gate +51.7 ps in signoff-4, +49.5 ps in signoff-5), and that item is closed.
-
-The open items stand in `signoff/pending` with their figures: slack, electrical, drc, lvs,
-record, and the own checks clock_transition, clock_layers and power_ratio. The idle power
-(18.62% of full load against 15% on r8b) and the clock layers (689 short router detours off the
-M5 guides) need the next tree and routing settings; the clock transitions at SS (69.6 ps at the
-root buffer's input on r8b) have a mend for the clock port and the bank gates
-(flow/clock_roots.tcl), off in the ECO until a routed run has judged it.
+The open items stand in `signoff/pending` with their figures: slack, electrical, record, and
+the own checks clock_transition, clock_layers and power_ratio. The idle power (18.62% of full
+load against 15% on r8b) and the clock layers (689 short router detours off the M5 guides) need
+the next tree and routing settings; the clock transitions at SS fell from 71.4 ps (eco-7, the
+clock port net) to 59.7 ps on eco-8 with 28 pins over 45 ps on tree buffer nets, whose mend stays
+off in the ECO.
 
 The following table holds the targets against the measured results.
 
@@ -157,12 +142,16 @@ The following table gives the stage times of run r7 on this machine (15 cores, 4
 | Detailed routing to no violation | 14 | 2 h 12 min with pin access (34.9 GB peak); 2 h 3 min (38.0 GB) | route-5; route-6 |
 | Final report and GDS | 8 | 12 min | r7pre |
 | ECO on the routed block (repair, whole block routed again) | 14 | 3 h: repair 13 min, pin access 12 min, routing 2 h 26 min in six passes (40.7 GB) | eco-5 (r8b) |
+| ECO on the routed block, changed nets routed again | 14 | 1 h 42 min (routing 1 h 21 min, 41.3 GB); 2 h 16 min with the clock port mend (routing 1 h 39 min, 40.9 GB) | eco-7; eco-8 |
 | Sign-off run | 12 jobs | about 45 min | signoff-3 |
 
 Synthesis to detailed routing took 4 hours for r7 (with one pass of detailed routing sharing the
 cores with CI). The repairs of closure pass 5 add about an hour to global routing (grt-r8b), so a
 whole build without an ECO, with the final report and the sign-off run, now takes about 6 hours
 on this machine, over the 5 hours a whole build must keep to. The ECO, which routes the whole
-block again (eco-5), adds 3 hours, so a whole build with it takes about 9 hours: routing twice is
-the cost to remove, by closing before detailed routing or by an ECO whose router keeps the
-unchanged wires (eco-4's did not converge).
+block again (eco-5), added 3 hours. The ECO that routes only its changed nets (eco-7, eco-8)
+takes about 2 hours a round, and closure has needed two rounds, so a whole build with the
+final report and the sign-off run takes about 10 hours on this machine, twice the 5 hours that
+a whole build must keep to. Detailed routing is most of it: about two hours from global routing
+and one and a half for each ECO round, since the router's first passes over the changed nets
+cover most of the block (40 minutes each on eco-8).
