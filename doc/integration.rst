@@ -17,9 +17,11 @@ at 100 MHz. The level signs off at SS (0.63 V, 100 C, aged derate), and TT and F
 well.
 
 The ports, registers and protocols are given in the Butterwort-MC Interface. This datasheet gives
-what the top needs to place, connect, time and test the block. Figures marked "run r7" were
-measured on the routed database of that run, finished without an ECO and judged by sign-off run
-signoff-3. It is not signed off, and the figures will change with the next layout.
+what the top needs to place, connect, time and test the block. Unless a line names another
+run, figures were measured on the routed database of run eco-9 (r8b's layout after two ECO rounds)
+and judged by sign-off run signoff-7, whose verdict is SIGNOFF OPEN: every check passes but the
+data slew and the record (section 11). The block is not signed off, and the figures will change
+with the next layout.
 
 2. Ports and placement
 ======================
@@ -108,24 +110,26 @@ The budgets do not count from the clock port. They count from the mean clock arr
 block's port registers, which is the clock edge at the port plus the mean insertion delay of
 that clock. The top must therefore balance its own registers at the NoC, DFI and APB to that
 arrival. The following table gives the mean insertion delay and the port skew, the largest
-distance of a port register's clock arrival from that mean, in functional mode (run r7,
-signoff-3).
+distance of a port register's clock arrival from that mean, in functional mode (run eco-9,
+signoff-7).
 
 ========  ======  =========================  ==============  ==========
 Clock     Corner  Mean insertion delay (ps)  Port skew (ps)  Limit (ps)
 ========  ======  =========================  ==============  ==========
-``clk``   SS      406.7                      55.4            62.5
-``clk``   TT      293.8                      48.1            62.5
-``clk``   FF      236.6                      43.8            62.5
-``pclk``  SS      150.5                      11.2            500
-``pclk``  TT      108.4                      7.5             500
-``pclk``  FF      87.0                       5.5             500
+``clk``   SS      413.4                      42.6            62.5
+``clk``   TT      302.6                      38.6            62.5
+``clk``   FF      247.3                      37.5            62.5
+``pclk``  SS      150.8                      11.5            500
+``pclk``  TT      108.5                      7.6             500
+``pclk``  FF      87.1                       5.4             500
 ========  ======  =========================  ==============  ==========
 
-The latest port register of ``clk`` is ``u_write_queue.stage_data[182]`` at every corner. The
-timing models carry the derated spread of the insertion delay as clock tree paths. For a rising
-edge of ``clk`` it runs from 336 to 456 ps at SS, 254 to 365 ps at TT and 206 to 295 ps at FF
-(run r7, views-2).
+The latest port register of ``clk`` is ``u_write_queue.stage_data[182]`` at SS and TT and
+``u_write_queue.stage_data[193]`` at FF. The clock port drives a buffer at the port and a second
+one halfway to the tree's root (the ECO's port mend), whose delay is part of these figures. The
+timing models carry the derated spread of the insertion delay as clock tree paths (run r7,
+views-2, gave 336 to 456 ps at SS; the models of views-3 on eco-9 were read back but their spread
+was not read out).
 
 5. Resets and start-up
 ======================
@@ -164,7 +168,7 @@ the Butterwort-MC Specification, section 12.
 
 Full scan uses nine chains of SDFH scan flops, stitched by location. No chain crosses clocks, so
 no lockup latch is needed. The reset and crossing synchronizers are left out of the chains. The
-following table gives the chains (run r7, ``make check-scan-shift``).
+following table gives the chains (run eco-9, ``make check-scan-shift``).
 
 ==========  ========  =====
 Chains      Clock     Flops
@@ -218,27 +222,27 @@ it, 240 points on VDD and 222 on VSS, where the north row of VSS pads overhangs 
 
 Static IR drop must stay within 3% of the supply on each rail, from the bump to the cell. The
 block is one level, and the whole 3% belongs to it, so the top must deliver the nominal supply at
-the bumps. The grid drops 1.34% on VDD and 1.21% on VSS on the routed database of run r7
-(signoff-3).
+the bumps. The grid drops 1.38% on VDD and 1.37% on VSS on the routed database of run eco-9
+(signoff-7).
 
 7.3 Power
 ---------
 
-The following table gives the power of the block on the routed database of run r7, from the
+The following table gives the power of the block on the routed database of run eco-9, from the
 activity of the testbench's workload run. Standard cells are counted apart from the register
 files.
 
 ==================================  ======  ==========  ===========================
 Case                                Corner  Power (mW)  Run
 ==================================  ======  ==========  ===========================
-Standard cells, full load           TT      12.550      r7, make check-power-ratio
-Standard cells, idle with refresh   TT      2.361       r7, make check-power-ratio
-Idle against full load              TT      18.81%      r7, make check-power-ratio
-Register files, nine macros         TT      31.5        signoff-3
-Block, full load                    TT      44.1        signoff-3
+Standard cells, full load           TT      13.218      eco-9, make check-power-ratio
+Standard cells, idle with refresh   TT      2.515       eco-9, make check-power-ratio
+Idle against full load              TT      19.03%      eco-9, make check-power-ratio
+Register files, nine macros         TT      31.5        signoff-7
+Block, full load                    TT      44.8        signoff-7
 ==================================  ======  ==========  ===========================
 
-The idle share must stay within 15%, and r7 misses it (route-3 had 9.93%). The always-on part of
+The idle share must stay within 15%, and eco-9 misses it (route-3 had 9.93%). The always-on part of
 the clock tree draws 1.60 mW of the idle power: the delay cells that balance the gated subtrees
 in front of the gates' clock pins, the tree builder's own delay buffers and the buffers between
 the root and the gates. Each register file counts 3.5 mW, of which 1.2 mW is an estimate that
@@ -274,10 +278,10 @@ own cells and nets.
 
 ``make views`` writes the views into ``build/views`` from the final database of the flow
 variant, or from another database given as ``VIEWS_ODB``, and ``make check-views`` reads each of
-them back. On r7's database (run views-2, ``make views check-views check-views-negative
-FLOW_VARIANT=r7pre``) every view was written and read back, with 1,337 ports in each timing
-model, 1,293 of them with arcs, and no unannotated driver in any SPEF, and the damaged LEF and
-SPEF of the negative check failed. The following table gives the views and their use.
+them back. On eco-9's database (run views-3, ``make views check-views check-views-negative
+FLOW_VARIANT=e``) every view was written and read back, with 1,337 ports in each timing model,
+1,293 of them with arcs, and no unannotated driver in any SPEF, and the damaged LEF and SPEF of
+the negative check failed. The following table gives the views and their use.
 
 .. list-table::
    :header-rows: 1
@@ -338,26 +342,21 @@ pending list and its cause in the run records.
 =================================  ==========================================================
 Item                               Figure and run
 =================================  ==========================================================
-Setup                              -26.9 ps at SS on 10 endpoints, routed without an ECO
-                                   (signoff-3); -68.6 ps on 34 endpoints on run r8b, whose hold
-                                   repair before detailed routing met hold at every corner
-                                   (signoff-4)
-Hold                               met on run r8b (+6.9 ps at FF, signoff-4); -55.9 ps at SS on
-                                   run r7 (signoff-3)
-Data transitions                   133.1 ps at SS against 75 ps, 265 pins, on run r8b
-                                   (signoff-4); 197.7 ps, 1,547 pins on run r7 (signoff-3)
-Clock transitions at SS            68.5 ps at a tree buffer input against 45 ps (r7, make
-                                   check-transitions); 44.4 ps at TT, none over (signoff-3)
-Clock layers                       689 clock shapes above the leaf level outside M5 to M7
-                                   (r7, make check-clock-layers)
-ECO on the routed database        eco-5 took setup to -44.3 ps on 5 endpoints but broke hold
-                                   (-61.8 ps at FF), slew (368.8 ps), DRC and LVS (signoff-5);
-                                   the ECO was changed and run again (eco-6), not yet judged
-Idle power                         18.81% of full load against 15% (r7)
-Clock insertion delay              406.7 ps at SS against about 300 ps (signoff-3)
+Data transitions                   153.6 ps at SS against 75 ps on 59 pins behind ten drivers,
+                                   nine of them HB hold cells on long nets; 15 pins at TT and
+                                   7 at FF (signoff-7)
+Sign-off record                    ``runs/signoff.csv`` waits for the run that closes
+Clock transitions at SS            59.7 ps at a dummy load of the tree against 45 ps, 28 pins
+                                   over on tree buffer nets (eco-9, make check-transitions);
+                                   register clock pins 44.4 ps at TT, none over (signoff-7)
+Clock layers                       777 clock shapes above the leaf level outside M5 to M7
+                                   (eco-9, make check-clock-layers)
+Idle power                         19.03% of full load against 15% (eco-9)
+Clock insertion delay              413.4 ps at SS against about 300 ps (signoff-7)
 =================================  ==========================================================
 
-The clock-gate enables, an open item of earlier notes, meet setup at SS on the routed runs (read
-buffer unit gate +51.7 ps, signoff-4). The insertion delay, port skew and every timing figure of
-this datasheet will change with the clock structure that closes these items. The views of ``make
-views`` follow the final database and are written again for each run.
+Setup and hold, open in earlier notes, are met at SS, TT and FF in both modes on eco-9 (worst
+setup +12.2 ps and worst hold +9.3 ps at SS, signoff-7), and every clock-gate enable meets setup.
+The insertion delay, port skew and every timing figure of this datasheet will change with the
+layout that closes these items. The views of ``make views`` follow the final database and are
+written again for each run.

@@ -163,3 +163,100 @@ The second try runs that branch with a threshold of 50 ps, over every port and g
 eco-8 (worst 45.5 ps), so that it mends nothing and sets the estimate, and goes back to the 10%
 slew margin of the first round. eco.tcl itself is to set the estimate in every branch at its
 next change; changing it now would run the first round again (2 h 15 min).
+
+The second try (eco-9) ran at commit ``965f283`` from 09:59 to 11:55 (fourteen threads); final
+report and GDS followed. Slack figures in the table are the flow's, with both corners loaded.
+
+=================================  ==========================================================
+Step of eco-9                      Result
+=================================  ==========================================================
+Before repair                      setup -20.17 ps, hold -7.49 ps
+Port and gate mend at 50 ps        nothing over (``Clock ports buffered: 0, clock gates
+                                   upsized: 0``), placement estimate set; no EST-0027 in the
+                                   log
+Design repair, 10% margin          107 slew violations, 58 buffers in 94 nets, 28 resized
+                                   (72 s); setup -27.75 ps
+Setup repair, 30 ps margin         130 endpoints, 49 buffers, 1,775 resized of which 1,561 Vt
+                                   swaps, pins swapped on 83 (333 s); setup +2.22 ps, short of
+                                   its margin (RSZ-0062)
+Hold repair, 5 ps margin           28 endpoints, 4 buffers (33 s)
+Nets changed                       918, 783 wires removed; 119,898 cells locked
+Detailed routing                   0 violations after 16,460; 1,151; 608; 33 (passes 0 to 3),
+                                   1 h 24 min with pin access, 41.0 GB peak
+After routing, flow's view         setup +12.16 ps (TNS 0), hold +2.02 ps (TNS 0)
+=================================  ==========================================================
+
+Routed, setup came out 10 ps better than the repair's own estimate, where eco-8's first round
+had come out 31 ps worse: with the estimate set, the repair judged its changed nets by a wire of
+their length, which eco-7's and the first try's had not. A scratch timing session at SS on the
+routed result (``6_1_fill.odb`` with its SPEF) read setup +12.16 ps, hold +9.27 ps, and 59 pins
+over the data slew limit, worst 153.6 ps at ``hold68517/A``. Those 59 pins lie on the nets of ten
+drivers, nine of them HB delay cells of hold repair (``hold85687`` of this round, two more
+``hold`` cells, five scan hold cells of global routing and one port hold cell) and one
+``load_slew`` buffer: a weak delay cell driving a long routed net. The ECO repairs slew before
+hold, and the HB cells are dont_use for its design repair, so nothing buffers the outputs of the
+hold cells; the next round is to repair slew once more after hold repair, which can only buffer
+those outputs with BUF cells.
+
+6. Sign-off of eco-9 (signoff-7)
+================================
+
+``signoff run signoff/butterwort_mc.toml -D variant=e -j 10 --out build/signoff-e`` at commit
+``747a1d0`` (the flow of eco-9; the pending row of slack removed ahead of the run), 12:05 to
+12:54, beside the own checks and the views. Verdict::
+
+    SIGNOFF OPEN butterwort_mc (not signed off): 27 passed; open: electrical, record;
+    not applicable: frozen, antenna, rebuilt, levels, faults
+
+=============================  ===========================  ===========================
+Class                          signoff-6 (eco-7)            signoff-7 (eco-9)
+=============================  ===========================  ===========================
+Setup at SS / TT / FF, func    -160.8 (73) / +194.9 /       +12.2 / +234.4 / +303.7 ps
+                               +296.2 ps
+Output setup at SS             -24.2 ps (2)                 +80.8 ps
+Hold at SS / TT / FF, both     +18.8 / +19.5 / +11.5 ps     +9.3 / +19.5 / +11.5 ps
+modes
+Data slew at SS / TT / FF      677 / 365 / 160 pins,        59 / 15 / 7 pins,
+                               286.9 ps                     153.6 ps at ``hold68517/A``
+Port skew, clk, SS / TT / FF   52.1 / 44.3 / 40.7 ps        42.6 / 38.6 / 37.5 ps
+Mean insertion delay, clk, SS  413.6 ps                     413.4 ps
+Register clock slew at TT      44.6 ps                      44.4 ps
+IR drop, VDD / VSS             1.37% / n/a                  1.38% / 1.37%
+DRC, LVS, routing              pass                         pass
+Placed cells                   120,096                      120,267
+=============================  ===========================  ===========================
+
+Setup and hold are met at every corner in both modes: slack passes all 42 items. The worst setup
+path at SS is now ``u_core_reset_sync.sync_reset_n`` to the row gate's enable
+(``u_row_gate.g_x4.u_icg/ENA``, +12.2 ps), and every clock-gate enable meets setup. The data
+slew misses are the ten drivers of section 5. The record stays open: this run does not close,
+so ``--record`` was not given.
+
+``make -k checks FLOW_VARIANT=e CHECKS_DIR=build/checks-e``: SLVT share 10.2% (pass); clock
+layers 777 shapes outside M5 to M7 on 1,055 nets above the leaf level (fail; 689 on r8b, the
+ECO's new and rerouted clock nets add the rest); transitions at SS: clock 59.7 ps at
+``clkload212/A``, data 153.6 ps (fail); scan shift, all nine chains (pass, after the ICGx5 model
+was added to ``models/asap7_icg.sv``: the first try failed to build, since the gate mend put the
+first ICGx5 cells in the netlist); power ratio 19.03% (2.515 of 13.218 mW at TT, fail against
+15%); gate checks and turnaround pass.
+
+``make views check-views check-views-negative FLOW_VARIANT=e`` (views-3): every view written
+and read back, 1,337 ports in each timing model, 1,293 with arcs, no unannotated driver in any
+SPEF; the damaged LEF and SPEF fail as they must.
+
+7. What is left
+===============
+
+* Data slew (sign-off's electrical check): 59 pins at SS behind ten drivers, nine of them HB
+  hold cells on long nets. A third ECO round is to repair slew once more after hold repair, with
+  the HB cells dont_use, so that their outputs get BUF cells; about two hours with its router.
+* eco.tcl is to set the placement estimate in every branch (section 5); the second round reaches
+  it through the port mend's branch with a threshold over every pin.
+* The global-route stage also lets design and setup repair take HB cells (934 HB buffers on
+  r8b); keeping them out there rebuilds global and detailed routing.
+* Clock transitions (own check): 28 pins over 45 ps at SS on tree buffer nets (worst 59.7 ps);
+  the buffer mend stays off in the ECO until a routed run judges it.
+* Clock layers (own check): 777 shapes; the detailed router leaves the M5 guides near pins.
+* Idle power (own check): 19.03% against 15%; needs the next tree (balance delay cells and the
+  tree builder's delay buffers are always on).
+* Build time: about 10 hours for a whole build with two ECO rounds, against 5.

@@ -66,6 +66,9 @@ signoff-5     sign-off (eco-5)     -44.3            -0.10     -61.8        0    
 eco-6         ECO (r8b), stopped   +11.1            n/a       not read     n/a   not run   n/a     n/a
 eco-7         ECO (r8b), routed    -160.8           -5.61     +5.2         n/a   0         n/a     n/a
 signoff-6     sign-off (eco-7)     -160.8           -5.60     +11.5        0     pass      120096  n/a
+eco-8         ECO (r8b), routed    -20.2            -0.04     -7.5         n/a   0         n/a     n/a
+eco-9         2nd ECO round        +12.2            0         +2.0         n/a   0         n/a     n/a
+signoff-7     sign-off (eco-9)     +12.2            0         +9.3         0     pass      120267  n/a
 ============  ===================  ===============  ========  ===========  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -129,3 +132,13 @@ Records:
   eco-7's slack and hold are the flow's after routing, with both corners loaded. signoff-6's hold
   is the worst over its corners (FF), its DRC column is the deck's verdict, and its cells are the
   placed instances that sign-off counts.
+* eco-8 (the ECO at b6bd68b, variant e: HB cells out of design and setup repair, clock port and
+  bank gate mend), ci16 (``.ci/run`` on a clean clone of 3aacf86 with an empty HOME, passed,
+  33.1 minutes, beside the second round's stopped first try and eco-9's repair) and eco-9 (the second ECO round, stage ``eco2`` at
+  965f283, on eco-8's routed result): closure-7.rst. Their slack and hold are the flow's after
+  routing, with both corners loaded.
+* signoff-7 (sign-off of eco-9's database at 747a1d0, ``-D variant=e``: SIGNOFF OPEN, open
+  electrical and record), the own checks and views-3 (``make views check-views
+  check-views-negative`` on eco-9): closure-7.rst. signoff-7's hold is the worst over its corners
+  (SS), its DRC column is the deck's verdict, and its cells are the placed instances that
+  sign-off counts.

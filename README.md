@@ -13,8 +13,8 @@ DFI-style 1:2 port, and returns read data in request order. It is implemented fl
 
 ![routed design](runs/routed.png)
 
-The picture shows r8b after detailed routing (route-6, the routed database that signoff-4
-judged), drawn twice without the M8 and M9 straps: on the left the cells, macros and power grid,
+The picture shows eco-9, r8b after its two ECO rounds (the database that signoff-7 judged),
+drawn twice without the M8 and M9 straps: on the left the cells, macros and power grid,
 on the right the same block with its signal routing. The control logic fills the north, and the
 two rows of register-file macros (write data queue above, read reorder buffer below) sit in the
 south data band.
@@ -35,15 +35,20 @@ missed setup by 68.6 ps on 34 endpoints (signoff-4). eco-7, the ECO before those
 routed clean and passed DRC, LVS, routing, clocks and hold at every corner in sign-off
 (signoff-6), but its design repair had used HB1xp67 delay cells as buffers and timed every net
 it changed with no wire, and setup fell to -160.8 ps. eco-8's routed result reads -20.2 ps on
-three endpoints at SS (a scratch timing session), with 76 pins over the data slew limit, and
-eco-9 was in its router when this pass was written.
+three endpoints at SS (a scratch timing session), with 76 pins over the data slew limit.
+eco-9's sign-off (signoff-7, at `747a1d0`) is **SIGNOFF OPEN**: 27 checks pass, among them
+setup and hold at SS, TT and FF in both modes (worst setup +12.2 ps at SS, worst hold +9.3 ps),
+DRC, LVS, routing, clocks, IR drop, power, equivalence and gate-level simulation; open are the
+data slew (59 pins over 75 ps at SS, worst 153.6 ps, behind ten drivers of which nine are HB
+hold cells on long nets) and the record, which waits for the run that closes.
 
-The open items stand in `signoff/pending` with their figures: slack, electrical, record, and
-the own checks clock_transition, clock_layers and power_ratio. The idle power (18.62% of full
-load against 15% on r8b) and the clock layers (689 short router detours off the M5 guides) need
-the next tree and routing settings; the clock transitions at SS fell from 71.4 ps (eco-7, the
-clock port net) to 59.7 ps on eco-8 with 28 pins over 45 ps on tree buffer nets, whose mend stays
-off in the ECO.
+The open items stand in `signoff/pending` with their figures: electrical and record of the
+sign-off, and the own checks clock_transition, clock_layers and power_ratio. The data slew needs
+a third ECO round that repairs slew after hold repair (closure-7, section 7). The idle power
+(19.03% of full load against 15% on eco-9) and the clock layers (777 shapes off M5 to M7, mostly
+short router detours off the M5 guides) need the next tree and routing settings; the clock
+transitions at SS fell from 71.4 ps (eco-7, the clock port net) to 59.7 ps on eco-8 and eco-9,
+with 28 pins over 45 ps on tree buffer nets, whose mend stays off in the ECO.
 
 The following table holds the targets against the measured results.
 
@@ -53,23 +58,23 @@ The following table holds the targets against the measured results.
 | Setup after the tree and repair | >= 0 | -1.23 ps with gate clones; 0.00 ps, TNS 0, with one gate level and no bank move | cts-24 (r6), 8849dc6; cts-23 (r5), 40ff3aa |
 | Setup after global routing and repair | >= 0 | +0.19 ps; -24.4 ps after the last slew repair | grt-r7, 5eda316; grt-r8b, bcb6726 |
 | Hold after global routing and repair | >= 0 | -10.6 ps, both corners loaded | grt-r8b, bcb6726 |
-| Setup, routed, func mode | >= 0 | -68.6 ps at SS (34 endpoints), met at TT and FF, no ECO; -44.3 ps (5 endpoints) after the ECO, which broke hold, DRC and LVS | signoff-4 on r8bpre, a67a610; signoff-5 on eco-5, a748ba8 |
-| Hold, routed | >= 0 | met: +15.0 ps at SS, +17.9 ps at TT, +6.9 ps at FF, both modes, no ECO; -61.8 ps at FF after eco-5 | signoff-4 on r8bpre, a67a610; signoff-5 |
-| Clock-gate enables, routed (review case S4) | >= 0 | read buffer unit gate +51.7 ps at SS; every gate enable met on eco-5 (worst +31.5 ps) | signoff-4; signoff-5 |
+| Setup, routed, func mode | >= 0 | met: +12.2 ps at SS, +234.4 ps at TT, +303.7 ps at FF; -68.6 ps at SS before the ECO | signoff-7 on eco-9, 747a1d0; signoff-4 on r8bpre, a67a610 |
+| Hold, routed | >= 0 | met: +9.3 ps at SS, +19.5 ps at TT, +11.5 ps at FF, both modes | signoff-7 on eco-9, 747a1d0 |
+| Clock-gate enables, routed (review case S4) | >= 0 | every gate enable met; the worst setup path of the block ends at the row gate's enable (+12.2 ps at SS) | signoff-7 |
 | Hold after the tree and repair | >= 0 | -46.5 ps at the hold buffer cap (2,145 buffers, 971 port delay cells); -20.6 ps with the slow corner alone | cts-r7, 5eda316 |
-| Clock insertion delay at SS | about 300 ps | 412.5 ps mean routed; 417.4 ps placed | signoff-4; cts-r7 |
+| Clock insertion delay at SS | about 300 ps | 413.4 ps mean routed; 417.4 ps placed | signoff-7; cts-r7 |
 | Skew between gated subtrees | 30 ps | 24.9 ps | cts-r7 |
-| Port skew | <= 62.5 ps | 50.9 ps at SS routed (43.5 ps TT, 40.1 ps FF) | signoff-4 |
+| Port skew | <= 62.5 ps | 42.6 ps at SS routed (38.6 ps TT, 37.5 ps FF) | signoff-7 |
 | Register clock pins at SS, placed | 45 ps | 41.5 ps, none over, with the mend at the tree stage; 67.3 ps (72 over) without | cts-r7; cts-24 |
-| SLVT share of cells | <= 28% | 8.7% | route-6 (r8bpre, make check-slvt-share) |
-| Data / clock transition | 75 / 45 ps | 133.1 ps at SS (265 pins; 10 at TT, 2 at FF), no ECO / 44.4 ps at TT, none over | signoff-4 |
-| Clock nets above leaf on M5-M7 | routed check | 689 shapes outside (1,053 nets above the leaf level) | route-5 and route-6 (make check-clock-layers) |
-| Clock transition at SS, every clock pin | 45 ps | 69.6 ps at the root buffer's input (43 pins over); 126.0 ps after eco-5 | route-6 (r8bpre, make check-transitions); eco-5 |
-| Idle / full-load standard-cell power | <= 15% | 18.62% (2.432 of 13.060 mW at TT), missed; 9.93% on route-3 | route-6 (r8bpre, make check-power-ratio) |
-| Static IR drop per rail | <= 3% | 1.39% VDD, 1.36% VSS | signoff-4 |
-| Detailed routing, DRC, LVS | clean | pass, pass, pass; after eco-5: router clean, DRC and LVS fail | signoff-4; signoff-5 |
+| SLVT share of cells | <= 28% | 10.2% | eco-9 (make check-slvt-share) |
+| Data / clock transition | 75 / 45 ps | 153.6 ps at SS (59 pins; 15 at TT, 7 at FF) / 44.4 ps at TT on register clock pins, none over | signoff-7 |
+| Clock nets above leaf on M5-M7 | routed check | 777 shapes outside (1,055 nets above the leaf level); 689 on r8b | eco-9; route-6 (make check-clock-layers) |
+| Clock transition at SS, every clock pin | 45 ps | 59.7 ps at a dummy load of the tree (28 pins over); 71.4 ps on eco-7 at the root buffer's input | eco-9; eco-7 (make check-transitions) |
+| Idle / full-load standard-cell power | <= 15% | 19.03% (2.515 of 13.218 mW at TT), missed; 9.93% on route-3 | eco-9 (make check-power-ratio) |
+| Static IR drop per rail | <= 3% | 1.38% VDD, 1.37% VSS | signoff-7 |
+| Detailed routing, DRC, LVS | clean | pass, pass, pass | signoff-7 |
 | Structure (constants, unread inputs) | none unlisted | pass, with the unused APB and address bits allowed | route-3 (signoff --only structure), 9ba57bd |
-| Hand-off views read back | pass | pass, negative check fails as it must | views-2 on r7pre, a4e7698 |
+| Hand-off views read back | pass | pass, negative check fails as it must | views-3 on eco-9, 747a1d0 |
 | Read stream, cycles per line | <= 2.0 | 2.000 | bench `+test=workload` |
 | Write stream, cycles per line | <= 2.0 | 2.000 | bench `+test=workload` |
 | Open-row hit latency | <= 6 cycles | 3 | bench `+test=latency` |
@@ -81,9 +86,9 @@ The following table holds the targets against the measured results.
 | Cells (plan about 50,000; limit 150,000) | QUEUE_DEPTH 24..48 | 82,155 at depth 24 synthesized, 110,970 instances routed (taps included) | synth-r7, route-5 |
 | Starting utilization, aspect | 54%, 1.5 | 54.4%, 1.49 | route-3 (make check-floorplan) |
 | Die area at RTL freeze | <= 26,153.5 um2 | 26,153.5 um2 (133.056 x 196.560 um), now held by `CORE_OUTLINE` | place-6; r5 (53.95% starting utilization) |
-| Scan shift, reset simulation | pass | nine chains shift (1,278, 1,279 and 208 flops); no control output unknown after reset | route-5 (r7pre); route-3 |
+| Scan shift, reset simulation | pass | nine chains shift (1,278, 1,279 and 208 flops); no control output unknown after reset | eco-9 (make check-scan-shift); route-3 |
 | Global routing overflow | 0 | 0 (1,105,590 um of wire) | grt-r7, 5eda316 |
-| Detailed routing violations | 0 | 0 after six passes (31,086 after the first) | route-6 (r8b), bcb6726 |
+| Detailed routing violations | 0 | 0 after the second ECO round (16,460 after its first pass) | eco-9, 965f283 |
 
 ## Layout of the repository
 
@@ -116,7 +121,8 @@ CI at this size; the flow's own runs keep it.
 
 Other targets: `make kit`, `make synth`, `make floorplan`, `make global-place`, `make place`,
 `make cts`, `make grt`, `make route`, `make eco` (repair on the routed block's own extraction,
-with the changed nets routed again), `make final` (final report and GDS), `make sim`,
+with the changed nets routed again), `make eco2` (its second round, on the first round's routed
+result), `make final` (final report and GDS), `make sim`,
 `make sim-icarus-reset`, `make model`, `make model-faults`, `make check-floorplan`,
 `make picture-placed`, `make picture-routed`, `make picture-congestion`, `make bump-sources`,
 and the project's own checks (`make checks`: SLVT share, clock layers, transitions, scan shift,
