@@ -346,7 +346,7 @@ Data transitions                   153.6 ps at SS against 75 ps on 59 pins behin
                                    nine of them HB hold cells on long nets; 15 pins at TT and
                                    7 at FF (signoff-7)
 Sign-off record                    ``runs/signoff.csv`` waits for the run that closes
-Clock transitions at SS            59.7 ps at a dummy load of the tree against 45 ps, 28 pins
+Clock transitions at SS            59.7 ps at a dummy load of the tree against 45 ps, 29 pins
                                    over on tree buffer nets (eco-9, make check-transitions);
                                    register clock pins 44.4 ps at TT, none over (signoff-7)
 Clock layers                       777 clock shapes above the leaf level outside M5 to M7

@@ -254,7 +254,8 @@ SPEF; the damaged LEF and SPEF fail as they must.
   it through the port mend's branch with a threshold over every pin.
 * The global-route stage also lets design and setup repair take HB cells (934 HB buffers on
   r8b); keeping them out there rebuilds global and detailed routing.
-* Clock transitions (own check): 28 pins over 45 ps at SS on tree buffer nets (worst 59.7 ps);
+* Clock transitions (own check): 29 pins over 45 ps at SS on tree buffer nets on eco-9 (28 on
+  eco-8, worst 59.7 ps on both, scratch listings);
   the buffer mend stays off in the ECO until a routed run judges it.
 * Clock layers (own check): 777 shapes; the detailed router leaves the M5 guides near pins.
 * Idle power (own check): 19.03% against 15%; needs the next tree (balance delay cells and the

@@ -48,7 +48,7 @@ a third ECO round that repairs slew after hold repair (closure-7, section 7). Th
 (19.03% of full load against 15% on eco-9) and the clock layers (777 shapes off M5 to M7, mostly
 short router detours off the M5 guides) need the next tree and routing settings; the clock
 transitions at SS fell from 71.4 ps (eco-7, the clock port net) to 59.7 ps on eco-8 and eco-9,
-with 28 pins over 45 ps on tree buffer nets, whose mend stays off in the ECO.
+with 28 and 29 pins over 45 ps on tree buffer nets, whose mend stays off in the ECO.
 
 The following table holds the targets against the measured results.
 
@@ -69,7 +69,7 @@ The following table holds the targets against the measured results.
 | SLVT share of cells | <= 28% | 10.2% | eco-9 (make check-slvt-share) |
 | Data / clock transition | 75 / 45 ps | 153.6 ps at SS (59 pins; 15 at TT, 7 at FF) / 44.4 ps at TT on register clock pins, none over | signoff-7 |
 | Clock nets above leaf on M5-M7 | routed check | 777 shapes outside (1,055 nets above the leaf level); 689 on r8b | eco-9; route-6 (make check-clock-layers) |
-| Clock transition at SS, every clock pin | 45 ps | 59.7 ps at a dummy load of the tree (28 pins over); 71.4 ps on eco-7 at the root buffer's input | eco-9; eco-7 (make check-transitions) |
+| Clock transition at SS, every clock pin | 45 ps | 59.7 ps at a dummy load of the tree (29 pins over); 71.4 ps on eco-7 at the root buffer's input | eco-9; eco-7 (make check-transitions) |
 | Idle / full-load standard-cell power | <= 15% | 19.03% (2.515 of 13.218 mW at TT), missed; 9.93% on route-3 | eco-9 (make check-power-ratio) |
 | Static IR drop per rail | <= 3% | 1.38% VDD, 1.37% VSS | signoff-7 |
 | Detailed routing, DRC, LVS | clean | pass, pass, pass | signoff-7 |
