@@ -247,9 +247,16 @@ SPEF; the damaged LEF and SPEF fail as they must.
 7. What is left
 ===============
 
-* Data slew (sign-off's electrical check): 59 pins at SS behind ten drivers, nine of them HB
-  hold cells on long nets. A third ECO round is to repair slew once more after hold repair, with
-  the HB cells dont_use, so that their outputs get BUF cells; about two hours with its router.
+* Data slew (sign-off's electrical check): signoff-7's 59 pins at SS (``max_slew.rpt`` of func
+  SS) are 43 data pins behind the drivers of section 5, 10 register and gate clock pins on leaf
+  nets of the tree (45.2 to 51.7 ps against the 45 ps of the kit's clock pins), and 6
+  ``noc_rsp_data`` output ports (76.1 to 102.2 ps). A scratch session at SS on eco-9 (HB cells
+  dont_use, placement estimate set, routed SPEF read back) ran ``repair_design`` with a 10%
+  margin: 76 violations, 35 buffers in 74 nets, 13 resized; the data pins behind the HB cells
+  were cleared on the estimate, the ports and clock pins were not, and setup fell to -6.4 ps and
+  hold to -5.7 ps. A third ECO round is therefore to repair slew after hold repair and then setup
+  and hold once more, the clock pins need the buffer mend, and the port nets their own look;
+  about two hours with its router.
 * eco.tcl is to set the placement estimate in every branch (section 5); the second round reaches
   it through the port mend's branch with a threshold over every pin.
 * The global-route stage also lets design and setup repair take HB cells (934 HB buffers on
