@@ -142,3 +142,5 @@ Records:
   check-views-negative`` on eco-9): closure-7.rst. signoff-7's hold is the worst over its corners
   (SS), its DRC column is the deck's verdict, and its cells are the placed instances that
   sign-off counts.
+* ci17 and ci18: ``.ci/run`` on clean clones of 2ca12cb and 44fc0b4 with an empty HOME, both
+  passed (22.6 and 23.0 minutes), after eco-9's sign-off, with no flow run beside them.
