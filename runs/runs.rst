@@ -143,4 +143,5 @@ Records:
   (SS), its DRC column is the deck's verdict, and its cells are the placed instances that
   sign-off counts.
 * ci17 and ci18: ``.ci/run`` on clean clones of 2ca12cb and 44fc0b4 with an empty HOME, both
-  passed (22.6 and 23.0 minutes), after eco-9's sign-off, with no flow run beside them.
+  passed (22.6 and 22.5 minutes), after eco-9's sign-off; beside ci17 ran only two scratch
+  timing sessions, beside ci18 nothing.
