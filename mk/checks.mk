@@ -88,10 +88,12 @@ check-clock-layers:
 # Transitions at SS
 # ----------------------------------------------------------------------
 
-# TRANSITIONS_PARASITICS=placement times a placed database for a first look only.
-# CLOCK_TRANSITION_LIMIT=20 shows the check failing.
+# The routed wires are extracted with sign-off's via cut resistances (flow/cut_rc.tcl): the
+# flow's own SPEF gives vias none, which hid data slews of up to 97 ps at SS from the ECO
+# (net47975 on eco-9, signoff-7). TRANSITIONS_PARASITICS=placement times a placed database for
+# a first look only. CLOCK_TRANSITION_LIMIT=20 shows the check failing.
 TRANSITIONS_DESIGN     ?= $(FINAL_ODB)
-TRANSITIONS_PARASITICS ?= $(strip $(call parasitics_of,$(TRANSITIONS_DESIGN)))
+TRANSITIONS_PARASITICS ?= extract
 CLOCK_TRANSITION_LIMIT ?= 45
 
 check-transitions:

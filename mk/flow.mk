@@ -12,6 +12,7 @@ FLOW_LOGS      = $(FLOW_WORK)/logs/asap7/butterwort_mc/$(FLOW_VARIANT)
 KIT_SOURCE     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 include flow/eco2.mk
+include flow/eco3.mk
 PLACED_ODB     = $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no
@@ -57,7 +58,9 @@ GRT_INPUTS       = $(FLOW_STAMPS)/cts flow/route.mk flow/fastroute.tcl flow/grt_
 ROUTE_INPUTS     = $(FLOW_STAMPS)/grt flow/route.mk
 ECO_INPUTS       = $(FLOW_STAMPS)/route flow/route.mk flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/clock_leaves.tcl flow/clock_roots.tcl flow/clock_balance.tcl flow/port_hold.tcl
 ECO2_INPUTS      = $(FLOW_STAMPS)/eco flow/eco2.mk
-FINAL_INPUTS     = $(FLOW_STAMPS)/eco2 flow/route.mk flow/eco.mk
+ECO3_INPUTS      = $(FLOW_STAMPS)/eco2 flow/eco3.mk flow/eco3.tcl flow/eco3_extract.tcl flow/cut_rc.tcl \
+                   flow/clock_leaves.tcl flow/clock_roots.tcl
+FINAL_INPUTS     = $(FLOW_STAMPS)/eco3 flow/route.mk flow/eco.mk
 
 # stage name, input files, commands; the cell list given to the platform counts as an input
 define run_stage
@@ -74,7 +77,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: kit synth floorplan global-place place cts grt route eco eco2 final ci-flow check-floorplan \
+.PHONY: kit synth floorplan global-place place cts grt route eco eco2 eco3 final ci-flow check-floorplan \
         picture-placed picture-routed picture-congestion bump-sources
 
 kit:
@@ -118,8 +121,8 @@ eco: route
 	    cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_eco1.odb && \
 	    cp $(FLOW_LOGS)/6_1_eco.log $(FLOW_LOGS)/6_1_eco1.log)
 
-# Second ECO round on the first round's routed result (flow/eco2.mk). It writes 6_1_fill.odb
-# again, which the final report reads.
+# Second ECO round on the first round's routed result (flow/eco2.mk). Its result is kept as
+# 6_1_eco2.odb.
 eco2: eco
 	$(call run_stage,eco2,$(ECO2_INPUTS),test -s $(FLOW_RESULTS)/6_1_eco1.odb && \
 	    cp $(FLOW_RESULTS)/6_1_eco1.odb $(FLOW_RESULTS)/6_1_routed.odb && \
@@ -127,10 +130,22 @@ eco2: eco
 	    $(FLOW_ORFS_ROUTE) $(ECO2_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	        RUN_LOG_NAME_STEM=6_1_eco && \
 	    test -s $(FLOW_RESULTS)/6_1_fill.odb && \
+	    cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_eco2.odb && \
 	    cp $(FLOW_LOGS)/6_1_eco.log $(FLOW_LOGS)/6_2_eco.log)
 
+# Third ECO round on the second round's routed result (flow/eco3.tcl, flow/eco3.mk): clock leaf
+# buffers, slew before setup and after hold, on parasitics with via resistance. It writes
+# 6_1_fill.odb again, which the final report reads.
+eco3: eco2
+	$(call run_stage,eco3,$(ECO3_INPUTS),test -s $(FLOW_RESULTS)/6_1_eco2.odb && \
+	    cp $(FLOW_RESULTS)/6_1_eco2.odb $(FLOW_RESULTS)/6_1_routed.odb && \
+	    $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco3_extract.tcl RUN_LOG_NAME_STEM=6_3_extract && \
+	    $(FLOW_ORFS_ROUTE) $(ECO3_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco3.tcl \
+	        RUN_LOG_NAME_STEM=6_3_eco && \
+	    test -s $(FLOW_RESULTS)/6_1_fill.odb)
+
 # Final report and GDS
-final: eco2
+final: eco3
 	$(call run_stage,final,$(FINAL_INPUTS),$(FLOW_ORFS) do-6_final.sdc do-6_report elapsed && \
 	    $(FLOW_ORFS) do-gds)
 

@@ -66,7 +66,7 @@ $(VIEW).v: $(VIEW).lef
 
 # The extraction rules hold one process corner, so every corner reads the same parasitics, as
 # in sign-off.
-$(VIEW)_SS.spef: $(VIEWS_DIR)/design.stamp scripts/views/extract.tcl
+$(VIEW)_SS.spef: $(VIEWS_DIR)/design.stamp scripts/views/extract.tcl flow/cut_rc.tcl
 	$(call require,$(VIEWS_ODB),views)
 	$(call run_view,extract, \
 	    VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$@.partial VIEWS_RCX_RULES=$(CHECK_RCX) \

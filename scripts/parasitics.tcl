@@ -24,7 +24,11 @@ proc load_parasitics {} {
             if {!$routed} {
                 error "the database has no routed nets to extract"
             }
-            # The timer sees extracted parasitics only once they have been read back.
+            # Vias get the cut resistances of the sign-off extraction, which the platform's
+            # technology LEF lacks. The timer sees extracted parasitics only once they have
+            # been read back.
+            source flow/cut_rc.tcl
+            set_cut_resistances
             define_process_corner -ext_model_index 0 X
             extract_parasitics -ext_model_file $::env(CHECK_RCX_RULES)
             write_spef $::env(CHECK_SPEF_OUT)

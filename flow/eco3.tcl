@@ -1,0 +1,259 @@
+# ----------------------------------------------------------------------
+# eco3.tcl                  third ECO round: clock leaves, then slew after hold
+# ----------------------------------------------------------------------
+
+# The second round (eco.tcl with flow/eco2.mk) left signoff-7 open on 59 pins over the slew
+# limit at SS. Three causes, each met here:
+#   - its extraction gave vias no resistance, while sign-off's does (cut_rc.tcl); this round's
+#     extraction (eco3_extract.tcl) has them, so its repair reads the slews that sign-off reads;
+#   - eco.tcl repairs slew before hold, so the HB delay cells of hold repair that drive long
+#     nets (hold85687, the scan hold cells of global routing) were never buffered; here design
+#     repair runs before setup and again after hold, with the HB cells barred from it;
+#   - nine register clock pins on tree leaf nets read 45.2 to 51.7 ps; their buffers are mended
+#     (clock_leaves.tcl) on the routed parasitics only, one pass, with no rebalance.
+# The procedures for the snapshot, legalisation and routing follow eco.tcl's.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_routed.odb 6_1_fill.sdc
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+# HB delay cells serve hold repair only (eco.tcl gives the reason).
+set hb_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set_dont_use $hb_cells
+
+set spef $::env(RESULTS_DIR)/6_1_routed.spef
+read_spef $spef
+
+proc eco3_report {label} {
+    puts "ECO3 $label"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns -max
+    report_tns -min
+    puts "ECO3 $label: [sta::max_slew_violation_count] slew and\
+          [sta::max_capacitance_violation_count] capacitance violations"
+}
+eco3_report "before repair"
+
+# ----------------------------------------------------------------------
+# Snapshot of placement and connectivity
+# ----------------------------------------------------------------------
+
+proc inst_state {inst} {
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] "" footprint
+    return [list $footprint {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_state {net} {
+    return [lsort [lmap iterm [$net getITerms] {
+        list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+}
+
+set inst_before [dict create]
+foreach inst [$block getInsts] {
+    dict set inst_before [$inst getName] [inst_state $inst]
+}
+set net_before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    dict set net_before [$net getName] [net_state $net]
+}
+
+proc drop_changed_wires {} {
+    upvar #0 block block inst_before inst_before net_before net_before
+    set changed [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $inst_before $name] && [dict get $inst_before $name] eq [inst_state $inst]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_state $net]} {
+            dict set changed $name $net
+        }
+    }
+    set rewired 0
+    dict for {name net} $changed {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rewired
+        }
+    }
+    puts "ECO3: [dict size $changed] nets changed, $rewired wires removed"
+}
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Clock leaves, on the routed parasitics alone: a buffer with a load pin slower than
+# ECO3_CLOCK_SLEW is upsized and moved among its loads (split where they spread). Ports and
+# gates first, by the same threshold.
+source $::env(PROJECT_ROOT)/flow/clock_leaves.tcl
+source $::env(PROJECT_ROOT)/flow/clock_roots.tcl
+mend_clock_roots $::env(ECO3_CLOCK_SLEW) {clk pclk}
+mend_clock_buffers $::env(ECO3_CLOCK_SLEW)
+
+# Nets that the round changes are timed on the placement estimate, the others on their routed
+# parasitics (read back over the estimate).
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_spef $spef
+
+set ::env(SLEW_MARGIN) $::env(ECO3_SLEW_MARGIN)
+set ::env(CAP_MARGIN)  $::env(ECO3_SLEW_MARGIN)
+repair_design_helper
+eco3_report "after design repair"
+
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO3_SETUP_MARGIN)
+set ::sta_crpr_enabled 0
+# No buffer removal (eco.tcl: GRT-0703 in incremental global routing).
+repair_timing_helper -setup -skip_buffer_removal
+set ::sta_crpr_enabled 1
+eco3_report "after setup repair"
+
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO3_HOLD_MARGIN)
+unset_dont_use $hb_cells
+if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) \
+                -max_passes $::env(ECO_HOLD_PASSES)} message]} {
+    puts "Hold repair stopped: $message"
+}
+eco3_report "after hold repair"
+
+# Slew again, now that the hold cells stand, with the HB cells barred so that the buffers that
+# it puts behind them are real buffers. Hold is repaired once more only if this broke it, with
+# no margin, so that few new delay cells come after the last slew repair.
+set_dont_use $hb_cells
+repair_design_helper
+eco3_report "after second design repair"
+if {[sta::worst_slack_cmd min] < 0} {
+    unset_dont_use $hb_cells
+    set ::env(HOLD_SLACK_MARGIN) 0
+    if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) \
+                    -max_passes 1} message]} {
+        puts "Second hold repair stopped: $message"
+    }
+    eco3_report "after second hold repair"
+}
+
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $inst_before $name] &&
+        [dict get $inst_before $name] eq [inst_state $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "ECO3: [llength $locked] unchanged cells locked for legalisation"
+if {[catch {detailed_placement} message]} {
+    puts "ECO3 legalisation with unchanged cells locked stopped: $message"
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set locked {}
+    detailed_placement
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+estimate_parasitics -placement
+read_spef $spef
+eco3_report "after legalisation"
+orfs_write_db $::env(RESULTS_DIR)/6_1_repaired.odb
+
+# ----------------------------------------------------------------------
+# Routing of the changed nets, and fill
+# ----------------------------------------------------------------------
+
+drop_changed_wires
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco3.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_3_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+# A pin left without access (DRT-1231) gets its nets routed again, read from this log, and
+# failing that every signal net (eco.tcl).
+if {[catch {detailed_route {*}$route_args} message]} {
+    puts "ECO3 detailed routing stopped: $message"
+    set log [open $::env(LOG_DIR)/6_3_eco.log]
+    set text [read $log]
+    close $log
+    set blocked 0
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $text] {
+        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr blocked
+            }
+        }
+    }
+    if {$blocked == 0} {
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr blocked
+            }
+        }
+    }
+    puts "ECO3: $blocked more wires removed"
+    detailed_route {*}$route_args
+}
+
+filler_placement $::env(FILL_CELLS)
+set held [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+global_connect
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
+
+# ----------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------
+
+# Written before the extraction, which would drop the router's patch shapes, and before the
+# cut resistances are set, which the database is not to keep.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+source $::env(PROJECT_ROOT)/flow/cut_rc.tcl
+set_cut_resistances
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_1_fill.spef
+read_spef $::env(RESULTS_DIR)/6_1_fill.spef
+eco3_report "after routing, extracted with via resistance"
