@@ -21,8 +21,23 @@ ECO3_SLEW_MARGIN ?= 10
 # changes few nets on setup paths, so a smaller margin serves.
 ECO3_SETUP_MARGIN ?= 20
 
-# Hold margin (ps), the earlier rounds'. Signoff-7 read +9.3 ps at SS and the flow's view +9.27.
+# Hold margin (ps), the earlier rounds'. Signoff-7 read +9.3 ps at SS, as a scratch timing session
+# at SS on eco-9 did (+9.27 ps); the flow's view with both corners loaded reads +2.02 ps.
 ECO3_HOLD_MARGIN ?= 5
 
+# Output ports slower than ECO3_PORT_SLEW (ps) get a port buffer of at least BUFx6f, moved to the
+# port if it stands over ECO3_PORT_REACH um away. On eco-9 six noc_rsp_data ports read 76 to
+# 102 ps at SS (signoff-7): two behind buffers 110 and 140 um away, four behind BUFx3 cells 35 um
+# away. The threshold is read from the timer's pin property, which gives 60.2 to 61.4 ps at those
+# four (a scratch timing session at SS on eco-9), where the path reports give 76 to 78 ps.
+ECO3_PORT_SLEW  ?= 56
+ECO3_PORT_REACH ?= 20
+
+# Slew margin (percent) of the second repair of the nets into those port buffers, which design
+# repair reads on the estimate and left at 61 to 65 ps at five of them in a try of this round.
+ECO3_PORT_NET_MARGIN ?= 30
+
 ECO3_SETTINGS = ECO3_CLOCK_SLEW=$(ECO3_CLOCK_SLEW) ECO3_SLEW_MARGIN=$(ECO3_SLEW_MARGIN) \
-                ECO3_SETUP_MARGIN=$(ECO3_SETUP_MARGIN) ECO3_HOLD_MARGIN=$(ECO3_HOLD_MARGIN)
+                ECO3_SETUP_MARGIN=$(ECO3_SETUP_MARGIN) ECO3_HOLD_MARGIN=$(ECO3_HOLD_MARGIN) \
+                ECO3_PORT_SLEW=$(ECO3_PORT_SLEW) ECO3_PORT_REACH=$(ECO3_PORT_REACH) \
+                ECO3_PORT_NET_MARGIN=$(ECO3_PORT_NET_MARGIN)

@@ -10,7 +10,9 @@
 #     nets (hold85687, the scan hold cells of global routing) were never buffered; here design
 #     repair runs before setup and again after hold, with the HB cells barred from it;
 #   - nine register clock pins on tree leaf nets read 45.2 to 51.7 ps; their buffers are mended
-#     (clock_leaves.tcl) on the routed parasitics only, one pass, with no rebalance.
+#     (clock_leaves.tcl) on the routed parasitics only, one pass, with no rebalance;
+#   - six output ports read 76 to 102 ps behind port buffers placed far from them; the buffers
+#     are moved to their ports.
 # The procedures for the snapshot, legalisation and routing follow eco.tcl's.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -64,7 +66,8 @@ foreach net [$block getNets] {
     dict set net_before [$net getName] [net_state $net]
 }
 
-proc drop_changed_wires {} {
+# Nets with a pin added, removed, moved or resized since the snapshot
+proc changed_nets {} {
     upvar #0 block block inst_before inst_before net_before net_before
     set changed [dict create]
     foreach inst [$block getInsts] {
@@ -88,6 +91,13 @@ proc drop_changed_wires {} {
             dict set changed $name $net
         }
     }
+    return $changed
+}
+
+# A net is routed again when a pin of it changed; its old wire would otherwise stand on a pin
+# that is no longer there.
+proc drop_changed_wires {} {
+    set changed [changed_nets]
     set rewired 0
     dict for {name net} $changed {
         set wire [$net getWire]
@@ -99,6 +109,42 @@ proc drop_changed_wires {} {
     puts "ECO3: [dict size $changed] nets changed, $rewired wires removed"
 }
 
+# Parasitics for timing the repair: the placement estimate for every net, then the routed
+# extraction read over it, except for the nets named, which keep the estimate. Read from the
+# whole SPEF, a changed net takes the routed values of its old wire: a moved port buffer's input
+# net would read at its old length, and the repair would leave it unbuffered.
+#
+# Only the port buffers' nets are named before the repair. A try of this round that named the
+# mended clock nets as well read them on the estimate: setup fell to -76.6 ps after design
+# repair, and setup repair, over 127 endpoints, ended at -433.0 ps in its last phase (stopped).
+# The mended clock nets keep the routed values of their old wires, as in the earlier rounds.
+proc read_routed_parasitics {label names} {
+    upvar #0 spef spef
+    set list_file $::env(RESULTS_DIR)/6_3_estimated_nets.txt
+    set handle [open $list_file w]
+    puts $handle [join $names \n]
+    close $handle
+    set kept $::env(RESULTS_DIR)/6_3_routed_kept.spef
+    puts [exec python3 $::env(PROJECT_ROOT)/flow/spef_without.py $spef $list_file $kept]
+    estimate_parasitics -placement
+    read_spef $kept
+    puts "ECO3 parasitics $label: [llength $names] nets on the estimate"
+}
+
+proc inst_nets {names} {
+    set nets {}
+    foreach name $names {
+        set inst [[ord::get_db_block] findInst $name]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend nets [$net getName]
+            }
+        }
+    }
+    return [lsort -unique $nets]
+}
+
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
@@ -107,24 +153,131 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Clock leaves, on the routed parasitics alone: a buffer with a load pin slower than
-# ECO3_CLOCK_SLEW is upsized and moved among its loads (split where they spread). Ports and
-# gates first, by the same threshold.
+set_wire_rc -clock -layer M5
+
+# Clock leaves, on the routed parasitics: a buffer with a load pin slower than ECO3_CLOCK_SLEW
+# is upsized and moved among its loads (split where they spread). Ports and gates first, by the
+# same threshold.
 source $::env(PROJECT_ROOT)/flow/clock_leaves.tcl
 source $::env(PROJECT_ROOT)/flow/clock_roots.tcl
 mend_clock_roots $::env(ECO3_CLOCK_SLEW) {clk pclk}
 mend_clock_buffers $::env(ECO3_CLOCK_SLEW)
 
-# Nets that the round changes are timed on the placement estimate, the others on their routed
-# parasitics (read back over the estimate).
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-read_spef $spef
+# Output ports. The port buffers of two noc_rsp_data outputs stand 110 and 140 um from their
+# ports (output1937 at (50, 154) for noc_rsp_data[80] at (0, 65)), and those of four more are
+# BUFx3 cells 35 um away; the ports read 76 to 102 ps at SS in signoff-7, and design repair
+# leaves a net into a port alone, in every round so far. A port buffer whose port reads slower
+# than ECO3_PORT_SLEW is made at least a BUFx6f and, if it stands over ECO3_PORT_REACH um from
+# the port, moved to the core edge beside it; design repair then buffers the longer net in front
+# of it. The slew read here is the timer's pin property, which reads lower than the path reports
+# at these ports (61.3 against 77.8 ps at noc_rsp_data[159] on eco-9), hence the low threshold.
+proc mend_output_ports {limit reach} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set to_ps [expr {[sta::unit_scale time] / 1e-12}]
+    set weak  {BUFx2_ BUFx3_ BUFx4_ BUFx4f_ BUFx5_}
+    sta::find_timing_cmd 1
+    set mended {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set port [get_ports -quiet [$bterm getName]]
+        if {[llength $port] != 1} {
+            continue
+        }
+        set slew [expr {[get_property $port slew_max] * $to_ps}]
+        if {$slew <= $limit} {
+            continue
+        }
+        set driver [[$bterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master]} {
+            puts [format "Output port %-24s %5.1f ps, driven by %s, not a buffer: left" \
+                [$bterm getName] $slew [$inst getName]]
+            continue
+        }
+        set action {}
+        foreach size $weak {
+            if {[string first $size $master] == 0} {
+                regsub {^BUFx[0-9]+f?_} $master "BUFx6f_" stronger
+                set stronger_master [[ord::get_db] findMaster $stronger]
+                if {$stronger_master ne "NULL"} {
+                    $inst swapMaster $stronger_master
+                    lappend action "made $stronger"
+                }
+                break
+            }
+        }
+        lassign [$bterm getFirstPinLocation] found port_x port_y
+        lassign [$inst getLocation] x y
+        set distance [expr {(abs($x - $port_x) + abs($y - $port_y)) / double($dbu)}]
+        if {$distance > $reach} {
+            set width  [[$inst getMaster] getWidth]
+            set height [[$inst getMaster] getHeight]
+            set new_x [expr {min(max($port_x, [$core xMin]), [$core xMax] - $width)}]
+            set new_y [expr {min(max($port_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+            $inst setLocation $new_x $new_y
+            $inst setPlacementStatus PLACED
+            lappend action [format "moved %.1f um to the port" $distance]
+        }
+        if {[llength $action] == 0} {
+            lappend action [format "left (%s, %.1f um away)" $master $distance]
+        } else {
+            lappend mended [$inst getName]
+        }
+        puts [format "Output port %-24s %5.1f ps, buffer %s %s" [$bterm getName] $slew \
+            [$inst getName] [join $action ", "]]
+    }
+    puts "Output port buffers mended: [llength $mended]"
+    return $mended
+}
+
+# Slews at the moved port buffers' inputs and at their ports, which show whether the repair read
+# the moved nets on the estimate.
+proc report_port_buffers {names} {
+    set to_ps [expr {[sta::unit_scale time] / 1e-12}]
+    foreach name $names {
+        set inst [[ord::get_db_block] findInst $name]
+        set in   [get_pins -quiet $name/A]
+        set net  [[$inst findITerm Y] getNet]
+        foreach bterm [$net getBTerms] {
+            set port [get_ports -quiet [$bterm getName]]
+            puts [format "Port buffer %s: input %.1f ps, port %s %.1f ps" $name \
+                [expr {[get_property $in slew_max] * $to_ps}] [$bterm getName] \
+                [expr {[get_property $port slew_max] * $to_ps}]]
+        }
+    }
+}
+set port_buffers [mend_output_ports $::env(ECO3_PORT_SLEW) $::env(ECO3_PORT_REACH)]
+
+# The mends above read the routed parasitics; the repair reads the estimate for the port
+# buffers' nets.
+read_routed_parasitics "before design repair" [inst_nets $port_buffers]
 
 set ::env(SLEW_MARGIN) $::env(ECO3_SLEW_MARGIN)
 set ::env(CAP_MARGIN)  $::env(ECO3_SLEW_MARGIN)
 repair_design_helper
 eco3_report "after design repair"
+report_port_buffers $port_buffers
+
+# The nets into the mended port buffers are new lengths of wire read on the estimate, which
+# design repair leaves up to its margin (61 to 65 ps at five of them in a try of this round,
+# where routed slews have come out up to 1.18 times their estimate). Each is repaired again
+# alone with the wider margin ECO3_PORT_NET_MARGIN (percent).
+foreach name $port_buffers {
+    set net [get_nets -of_objects [get_pins $name/A]]
+    if {[catch {rsz::repair_net_cmd $net 0 $::env(ECO3_PORT_NET_MARGIN) \
+                    $::env(ECO3_PORT_NET_MARGIN)} message]} {
+        puts "ECO3 port net repair of [get_full_name $net] stopped: $message"
+    }
+}
+report_port_buffers $port_buffers
 
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO3_SETUP_MARGIN)
 set ::sta_crpr_enabled 0
@@ -182,9 +335,11 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-estimate_parasitics -placement
-read_spef $spef
+read_routed_parasitics "after legalisation" [lmap {name net} [changed_nets] {
+    expr {[$net getSigType] eq "CLOCK" ? [continue] : $name}
+}]
 eco3_report "after legalisation"
+report_port_buffers $port_buffers
 orfs_write_db $::env(RESULTS_DIR)/6_1_repaired.odb
 
 # ----------------------------------------------------------------------
@@ -257,3 +412,4 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_1_fill.spef
 read_spef $::env(RESULTS_DIR)/6_1_fill.spef
 eco3_report "after routing, extracted with via resistance"
+report_port_buffers $port_buffers
