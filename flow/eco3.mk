@@ -6,9 +6,15 @@
 # extraction that gives vias sign-off's resistance (flow/eco3_extract.tcl). Its settings are given
 # to the platform's make on the command line.
 
-# Clock buffers with a load pin slower than this (ps, routed parasitics with via resistance,
-# slowest corner) are upsized and moved among their loads, 2 ps inside the 45 ps limit. signoff-7
-# read nine register clock pins over the limit at SS (45.2 to 51.7 ps, tree leaf nets).
+# Clock buffers with a load pin slower than ECO3_CLOCK_SLEW (ps, routed parasitics with via
+# resistance, slowest corner) are upsized and moved among their loads, split where the loads
+# spread, if ECO3_CLOCK_MEND is 1. signoff-7 read nine register clock pins over the 45 ps limit
+# at SS (45.2 to 51.7 ps, tree leaf nets). eco-10 ran the mend (16 buffers, 10 split, trunk
+# buffers made BUFx24) with the mended nets timed on the routed values of their old wires: routed,
+# a leaf of the write queue's input subtree read 101.3 ps at FF at its registers' clock pins,
+# hold fell to -54.8 ps at FF (-63.3 ps in the flow's view with both corners) and 39 slew
+# violations stood (closure-8). The mend is off until it is judged on its own.
+ECO3_CLOCK_MEND ?= 0
 ECO3_CLOCK_SLEW ?= 43
 
 # Slew and capacitance margin of both design repairs (percent), the earlier rounds'. With via
@@ -37,7 +43,7 @@ ECO3_PORT_REACH ?= 20
 # repair reads on the estimate and left at 61 to 65 ps at five of them in a try of this round.
 ECO3_PORT_NET_MARGIN ?= 30
 
-ECO3_SETTINGS = ECO3_CLOCK_SLEW=$(ECO3_CLOCK_SLEW) ECO3_SLEW_MARGIN=$(ECO3_SLEW_MARGIN) \
+ECO3_SETTINGS = ECO3_CLOCK_MEND=$(ECO3_CLOCK_MEND) ECO3_CLOCK_SLEW=$(ECO3_CLOCK_SLEW) ECO3_SLEW_MARGIN=$(ECO3_SLEW_MARGIN) \
                 ECO3_SETUP_MARGIN=$(ECO3_SETUP_MARGIN) ECO3_HOLD_MARGIN=$(ECO3_HOLD_MARGIN) \
                 ECO3_PORT_SLEW=$(ECO3_PORT_SLEW) ECO3_PORT_REACH=$(ECO3_PORT_REACH) \
                 ECO3_PORT_NET_MARGIN=$(ECO3_PORT_NET_MARGIN)

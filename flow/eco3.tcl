@@ -9,8 +9,9 @@
 #   - eco.tcl repairs slew before hold, so the HB delay cells of hold repair that drive long
 #     nets (hold85687, the scan hold cells of global routing) were never buffered; here design
 #     repair runs before setup and again after hold, with the HB cells barred from it;
-#   - nine register clock pins on tree leaf nets read 45.2 to 51.7 ps; their buffers are mended
-#     (clock_leaves.tcl) on the routed parasitics only, one pass, with no rebalance;
+#   - nine register clock pins on tree leaf nets read 45.2 to 51.7 ps; their buffers can be
+#     mended (clock_leaves.tcl) on the routed parasitics, one pass, with no rebalance, which is
+#     off since eco-10 (flow/eco3.mk);
 #   - six output ports read 76 to 102 ps behind port buffers placed far from them; the buffers
 #     are moved to their ports.
 # The procedures for the snapshot, legalisation and routing follow eco.tcl's.
@@ -24,6 +25,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # HB delay cells serve hold repair only (eco.tcl gives the reason).
 set hb_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set_dont_use $hb_cells
+# No flop is resized or swapped in this round. In eco-10, setup repair made
+# u_write_queue.stage_data[128] an SDFHx4 and [129] an SDFHx2; the larger flop found room only
+# 22 um away (legalisation's largest move, 29.9 um), its clock leaf net was routed again at
+# twice its capacitance (9.7 to 18.6 fF), and the leaf's registers read 101.3 ps of clock slew at
+# FF and missed hold by up to 54.8 ps (closure-8).
+set_dont_use [get_lib_cells {*/SDF* */DFF*}]
 
 set spef $::env(RESULTS_DIR)/6_1_routed.spef
 read_spef $spef
@@ -160,8 +167,11 @@ set_wire_rc -clock -layer M5
 # same threshold.
 source $::env(PROJECT_ROOT)/flow/clock_leaves.tcl
 source $::env(PROJECT_ROOT)/flow/clock_roots.tcl
-mend_clock_roots $::env(ECO3_CLOCK_SLEW) {clk pclk}
-mend_clock_buffers $::env(ECO3_CLOCK_SLEW)
+# The mends run only with ECO3_CLOCK_MEND=1 (flow/eco3.mk gives eco-10's reason).
+if {$::env(ECO3_CLOCK_MEND)} {
+    mend_clock_roots $::env(ECO3_CLOCK_SLEW) {clk pclk}
+    mend_clock_buffers $::env(ECO3_CLOCK_SLEW)
+}
 
 # Output ports. The port buffers of two noc_rsp_data outputs stand 110 and 140 um from their
 # ports (output1937 at (50, 154) for noc_rsp_data[80] at (0, 65)), and those of four more are
