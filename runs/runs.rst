@@ -69,6 +69,9 @@ signoff-6     sign-off (eco-7)     -160.8           -5.60     +11.5        0    
 eco-8         ECO (r8b), routed    -20.2            -0.04     -7.5         n/a   0         n/a     n/a
 eco-9         2nd ECO round        +12.2            0         +2.0         n/a   0         n/a     n/a
 signoff-7     sign-off (eco-9)     +12.2            0         +9.3         0     pass      120267  n/a
+eco-10        3rd ECO round        -16.0            -0.02     -63.3        n/a   0         n/a     n/a
+eco-11        3rd ECO round        +6.0             0         +5.1         n/a   0         n/a     n/a
+signoff-8     sign-off (eco-11)    +6.0             0         +10.4        0     pass      120380  n/a
 ============  ===================  ===============  ========  ===========  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -145,3 +148,16 @@ Records:
 * ci17 and ci18: ``.ci/run`` on clean clones of 2ca12cb and 44fc0b4 with an empty HOME, both
   passed (22.6 and 22.5 minutes), after eco-9's sign-off; beside ci17 ran only two scratch
   timing sessions, beside ci18 nothing.
+* eco-10 (the third ECO round, stage ``eco3`` at 227f7d8, with the clock mend, on eco-9's routed
+  result) and its four stopped tries: closure-8.rst. Its slack and hold are the flow's after
+  routing, extracted with via resistance, with both corners loaded; a scratch session with one
+  corner at a time read hold -29.2 ps at SS and -54.8 ps at FF.
+* eco-11 (the third ECO round at a485222, without the clock mend and with flops held, on eco-9's
+  routed result), signoff-8 (sign-off of eco-11's database at a485222, ``-D variant=base``:
+  SIGNOFF OPEN, open electrical and record) and the own checks on eco-11: closure-8.rst. eco-11's
+  slack and hold are the flow's after routing, extracted with via resistance, with both corners
+  loaded; signoff-8's hold is the worst over its corners (SS), its DRC column is the deck's
+  verdict, and its cells are the placed instances that sign-off counts. ci19 is ``.ci/run`` on a
+  clean clone of a485222 with an empty HOME (passed, 26.0 minutes, beside eco-11's final report
+  and signoff-8).
+

@@ -13,7 +13,7 @@ DFI-style 1:2 port, and returns read data in request order. It is implemented fl
 
 ![routed design](runs/routed.png)
 
-The picture shows eco-9, r8b after its two ECO rounds (the database that signoff-7 judged),
+The picture shows eco-11, r8b after its three ECO rounds (the database that signoff-8 judged),
 drawn twice without the M8 and M9 straps: on the left the cells, macros and power grid,
 on the right the same block with its signal routing. The control logic fills the north, and the
 two rows of register-file macros (write data queue above, read reorder buffer below) sit in the
@@ -25,30 +25,35 @@ The block is **not signed off**, and release 1.0 has not been made. The RTL was 
 `d24c461` (see the Specification, section 19) and changed under the freeze twice: at `1cd712b`
 to one clock-gate level between the root and every register, and at `5eda316` to fix a request
 queue fault that a surviving mutant exposed. The closure passes are recorded in
-runs/closure-1.rst to runs/closure-7.rst.
+runs/closure-1.rst to runs/closure-8.rst.
 
-The layout is r8b's routed database (route-6: zero router violations) closed by the ECO stage
-of the flow on its own extraction, in two rounds: the first (eco-8) with the HB delay cells kept
-out of design and setup repair and the clock port net buffered, the second (eco-9, stage
-`eco2`) on the first round's routed result. Before the ECO, r8b met hold at every corner and
-missed setup by 68.6 ps on 34 endpoints (signoff-4). eco-7, the ECO before those two fixes,
-routed clean and passed DRC, LVS, routing, clocks and hold at every corner in sign-off
-(signoff-6), but its design repair had used HB1xp67 delay cells as buffers and timed every net
-it changed with no wire, and setup fell to -160.8 ps. eco-8's routed result reads -20.2 ps on
-three endpoints at SS (a scratch timing session), with 76 pins over the data slew limit.
-eco-9's sign-off (signoff-7, at `747a1d0`) is **SIGNOFF OPEN**: 27 checks pass, among them
-setup and hold at SS, TT and FF in both modes (worst setup +12.2 ps at SS, worst hold +9.3 ps),
+The layout is r8b's routed database (route-6: zero router violations) closed by the ECO stages
+of the flow in three rounds: the first (eco-8) with the HB delay cells kept out of design and
+setup repair and the clock port net buffered, the second (eco-9, stage `eco2`) on the first
+round's routed result, and the third (eco-11, stage `eco3`) on the second's. eco-9's sign-off
+(signoff-7) met setup and hold at every corner and left 59 pins over the slew limit at SS. Their
+cause was partly the flow's own extraction, which gave vias no resistance where sign-off's gives
+6.3 to 17.2 ohm a cut, so that the ECO read many nets faster than sign-off did; the third round
+extracts as sign-off does (flow/cut_rc.tcl), repairs slew before setup and again after hold with
+the HB cells barred, and moves the 26 slow `noc_rsp_data` port buffers to their ports
+(closure-8). A try of the third round that also mended the clock leaf buffers (eco-10) broke
+hold (-54.8 ps at FF), because setup repair had upsized two flops that legalisation then moved
+away; flops are now held, and the clock mend is off. eco-11 routes with setup +5.98 ps and hold
++22.4, +19.5 and +11.6 ps at SS, TT and FF (a scratch session, one corner at a time), and 17
+pins over the slew limit at SS: the ten register and gate clock pins of eco-9 (45.5 to 51.9 ps
+against 45 ps) and seven data pins, the worst behind an HB hold cell (146.1 ps).
+
+eco-11's sign-off (signoff-8, at `a485222`) is **SIGNOFF OPEN**: 27 checks pass, among them
+setup and hold at SS, TT and FF in both modes (worst setup +6.0 ps at SS, worst hold +10.4 ps),
 DRC, LVS, routing, clocks, IR drop, power, equivalence and gate-level simulation; open are the
-data slew (59 pins over 75 ps at SS, worst 153.6 ps, behind ten drivers of which nine are HB
-hold cells on long nets) and the record, which waits for the run that closes.
+slew (17 pins over at SS, 2 at TT, 3 at FF, against 59, 15 and 7 on eco-9) and the record, which
+waits for the run that closes.
 
 The open items stand in `signoff/pending` with their figures: electrical and record of the
-sign-off, and the own checks clock_transition, clock_layers and power_ratio. The data slew needs
-a third ECO round that repairs slew after hold repair (closure-7, section 7). The idle power
-(19.03% of full load against 15% on eco-9) and the clock layers (777 shapes off M5 to M7, mostly
-short router detours off the M5 guides) need the next tree and routing settings; the clock
-transitions at SS fell from 71.4 ps (eco-7, the clock port net) to 59.7 ps on eco-8 and eco-9,
-with 28 and 29 pins over 45 ps on tree buffer nets, whose mend stays off in the ECO.
+sign-off, and the own checks clock_transition, clock_layers and power_ratio. The clock pins
+need the leaf mend judged on its own, with no flop moved (closure-8, section 7). The idle power
+(19.03% of full load against 15% on eco-9) and the clock layers (777 shapes off M5 to M7 on
+eco-9, mostly short router detours off the M5 guides) need the next tree and routing settings.
 
 The following table holds the targets against the measured results.
 
@@ -58,21 +63,21 @@ The following table holds the targets against the measured results.
 | Setup after the tree and repair | >= 0 | -1.23 ps with gate clones; 0.00 ps, TNS 0, with one gate level and no bank move | cts-24 (r6), 8849dc6; cts-23 (r5), 40ff3aa |
 | Setup after global routing and repair | >= 0 | +0.19 ps; -24.4 ps after the last slew repair | grt-r7, 5eda316; grt-r8b, bcb6726 |
 | Hold after global routing and repair | >= 0 | -10.6 ps, both corners loaded | grt-r8b, bcb6726 |
-| Setup, routed, func mode | >= 0 | met: +12.2 ps at SS, +234.4 ps at TT, +303.7 ps at FF; -68.6 ps at SS before the ECO | signoff-7 on eco-9, 747a1d0; signoff-4 on r8bpre, a67a610 |
-| Hold, routed | >= 0 | met: +9.3 ps at SS, +19.5 ps at TT, +11.5 ps at FF, both modes | signoff-7 on eco-9, 747a1d0 |
-| Clock-gate enables, routed (review case S4) | >= 0 | every gate enable met; the worst setup path of the block ends at the row gate's enable (+12.2 ps at SS) | signoff-7 |
+| Setup, routed, func mode | >= 0 | met: +6.0 ps at SS, +231.3 ps at TT, +302.9 ps at FF (+12.2 ps at SS on eco-9); -68.6 ps at SS before the ECO | signoff-8 on eco-11, a485222; signoff-7 on eco-9, 747a1d0; signoff-4 on r8bpre, a67a610 |
+| Hold, routed | >= 0 | met: +10.4 ps at SS, +19.5 ps at TT, +11.6 ps at FF, both modes | signoff-8 on eco-11, a485222 |
+| Clock-gate enables, routed (review case S4) | >= 0 | every gate enable met (slack passes at every corner); on eco-9 the worst setup path of the block ended at the row gate's enable (+12.2 ps at SS) | signoff-8; signoff-7 |
 | Hold after the tree and repair | >= 0 | -46.5 ps at the hold buffer cap (2,145 buffers, 971 port delay cells); -20.6 ps with the slow corner alone | cts-r7, 5eda316 |
-| Clock insertion delay at SS | about 300 ps | 413.4 ps mean routed; 417.4 ps placed | signoff-7; cts-r7 |
+| Clock insertion delay at SS | about 300 ps | 413.5 ps mean routed; 417.4 ps placed | signoff-8; cts-r7 |
 | Skew between gated subtrees | 30 ps | 24.9 ps | cts-r7 |
-| Port skew | <= 62.5 ps | 42.6 ps at SS routed (38.6 ps TT, 37.5 ps FF) | signoff-7 |
+| Port skew | <= 62.5 ps | 42.9 ps at SS routed (42.6 ps at SS, 38.6 ps TT, 37.5 ps FF on eco-9) | signoff-8; signoff-7 |
 | Register clock pins at SS, placed | 45 ps | 41.5 ps, none over, with the mend at the tree stage; 67.3 ps (72 over) without | cts-r7; cts-24 |
-| SLVT share of cells | <= 28% | 10.2% | eco-9 (make check-slvt-share) |
-| Data / clock transition | 75 / 45 ps | 153.6 ps at SS (59 pins; 15 at TT, 7 at FF) / 44.4 ps at TT on register clock pins, none over | signoff-7 |
-| Clock nets above leaf on M5-M7 | routed check | 777 shapes outside (1,055 nets above the leaf level); 689 on r8b | eco-9; route-6 (make check-clock-layers) |
-| Clock transition at SS, every clock pin | 45 ps | 59.7 ps at a dummy load of the tree (29 pins over); 71.4 ps on eco-7 at the root buffer's input | eco-9; eco-7 (make check-transitions) |
+| SLVT share of cells | <= 28% | 10.3% | eco-11 (make check-slvt-share) |
+| Data / clock transition | 75 / 45 ps | 17 pins over at SS (146.1 ps behind an HB hold cell; ten register and gate clock pins at 45.5 to 51.9 ps), 2 at TT, 3 at FF (75.9 ps); 59 pins at SS on eco-9 | signoff-8; signoff-7 |
+| Clock nets above leaf on M5-M7 | routed check | 777 shapes outside (1,055 nets above the leaf level); 689 on r8b | eco-11; route-6 (make check-clock-layers) |
+| Clock transition at SS, every clock pin | 45 ps | 59.7 ps at a dummy load of the tree, with via resistance (29 pins over on eco-9); 71.4 ps on eco-7 at the root buffer's input | eco-11; eco-9; eco-7 (make check-transitions) |
 | Idle / full-load standard-cell power | <= 15% | 19.03% (2.515 of 13.218 mW at TT), missed; 9.93% on route-3 | eco-9 (make check-power-ratio) |
-| Static IR drop per rail | <= 3% | 1.38% VDD, 1.37% VSS | signoff-7 |
-| Detailed routing, DRC, LVS | clean | pass, pass, pass | signoff-7 |
+| Static IR drop per rail | <= 3% | 1.38% | signoff-8 |
+| Detailed routing, DRC, LVS | clean | pass, pass, pass | signoff-8 |
 | Structure (constants, unread inputs) | none unlisted | pass, with the unused APB and address bits allowed | route-3 (signoff --only structure), 9ba57bd |
 | Hand-off views read back | pass | pass, negative check fails as it must | views-3 on eco-9, 747a1d0 |
 | Read stream, cycles per line | <= 2.0 | 2.000 | bench `+test=workload` |
@@ -86,9 +91,9 @@ The following table holds the targets against the measured results.
 | Cells (plan about 50,000; limit 150,000) | QUEUE_DEPTH 24..48 | 82,155 at depth 24 synthesized, 110,970 instances routed (taps included) | synth-r7, route-5 |
 | Starting utilization, aspect | 54%, 1.5 | 54.4%, 1.49 | route-3 (make check-floorplan) |
 | Die area at RTL freeze | <= 26,153.5 um2 | 26,153.5 um2 (133.056 x 196.560 um), now held by `CORE_OUTLINE` | place-6; r5 (53.95% starting utilization) |
-| Scan shift, reset simulation | pass | nine chains shift (1,278, 1,279 and 208 flops); no control output unknown after reset | eco-9 (make check-scan-shift); route-3 |
+| Scan shift, reset simulation | pass | nine chains shift (1,278, 1,279 and 208 flops); no control output unknown after reset | eco-11 (make check-scan-shift); route-3 |
 | Global routing overflow | 0 | 0 (1,105,590 um of wire) | grt-r7, 5eda316 |
-| Detailed routing violations | 0 | 0 after the second ECO round (16,460 after its first pass) | eco-9, 965f283 |
+| Detailed routing violations | 0 | 0 after the third ECO round (3,829 after its first pass) | eco-11, a485222 |
 
 ## Layout of the repository
 
@@ -122,7 +127,8 @@ CI at this size; the flow's own runs keep it.
 Other targets: `make kit`, `make synth`, `make floorplan`, `make global-place`, `make place`,
 `make cts`, `make grt`, `make route`, `make eco` (repair on the routed block's own extraction,
 with the changed nets routed again), `make eco2` (its second round, on the first round's routed
-result), `make final` (final report and GDS), `make sim`,
+result), `make eco3` (the third round: slew repair before setup and after hold on parasitics with
+sign-off's via resistances, and the output port buffer mend), `make final` (final report and GDS), `make sim`,
 `make sim-icarus-reset`, `make model`, `make model-faults`, `make check-floorplan`,
 `make picture-placed`, `make picture-routed`, `make picture-congestion`, `make bump-sources`,
 and the project's own checks (`make checks`: SLVT share, clock layers, transitions, scan shift,
@@ -149,6 +155,7 @@ The following table gives the stage times of run r7 on this machine (15 cores, 4
 | Final report and GDS | 8 | 12 min | r7pre |
 | ECO on the routed block (repair, whole block routed again) | 14 | 3 h: repair 13 min, pin access 12 min, routing 2 h 26 min in six passes (40.7 GB) | eco-5 (r8b) |
 | ECO on the routed block, changed nets routed again | 14 | 1 h 42 min (routing 1 h 21 min, 41.3 GB); 2 h 16 min with the clock port mend (routing 1 h 39 min, 40.9 GB) | eco-7; eco-8 |
+| Third ECO round (stage `eco3`: extraction with via resistance, port mend, slew, setup and hold repair, changed nets routed again) | 14 | 1 h 30 min (repair 12 min, routing 1 h 2 min, 41.8 GB) | eco-11 |
 | Sign-off run | 12 jobs | about 45 min | signoff-3 |
 
 Synthesis to detailed routing took 4 hours for r7 (with one pass of detailed routing sharing the
@@ -156,8 +163,8 @@ cores with CI). The repairs of closure pass 5 add about an hour to global routin
 whole build without an ECO, with the final report and the sign-off run, now takes about 6 hours
 on this machine, over the 5 hours a whole build must keep to. The ECO, which routes the whole
 block again (eco-5), added 3 hours. The ECO that routes only its changed nets (eco-7, eco-8)
-takes about 2 hours a round, and closure has needed two rounds, so a whole build with the
-final report and the sign-off run takes about 10 hours on this machine, twice the 5 hours that
-a whole build must keep to. Detailed routing is most of it: about two hours from global routing
+takes about 2 hours a round, and closure has needed three rounds (the third 1 h 30 min, eco-11),
+so a whole build with the final report and the sign-off run takes about 11.5 hours on this
+machine, more than twice the 5 hours that a whole build must keep to. Detailed routing is most of it: about two hours from global routing
 and one and a half for each ECO round, since the router's first passes over the changed nets
 cover most of the block (40 minutes each on eco-8).
