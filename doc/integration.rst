@@ -27,8 +27,9 @@ The flow now builds eco-11 (a third ECO round on eco-9), which sign-off run sign
 SIGNOFF OPEN on 17 slew pins at SS. Its figures that this datasheet uses stay within a few
 picoseconds of eco-9's: insertion delay 413.5 ps and port skew 42.9 ps at SS, IR drop 1.38%,
 block power 44.8 mW at TT (signoff-8). The 26 port buffers of the slowest ``noc_rsp_data``
-outputs now stand at their ports. The views, the power ratio and the scan figures of this
-datasheet were not rebuilt on eco-11 in that pass and remain eco-9's.
+outputs now stand at their ports. The idle power ratio is 19.03% on eco-11 as on eco-9
+(2.520 of 13.238 mW, make check-power-ratio), and the nine chains shift. The views and the other
+figures of this datasheet were not rebuilt on eco-11 in that pass and remain eco-9's.
 
 2. Ports and placement
 ======================

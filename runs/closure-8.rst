@@ -211,7 +211,9 @@ Power, block at TT             44.8 mW                      44.8 mW
 The electrical items name the pins of section 5's scratch session, corner by corner. The own
 checks on eco-11 (``make -k checks``): SLVT share 10.3% (pass), scan shift of the nine chains
 (pass), clock layers 777 shapes (fail, as eco-9), transitions clock 59.7 ps at
-``clkload212/A`` and data 146.0 ps at ``grt_placed_scan_hold_823478891/A`` (fail).
+``clkload212/A`` and data 146.0 ps at ``grt_placed_scan_hold_823478891/A`` (fail), idle power
+19.03% of full load (2.520 of 13.238 mW at TT, fail). The clock gate and turnaround checks,
+which do not read the layout, were stopped unfinished at landing.
 
 
 7. What is left

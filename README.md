@@ -52,7 +52,7 @@ waits for the run that closes.
 The open items stand in `signoff/pending` with their figures: electrical and record of the
 sign-off, and the own checks clock_transition, clock_layers and power_ratio. The clock pins
 need the leaf mend judged on its own, with no flop moved (closure-8, section 7). The idle power
-(19.03% of full load against 15% on eco-9) and the clock layers (777 shapes off M5 to M7 on
+(19.03% of full load against 15% on eco-11) and the clock layers (777 shapes off M5 to M7 on
 eco-9, mostly short router detours off the M5 guides) need the next tree and routing settings.
 
 The following table holds the targets against the measured results.
@@ -75,7 +75,7 @@ The following table holds the targets against the measured results.
 | Data / clock transition | 75 / 45 ps | 17 pins over at SS (146.1 ps behind an HB hold cell; ten register and gate clock pins at 45.5 to 51.9 ps), 2 at TT, 3 at FF (75.9 ps); 59 pins at SS on eco-9 | signoff-8; signoff-7 |
 | Clock nets above leaf on M5-M7 | routed check | 777 shapes outside (1,055 nets above the leaf level); 689 on r8b | eco-11; route-6 (make check-clock-layers) |
 | Clock transition at SS, every clock pin | 45 ps | 59.7 ps at a dummy load of the tree, with via resistance (29 pins over on eco-9); 71.4 ps on eco-7 at the root buffer's input | eco-11; eco-9; eco-7 (make check-transitions) |
-| Idle / full-load standard-cell power | <= 15% | 19.03% (2.515 of 13.218 mW at TT), missed; 9.93% on route-3 | eco-9 (make check-power-ratio) |
+| Idle / full-load standard-cell power | <= 15% | 19.03% (2.520 of 13.238 mW at TT), missed; 9.93% on route-3 | eco-11 (make check-power-ratio) |
 | Static IR drop per rail | <= 3% | 1.38% | signoff-8 |
 | Detailed routing, DRC, LVS | clean | pass, pass, pass | signoff-8 |
 | Structure (constants, unread inputs) | none unlisted | pass, with the unused APB and address bits allowed | route-3 (signoff --only structure), 9ba57bd |
