@@ -13,6 +13,7 @@ KIT_SOURCE     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 include flow/eco2.mk
 include flow/eco3.mk
+include flow/eco4.mk
 PLACED_ODB     = $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no
@@ -60,7 +61,9 @@ ECO_INPUTS       = $(FLOW_STAMPS)/route flow/route.mk flow/eco.mk flow/eco.tcl f
 ECO2_INPUTS      = $(FLOW_STAMPS)/eco flow/eco2.mk
 ECO3_INPUTS      = $(FLOW_STAMPS)/eco2 flow/eco3.mk flow/eco3.tcl flow/eco3_extract.tcl flow/cut_rc.tcl \
                    flow/clock_leaves.tcl flow/clock_roots.tcl
-FINAL_INPUTS     = $(FLOW_STAMPS)/eco3 flow/route.mk flow/eco.mk
+ECO4_INPUTS      = $(FLOW_STAMPS)/eco3 flow/eco4.mk flow/eco4.tcl flow/eco3_extract.tcl flow/cut_rc.tcl \
+                   flow/spef_without.py
+FINAL_INPUTS     = $(FLOW_STAMPS)/eco4 flow/route.mk flow/eco.mk
 
 # stage name, input files, commands; the cell list given to the platform counts as an input
 define run_stage
@@ -77,7 +80,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: kit synth floorplan global-place place cts grt route eco eco2 eco3 final ci-flow check-floorplan \
+.PHONY: kit synth floorplan global-place place cts grt route eco eco2 eco3 eco4 final ci-flow check-floorplan \
         picture-placed picture-routed picture-congestion bump-sources
 
 kit:
@@ -134,18 +137,29 @@ eco2: eco
 	    cp $(FLOW_LOGS)/6_1_eco.log $(FLOW_LOGS)/6_2_eco.log)
 
 # Third ECO round on the second round's routed result (flow/eco3.tcl, flow/eco3.mk): clock leaf
-# buffers, slew before setup and after hold, on parasitics with via resistance. It writes
-# 6_1_fill.odb again, which the final report reads.
+# buffers, slew before setup and after hold, on parasitics with via resistance. Its result is
+# kept as 6_1_eco3.odb.
 eco3: eco2
 	$(call run_stage,eco3,$(ECO3_INPUTS),test -s $(FLOW_RESULTS)/6_1_eco2.odb && \
 	    cp $(FLOW_RESULTS)/6_1_eco2.odb $(FLOW_RESULTS)/6_1_routed.odb && \
 	    $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco3_extract.tcl RUN_LOG_NAME_STEM=6_3_extract && \
 	    $(FLOW_ORFS_ROUTE) $(ECO3_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco3.tcl \
 	        RUN_LOG_NAME_STEM=6_3_eco && \
+	    test -s $(FLOW_RESULTS)/6_1_fill.odb && \
+	    cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_eco3.odb)
+
+# Fourth ECO round on the third round's result (flow/eco4.tcl, flow/eco4.mk): the last clock
+# and data slews. It writes 6_1_fill.odb again, which the final report reads.
+eco4: eco3
+	$(call run_stage,eco4,$(ECO4_INPUTS),test -s $(FLOW_RESULTS)/6_1_eco3.odb && \
+	    cp $(FLOW_RESULTS)/6_1_eco3.odb $(FLOW_RESULTS)/6_1_routed.odb && \
+	    $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco3_extract.tcl RUN_LOG_NAME_STEM=6_4_extract && \
+	    $(FLOW_ORFS_ROUTE) $(ECO4_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco4.tcl \
+	        RUN_LOG_NAME_STEM=6_4_eco && \
 	    test -s $(FLOW_RESULTS)/6_1_fill.odb)
 
 # Final report and GDS
-final: eco3
+final: eco4
 	$(call run_stage,final,$(FINAL_INPUTS),$(FLOW_ORFS) do-6_final.sdc do-6_report elapsed && \
 	    $(FLOW_ORFS) do-gds)
 
