@@ -391,6 +391,44 @@ foreach entry $slow_nets {
     set driver [$net getFirstOutput]
     set source [$driver getInst]
     set drive  [pin_slew $driver]
+
+    # An HB delay cell is swapped in place for a buffer no wider than itself where its path
+    # keeps hold slack. hold70047 (146 ps at its load in signoff-8) stands in the write queue,
+    # where no room for a buffer was found within 5 um in a try of this round, and its path
+    # held 201 ps of hold slack at SS.
+    set original [$source getMaster]
+    if {[regexp {^HB.*_ASAP7_75t_(L|R|SL)$} [$original getName] whole flavour]} {
+        set output [get_pins "[$source getName]/[[$driver getMTerm] getName]"]
+        set best {}
+        foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5} {
+            set candidate [[ord::get_db] findMaster ${size}_ASAP7_75t_$flavour]
+            if {$candidate eq "NULL" || [$candidate getWidth] > [$original getWidth]} {
+                continue
+            }
+            $source swapMaster $candidate
+            set slew 0.0
+            foreach load [$net getITerms] {
+                if {[$load getIoType] eq "INPUT"} {
+                    set slew [expr {max($slew, [pin_slew $load])}]
+                }
+            }
+            set hold [expr {[get_property $output slack_min] * $to_ps}]
+            if {$hold >= $::env(ECO4_HOLD_MARGIN) + 10 && $slew <= $data_limit - 10 &&
+                ($best eq {} || $slew < [lindex $best 1])} {
+                set best [list $candidate $slew $hold]
+            }
+        }
+        $source swapMaster $original
+        if {$best ne {}} {
+            lassign $best candidate slew hold
+            $source swapMaster $candidate
+            puts [format "Data net %-40s %5.1f ps, delay cell %s made %s: %.1f ps, hold slack %.1f ps" \
+                [$net getName] $worst [$source getName] [$candidate getName] $slew $hold]
+            lappend data_changed [$source getName]
+            continue
+        }
+    }
+
     set name   [new_name "eco4_slew_[$source getName]"]
     set buffer [odb::dbInst_create $block $strong $name]
     set inner  [odb::dbNet_create $block ${name}_net]
