@@ -25,7 +25,18 @@ ECO4_SLEW_MARGIN  ?= 10
 # to make room for it.
 ECO4_PUSH ?= 2
 
-ECO4_SETTINGS = ECO4_PUSH=$(ECO4_PUSH) ECO4_CLOCK_SLEW=$(ECO4_CLOCK_SLEW) ECO4_CLOCK_REACH=$(ECO4_CLOCK_REACH) \
+# Only cells with at least ECO4_PUSH_SLACK ps of setup slack are pushed. In eco-12, which pushed
+# any logic cell, routed setup fell from +5.98 to +0.05 ps.
+ECO4_PUSH_SLACK ?= 30
+
+# Changed data nets slower than ECO4_CHANGED_SLEW ps on the estimate are repaired again at a
+# margin of ECO4_CHANGED_MARGIN percent. eco-12 routed the net of _082629_ at 81.8 ps and one
+# into wire65837 at 84.8 ps, both under 75 ps on the estimate after legalisation.
+ECO4_CHANGED_SLEW   ?= 50
+ECO4_CHANGED_MARGIN ?= 30
+
+ECO4_SETTINGS = ECO4_PUSH=$(ECO4_PUSH) ECO4_PUSH_SLACK=$(ECO4_PUSH_SLACK) \
+                ECO4_CHANGED_SLEW=$(ECO4_CHANGED_SLEW) ECO4_CHANGED_MARGIN=$(ECO4_CHANGED_MARGIN) ECO4_CLOCK_SLEW=$(ECO4_CLOCK_SLEW) ECO4_CLOCK_REACH=$(ECO4_CLOCK_REACH) \
                 ECO4_DATA_SLEW=$(ECO4_DATA_SLEW) ECO4_DATA_BUFFER=$(ECO4_DATA_BUFFER) \
                 ECO4_SETUP_MARGIN=$(ECO4_SETUP_MARGIN) ECO4_HOLD_MARGIN=$(ECO4_HOLD_MARGIN) \
                 ECO4_SLEW_MARGIN=$(ECO4_SLEW_MARGIN)

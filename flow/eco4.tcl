@@ -534,6 +534,7 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set push_limit [expr {round($::env(ECO4_PUSH) * $dbu)}]
 
 proc pushable {inst} {
+    upvar #0 to_ps to_ps
     if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch] ||
         [[$inst getMaster] getType] ne "CORE" ||
         [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
@@ -543,6 +544,17 @@ proc pushable {inst} {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
             return 0
+        }
+    }
+
+    # A pushed cell's nets are routed again: eco-12 lost 5.9 ps of setup that way.
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set slack [expr {[llength $pin] == 1 ? [get_property $pin slack_max] : "INF"}]
+            if {[string is double -strict $slack] && $slack * $to_ps < $::env(ECO4_PUSH_SLACK)} {
+                return 0
+            }
         }
     }
     return 1
@@ -705,43 +717,81 @@ proc make_room {inst x y} {
     return 1
 }
 
-set placing [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match FILL* [[$inst getMaster] getName]]} {
-        continue
-    }
-    if {![dict exists $inst_before $name] || [dict get $inst_before $name] ne [inst_state $inst]} {
-        dict set placing $name $inst
-    }
-}
-build_rows $placing
-dict for {name inst} $placing {
-    lassign [$inst getLocation] x y
-    if {[make_room $inst $x $y] || ![dict exists $data_buffers $name]} {
-        continue
-    }
-
-    # A slew buffer without room would be legalised as far away as the wire it was to shorten,
-    # so it is taken out again and its net left as routed.
-    lassign [dict get $data_buffers $name] net inner kind
-    if {$kind eq "driver"} {
-        set driver [lindex [lmap iterm [$inner getITerms] {
-            expr {[$iterm getInst] ne $inst && [$iterm isOutputSignal] ? $iterm : [continue]}
-        }] 0]
-        $driver disconnect
-        $driver connect $net
-    } else {
-        foreach iterm [$inner getITerms] {
-            if {[$iterm getInst] ne $inst} {
-                $iterm disconnect
-                $iterm connect $net
-            }
+# New and changed cells are given room, then legalised with every unchanged cell locked.
+proc place_changed {} {
+    upvar #0 block block inst_before inst_before data_buffers data_buffers
+    set placing [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match FILL* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {![dict exists $inst_before $name] || [dict get $inst_before $name] ne [inst_state $inst]} {
+            dict set placing $name $inst
         }
     }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $inner
-    puts "ECO4: slew buffer $name taken out, [$net getName] left as routed"
+    build_rows $placing
+    dict for {name inst} $placing {
+        lassign [$inst getLocation] x y
+        if {[make_room $inst $x $y] || ![dict exists $data_buffers $name]} {
+            continue
+        }
+
+        # A slew buffer without room would be legalised as far away as the wire it was to
+        # shorten, so it is taken out again and its net left as routed.
+        lassign [dict get $data_buffers $name] net inner kind
+        if {$kind eq "driver"} {
+            set driver [lindex [lmap iterm [$inner getITerms] {
+                expr {[$iterm getInst] ne $inst && [$iterm isOutputSignal] ? $iterm : [continue]}
+            }] 0]
+            $driver disconnect
+            $driver connect $net
+        } else {
+            foreach iterm [$inner getITerms] {
+                if {[$iterm getInst] ne $inst} {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $inner
+        dict unset data_buffers $name
+        puts "ECO4: slew buffer $name taken out, [$net getName] left as routed"
+    }
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $inst_before $name] &&
+            [dict get $inst_before $name] eq [inst_state $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts "ECO4: [llength $locked] unchanged cells locked for legalisation"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# The changed nets, less those that feed a clock copy, which keep their routed values
+proc estimated_nets {} {
+    set estimated {}
+    dict for {name net} [changed_nets] {
+        set fed_copy 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [string match *_far* [[$iterm getInst] getName]]} {
+                set fed_copy 1
+            }
+        }
+        if {!$fed_copy} {
+            lappend estimated $name
+        }
+    }
+    return $estimated
 }
 
 # ----------------------------------------------------------------------
@@ -751,21 +801,7 @@ dict for {name inst} $placing {
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $inst_before $name] &&
-        [dict get $inst_before $name] eq [inst_state $inst]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-puts "ECO4: [llength $locked] unchanged cells locked for legalisation"
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+place_changed
 foreach name [concat $clock_changed $data_changed] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -774,24 +810,45 @@ foreach name [concat $clock_changed $data_changed] {
     lassign [$inst getLocation] x y
     puts [format "ECO4 cell %-60s at (%.2f, %.2f)" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
+read_routed_parasitics "after legalisation" [estimated_nets]
+eco4_report "after legalisation"
 
-set changed [changed_nets]
-set estimated {}
-dict for {name net} $changed {
-    set fed_copy 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "INPUT" && [string match *_far* [[$iterm getInst] getName]]} {
-            set fed_copy 1
+# Nets whose cells were added or pushed are timed on the estimate, which eco-12's routes
+# exceeded by up to 1.2 times (the net of _082629_, pushed aside in its row, routed at 81.8 ps).
+# Each changed data net slower than ECO4_CHANGED_SLEW on the estimate is repaired once more at
+# a margin of ECO4_CHANGED_MARGIN percent, and its new cells are placed as above.
+set repaired 0
+foreach name [estimated_nets] {
+    set net [$block findNet $name]
+    if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    set worst 0.0
+    foreach load [$net getITerms] {
+        if {[$load getIoType] eq "INPUT"} {
+            set worst [expr {max($worst, [pin_slew $load])}]
         }
     }
-    if {!$fed_copy} {
-        lappend estimated $name
+    if {$worst <= $::env(ECO4_CHANGED_SLEW)} {
+        continue
     }
+    puts [format "ECO4 changed net %-40s %5.1f ps on the estimate, repaired again" $name $worst]
+    set driver [$net getFirstOutput]
+    set pin    [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {[catch {rsz::repair_net_cmd [get_nets -of_objects $pin] 0 \
+                    $::env(ECO4_CHANGED_MARGIN) $::env(ECO4_CHANGED_MARGIN)} message]} {
+        puts "ECO4 repair of $name stopped: $message"
+    }
+    incr repaired
 }
-read_routed_parasitics "after legalisation" $estimated
-eco4_report "after legalisation"
+if {$repaired > 0} {
+    place_changed
+    read_routed_parasitics "after the second legalisation" [estimated_nets]
+    eco4_report "after the second legalisation"
+}
 report_clock_arrivals
 report_check_types -max_slew -violators -digits 1
+set changed [changed_nets]
 orfs_write_db $::env(RESULTS_DIR)/6_1_repaired.odb
 if {[env_var_equals ECO4_STOP_BEFORE_ROUTE 1]} {
     exit
