@@ -29,13 +29,16 @@ ECO4_PUSH ?= 2
 # any logic cell, routed setup fell from +5.98 to +0.05 ps.
 ECO4_PUSH_SLACK ?= 30
 
+# Nor are cells with a pin slower than ECO4_PUSH_SLEW ps: a long net near the limit can route
+# slower again (eco-12 pushed _082629_ 0.4 um, and its 32 um net went from 66.7 to 81.8 ps).
+ECO4_PUSH_SLEW ?= 50
+
 # Changed data nets slower than ECO4_CHANGED_SLEW ps on the estimate are repaired again at a
-# margin of ECO4_CHANGED_MARGIN percent. eco-12 routed the net of _082629_ at 81.8 ps and one
-# into wire65837 at 84.8 ps, both under 75 ps on the estimate after legalisation.
+# margin of ECO4_CHANGED_MARGIN percent, as a guard; eco-13's try found none.
 ECO4_CHANGED_SLEW   ?= 50
 ECO4_CHANGED_MARGIN ?= 30
 
-ECO4_SETTINGS = ECO4_PUSH=$(ECO4_PUSH) ECO4_PUSH_SLACK=$(ECO4_PUSH_SLACK) \
+ECO4_SETTINGS = ECO4_PUSH=$(ECO4_PUSH) ECO4_PUSH_SLACK=$(ECO4_PUSH_SLACK) ECO4_PUSH_SLEW=$(ECO4_PUSH_SLEW) \
                 ECO4_CHANGED_SLEW=$(ECO4_CHANGED_SLEW) ECO4_CHANGED_MARGIN=$(ECO4_CHANGED_MARGIN) ECO4_CLOCK_SLEW=$(ECO4_CLOCK_SLEW) ECO4_CLOCK_REACH=$(ECO4_CLOCK_REACH) \
                 ECO4_DATA_SLEW=$(ECO4_DATA_SLEW) ECO4_DATA_BUFFER=$(ECO4_DATA_BUFFER) \
                 ECO4_SETUP_MARGIN=$(ECO4_SETUP_MARGIN) ECO4_HOLD_MARGIN=$(ECO4_HOLD_MARGIN) \

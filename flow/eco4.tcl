@@ -547,8 +547,16 @@ proc pushable {inst} {
         }
     }
 
-    # A pushed cell's nets are routed again: eco-12 lost 5.9 ps of setup that way.
+    # A pushed cell's nets are routed again. eco-12 lost 5.9 ps of setup that way, and routed
+    # the 32 um net of the pushed _082629_ at 81.8 ps (66.7 ps before).
     foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        if {[pin_slew $iterm] > $::env(ECO4_PUSH_SLEW)} {
+            return 0
+        }
         if {[$iterm isOutputSignal]} {
             set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
             set slack [expr {[llength $pin] == 1 ? [get_property $pin slack_max] : "INF"}]
