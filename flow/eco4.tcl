@@ -849,6 +849,18 @@ foreach name [estimated_nets] {
     }
     incr repaired
 }
+
+# Hold once more if the placed cells broke it (a try of this round read -8.36 ps here after a
+# first hold repair to +5.29 ps), with the HB cells free
+if {[sta::worst_slack_cmd min] < 0} {
+    unset_dont_use $hb_cells
+    if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) \
+                    -max_passes 2} message]} {
+        puts "Second hold repair stopped: $message"
+    }
+    set_dont_use $hb_cells
+    incr repaired
+}
 if {$repaired > 0} {
     place_changed
     read_routed_parasitics "after the second legalisation" [estimated_nets]

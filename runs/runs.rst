@@ -72,6 +72,7 @@ signoff-7     sign-off (eco-9)     +12.2            0         +9.3         0    
 eco-10        3rd ECO round        -16.0            -0.02     -63.3        n/a   0         n/a     n/a
 eco-11        3rd ECO round        +6.0             0         +5.1         n/a   0         n/a     n/a
 signoff-8     sign-off (eco-11)    +6.0             0         +10.4        0     pass      120380  n/a
+eco-12        4th ECO round        +0.05            0         +5.3         n/a   0         n/a     n/a
 ============  ===================  ===============  ========  ===========  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
