@@ -161,4 +161,7 @@ Records:
   verdict, and its cells are the placed instances that sign-off counts. ci19 is ``.ci/run`` on a
   clean clone of a485222 with an empty HOME (passed, 26.0 minutes, beside eco-11's final report
   and signoff-8).
+* eco-12 (the fourth ECO round, stage ``eco4`` at 78efab0, on eco-11's routed result) and the
+  stopped tries of the round: closure-9.rst. Its slack and hold are the flow's after routing,
+  extracted with via resistance, with the SPEF read for each corner.
 

@@ -1,0 +1,141 @@
+..
+   ----------------------------------------------------------------------
+   closure-9.rst             ninth closure pass, the fourth ECO round
+   ----------------------------------------------------------------------
+
+=====================================================================
+Closure pass 9: the last clock and data slews (eco-12, fourth round)
+=====================================================================
+
+signoff-8 left eco-11 open on slew alone: 17 pins at SS, 2 at TT and 3 at FF. This pass reads
+each remaining net, mends it in a fourth ECO round (stage ``eco4``, ``flow/eco4.tcl``) on
+eco-11's routed result, and judges the result in sign-off. Figures are at SS with the aged
+derate unless a line says otherwise.
+
+1. The remaining nets
+=====================
+
+A scratch timing session on eco-11's final database with signoff-8's SPEF, one corner loaded at
+a time, listed every pin over the limit with its net:
+
+==========================================  ==================================================
+Pins over the limit (signoff-8)             Net
+==========================================  ==================================================
+``grt_placed_scan_hold_823478891/A``        HB4xp67 ``hold70047`` at (56.3, 58.6) drives one
+146.1 ps                                    BUFx2 24 um away; 5.4 fF of wire
+``hold85688/A`` 85.7, ``wire85773/A`` 80.4  scan flops ``stage_data[190]`` and ``[109]``
+                                            (SDFHx1, held in the round) drive one buffer 20 to
+                                            22 um away
+``wire85758/A`` 76.8                        BUFx2 ``wire85759`` drives 58 um of wire
+``place47287/A``, ``place47288/A``,         BUFx16f ``wire85822`` (7.8 ps at its output)
+``_130301_/B`` 75.3 to 75.9 at FF           drives four loads 38 um away over 9.3 fF
+ten register and gate clock pins, 45.5 to   six leaf nets whose far loads stand 14 to 30 um
+51.9 ps                                     from a driver among the near ones (skid_data[215]
+                                            and [246]: 26 um from a BUFx8, near loads 35 ps)
+``u_write_queue.u_input_gate.g_x8.u_icg``   the balance buffer in front of the gate is a BUFx2
+/CLK 47.3                                   whose own output reads 47.2 ps
+==========================================  ==================================================
+
+The data drivers are the kinds that design repair leaves: a held scan flop and an HB cell, which
+it may not resize, and it does not buffer a net whose driver it cannot change. The FF pins were
+never seen by the third round: it read the SPEF once without a corner, and the fast corner then
+had other values (a scratch session of the flow's own setup read 17 violations that way and 20
+with the SPEF read for each corner).
+
+Every register on the six clock leaves has wide timing room, so their arrival may move. A
+scratch session gave the worst slack through each of them (capture at D and SI, launch at QN):
+
+=============  ==========================================  =================================
+Corner         Setup (ps)                                   Hold (ps)
+=============  ==========================================  =================================
+SS             49.3 (``pass_count[3]`` launch), most > 90   44.1 (``skid_data[91]`` launch)
+FF             328 and more                                 27.2 (``skid_data[91]`` launch)
+=============  ==========================================  =================================
+
+2. The fourth round (flow/eco4.tcl)
+===================================
+
+The round runs on the third round's result, now kept as ``6_1_eco3.odb``:
+
+#. extraction with the cut resistances in a session of its own, the SPEF read for each corner;
+#. clock leaves (loads only registers, gates, macros and the tree builder's dummy loads) with a
+   load over 44.5 ps: a driver slow at its own output is swapped for the size of the same
+   function whose arrival at its loads moves least (narrowest within 3 ps); loads over 12 um from
+   their driver are clustered, and a cluster with a pin over 44.5 ps gets a copy of the driver
+   fed from the same net, sized by the same rule; a dummy load is moved to its driver;
+#. data nets with a load over 72 ps: an HB driver is swapped in place for a buffer no wider than
+   itself where hold keeps 15 ps; a slow driver gets a BUFx4f beside it; a fast driver with a
+   slow wire gets a BUFx4f among its slow loads;
+#. the changed nets on the placement estimate, the rest on the routed SPEF, then setup repair if
+   setup is negative, hold repair (HB free) below 5 ps and design repair (HB barred, 10%);
+#. room for each new or resized cell: its logic neighbours are pushed along the row into the
+   nearest gaps (nearest 21 rows, up to 5 um along them, no neighbour over 2 um, registers,
+   clock cells and fixed cells never); a slew buffer without room is taken out again;
+#. legalisation with unchanged cells locked, routing of the changed nets, fill, extraction.
+
+Three tries came before eco-12, each stopped at a cause read from its log:
+
+* The first, at 62 ps for data and 42 ps for clock pins, found 150 data nets (most of them flop
+  outputs at 62 to 67 ps that no round had changed, whose routes stand) and 16 clock nets, trunk
+  nets among them. The thresholds are now 72 and 44.5 ps, and trunk nets are left.
+* The second put its new cells where the legaliser found room with every unchanged cell locked:
+  the write queue's rows near the mended nets are 96% full with no gap wider than 0.216 um
+  within 10 um (a listing of eco-11's fillers), and the buffers beside ``stage_data[190]``,
+  ``[109]`` and ``hold70047`` landed 17 to 26 um away, as far as the wire they were to shorten.
+  The resized balance buffer (BUFx2 to BUFx12) moved 26 um. The round now makes room by pushing
+  logic neighbours, and prefers the narrowest size.
+* The third found no room within 5 um for the buffer beside ``hold70047``, took it out, and left
+  the 146 ps net. Its path held 201 ps of hold slack at SS, so the HB cell is now swapped in place
+  for a buffer of its width. It was stopped before routing.
+
+A try that wrote the estimate to a file (``estimate_parasitics -spef_file``) and read it back for
+each corner put every clock net on the estimate (arrivals 130 to 176 ps early); the round reads
+the routed SPEF for each corner after a plain estimate, which a scratch session showed gives
+back the routed figures exactly.
+
+3. eco-12: the round's first full run
+=====================================
+
+eco-12 is the round at commit ``78efab0`` on eco-11's routed result. The stage took 1 h 30 min
+(21:45 to 23:15: extraction 1.5 min, mends and repair 14 min, routing 55 min, 44.1 GB peak).
+
+=================================  ==========================================================
+Step of eco-12                     Result (flow's view, SPEF read for each corner)
+=================================  ==========================================================
+Before repair                      setup +5.98 ps, hold +5.29 ps, 20 slew violations (the 17
+                                   of signoff-8 at SS and the 3 at FF)
+Clock leaves                       six copies (BUFx4 each, the narrowest within reach of the
+                                   old arrival), ``clkload212`` moved to its driver, the
+                                   input gate's balance buffer made BUFx3_R (+1.7 ps, 41.3 ps)
+Data nets                          ``hold70047`` made BUFx4_R (33.6 ps at its load, 25.5 ps
+                                   of hold slack left); BUFx4f beside ``stage_data[190]``,
+                                   ``[109]``, ``[128]`` and ``wire85759``; BUFx4f among the
+                                   slow loads of ``wire85822`` and ``wire85712``
+After the mends                    setup +5.98 ps, hold +0.93 ps; the far clock loads 12 to
+                                   36 ps earlier on the estimate
+Hold repair, 5 ps                  2 endpoints, 2 delay cells; hold +5.29 ps
+Design repair, 10%                 15 violations, 4 buffers; no slew violation left
+Room                               20 cells placed, 52 neighbours pushed, largest distance
+                                   from the mark 2.2 um; the buffer beside ``stage_data[128]``
+                                   (73.7 ps, under the limit) found no room and was taken out
+Legalisation                       nothing moved; 172 nets changed, 155 wires removed
+Detailed routing                   0 violations after 828; 17; 7 (passes 0 to 3), 55 min
+After routing, with via resistance setup +0.05 ps, hold +5.29 ps, 2 slew violations
+=================================  ==========================================================
+
+Every clock pin met the limit after routing (the worst of the mended nets, the input gate's
+clock pin, 41.3 ps). The two slew violations were one net: ``_082629_`` (OA21x2) drives
+``wire65837`` 32 um away, 66.7 ps on eco-11; the room search had pushed the OA21x2 0.38 um
+along its row, and the net was routed again at 81.8 ps at the driver and 84.8 ps at the load
+(a comparison of the two databases). Setup fell from +5.98 to +0.05 ps the same way, through a
+pushed cell's rerouted net. eco-12 was not judged in sign-off. Its database is kept in the build
+folder as ``6_1_eco12.odb``.
+
+The round now pushes no cell with under 30 ps of setup slack or with a pin over 50 ps, and
+repairs again, at 30%, any changed data net over 50 ps on the estimate (commits ``6b07b0c`` and
+``5de1a84``). A try at ``6b07b0c`` (eco-13's first) found no changed net over 50 ps on the
+estimate and pushed ``_082629_`` again; it was stopped before routing.
+A try at ``5de1a84`` pushed fewer cells (104 nets changed) and read hold -8.36 ps after
+legalisation on the estimate, one endpoint, after the first hold repair had reached +5.29 ps;
+it was stopped before routing. The round now repairs hold once more after legalisation when it
+is negative, and places the new cells as before (commit ``d159180``).
