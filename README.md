@@ -128,7 +128,9 @@ Other targets: `make kit`, `make synth`, `make floorplan`, `make global-place`, 
 `make cts`, `make grt`, `make route`, `make eco` (repair on the routed block's own extraction,
 with the changed nets routed again), `make eco2` (its second round, on the first round's routed
 result), `make eco3` (the third round: slew repair before setup and after hold on parasitics with
-sign-off's via resistances, and the output port buffer mend), `make final` (final report and GDS), `make sim`,
+sign-off's via resistances, and the output port buffer mend), `make eco4` (the fourth round: copies
+of the clock leaf drivers for far loads, slew buffers on the last slow data nets, room made for new
+cells by pushing logic neighbours along their rows), `make final` (final report and GDS), `make sim`,
 `make sim-icarus-reset`, `make model`, `make model-faults`, `make check-floorplan`,
 `make picture-placed`, `make picture-routed`, `make picture-congestion`, `make bump-sources`,
 and the project's own checks (`make checks`: SLVT share, clock layers, transitions, scan shift,
@@ -156,6 +158,7 @@ The following table gives the stage times of run r7 on this machine (15 cores, 4
 | ECO on the routed block (repair, whole block routed again) | 14 | 3 h: repair 13 min, pin access 12 min, routing 2 h 26 min in six passes (40.7 GB) | eco-5 (r8b) |
 | ECO on the routed block, changed nets routed again | 14 | 1 h 42 min (routing 1 h 21 min, 41.3 GB); 2 h 16 min with the clock port mend (routing 1 h 39 min, 40.9 GB) | eco-7; eco-8 |
 | Third ECO round (stage `eco3`: extraction with via resistance, port mend, slew, setup and hold repair, changed nets routed again) | 14 | 1 h 30 min (repair 12 min, routing 1 h 2 min, 41.8 GB) | eco-11 |
+| Fourth ECO round (stage `eco4`: clock leaf copies, slew buffers, room for new cells, changed nets routed again) | 14 | 1 h 30 min (mends and repair 14 min, routing 55 min, 44.1 GB) | eco-12 |
 | Sign-off run | 12 jobs | about 45 min | signoff-3 |
 
 Synthesis to detailed routing took 4 hours for r7 (with one pass of detailed routing sharing the
