@@ -139,3 +139,26 @@ A try at ``5de1a84`` pushed fewer cells (104 nets changed) and read hold -8.36 p
 legalisation on the estimate, one endpoint, after the first hold repair had reached +5.29 ps;
 it was stopped before routing. The round now repairs hold once more after legalisation when it
 is negative, and places the new cells as before (commit ``d159180``).
+
+4. eco-13: the round as it stands
+=================================
+
+eco-13 is the round at commit ``d159180`` on eco-11's routed result. The stage took 1 h 31 min
+(23:50 to 01:21: extraction 1.5 min, mends, repair and placement 16 min, routing 58 min,
+42.9 GB peak).
+
+=================================  ==========================================================
+Step of eco-13                     Result (flow's view, SPEF read for each corner)
+=================================  ==========================================================
+Mends, hold and design repair      as eco-12
+Room                               the buffer beside ``stage_data[190]`` 5.5 um from its
+                                   driver and the one beside ``stage_data[109]`` 6.6 um (room
+                                   nearer was among cells now held); ``stage_data[128]``'s
+                                   taken out again; ``_082629_`` not pushed
+Legalisation                       nothing moved; hold -8.36 ps on the estimate (1 endpoint)
+Second hold repair                 1 delay cell; hold +5.29 ps; no changed data net over 50 ps
+Detailed routing                   0 violations after 515; 17; 8 (passes 0 to 3), 58 min
+After routing, with via resistance setup +1.61 ps, hold +5.29 ps, no slew violation
+=================================  ==========================================================
+
+Every mended clock pin reads 10 to 41.3 ps after routing (the input gate's, 41.3 ps, the worst).

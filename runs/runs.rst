@@ -73,6 +73,7 @@ eco-10        3rd ECO round        -16.0            -0.02     -63.3        n/a  
 eco-11        3rd ECO round        +6.0             0         +5.1         n/a   0         n/a     n/a
 signoff-8     sign-off (eco-11)    +6.0             0         +10.4        0     pass      120380  n/a
 eco-12        4th ECO round        +0.05            0         +5.3         n/a   0         n/a     n/a
+eco-13        4th ECO round        +1.6             0         +5.3         n/a   0         n/a     n/a
 ============  ===================  ===============  ========  ===========  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -161,7 +162,7 @@ Records:
   verdict, and its cells are the placed instances that sign-off counts. ci19 is ``.ci/run`` on a
   clean clone of a485222 with an empty HOME (passed, 26.0 minutes, beside eco-11's final report
   and signoff-8).
-* eco-12 (the fourth ECO round, stage ``eco4`` at 78efab0, on eco-11's routed result) and the
-  stopped tries of the round: closure-9.rst. Its slack and hold are the flow's after routing,
+* eco-12 and eco-13 (the fourth ECO round, stage ``eco4``, at 78efab0 and d159180, on eco-11's
+  routed result) and the stopped tries of the round: closure-9.rst. Its slack and hold are the flow's after routing,
   extracted with via resistance, with the SPEF read for each corner.
 
