@@ -23,13 +23,16 @@ and judged by sign-off run signoff-7, whose verdict is SIGNOFF OPEN: every check
 data slew and the record (section 11). The block is not signed off, and the figures will change
 with the next layout.
 
-The flow now builds eco-11 (a third ECO round on eco-9), which sign-off run signoff-8 judged
-SIGNOFF OPEN on 17 slew pins at SS. Its figures that this datasheet uses stay within a few
-picoseconds of eco-9's: insertion delay 413.5 ps and port skew 42.9 ps at SS, IR drop 1.38%,
-block power 44.8 mW at TT (signoff-8). The 26 port buffers of the slowest ``noc_rsp_data``
-outputs now stand at their ports. The idle power ratio is 19.03% on eco-11 as on eco-9
-(2.520 of 13.238 mW, make check-power-ratio), and the nine chains shift. The views and the other
-figures of this datasheet were not rebuilt on eco-11 in that pass and remain eco-9's.
+The flow now builds eco-13 (third and fourth ECO rounds on eco-9), which sign-off run
+signoff-9 judged SIGNOFF PASS: setup +1.6 ps at SS, hold +10.6 ps, no pin over the slew limits.
+Three of the project's own checks still fail (clock transitions at the tree's own buffer inputs,
+clock layers and idle power, section 11), so the block is not yet signed off in full. Its figures
+that this datasheet uses stay within a few picoseconds of eco-9's: insertion delay 413.6 ps and
+port skew 38.3 ps at SS, IR drop 1.37%, block power 44.8 mW at TT (signoff-9). The 26 port
+buffers of the slowest ``noc_rsp_data`` outputs stand at their ports. The idle power ratio is
+19.03% on eco-13 as on eco-9 (2.519 of 13.236 mW, make check-power-ratio), and the nine chains
+shift. The views and the other figures of this datasheet were not rebuilt on eco-11 or eco-13
+and remain eco-9's.
 
 2. Ports and placement
 ======================
@@ -344,27 +347,24 @@ at flops and do not pass through a register file.
 11. Open items
 ==============
 
-The block is not signed off. The following items are open, each with its figure in the project's
-pending list and its cause in the run records.
+The sign-off command passes on eco-13 (signoff-9); the block is not yet signed off in full,
+because three of the project's own checks fail. The following items are open, each with its
+figure in the project's pending list and its cause in the run records.
 
 =================================  ==========================================================
 Item                               Figure and run
 =================================  ==========================================================
-Data transitions                   153.6 ps at SS against 75 ps on 59 pins behind ten drivers,
-                                   nine of them HB hold cells on long nets; 15 pins at TT and
-                                   7 at FF (signoff-7)
-Sign-off record                    ``runs/signoff.csv`` waits for the run that closes
-Clock transitions at SS            59.7 ps at a dummy load of the tree against 45 ps, 29 pins
-                                   over on tree buffer nets (eco-9, make check-transitions);
-                                   register clock pins 44.4 ps at TT, none over (signoff-7)
-Clock layers                       777 clock shapes above the leaf level outside M5 to M7
-                                   (eco-9, make check-clock-layers)
-Idle power                         19.03% of full load against 15% (eco-9)
-Clock insertion delay              413.4 ps at SS against about 300 ps (signoff-7)
+Clock transitions at SS            58.4 ps at a tree balance buffer's input against 45 ps
+                                   (eco-13, make check-transitions); every register and gate
+                                   clock pin within 45 ps at each corner (signoff-9)
+Clock layers                       815 clock shapes above the leaf level outside M5 to M7
+                                   (eco-13, make check-clock-layers)
+Idle power                         19.03% of full load against 15% (eco-13)
+Clock insertion delay              413.6 ps at SS against about 300 ps (signoff-9)
+Hand-off views                     written and read back on eco-9 (views-3), not on eco-13
 =================================  ==========================================================
 
-Setup and hold, open in earlier notes, are met at SS, TT and FF in both modes on eco-9 (worst
-setup +12.2 ps and worst hold +9.3 ps at SS, signoff-7), and every clock-gate enable meets setup.
-The insertion delay, port skew and every timing figure of this datasheet will change with the
-layout that closes these items. The views of ``make views`` follow the final database and are
-written again for each run.
+Setup, hold and the data and clock-pin slews are met at SS, TT and FF in both modes on eco-13
+(worst setup +1.6 ps and worst hold +10.6 ps at SS, signoff-9), and every clock-gate enable
+meets setup. The views of ``make views`` follow the final database and are written again for
+each run.

@@ -162,3 +162,49 @@ After routing, with via resistance setup +1.61 ps, hold +5.29 ps, no slew violat
 =================================  ==========================================================
 
 Every mended clock pin reads 10 to 41.3 ps after routing (the input gate's, 41.3 ps, the worst).
+
+5. Sign-off of eco-13 (signoff-9)
+=================================
+
+``signoff run signoff/butterwort_mc.toml -D variant=base -j 10 --out build/signoff --record`` on
+eco-13's database at commit ``5ff96c1``, with the electrical and record rows taken out of the
+pending list, 48 minutes (01:26 to 02:14), beside ci20 and the own checks: **SIGNOFF PASS**,
+28 checks pass; not applicable are frozen, antenna, rebuilt, levels, faults and record (22
+figures written to ``runs/signoff.csv``, not compared).
+
+=============================  ===========================  ===========================
+Class                          signoff-8 (eco-11)           signoff-9 (eco-13)
+=============================  ===========================  ===========================
+Setup at SS / TT / FF, func    +6.0 / +231.3 / +302.9 ps    +1.6 / +231.4 / +304.4 ps
+Hold at SS / TT / FF           +10.4 / +19.5 / +11.6 ps     +10.6 / +19.5 / +11.6 ps
+                               (both modes)                 (both modes)
+Slew, SS / TT / FF             17 / 2 / 3 pins over         none over (electrical passes)
+Port skew at SS                42.9 ps                      38.3 ps
+Insertion delay at SS          413.5 ps                     413.6 ps
+IR drop                        1.38%                        1.37%
+DRC, LVS, routing              pass                         pass
+Placed cells                   120,380                      120,398
+Power, block at TT             44.8 mW                      44.8 mW
+=============================  ===========================  ===========================
+
+The setup margin at SS fell from +6.0 to +1.6 ps, as the flow's view read (+5.98 to +1.61 ps):
+cells pushed aside had their nets routed again. The own checks on eco-13 (``make -k`` of the
+layout checks, and ``make check-gates check-turnaround`` on the RTL during the round): SLVT
+share 10.3% (pass), scan shift of the nine chains (pass), clock gate checks in all twelve runs
+(pass), turnaround (pass), clock layers 815 shapes (fail), transitions clock 58.4 ps at
+``_151514__delay_0/A`` and data 74.0 ps (fail on the clock pin), idle power 19.03% of full
+load (2.519 of 13.236 mW at TT, fail). ci20 is ``.ci/run`` on a clean clone of ``5ff96c1`` with
+an empty HOME: passed, 26.7 minutes.
+
+6. What is left
+===============
+
+* Clock transitions (own check): the check reads every pin of a clock net, the tree's own buffer
+  and delay cell inputs included, and its worst is 58.4 ps at the input of a balance delay
+  buffer; sign-off, which reads register and gate clock pins, passes. The round mends leaf nets
+  only.
+* Clock layers (own check): 815 shapes outside M5 to M7 on nets above the leaf level.
+* Idle power (own check): 19.03% against 15%; needs the next tree (closure-7).
+* Build time: a whole build now has four ECO rounds, about 13 hours on this machine against the
+  5 hours a whole build must keep to.
+* The hand-off views and the integration notes' figures were not rebuilt on eco-13.

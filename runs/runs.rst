@@ -74,6 +74,7 @@ eco-11        3rd ECO round        +6.0             0         +5.1         n/a  
 signoff-8     sign-off (eco-11)    +6.0             0         +10.4        0     pass      120380  n/a
 eco-12        4th ECO round        +0.05            0         +5.3         n/a   0         n/a     n/a
 eco-13        4th ECO round        +1.6             0         +5.3         n/a   0         n/a     n/a
+signoff-9     sign-off (eco-13)    +1.6             0         +10.6        0     pass      120398  n/a
 ============  ===================  ===============  ========  ===========  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -165,4 +166,8 @@ Records:
 * eco-12 and eco-13 (the fourth ECO round, stage ``eco4``, at 78efab0 and d159180, on eco-11's
   routed result) and the stopped tries of the round: closure-9.rst. Its slack and hold are the flow's after routing,
   extracted with via resistance, with the SPEF read for each corner.
+* signoff-9 (sign-off of eco-13's database at 5ff96c1, ``-D variant=base --record``: SIGNOFF
+  PASS, 28 checks) and the own checks on eco-13: closure-9.rst. Its hold is the worst over its
+  corners (SS). ci20 is ``.ci/run`` on a clean clone of 5ff96c1 with an empty HOME (passed,
+  26.7 minutes, beside signoff-9).
 

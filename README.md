@@ -13,7 +13,7 @@ DFI-style 1:2 port, and returns read data in request order. It is implemented fl
 
 ![routed design](runs/routed.png)
 
-The picture shows eco-11, r8b after its three ECO rounds (the database that signoff-8 judged),
+The picture shows eco-13, r8b after its four ECO rounds (the database that signoff-9 judged),
 drawn twice without the M8 and M9 straps: on the left the cells, macros and power grid,
 on the right the same block with its signal routing. The control logic fills the north, and the
 two rows of register-file macros (write data queue above, read reorder buffer below) sit in the
@@ -21,39 +21,35 @@ south data band.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made. The RTL was frozen at commit
-`d24c461` (see the Specification, section 19) and changed under the freeze twice: at `1cd712b`
-to one clock-gate level between the root and every register, and at `5eda316` to fix a request
-queue fault that a surviving mutant exposed. The closure passes are recorded in
-runs/closure-1.rst to runs/closure-8.rst.
+The sign-off command passes: `signoff run signoff/butterwort_mc.toml -D variant=base --record`
+on eco-13's database (signoff-9, at `5ff96c1`) gave **SIGNOFF PASS**, 28 checks passed, with
+setup +1.6 ps at SS (+231.4 ps at TT, +304.4 ps at FF), hold +10.6, +19.5 and +11.6 ps in both
+modes, no pin over the slew limits at any corner, port skew 38.3 ps, IR drop 1.37%, and DRC, LVS
+and routing clean. Three of the project's own checks still fail (clock transitions, clock layers
+and idle power, below), so the block is not yet signed off in full, and release 1.0 has not been
+made. The RTL was frozen at commit `d24c461` (see the Specification, section 19) and changed
+under the freeze twice: at `1cd712b` to one clock-gate level between the root and every
+register, and at `5eda316` to fix a request queue fault that a surviving mutant exposed. The
+closure passes are recorded in runs/closure-1.rst to runs/closure-9.rst.
 
 The layout is r8b's routed database (route-6: zero router violations) closed by the ECO stages
-of the flow in three rounds: the first (eco-8) with the HB delay cells kept out of design and
-setup repair and the clock port net buffered, the second (eco-9, stage `eco2`) on the first
-round's routed result, and the third (eco-11, stage `eco3`) on the second's. eco-9's sign-off
-(signoff-7) met setup and hold at every corner and left 59 pins over the slew limit at SS. Their
-cause was partly the flow's own extraction, which gave vias no resistance where sign-off's gives
-6.3 to 17.2 ohm a cut, so that the ECO read many nets faster than sign-off did; the third round
-extracts as sign-off does (flow/cut_rc.tcl), repairs slew before setup and again after hold with
-the HB cells barred, and moves the 26 slow `noc_rsp_data` port buffers to their ports
-(closure-8). A try of the third round that also mended the clock leaf buffers (eco-10) broke
-hold (-54.8 ps at FF), because setup repair had upsized two flops that legalisation then moved
-away; flops are now held, and the clock mend is off. eco-11 routes with setup +5.98 ps and hold
-+22.4, +19.5 and +11.6 ps at SS, TT and FF (a scratch session, one corner at a time), and 17
-pins over the slew limit at SS: the ten register and gate clock pins of eco-9 (45.5 to 51.9 ps
-against 45 ps) and seven data pins, the worst behind an HB hold cell (146.1 ps).
+of the flow in four rounds: the first (eco-8) with the HB delay cells kept out of design and
+setup repair and the clock port net buffered, the second (eco-9, stage `eco2`), the third
+(eco-11, stage `eco3`: extraction with sign-off's via resistances, slew repair before setup and
+after hold, the slow `noc_rsp_data` port buffers moved to their ports), and the fourth (eco-13,
+stage `eco4`). eco-11's sign-off (signoff-8) left 17 pins over the slew limit at SS and 3 at FF.
+The fourth round gives each far group of a clock leaf net's registers a copy of its driver, swaps
+a slow balance buffer for the size that keeps its delay, buffers the last slow data nets (an HB
+hold cell with hold room is swapped in place for a buffer), and makes room for its new cells by
+pushing logic neighbours along their rows, since the write queue's rows are 96% full
+(closure-9).
 
-eco-11's sign-off (signoff-8, at `a485222`) is **SIGNOFF OPEN**: 27 checks pass, among them
-setup and hold at SS, TT and FF in both modes (worst setup +6.0 ps at SS, worst hold +10.4 ps),
-DRC, LVS, routing, clocks, IR drop, power, equivalence and gate-level simulation; open are the
-slew (17 pins over at SS, 2 at TT, 3 at FF, against 59, 15 and 7 on eco-9) and the record, which
-waits for the run that closes.
-
-The open items stand in `signoff/pending` with their figures: electrical and record of the
-sign-off, and the own checks clock_transition, clock_layers and power_ratio. The clock pins
-need the leaf mend judged on its own, with no flop moved (closure-8, section 7). The idle power
-(19.03% of full load against 15% on eco-11) and the clock layers (777 shapes off M5 to M7 on
-eco-9, mostly short router detours off the M5 guides) need the next tree and routing settings.
+The own checks that fail stand in `signoff/pending` with their figures. The clock transition
+check reads every pin of a clock net and finds 58.4 ps at the input of a tree balance buffer
+(every register and gate clock pin is within 45 ps, as sign-off reads). The clock layers (815
+shapes off M5 to M7 on eco-13, mostly short router detours off the M5 guides) and the idle power
+(19.03% of full load against 15%) need the next tree and routing settings. A whole build with
+four ECO rounds takes about 13 hours, against the 5 hours it must keep to.
 
 The following table holds the targets against the measured results.
 
@@ -63,21 +59,21 @@ The following table holds the targets against the measured results.
 | Setup after the tree and repair | >= 0 | -1.23 ps with gate clones; 0.00 ps, TNS 0, with one gate level and no bank move | cts-24 (r6), 8849dc6; cts-23 (r5), 40ff3aa |
 | Setup after global routing and repair | >= 0 | +0.19 ps; -24.4 ps after the last slew repair | grt-r7, 5eda316; grt-r8b, bcb6726 |
 | Hold after global routing and repair | >= 0 | -10.6 ps, both corners loaded | grt-r8b, bcb6726 |
-| Setup, routed, func mode | >= 0 | met: +6.0 ps at SS, +231.3 ps at TT, +302.9 ps at FF (+12.2 ps at SS on eco-9); -68.6 ps at SS before the ECO | signoff-8 on eco-11, a485222; signoff-7 on eco-9, 747a1d0; signoff-4 on r8bpre, a67a610 |
-| Hold, routed | >= 0 | met: +10.4 ps at SS, +19.5 ps at TT, +11.6 ps at FF, both modes | signoff-8 on eco-11, a485222 |
-| Clock-gate enables, routed (review case S4) | >= 0 | every gate enable met (slack passes at every corner); on eco-9 the worst setup path of the block ended at the row gate's enable (+12.2 ps at SS) | signoff-8; signoff-7 |
+| Setup, routed, func mode | >= 0 | met: +1.6 ps at SS, +231.4 ps at TT, +304.4 ps at FF (+6.0 ps at SS on eco-11); -68.6 ps at SS before the ECO | signoff-9 on eco-13, 5ff96c1; signoff-8 on eco-11, a485222; signoff-4 on r8bpre, a67a610 |
+| Hold, routed | >= 0 | met: +10.6 ps at SS, +19.5 ps at TT, +11.6 ps at FF, both modes | signoff-9 on eco-13, 5ff96c1 |
+| Clock-gate enables, routed (review case S4) | >= 0 | every gate enable met (slack passes at every corner); on eco-9 the worst setup path of the block ended at the row gate's enable (+12.2 ps at SS) | signoff-9; signoff-7 |
 | Hold after the tree and repair | >= 0 | -46.5 ps at the hold buffer cap (2,145 buffers, 971 port delay cells); -20.6 ps with the slow corner alone | cts-r7, 5eda316 |
-| Clock insertion delay at SS | about 300 ps | 413.5 ps mean routed; 417.4 ps placed | signoff-8; cts-r7 |
+| Clock insertion delay at SS | about 300 ps | 413.6 ps mean routed; 417.4 ps placed | signoff-9; cts-r7 |
 | Skew between gated subtrees | 30 ps | 24.9 ps | cts-r7 |
-| Port skew | <= 62.5 ps | 42.9 ps at SS routed (42.6 ps at SS, 38.6 ps TT, 37.5 ps FF on eco-9) | signoff-8; signoff-7 |
+| Port skew | <= 62.5 ps | 38.3 ps at SS routed (42.9 ps on eco-11) | signoff-9; signoff-8 |
 | Register clock pins at SS, placed | 45 ps | 41.5 ps, none over, with the mend at the tree stage; 67.3 ps (72 over) without | cts-r7; cts-24 |
-| SLVT share of cells | <= 28% | 10.3% | eco-11 (make check-slvt-share) |
-| Data / clock transition | 75 / 45 ps | 17 pins over at SS (146.1 ps behind an HB hold cell; ten register and gate clock pins at 45.5 to 51.9 ps), 2 at TT, 3 at FF (75.9 ps); 59 pins at SS on eco-9 | signoff-8; signoff-7 |
-| Clock nets above leaf on M5-M7 | routed check | 777 shapes outside (1,055 nets above the leaf level); 689 on r8b | eco-11; route-6 (make check-clock-layers) |
-| Clock transition at SS, every clock pin | 45 ps | 59.7 ps at a dummy load of the tree, with via resistance (29 pins over on eco-9); 71.4 ps on eco-7 at the root buffer's input | eco-11; eco-9; eco-7 (make check-transitions) |
-| Idle / full-load standard-cell power | <= 15% | 19.03% (2.520 of 13.238 mW at TT), missed; 9.93% on route-3 | eco-11 (make check-power-ratio) |
-| Static IR drop per rail | <= 3% | 1.38% | signoff-8 |
-| Detailed routing, DRC, LVS | clean | pass, pass, pass | signoff-8 |
+| SLVT share of cells | <= 28% | 10.3% | eco-13 (make check-slvt-share) |
+| Data / clock transition | 75 / 45 ps | met: no pin over at SS, TT or FF; 17 pins over at SS on eco-11 | signoff-9; signoff-8 |
+| Clock nets above leaf on M5-M7 | routed check | 815 shapes outside (1,055 nets above the leaf level), missed; 777 on eco-11 | eco-13; eco-11 (make check-clock-layers) |
+| Clock transition at SS, every clock pin | 45 ps | 58.4 ps at a tree balance buffer's input, missed (register and gate clock pins within 45 ps); 59.7 ps on eco-11 | eco-13; eco-11 (make check-transitions) |
+| Idle / full-load standard-cell power | <= 15% | 19.03% (2.519 of 13.236 mW at TT), missed; 9.93% on route-3 | eco-13 (make check-power-ratio) |
+| Static IR drop per rail | <= 3% | 1.37% | signoff-9 |
+| Detailed routing, DRC, LVS | clean | pass, pass, pass | signoff-9 |
 | Structure (constants, unread inputs) | none unlisted | pass, with the unused APB and address bits allowed | route-3 (signoff --only structure), 9ba57bd |
 | Hand-off views read back | pass | pass, negative check fails as it must | views-3 on eco-9, 747a1d0 |
 | Read stream, cycles per line | <= 2.0 | 2.000 | bench `+test=workload` |
@@ -85,15 +81,15 @@ The following table holds the targets against the measured results.
 | Open-row hit latency | <= 6 cycles | 3 | bench `+test=latency` |
 | In-order read latency | <= 5 cycles | 4 | bench `+test=latency` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20); survivors 8, 18 and 96 (design review, section 4) | ci10 (`.ci/run` on a clean clone), a126fe0 |
-| Turnaround beside an own-bank stream | turnaround rule | pass, waits of 20 to 22 cycles against 64 | `make check-turnaround` (verify-2), 5eda316 |
+| Turnaround beside an own-bank stream | turnaround rule | pass, waits of 20 to 22 cycles against 64 | `make check-turnaround` (verify-2), 5eda316; pass again at 78efab0 |
 | Line and branch coverage | >= 90% | 98.88%, 98.35% | verify-2, ci10 |
-| Clock gate checks (design review T1 to T6) | pass | pass in all twelve runs | `make check-gates`, c9a051d |
+| Clock gate checks (design review T1 to T6) | pass | pass in all twelve runs | `make check-gates`, 78efab0 |
 | Cells (plan about 50,000; limit 150,000) | QUEUE_DEPTH 24..48 | 82,155 at depth 24 synthesized, 110,970 instances routed (taps included) | synth-r7, route-5 |
 | Starting utilization, aspect | 54%, 1.5 | 54.4%, 1.49 | route-3 (make check-floorplan) |
 | Die area at RTL freeze | <= 26,153.5 um2 | 26,153.5 um2 (133.056 x 196.560 um), now held by `CORE_OUTLINE` | place-6; r5 (53.95% starting utilization) |
-| Scan shift, reset simulation | pass | nine chains shift (1,278, 1,279 and 208 flops); no control output unknown after reset | eco-11 (make check-scan-shift); route-3 |
+| Scan shift, reset simulation | pass | nine chains shift (1,278, 1,279 and 208 flops); no control output unknown after reset | eco-13 (make check-scan-shift); route-3 |
 | Global routing overflow | 0 | 0 (1,105,590 um of wire) | grt-r7, 5eda316 |
-| Detailed routing violations | 0 | 0 after the third ECO round (3,829 after its first pass) | eco-11, a485222 |
+| Detailed routing violations | 0 | 0 after the fourth ECO round (515 after its first pass) | eco-13, d159180 |
 
 ## Layout of the repository
 
@@ -158,16 +154,16 @@ The following table gives the stage times of run r7 on this machine (15 cores, 4
 | ECO on the routed block (repair, whole block routed again) | 14 | 3 h: repair 13 min, pin access 12 min, routing 2 h 26 min in six passes (40.7 GB) | eco-5 (r8b) |
 | ECO on the routed block, changed nets routed again | 14 | 1 h 42 min (routing 1 h 21 min, 41.3 GB); 2 h 16 min with the clock port mend (routing 1 h 39 min, 40.9 GB) | eco-7; eco-8 |
 | Third ECO round (stage `eco3`: extraction with via resistance, port mend, slew, setup and hold repair, changed nets routed again) | 14 | 1 h 30 min (repair 12 min, routing 1 h 2 min, 41.8 GB) | eco-11 |
-| Fourth ECO round (stage `eco4`: clock leaf copies, slew buffers, room for new cells, changed nets routed again) | 14 | 1 h 30 min (mends and repair 14 min, routing 55 min, 44.1 GB) | eco-12 |
-| Sign-off run | 12 jobs | about 45 min | signoff-3 |
+| Fourth ECO round (stage `eco4`: clock leaf copies, slew buffers, room for new cells, changed nets routed again) | 14 | 1 h 31 min (mends, repair and placement 16 min, routing 58 min, 42.9 GB) | eco-13 |
+| Sign-off run | 10 jobs | 48 min | signoff-9 |
 
 Synthesis to detailed routing took 4 hours for r7 (with one pass of detailed routing sharing the
 cores with CI). The repairs of closure pass 5 add about an hour to global routing (grt-r8b), so a
 whole build without an ECO, with the final report and the sign-off run, now takes about 6 hours
 on this machine, over the 5 hours a whole build must keep to. The ECO, which routes the whole
 block again (eco-5), added 3 hours. The ECO that routes only its changed nets (eco-7, eco-8)
-takes about 2 hours a round, and closure has needed three rounds (the third 1 h 30 min, eco-11),
-so a whole build with the final report and the sign-off run takes about 11.5 hours on this
-machine, more than twice the 5 hours that a whole build must keep to. Detailed routing is most of it: about two hours from global routing
+takes about 2 hours a round, and closure has needed four rounds (the third and fourth 1 h 30 min
+each, eco-11 and eco-13), so a whole build with the final report and the sign-off run takes about
+13 hours on this machine, more than twice the 5 hours that a whole build must keep to. Detailed routing is most of it: about two hours from global routing
 and one and a half for each ECO round, since the router's first passes over the changed nets
 cover most of the block (40 minutes each on eco-8).
