@@ -31,8 +31,9 @@ that this datasheet uses stay within a few picoseconds of eco-9's: insertion del
 port skew 38.3 ps at SS, IR drop 1.37%, block power 44.8 mW at TT (signoff-9). The 26 port
 buffers of the slowest ``noc_rsp_data`` outputs stand at their ports. The idle power ratio is
 19.03% on eco-13 as on eco-9 (2.519 of 13.236 mW, make check-power-ratio), and the nine chains
-shift. The views and the other figures of this datasheet were not rebuilt on eco-11 or eco-13
-and remain eco-9's.
+shift. The views were written again from eco-13's final database and read back (views-4,
+``make views check-views check-views-negative``); the other figures of this datasheet were not
+measured again on eco-11 or eco-13 and remain eco-9's.
 
 2. Ports and placement
 ======================
@@ -361,7 +362,6 @@ Clock layers                       815 clock shapes above the leaf level outside
                                    (eco-13, make check-clock-layers)
 Idle power                         19.03% of full load against 15% (eco-13)
 Clock insertion delay              413.6 ps at SS against about 300 ps (signoff-9)
-Hand-off views                     written and read back on eco-9 (views-3), not on eco-13
 =================================  ==========================================================
 
 Setup, hold and the data and clock-pin slews are met at SS, TT and FF in both modes on eco-13

@@ -207,4 +207,8 @@ an empty HOME: passed, 26.7 minutes.
 * Idle power (own check): 19.03% against 15%; needs the next tree (closure-7).
 * Build time: a whole build now has four ECO rounds, about 13 hours on this machine against the
   5 hours a whole build must keep to.
-* The hand-off views and the integration notes' figures were not rebuilt on eco-13.
+* The integration notes' figures other than those of signoff-9 remain eco-9's.
+
+``make views check-views check-views-negative`` on eco-13 (views-4, at ``3d50f98``): every view
+written, each corner's model in its own session, and read back; 1,337 ports in each timing model,
+1,293 with arcs, no unannotated driver in any SPEF; the damaged LEF and SPEF fail as they must.

@@ -169,5 +169,6 @@ Records:
 * signoff-9 (sign-off of eco-13's database at 5ff96c1, ``-D variant=base --record``: SIGNOFF
   PASS, 28 checks) and the own checks on eco-13: closure-9.rst. Its hold is the worst over its
   corners (SS). ci20 is ``.ci/run`` on a clean clone of 5ff96c1 with an empty HOME (passed,
-  26.7 minutes, beside signoff-9).
+  26.7 minutes, beside signoff-9). views-4 is ``make views check-views check-views-negative``
+  on eco-13 at 3d50f98 (closure-9).
 

@@ -75,7 +75,7 @@ The following table holds the targets against the measured results.
 | Static IR drop per rail | <= 3% | 1.37% | signoff-9 |
 | Detailed routing, DRC, LVS | clean | pass, pass, pass | signoff-9 |
 | Structure (constants, unread inputs) | none unlisted | pass, with the unused APB and address bits allowed | route-3 (signoff --only structure), 9ba57bd |
-| Hand-off views read back | pass | pass, negative check fails as it must | views-3 on eco-9, 747a1d0 |
+| Hand-off views read back | pass | pass, negative check fails as it must | views-4 on eco-13, 3d50f98 |
 | Read stream, cycles per line | <= 2.0 | 2.000 | bench `+test=workload` |
 | Write stream, cycles per line | <= 2.0 | 2.000 | bench `+test=workload` |
 | Open-row hit latency | <= 6 cycles | 3 | bench `+test=latency` |
