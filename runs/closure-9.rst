@@ -196,6 +196,12 @@ share 10.3% (pass), scan shift of the nine chains (pass), clock gate checks in a
 load (2.519 of 13.236 mW at TT, fail). ci20 is ``.ci/run`` on a clean clone of ``5ff96c1`` with
 an empty HOME: passed, 26.7 minutes.
 
+``signoff run signoff/butterwort_mc.toml -D variant=base -j 10 --release --out
+build/signoff-release`` on the same database, started at commit ``a584af2`` (release-1, 02:15 to
+03:04, beside views-4): **SIGNOFF PASS**, 29 checks passed, the record among them. Release 1.0
+is not tagged, since three of the project's own checks fail and none of them has had the three
+attempts after which a miss may stand.
+
 6. What is left
 ===============
 

@@ -75,6 +75,7 @@ signoff-8     sign-off (eco-11)    +6.0             0         +10.4        0    
 eco-12        4th ECO round        +0.05            0         +5.3         n/a   0         n/a     n/a
 eco-13        4th ECO round        +1.6             0         +5.3         n/a   0         n/a     n/a
 signoff-9     sign-off (eco-13)    +1.6             0         +10.6        0     pass      120398  n/a
+release-1     --release (eco-13)   +1.6             0         +10.6        0     pass      120398  n/a
 ============  ===================  ===============  ========  ===========  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -171,4 +172,6 @@ Records:
   corners (SS). ci20 is ``.ci/run`` on a clean clone of 5ff96c1 with an empty HOME (passed,
   26.7 minutes, beside signoff-9). views-4 is ``make views check-views check-views-negative``
   on eco-13 at 3d50f98 (closure-9).
+* release-1 is ``signoff run ... --release`` on eco-13's database at a584af2: SIGNOFF PASS,
+  29 checks (closure-9).
 

@@ -25,9 +25,9 @@ The sign-off command passes: `signoff run signoff/butterwort_mc.toml -D variant=
 on eco-13's database (signoff-9, at `5ff96c1`) gave **SIGNOFF PASS**, 28 checks passed, with
 setup +1.6 ps at SS (+231.4 ps at TT, +304.4 ps at FF), hold +10.6, +19.5 and +11.6 ps in both
 modes, no pin over the slew limits at any corner, port skew 38.3 ps, IR drop 1.37%, and DRC, LVS
-and routing clean. Three of the project's own checks still fail (clock transitions, clock layers
-and idle power, below), so the block is not yet signed off in full, and release 1.0 has not been
-made. The RTL was frozen at commit `d24c461` (see the Specification, section 19) and changed
+and routing clean. The release bars pass too (`--release`, run release-1 on the same database).
+Three of the project's own checks still fail (clock transitions, clock layers and idle power,
+below), so the block is not yet signed off in full, and release 1.0 has not been tagged. The RTL was frozen at commit `d24c461` (see the Specification, section 19) and changed
 under the freeze twice: at `1cd712b` to one clock-gate level between the root and every
 register, and at `5eda316` to fix a request queue fault that a surviving mutant exposed. The
 closure passes are recorded in runs/closure-1.rst to runs/closure-9.rst.
