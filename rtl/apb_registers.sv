@@ -59,7 +59,6 @@ module apb_registers
     logic [11:0]     address;
     logic [15:0]     write_data;
     logic            write;
-    logic            aligned;
     logic            select_control;
     logic            select_status;
     logic            select_parameter;
@@ -134,16 +133,16 @@ module apb_registers
     // APB input register and decode
     // ------------------------------------------------------------------
 
+    // Bits 1 and 0 of the byte address are ignored
     always_ff @(posedge input_clk) begin
-        address    <= apb_paddr;
+        address    <= {apb_paddr[11:2], 2'b00};
         write_data <= apb_pwdata[15:0];
         write      <= apb_pwrite;
     end
 
-    assign aligned          = address[1:0] == 2'd0;
     assign select_control   = address == ADDR_CTRL;
     assign select_status    = address == ADDR_STATUS;
-    assign select_parameter = aligned & (address >= ADDR_T_RCD) & (address <= ADDR_T_SETTLE);
+    assign select_parameter = (address >= ADDR_T_RCD) & (address <= ADDR_T_SETTLE);
     assign mapped           = select_control | select_status | select_parameter;
 
     // ------------------------------------------------------------------
