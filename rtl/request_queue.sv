@@ -457,6 +457,13 @@ module request_queue
     assign input_autoprecharge_ready = input_write ? write_autoprecharge_next[input_bank]
                                                    : read_autoprecharge_next[input_bank];
 
+    // The bank's recovery counters load a cycle after the grant, so a burst
+    // of the other direction granted to the bank in this cycle is missing
+    // from its flags. The copies are cleared for that cycle.
+    logic input_other_grant;
+
+    assign input_other_grant = |(column_grant & bank_match_input & (input_write ? ~write : write));
+
     for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
         logic                 activate_here;
         logic                 column_here;
@@ -467,6 +474,10 @@ module request_queue
         assign close_here    = last_precharge_all
                              | (last_close_valid & last_close_precharge & (last_close_bank == bank[i]))
                              | (column_here & last_column_autoprecharge);
+
+        logic                 other_grant;
+
+        assign other_grant = |(column_grant & same_bank[i] & (write[i] ? ~write : write));
 
 
         // Fields
@@ -551,12 +562,13 @@ module request_queue
                 if (write_now[i]) begin
                     activate_ready[i]      <= input_activate_ready;
                     column_ready[i]        <= input_column_ready;
-                    autoprecharge_ready[i] <= input_autoprecharge_ready;
+                    autoprecharge_ready[i] <= input_autoprecharge_ready & !input_other_grant;
                 end else begin
                     activate_ready[i]      <= activate_allowed_next[bank[i]];
                     column_ready[i]        <= column_ready_next[bank[i]];
-                    autoprecharge_ready[i] <= write[i] ? write_autoprecharge_next[bank[i]]
-                                                       : read_autoprecharge_next[bank[i]];
+                    autoprecharge_ready[i] <= !other_grant
+                                            & (write[i] ? write_autoprecharge_next[bank[i]]
+                                                        : read_autoprecharge_next[bank[i]]);
                 end
             end
         end
