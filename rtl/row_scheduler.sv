@@ -173,13 +173,46 @@ module row_scheduler
                            | ((refresh_due[b] | management_due[b]) & refresh_ready[b][1]);
     end
 
-    // Lowest bank first. Each bank looks at all lower banks at once, which
-    // keeps the pick at logarithmic depth.
+    // Rotating order, from the bank after the last one picked. The banks
+    // above it are picked lowest first, and the others only when none of
+    // those is ready, so every waiting bank is picked within 32 closes.
+    logic [BANKS-1:0] close_after;
+    logic [BANKS-1:0] close_upper;
+    logic [BANKS-1:0] close_pick_upper;
+    logic [BANKS-1:0] close_pick_lower;
+    logic             close_upper_any;
+
+    assign close_upper     = close_p1 & close_after;
+    assign close_upper_any = |close_upper;
+
     for (genvar b = 0; b < BANKS; b++) begin : g_close_pick
         if (b == 0) begin : g_first
-            assign close_pick[b] = close_p1[b];
+            assign close_pick_upper[b] = close_upper[b];
+            assign close_pick_lower[b] = close_p1[b];
         end else begin : g_other
-            assign close_pick[b] = close_p1[b] & !(|close_p1[b-1:0]);
+            assign close_pick_upper[b] = close_upper[b] & !(|close_upper[b-1:0]);
+            assign close_pick_lower[b] = close_p1[b] & !(|close_p1[b-1:0]);
+        end
+    end
+
+    assign close_pick = close_upper_any ? close_pick_upper : close_pick_lower;
+
+    // Banks above the one picked last
+    logic [BANKS-1:0] close_after_next;
+
+    assign close_after_next[0] = 1'b0;
+
+    for (genvar b = 1; b < BANKS; b++) begin : g_close_after
+        assign close_after_next[b] = |close_pick[b-1:0];
+    end
+
+    // Held through logic, so that no gate takes its enable from the pick
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            close_after <= '1;
+        end else begin
+            close_after <= (close_after & {BANKS{!close_issue}})
+                         | (close_after_next & {BANKS{close_issue}});
         end
     end
 
