@@ -62,8 +62,9 @@ APB                                     South  M5     81    x 2.2 to 62.5
 ``test_mode``                           South  M5     1     x 72.7
 ======================================  =====  =====  ====  ================
 
-The NoC address bits 33 to 29 and 5 to 0 and ``apb_pwdata`` bits 31 to 16 are not read by the
-slice, and ``apb_prdata`` bits 31 to 16 are tied to 0, because no register is wider than 16 bits.
+The NoC address bits 33 to 29 and 5 to 0, ``apb_paddr`` bits 1 and 0 and ``apb_pwdata`` bits 31
+to 16 are not read by the slice, and ``apb_prdata`` bits 31 to 16 are tied to 0, because no
+register is wider than 16 bits.
 The abstract obstructs M1 to M9 over the whole outline, so the top routes no signal across the
 block.
 
@@ -146,8 +147,8 @@ was not read out).
 5. Resets and start-up
 ======================
 
-``rst_n`` resets the core and ``presetn`` the APB side. Both are active low, assert
-asynchronously and are released through a two-flop synchronizer in their own clock domain.
+``rst_n`` resets the core and ``presetn`` the APB side. Both are active low and asynchronous,
+and each is synchronized in its own clock domain (Butterwort-MC Specification, section 12.1).
 ``dfi_init_complete`` is a level from the PHY that two flops on ``clk`` synchronize. The
 following table gives the minimum length of each reset.
 
@@ -165,11 +166,11 @@ of the crossing. The start-up order is as follows.
    length. Either may be released first, and the outcome is the same.
 2. ``dfi_init_complete`` may rise at any time. No command issues while it is 0.
 3. Where the defaults do not serve, software programs the timing registers over APB and writes 1
-   to ``CTRL.update``. An access in the two ``pclk`` cycles after ``presetn`` rises waits until
+   to ``CTRL.update``. An access in the four ``pclk`` cycles after ``presetn`` rises waits until
    the synchronizer has released.
-4. Software sets ``CTRL.enable``. Once ``dfi_init_complete`` is 1, the set has been loaded and
-   ``T_SETTLE`` cycles (default 400, 500 ns) have passed since ``rst_n`` rose, the first command
-   is a precharge all in slot p0.
+4. Software sets ``CTRL.enable``. Once ``dfi_init_complete`` is 1 and the set has been loaded, the
+   slice waits ``T_SETTLE`` cycles (default 400, 500 ns). The first command, once ``CTRL.enable``
+   is 1, is a precharge all in slot p0.
 
 A core reset alone keeps the APB registers. It must end within 11 us, with ``dfi_init_complete``
 high and ``CTRL.enable`` at 1 throughout, for the DRAM to keep its contents. The derivation is in

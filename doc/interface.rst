@@ -23,8 +23,8 @@ Each core cycle *c* holds two DRAM command-clock slots, p0 at nCK 2\ *c* and p1 
 2.1 Clocks, resets and test
 ---------------------------
 
-The following table lists the clock, reset and test ports. Both resets assert asynchronously and
-are released through a two-flop synchronizer in their own domain.
+The following table lists the clock, reset and test ports. Both resets are asynchronous, and each
+is synchronized in its own domain (section 9).
 
 =================  ===  =====  ==========  ================================================
 Name               Dir  Width  Clock       Meaning
@@ -127,7 +127,8 @@ on ``noc_wack`` and ``noc_rsp``, and the NoC must do so on ``noc_req`` and ``noc
 slice's ready outputs do not depend on valid in the same cycle.
 
 ``noc_req_ready`` is 1 only when a queue entry, a write data queue line and a read reorder buffer
-line are all free. It is computed a cycle ahead and may be 0 while resources are free.
+line are all free. It is computed a cycle ahead and may be 0 while resources are free, but it is
+then 1 no later than the cycle after ``noc_req_valid`` rises.
 
 A write carries exactly two data beats, sent in write-request order, beat 0 first. The slice
 frames the beats by count. A beat whose ``noc_wdata_last`` does not match its position is stored as
@@ -144,8 +145,10 @@ Each read receives two beats on ``noc_rsp``, beat 0 with ``noc_rsp_last`` 0 and 
 two beats of one read are never separated by a beat of another.
 
 The NoC must not make the data of an accepted write wait for a request that has not been accepted
-yet, or for the response of a read to the same line accepted after that write. Either would
-deadlock, because the slice may need the data before it can accept or serve that request.
+yet, or for the response of a read to the same line accepted after that write, or make
+``noc_wack_ready`` wait for a read response. Each would deadlock, because the slice may need the
+data before it can accept or serve that request, and it takes no write beat while four
+acknowledges wait.
 
 3.2 APB
 -------
@@ -154,7 +157,7 @@ A transfer has a setup phase (``apb_psel`` 1, ``apb_penable`` 0) followed by an 
 (both 1), and completes at the edge of the access phase at which ``apb_pready`` is 1. Every access
 completes with at most one wait state, with two exceptions. A write to a parameter register
 (address 0x010 and up) while ``CTRL.update`` is 1 waits until the update has finished. An access
-in the two ``pclk`` cycles after ``presetn`` rises waits for the reset synchronizer to release. An
+in the four ``pclk`` cycles after ``presetn`` rises waits for the reset synchronizer to release. An
 access to an unmapped address completes with ``apb_pslverr`` 1, and a write to it is ignored. A
 write to ``STATUS`` is ignored without an error.
 
@@ -211,7 +214,10 @@ The slice obeys the following rules in every cycle.
 * The PHY returns one ``dfi_rddata_valid`` cycle per read column command, in column command order,
   at any latency. Read data with no read outstanding is dropped and sets ``STATUS.stray_read``.
 * No command issues while the synchronized ``dfi_init_complete`` is 0 or ``CTRL.enable`` is 0.
-  Commands already issued complete, and their write data still leaves on time.
+  Both reach ``clk`` through two-flop synchronizers, so commands stop within four ``clk`` cycles
+  of either becoming 0. ``CTRL.enable`` becomes 0 at the ``pclk`` edge at which a write of 0
+  completes, or with the other APB registers at an APB reset (section 9.3). Commands already
+  issued complete, and their write data still leaves on time.
 
 5. DRAM timing rules
 ====================
@@ -245,7 +251,8 @@ Refresh obeys the following rules.
 
 * The refresh timer raises one bank's tick every floor(``T_REFI``/32) nCK, round robin over banks 0
   to 31. A tick adds one owed refresh to its bank. While the slice is enabled and the PHY is
-  ready, no bank owes more than 8.
+  ready, no bank owes more than 8. While the slice is disabled or the PHY is not ready, ticks
+  still add owed refreshes, up to 15 per bank, and the limit of 8 applies once they are paid.
 * Each ACT adds 1 to its bank's RAA count. Each REFPB or RFM subtracts ``RAAIMT``, with a floor of
   0. Each REFPB also pays one owed refresh where the bank owes one.
 * A bank with an RAA count at or above ``RAAMMT`` is not activated.
@@ -253,7 +260,9 @@ Refresh obeys the following rules.
   (section 8).
 
 Software keeps ``T_REFI`` at 32 or more, ``RAAIMT`` at 1 or more and ``RAAMMT`` at or above
-``RAAIMT``.
+``RAAIMT``. The limit of 8 holds where ``T_REFI``/32 exceeds ``T_RP``, ``T_REFI`` exceeds both 64
+and ``T_RFCPB``, and, under traffic, four ``T_REFI`` outlast the longest wait of an urgent refresh
+(Butterwort-MC Specification, section 8). With shorter intervals refresh may fall behind.
 
 6. Registers
 ============
@@ -286,11 +295,12 @@ Address  Name          Bits    Reset    Access  Meaning
 0x048    RAAIMT        [7:0]   32       RW      RAA initial management threshold
 0x04C    RAAMMT        [9:0]   96       RW      RAA maximum management threshold
 0x050    TPHY_WRLAT    [3:0]   4        RW      write data latency in cycles, below 3 acts as 3
-0x054    T_SETTLE      [11:0]  400      RW      wait after a core reset, in cycles
+0x054    T_SETTLE      [11:0]  400      RW      wait after the reload of a core reset, in cycles
 =======  ============  ======  =======  ======  ================================================
 
-Every other address is unmapped. ``TPHY_WRLAT`` reads back as written. The registers from 0x010
-up are the parameter registers, and the core uses them only as a set committed by an update.
+With bits 1 and 0 ignored, every other address is unmapped. ``TPHY_WRLAT`` reads back as
+written. The registers from 0x010 up are the parameter registers, and the core uses them only as a
+set committed by an update.
 
 6.2 Control and status
 ----------------------
@@ -301,7 +311,9 @@ The following table gives the fields of ``CTRL`` and ``STATUS``.
 Field                      Bit  Reset  Meaning
 =========================  ===  =====  ====================================================
 ``CTRL.enable``            0    0      commands issue only while 1
-``CTRL.update``            1    0      write 1 to transfer the parameter set, reads 1 until done
+``CTRL.update``            1    0      write 1 to transfer the parameter set, reads 1 until
+                                       done, also while the reload after a core reset is
+                                       transferred
 ``STATUS.loaded``          0    0      the core holds a committed set since its last core reset
 ``STATUS.update_pending``  1    0      an update is pending, as ``CTRL.update``
 ``STATUS.stray_read``      2    0      read data arrived with no read outstanding, sticky
@@ -319,18 +331,20 @@ APB reset.
 --------------------
 
 Software writes the parameter registers and then writes 1 to ``CTRL.update``. The core captures
-the set, commits it to its shadow registers three cycles later and acknowledges. ``CTRL.update``
-reads 0 again once the acknowledge has fallen, normally within about ten ``pclk`` cycles. From the
-capture to the commit no row or column command issues. A write to a parameter register while
-``CTRL.update`` is 1 waits with ``apb_pready`` 0 until it is 0, and then completes.
+the set within four ``clk`` cycles of the completion of the ``CTRL.update`` write, commits it to
+its shadow registers three cycles later and acknowledges. ``CTRL.update`` reads 0 again once the
+acknowledge has fallen, normally within about ten ``pclk`` cycles. From the capture until eight
+cycles after the commit, twelve cycles in all, no row or column command issues. A write to a
+parameter register while ``CTRL.update`` is 1 waits with ``apb_pready`` 0 until it is 0, and then
+completes.
 
 7. Latency and throughput
 =========================
 
 The following table gives the latency and throughput at the ports. A latency counts from the
-``clk`` edge at which the input is sampled to the ``clk`` edge from which the output is driven.
-The bounds hold on an idle slice with ``CTRL.enable`` 1, no update pending and no bank timing
-running.
+``clk`` edge at which the input is sampled to the first ``clk`` edge at which the output can be
+sampled. The bounds hold on an idle slice with ``CTRL.enable`` 1, no update pending and no bank
+timing running.
 
 ================================  =====  =======  ============================================
 Quantity                          Bound  Planned  From and to
@@ -346,9 +360,10 @@ Write stream                      2.0             cycles per line, row hits, one
 A hit latency applies to a request to an open row on an idle bank, with the queue otherwise empty
 and, for a write, both beats already stored. The read data latency applies to a beat whose read is
 at the head of the response order, with the output empty and ``noc_rsp_ready`` 1. The streams hold
-while ``noc_rsp_ready`` and ``noc_wack_ready`` stay 1. The testbench reports the four quantities as
-``hit_latency_cycles``, ``read_latency_cycles``, ``read_cycles_per_line`` and
-``write_cycles_per_line``.
+while ``noc_rsp_ready`` and ``noc_wack_ready`` stay 1. The stream figures exclude refresh. A
+refresh that closes a bank just ahead of a stream stalls it for up to ``T_RFCPB``. The testbench
+reports the four quantities as ``hit_latency_cycles``, ``read_latency_cycles``,
+``read_cycles_per_line`` and ``write_cycles_per_line``.
 
 8. Requests that meet
 =====================
@@ -414,10 +429,12 @@ that keeps the rules of sections 3 to 5.
      - The response stream stops. Reads already accepted still issue until the reorder buffer is
        full, and ``noc_req_ready`` then falls.
    * - Parameter update in traffic
-     - No command issues from the capture to the commit. Requests, write beats, read data,
-       acknowledges and responses still move. A spacing between a command before the commit and
-       one after it meets the smaller of its old and new values. Owed and RAA counts are kept,
-       and new thresholds and ``T_REFI`` apply from the commit.
+     - No command issues from the capture until eight cycles after the commit. Requests, write
+       beats, read data, acknowledges and responses still move. A spacing between a command
+       before the commit and one after it meets the smaller of its old and new values. The slot
+       of a command within such a spacing is free, and an implied precharge whose time is set by
+       an activate before the commit counts as before it. Owed and RAA counts are kept, and new
+       thresholds and ``T_REFI`` apply from the commit.
    * - Update of ``TPHY_WRLAT``
      - Software changes it only while no write is outstanding.
    * - ``CTRL.enable`` or ``dfi_init_complete`` at 0
@@ -451,26 +468,31 @@ The following table gives the outcome of a core reset against traffic.
    * - Ready outputs
      - ``noc_req_ready`` and ``noc_wdata_ready`` fall when ``rst_n`` falls.
    * - Other outputs
-     - A ``noc_wack`` or ``noc_rsp`` transfer may still complete at the first ``clk`` edge after
-       ``rst_n`` falls. From that edge every valid output and ``dfi_wrdata_en`` is 0 until the
-       reset has ended.
+     - The core runs normally up to the third ``clk`` edge after ``rst_n`` falls, or the fourth
+       if ``rst_n`` falls within a setup time of the first, and a ``noc_wack`` or ``noc_rsp``
+       transfer may still complete at these edges. At each of them a DFI slot carries a whole
+       command or none, and a NoC output a whole beat or none. From the third (or fourth) edge
+       every valid output and ``dfi_wrdata_en`` is 0 until the reset has ended.
    * - Requests in the slice
-     - Lost. Accepted requests get no acknowledge or response, and a response cut after beat 0 is
-       not completed. The NoC drops its outstanding requests and the beats of accepted writes.
+     - Lost. An accepted request gets no acknowledge or response once the valid outputs are 0,
+       and a response cut after beat 0 is not completed. The NoC drops its outstanding requests
+       and the beats of accepted writes.
    * - DRAM contents
      - A line is undefined if a write to it was accepted and its two beats had not both been
        driven on ``dfi_wrdata`` when ``rst_n`` fell. Every other line keeps its data.
    * - Read data after the reset
      - Read data with no read outstanding is dropped and sets ``STATUS.stray_read``.
    * - First request
-     - ``noc_req_ready`` is 0 for at least two cycles after ``rst_n`` rises. A request accepted
-       when it rises is queued and served normally.
+     - The core runs from the fifth ``clk`` edge after ``rst_n`` rises, and ``noc_req_ready`` is
+       0 until then. A request accepted as soon as ``noc_req_ready`` rises is queued and served
+       normally.
    * - First commands
-     - None until ``dfi_init_complete`` is 1, the set has been reloaded, ``T_SETTLE`` cycles have
-       passed and ``CTRL.enable`` is 1. The first command is PREA in p0. Each bank then receives a
-       REFPB or RFM before its first activate, and the refresh timer starts with the PREA. With
-       ``T_SETTLE`` set as the specification requires, every spacing of section 5 also holds
-       against the commands issued before the reset.
+     - Once ``dfi_init_complete`` is 1 and the set has been reloaded, the slice waits
+       ``T_SETTLE`` cycles. The first command, once ``CTRL.enable`` is 1, is PREA in p0. At the
+       PREA each bank owes 8 refreshes and has its RAA count at the ``RAAMMT`` of the set then in
+       force, and it receives a REFPB or RFM before its first activate. The refresh timer starts
+       with the PREA. With ``T_SETTLE`` set as the specification requires, every spacing of
+       section 5 also holds against the commands issued before the reset.
    * - Registers
      - The APB registers keep their values. ``STATUS.loaded``, ``STATUS.stray_read`` and
        ``STATUS.framing_error`` are 0. The shadow set holds the reset values until the reload
@@ -491,17 +513,22 @@ The following table gives the outcome of an APB reset against traffic.
    * - Item
      - Outcome
    * - ``apb_pready``
-     - Falls when ``presetn`` falls. A transfer cut short by the reset does not complete.
+     - Falls when ``presetn`` falls, and a transfer cut short by the reset does not complete on
+       the bus. A write that would have completed at the first or second ``pclk`` edge after
+       ``presetn`` falls still takes effect.
    * - Registers
-     - Every APB register returns to its reset value, ``STATUS.dirty`` included.
-       ``CTRL.enable`` is 0, and no new command issues, refresh included, until software sets it
-       again.
+     - Every APB register returns to its reset value, ``STATUS.dirty`` included, at the third
+       ``pclk`` edge after ``presetn`` falls, or the fourth if ``presetn`` falls within a setup
+       time of the first. ``CTRL.enable`` is then 0, and no new command issues, refresh included,
+       until software sets it again.
    * - Shadow set
      - Untouched. No update comes from the reset alone.
    * - Update in progress
      - Committed only if the request was still present three cycles after the core's capture.
-       The shadow registers hold the whole old set or the whole new set, never a mix, and the
-       schedulers resume within three cycles of the capture.
+       A write of 1 to ``CTRL.update`` at the first or second ``pclk`` edge after ``presetn``
+       falls transfers the whole written set, and the core commits it. The shadow registers hold
+       the whole old set or the whole new set, never a mix. The schedulers resume within three
+       cycles of the capture if the transfer is abandoned, and eight cycles after a commit.
    * - Core status
      - ``STATUS.loaded``, ``STATUS.stray_read`` and ``STATUS.framing_error`` keep their core
        values.

@@ -42,7 +42,7 @@ Instance                                     Flops  Cells   Function
 ===========================================  =====  ======  ===============================================
 ``u_request_queue``                          2,800  11,000  entries, row-hit bits, age matrix, same-line order
 ``u_bank_array``                             1,400   9,000  32 bank state machines, bank-group and activate windows
-``u_row_scheduler``, ``u_column_scheduler``    300   8,000  oldest-first picks, DFI command registers
+``u_row_scheduler``, ``u_column_scheduler``    300   8,000  oldest-first and rotating picks, DFI command registers
 ``u_refresh``                                  500   3,000  refresh interval timer, owed and RAA counters
 ``u_write_queue``, ``u_read_buffer``         2,100   8,000  line queues around the macros, return order, skid buffer
 ``u_apb_registers``                            700   2,500  APB slave, parameters, crossing, core shadow registers
@@ -112,9 +112,10 @@ one column command issue per cycle.
 The column scheduler picks the oldest entry whose bank is open on its row, whose bank-group and
 turnaround counters allow it, and which has no older entry to its line. It issues burst 0 and then
 burst 1 of a line, and other lines may come between them. The row scheduler picks the oldest entry
-that needs an activate, and separately the oldest bank to precharge, refresh or refresh-manage.
-Each command goes in the earliest slot, p0 or p1, that its counters allow, because the counters
-run in nCK.
+that needs an activate, and separately a bank to precharge, refresh or refresh-manage. It takes the
+banks for that pick in rotating order, starting from the bank after the one it picked last, so
+every waiting bank is picked within 32 such commands. Each command goes in the earliest slot, p0
+or p1, that its counters allow, because the counters run in nCK.
 
 A bank is never a precharge candidate while it has an uncapped queued hit, or a line with one burst
 issued, whatever its counters say. The two schedulers cannot act on one bank in one cycle.
@@ -135,8 +136,10 @@ section 8.
   with burst 0 issued finish first. Without this rule a stream of writes restarts the
   write-to-read turnaround at every burst, and a read hit behind it waits forever while also
   keeping its bank from being precharged for refresh.
-* Parameter update. From the core's capture of an update request until the commit or its
-  abandonment, neither scheduler issues a command.
+* Parameter update. From the core's capture of an update request until eight cycles after the
+  commit, twelve cycles in all, neither scheduler issues a command, while the write data of
+  earlier commands leaves the delay line. An abandoned transfer releases them within three
+  cycles of the capture.
 
 5.2 The pick-and-update loop
 ----------------------------
@@ -210,8 +213,9 @@ older lines and 8 younger lines issue ahead of it, two bursts each, and in the w
 burst waits one cycle plus a ``tWTR`` turnaround of 12 cycles. At a depth of 48 this is
 (47 + 8) x 2 x 13, about 1,430 cycles, and with ``tWR`` and ``tRP`` about 1,500 cycles or
 3,000 nCK, under half the default ``tREFI``. A bank therefore owes at most 4 refreshes in
-operation at the default timing. The testbench programs much shorter intervals, for which this
-bound does not hold, and checks the limit of 8 directly.
+operation at the default timing. The testbench checks the limit of 8 directly at much shorter
+intervals, for which this bound does not hold, inside the range in which the Butterwort-MC
+Interface, section 5, gives that limit.
 
 The refresh interval timer, the owed and RAA counters and the tick path run whether or not
 requests are present. Refresh stops with every other command while ``CTRL.enable`` is 0 or
@@ -234,13 +238,18 @@ acknowledge, drops the request, waits for the acknowledge to fall and clears ``C
 parameter bus itself is sampled without synchronizers, because the handshake holds it stable for
 the whole capture.
 
-An APB reset clears the request. If it does so within three cycles of the capture, the core
-abandons the transfer. A set that the reset may have changed is never committed, and the reset
-alone never produces an update. After a core reset the core raises its own reload request, a
-``clk`` flop synchronized into ``pclk``, and the APB side answers it with the same handshake. A
-dirty flag, set by every parameter write and cleared by an update bit or an APB reset, holds the
-reload off while software is part way through programming a set. A core reset during programming
-thus never loads half a set.
+An APB reset clears the request and the parameter registers at one ``pclk`` edge. If it does so
+within three cycles of the capture, the core abandons the transfer. A set that the reset may have
+changed is never committed, and the reset alone never produces an update. A ``CTRL.update`` write
+that completes at one of the two ``pclk`` edges before the reset edge starts a transfer of the
+whole written set. The reset clears the request at least 8 cycles later, and capture and commit
+take at most seven, so the core commits the set whole.
+
+After a core reset the core raises its own reload request, a ``clk`` flop synchronized into
+``pclk``, and the APB side answers it with the same handshake. A dirty flag, set by every
+parameter write and cleared by an update bit or an APB reset, holds the reload off while software
+is part way through programming a set. A core reset during programming thus never loads half a
+set.
 
 Status bits made in the core (loaded, the sticky errors, initialization) reach ``pclk`` through
 two-flop synchronizers.
@@ -285,11 +294,11 @@ ports. Each enable also holds the terms that other units raise toward it (the qu
 the retire, at which credits return) and every running counter of its registers (the column
 enable takes the DFI column valids and the ``tCCD``, ``tWTR`` and ``tRTW`` counters).
 
-Every enable over registers with a reset includes the inverted output of its domain's reset
-synchronizer, so that the registers see the reset whatever the unit is doing and the enable is
-forced to 1 from an unknown state at power-up. Synthesis gates a flop with a synchronous reset
-only when the reset lies under the enable. No enable is taken from a pick or grant of the loop
-of section 5.2.
+Every enable over registers with a reset includes the inverted synchronized output of its
+domain's reset synchronizer (section 12.1), so that the registers see the reset whatever the unit
+is doing and the enable is forced to 1 from an unknown state at power-up. Synthesis gates a flop
+with a synchronous reset only when the reset lies under the enable. No enable is taken from a pick
+or grant of the loop of section 5.2.
 
 A register whose own enable covers fewer than eight flops is not gated by synthesis and would run
 on the free clock. Such registers either hold through logic under a wider enable, which synthesis
@@ -384,10 +393,22 @@ another.
 12.1 Reset structure
 --------------------
 
-``rst_n`` resets the core and ``presetn`` the APB side. Each asserts asynchronously and is
-released through a two-flop synchronizer in its own domain. Every other control flop has a
-synchronous reset, because ASAP7 has no scan flop with an asynchronous reset. Data registers and
-macros have no reset. No port accepts a transfer while the logic behind it is in reset.
+``rst_n`` resets the core and ``presetn`` the APB side. Each has a reset synchronizer in its own
+domain with two outputs. The first asserts asynchronously and is released through two flops. It
+gates only the ready outputs (``noc_req_ready``, ``noc_wdata_ready`` and ``apb_pready``), which
+therefore fall in the cycle the reset asserts. The second, the synchronized output, is the first
+passed through two further flops without an asynchronous clear, so it asserts and releases at a
+clock edge. It is the synchronous reset of every other control flop, because ASAP7 has no scan
+flop with an asynchronous reset. Its spread over the reset net is timed like any data path, so
+every register takes its reset value at one edge. Data registers and macros have no reset. No
+port accepts a transfer while the logic behind it is in reset.
+
+Edge 1 is the first clock edge after the reset input falls. The two further flops take the
+assertion at edges 1 and 2, and the control flops take their reset values at edge 3, or at edge 4
+if the input falls within a setup time of edge 1. Until then the registers run normally, so each
+DFI slot carries a whole command or none and each NoC output a whole beat or none at every edge.
+The release reaches the control flops two edges after the first output's, and they run from the
+fifth clock edge after the reset input rises. The ready outputs stay 0 until then.
 
 12.2 Minimum length
 -------------------
@@ -398,7 +419,10 @@ crossing, and the other domain must see the cleared level before the reset ends.
 are made up as follows.
 
 * One cycle for an assertion that lands just after an edge.
-* One edge for the synchronously reset flops behind the reset synchronizer.
+* Two edges through the two further flops of the synchronized output. The release passes the
+  same two flops, so the time the control flops spend in reset is only moved by two edges, and
+  these edges add nothing.
+* One edge for the synchronously reset flops.
 * Two edges of the receiving clock to carry the cleared level through a two-flop synchronizer.
 
 12.3 Core reset alone
@@ -406,9 +430,9 @@ are made up as follows.
 
 A core reset empties the request queue, both data queues and the bank state, and keeps the APB
 registers. The DRAM may still have a row open, a refresh running or a burst in flight, and the PHY
-may be retraining. After ``rst_n`` rises the slice issues nothing until ``dfi_init_complete`` is
-high, the parameter set has been reloaded and ``T_SETTLE`` cycles have passed. It then issues a
-precharge all in p0, and only then other commands.
+may be retraining. Once ``dfi_init_complete`` is 1 and the set has been reloaded, the slice waits
+``T_SETTLE`` cycles. The first command, once ``CTRL.enable`` is 1, is a precharge all in slot p0,
+and only then do other commands issue.
 
 ``T_SETTLE`` must cover the largest of ``tRAS``, ``tphy_wrlat`` plus ``tWR``, ``tRFCpb`` and the
 PHY's read return latency. At the defaults the first three are 27, 24 and 160 cycles (35 in place
@@ -417,8 +441,8 @@ of up to 400 cycles. Read data that returns with no read outstanding is dropped 
 line whose write was in flight at the reset is undefined.
 
 The slice cannot know what the DRAM still owes. After a core reset every bank counts as owing 8
-refreshes with its RAA count at ``RAAMMT``, and each bank receives a refresh or refresh
-management command before its first activate.
+refreshes, with its RAA count at the ``RAAMMT`` of the set in force at the precharge all, and each
+bank receives a refresh or refresh management command before its first activate.
 The refresh interval timer starts with the precharge all, and no tick can take a bank past 8
 while the slice waits.
 
@@ -460,13 +484,13 @@ slice.
 
 Full scan uses nine chains. Chains 0 to 7 hold the ``clk`` flops, about 900 each, and chain 8
 holds the ``pclk`` flops. No chain crosses clocks, and no lockup latch is needed. The reset
-synchronizers and the clock-crossing synchronizers stay out of the chains. Flops are replaced by
-SDFH scan flops after the floorplan and stitched by location after global placement. The RTL keeps
-``scan_in`` as unused inputs and ties ``scan_out`` to 0. SDFH has only an inverted output, and the
-scan shift simulation expects the data to invert at every flop of a chain. At 100 MHz a chain of
-1,000 flops loads in 10 us. Synthesis ties the test enable of every inferred clock gate low, and
-the stitch moves each of them onto the ``scan_en`` tree, so that every gate passes the clock in
-shift.
+synchronizers, all four flops of each, and the clock-crossing synchronizers stay out of the
+chains. Flops are replaced by SDFH scan flops after the floorplan and stitched by location after
+global placement. The RTL keeps ``scan_in`` as unused inputs and ties ``scan_out`` to 0. SDFH has
+only an inverted output, and the scan shift simulation expects the data to invert at every flop of
+a chain. At 100 MHz a chain of 1,000 flops loads in 10 us. Synthesis ties the test enable of every
+inferred clock gate low, and the stitch moves each of them onto the ``scan_en`` tree, so that
+every gate passes the clock in shift.
 
 14. Technology and the derived kit
 ==================================
