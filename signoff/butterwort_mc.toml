@@ -129,6 +129,11 @@ reason = "no register field reaches above bit 15, so writes ignore bits 31 to 16
 
 [[allow]]
 what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "apb_paddr is a byte address whose bits 1 and 0 are ignored (Butterwort-MC Interface, section 2.4), so every register answers at its word address"
+
+[[allow]]
+what   = "unread_input"
 names  = ["noc_req_addr[0]", "noc_req_addr[1]", "noc_req_addr[2]", "noc_req_addr[3]",
           "noc_req_addr[4]", "noc_req_addr[5]",
           "noc_req_addr[29]", "noc_req_addr[30]", "noc_req_addr[31]", "noc_req_addr[32]",
