@@ -116,3 +116,53 @@ sim-icarus-reset: $(SIM_RTL) $(SIM_MODELS) tb/reset_xcheck_tb.sv
 	    $(SIM_MODELS) tb/reset_xcheck_tb.sv > $(SIM_ICARUS_DIR)/build.log 2>&1 \
 	    || { grep -v "sorry: constant selects" $(SIM_ICARUS_DIR)/build.log; exit 1; }
 	vvp -n $(SIM_ICARUS_DIR)/reset_xcheck
+
+# ----------------------------------------------------------------------
+# Icarus reset skew check
+# ----------------------------------------------------------------------
+
+# Copy B of the slice sees both reset nets 40 ps after copy A. Each scenario runs twice: a pilot
+# without a reset finds the edge of its event, then the skew run drops the reset 20 ps before that
+# edge and compares the registers of A and B at every edge until the reset has ended.
+# RESET_SKEW_ARGS=+reset_skew_fault clears two NoC output tags in A at the trigger edge, which
+# shows the comparison failing on the NoC scenarios.
+RESET_SKEW_DIR       := $(SIM_ICARUS_DIR)/reset_skew
+RESET_SKEW_SCENARIOS := row_precharge column_write noc_response write_acknowledge apb_update
+RESET_SKEW_SECONDS   := 60
+RESET_SKEW_ARGS      :=
+
+.PHONY: check-reset-skew
+
+check-reset-skew: $(SIM_RTL) $(SIM_MODELS) tb/reset_skew_tb.sv
+	@mkdir -p $(RESET_SKEW_DIR)
+	@command -v iverilog > /dev/null && command -v vvp > /dev/null \
+	    || { echo "FAIL  reset_skew  all  iverilog or vvp not found"; exit 1; }
+	@iverilog -g2012 -o $(RESET_SKEW_DIR)/reset_skew -s reset_skew_tb $(SIM_RTL) $(SIM_MODELS) \
+	    tb/reset_skew_tb.sv > $(RESET_SKEW_DIR)/build.log 2>&1 \
+	    || { grep -v "sorry: constant selects" $(RESET_SKEW_DIR)/build.log; \
+	         echo "FAIL  reset_skew  all  compile error, see $(RESET_SKEW_DIR)/build.log"; exit 1; }
+	@failed=0; \
+	for scenario in $(RESET_SKEW_SCENARIOS); do \
+	    pilot=$(RESET_SKEW_DIR)/pilot.$$scenario.log; \
+	    log=$(RESET_SKEW_DIR)/run.$$scenario.log; \
+	    timeout -k 10 $(RESET_SKEW_SECONDS) vvp -n $(RESET_SKEW_DIR)/reset_skew +scenario=$$scenario +pilot \
+	        > $$pilot 2>&1; status=$$?; \
+	    edge=$$(sed -n "s/^TRIGGER EDGE \([0-9]*\) .*/\1/p" $$pilot | head -1); \
+	    if [ -z "$$edge" ] || [ $$status -ne 0 ]; then \
+	        verdict=$$(grep -m1 "^FAIL  reset_skew" $$pilot); \
+	        echo "$${verdict:-FAIL  reset_skew  $$scenario  pilot ended with exit $$status and no trigger edge, see $$pilot}"; \
+	        failed=1; continue; \
+	    fi; \
+	    timeout -k 10 $(RESET_SKEW_SECONDS) vvp -n $(RESET_SKEW_DIR)/reset_skew +scenario=$$scenario \
+	        +trigger_edge=$$edge $(RESET_SKEW_ARGS) > $$log 2>&1; status=$$?; \
+	    verdict=$$(grep -E "^(PASS|FAIL)  reset_skew  " $$log | tail -1); \
+	    if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
+	        echo "FAIL  reset_skew  $$scenario  no verdict within $(RESET_SKEW_SECONDS) s, see $$log"; failed=1; \
+	    elif [ $$status -ne 0 ] || [ -z "$$verdict" ]; then \
+	        echo "FAIL  reset_skew  $$scenario  exit $$status with $${verdict:-no verdict}, see $$log"; failed=1; \
+	    else \
+	        echo "$$verdict"; \
+	        case "$$verdict" in PASS*) ;; *) failed=1 ;; esac; \
+	    fi; \
+	done; \
+	exit $$failed
