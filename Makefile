@@ -22,7 +22,7 @@ CI_FLOW = FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0
 
 ci:
 	$(MAKE) -j2 $(CI_FLOW) ci-signoff ci-flow
-	$(MAKE) $(CI_FLOW) ci-early check-floorplan
+	$(MAKE) $(CI_FLOW) ci-early check-floorplan check-reset-skew
 
 ci-signoff: kit
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-ci

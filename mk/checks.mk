@@ -26,7 +26,7 @@ check_libs = $(sort $(wildcard build/kit/asap7sc7p5t_*_$(1)_nldm_*)) \
 FORCE:
 
 checks: check-slvt-share check-clock-layers check-transitions check-scan-shift check-power-ratio \
-        check-gates check-turnaround
+        check-gates check-turnaround check-reset-skew
 
 # check name, log, command. The verdict is the script's PASS or FAIL line; a run that prints
 # none, or exits non-zero, fails.
