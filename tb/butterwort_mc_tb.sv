@@ -906,15 +906,21 @@ module butterwort_mc_tb;
     // APB access
     // ------------------------------------------------------------------
 
+    // Address bits 1 and 0 are ignored
+    function automatic logic [11:0] word_address(logic [11:0] address);
+        return {address[11:2], 2'b00};
+    endfunction
+
     function automatic int parameter_index(logic [11:0] address);
-        if (address >= PARAMETER_BASE && address < PARAMETER_BASE + 4 * PARAMETER_COUNT && address[1:0] == 0) begin
-            return (int'(address) - PARAMETER_BASE) / 4;
+        if (word_address(address) >= PARAMETER_BASE && word_address(address) < PARAMETER_BASE + 4 * PARAMETER_COUNT) begin
+            return (int'(word_address(address)) - PARAMETER_BASE) / 4;
         end
         return -1;
     endfunction
 
     function automatic bit mapped(logic [11:0] address);
-        return address == ADDRESS_CTRL || address == ADDRESS_STATUS || parameter_index(address) >= 0;
+        return word_address(address) == ADDRESS_CTRL || word_address(address) == ADDRESS_STATUS
+               || parameter_index(address) >= 0;
     endfunction
 
     // Transfers are served by one process; callers queue them and wait
@@ -957,7 +963,7 @@ module butterwort_mc_tb;
             if (index >= 0) begin
                 parameter_mirror[index] = int'(request.value & ((32'd1 << PARAMETER_WIDTH[index]) - 1));
             end
-            if (request.address == ADDRESS_CTRL) begin
+            if (word_address(request.address) == ADDRESS_CTRL) begin
                 enable_mirror = request.value[0];
             end
             return;
@@ -968,10 +974,10 @@ module butterwort_mc_tb;
         if (index >= 0 && value != parameter_mirror[index]) begin
             fail($sformatf("register 0x%03h reads %h, expected %h", request.address, value, parameter_mirror[index]));
         end
-        if (request.address == ADDRESS_CTRL && (value[0] != enable_mirror || value[31:2] != 0)) begin
-            fail($sformatf("CTRL reads %h, enable expected %0b", value, enable_mirror));
+        if (word_address(request.address) == ADDRESS_CTRL && (value[0] != enable_mirror || value[31:2] != 0)) begin
+            fail($sformatf("CTRL reads %h at 0x%03h, enable expected %0b", value, request.address, enable_mirror));
         end
-        if (request.address == ADDRESS_STATUS) begin
+        if (word_address(request.address) == ADDRESS_STATUS) begin
             check_status(value);
         end
     endfunction

@@ -401,6 +401,88 @@
     // 5. Directed collisions
     // ------------------------------------------------------------------
 
+    // Lines of opposite directions to bank 17, both with burst 0 issued, while a miss waits for the
+    // bank. Under the old set the older line's burst 1 waits for the turnaround after bank 18's line,
+    // so the younger line's burst 0 goes first, and both bursts 1 then wait for tCCD_L after it. The
+    // new set, committed before bank 18's burst 1, lets them go in consecutive cycles. The second
+    // closes the row, and its implied precharge must keep the first one's recovery.
+    task automatic same_bank_bursts(bit read_first);
+        timing_set_t old_set;
+        timing_set_t new_set;
+        longint      older_clock;
+        longint      younger_clock;
+
+        old_set       = default_timing();
+        old_set.ccd_s = 125;
+        old_set.ccd_l = 255;
+        old_set.wtr   = read_first ? 143 : 0;
+        old_set.rtw   = read_first ? 0 : 143;
+        old_set.rtp   = 127;
+        old_set.ras   = 0;
+        program_timing(old_set);
+        noc.read(address_of(17, 8536, 0));
+        noc.read(address_of(18, 8536, 0));
+        wait_drained();
+
+        new_set       = old_set;
+        new_set.ccd_s = 0;
+        new_set.ccd_l = 1;
+        new_set.wtr   = 1;
+        new_set.rtw   = 1;
+        new_set.rtp   = read_first ? 60 : 8;
+        new_set.wr    = read_first ? 8 : 40;
+        write_parameters(new_set);
+
+        // Older line, then bank 18's line, the younger line and the miss
+        older_clock = read_first ? dram.read_stamp[17].clock : dram.write_stamp[17].clock;
+        if (read_first) begin
+            noc.read(address_of(17, 8536, 1));
+        end else begin
+            noc.write(address_of(17, 8536, 1), noc.random_line(), '1);
+        end
+        wait_for_burst(17, read_first, older_clock, "burst 0 of the older line");
+        younger_clock = read_first ? dram.write_stamp[17].clock : dram.read_stamp[17].clock;
+        if (read_first) begin
+            noc.write(address_of(18, 8536, 2), noc.random_line(), '1);
+            noc.write(address_of(17, 8536, 13), noc.random_line(), '1);
+        end else begin
+            noc.read(address_of(18, 8536, 2));
+            noc.read(address_of(17, 8536, 13));
+        end
+        noc.read(address_of(17, 8541, 7));
+        wait_for_burst(17, !read_first, younger_clock, "burst 0 of the younger line");
+
+        // Both bursts 1 follow the update. The miss's own bursts come long after them.
+        older_clock   = read_first ? dram.read_stamp[17].clock : dram.write_stamp[17].clock;
+        younger_clock = read_first ? dram.write_stamp[17].clock : dram.read_stamp[17].clock;
+        fork
+            commit_parameters();
+            begin
+                wait_for_burst(17, read_first, older_clock, "burst 1 of the older line");
+                older_clock = read_first ? dram.read_stamp[17].clock : dram.write_stamp[17].clock;
+                wait_for_burst(17, !read_first, younger_clock, "burst 1 of the younger line");
+                younger_clock = read_first ? dram.write_stamp[17].clock : dram.read_stamp[17].clock;
+            end
+        join
+        if (younger_clock <= older_clock || younger_clock - older_clock > 3) begin
+            fail($sformatf("bench: bursts 1 to bank 17 at nCK %0d and %0d, not in consecutive cycles",
+                           older_clock, younger_clock));
+        end
+        wait_drained();
+    endtask
+
+    task automatic wait_for_burst(int bank, bit read, longint previous, string what);
+        int waited;
+        waited = 0;
+        while ((read ? dram.read_stamp[bank].clock : dram.write_stamp[bank].clock) == previous) begin
+            step_cycle();
+            waited++;
+            if (waited > 2000) begin
+                fail($sformatf("bench: no %s to bank %0d within 2000 cycles", what, bank));
+            end
+        end
+    endtask
+
     task automatic test_collisions();
         timing_set_t set;
         timing_set_t short_set;
@@ -674,6 +756,10 @@
         wait_drained();
         noc.early_data = 0;
         read_region('{3, 9, 12, 13, 14, 20, 22, 25}, 3, 8);
+
+        // Bursts 1 of a write and a read line to one bank in consecutive cycles, then the mirror case
+        same_bank_bursts(0);
+        same_bank_bursts(1);
     endtask
 
     // ------------------------------------------------------------------
@@ -1038,6 +1124,27 @@
         end
         noc.read(address_of(7, 0, 0));
         wait_drained();
+
+        // Refresh debt after a core reset with tRFCpb short against the tick interval. Every bank
+        // owes 8 from the PREA, and with tRP below the tick interval each can be refreshed before its
+        // first tick. The DRAM model fails a bank once it owes more than 8.
+        set       = default_timing();
+        set.refi  = 384;
+        set.rfcpb = 28;
+        set.rp    = 8;
+        program_timing(set);
+        for (int bank = 0; bank < BANKS; bank++) begin
+            earlier[bank] = dram.refresh_total[bank];
+        end
+        core_reset_pulse(minimum_reset_ns());
+        wait_reload();
+        wait_cycles(set.settle + 2 * set.refi);
+        for (int bank = 0; bank < BANKS; bank++) begin
+            count = dram.refresh_total[bank] - earlier[bank];
+            if (count < 4) begin
+                fail($sformatf("bench: bank %0d took %0d REFPB in four refresh intervals after the core reset", bank, count));
+            end
+        end
     endtask
 
     // ------------------------------------------------------------------
@@ -1602,6 +1709,46 @@
             fail($sformatf("STATUS %h after a core reset: sticky bits not cleared", value));
         end
         noc.read(address_of(4, 0, 0));
+        wait_drained();
+
+        // Address bits 1 and 0 ignored. The APB reset clears CTRL.enable, so the slice stays silent
+        // until it is set again.
+        apb_reset_pulse(minimum_reset_ns());
+        dram.hold = 1;
+
+        // Reads at every register address plus 1, 2 and 3, with the reset values
+        for (int address = 0; address < PARAMETER_BASE + 4 * PARAMETER_COUNT; address += 4) begin
+            if (mapped(12'(address))) begin
+                for (int offset = 1; offset < 4; offset++) begin
+                    apb_read(12'(address + offset), value);
+                end
+            end
+        end
+
+        // Parameter writes at unaligned addresses, read back at each register's own address
+        variant       = set;
+        variant.ccd_s = 3;
+        variant.ccd_l = 5;
+        variant.wrlat = 5;
+        saved         = values_from_timing(variant);
+        for (int index = 0; index < PARAMETER_COUNT; index++) begin
+            apb_write(12'(PARAMETER_BASE + 4 * index + 1 + index % 3), saved[index]);
+        end
+        for (int index = 0; index < PARAMETER_COUNT; index++) begin
+            apb_read(12'(PARAMETER_BASE + 4 * index), value);
+        end
+
+        // STATUS and CTRL at unaligned addresses
+        apb_write(12'h006, 32'hffff_ffff);
+        apb_write(12'h003, 32'd1);
+        dram.hold = 0;
+        apb_read(12'h002, value);
+        read_status(value);
+        if (!value[5]) begin
+            fail($sformatf("STATUS %h after parameter writes at unaligned addresses: dirty expected", value));
+        end
+        commit_parameters();
+        random_traffic(30, '{1, 2, 3}, 2, 4, 50, 2, 4);
         wait_drained();
     endtask
 

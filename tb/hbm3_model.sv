@@ -12,6 +12,10 @@ package hbm3_model_pkg;
     localparam int     BANKS   = 32;
     localparam longint LONG_AGO = -64'sd1000000;
 
+    // A tick reaches the port as a REFPB a few cycles later at the earliest, so the refresh deadline
+    // is taken this many nCK after the end of each interval
+    localparam int     TICK_REACTION = 8;
+
     // Row command codes
     localparam int COMMAND_ACT   = 0;
     localparam int COMMAND_PRE   = 1;
@@ -930,7 +934,7 @@ package hbm3_model_pkg;
                         slice_accounting = 1;
                         slice_slow       = '{clock, 0, refresh_interval};
                         slice_fast       = '{clock, 0, refresh_interval_fast};
-                        slice_slack      = 1;
+                        slice_slack      = 0;
                         for (int bank = 0; bank < BANKS; bank++) begin
                             slice_refreshes[bank] = 0;
                             slice_raa_low[bank]   = raa_mmt_low;
@@ -961,6 +965,12 @@ package hbm3_model_pkg;
                                   sample.column_address[slot], clock, cycle);
                     column_commands++;
                 end
+            end
+
+            // The limit holds only while the slice is enabled and the PHY is ready, so held time is
+            // left out of the deadline
+            if (slice_accounting && (hold || !init_complete)) begin
+                slice_slow.epoch += 2;
             end
 
             check_write_data(cycle, sample);
@@ -1021,16 +1031,17 @@ package hbm3_model_pkg;
             end
         endfunction
 
-        // A bank may owe at most eight refreshes; the slice starts each reset owing eight
+        // A bank may owe at most eight refreshes, and the slice starts each reset owing eight. The
+        // timer starts with the PREA, so every full interval since then has ticked each bank once.
         function automatic void check_refresh(longint cycle);
             longint ticks;
             longint fast_ticks;
             if (slice_accounting && refresh_interval > 0) begin
-                ticks      = ticks_at(slice_slow, 2 * cycle);
+                ticks      = ticks_at(slice_slow, 2 * cycle - TICK_REACTION);
                 fast_ticks = ticks_at(slice_fast, 2 * cycle);
                 for (int bank = 0; bank < BANKS; bank++) begin
                     if (ticks - slice_refreshes[bank] >= longint'(1 + slice_slack)) begin
-                        fail($sformatf("bank %0d is past its refresh deadline: %0d refresh intervals of %0d nCK since the PREA after the last core reset, %0d REFPB",
+                        fail($sformatf("bank %0d owes more than 8 refreshes: %0d refresh intervals of %0d nCK since the PREA after the last core reset, %0d REFPB",
                                        bank, ticks, refresh_interval, slice_refreshes[bank]));
                     end
                     if (longint'(slice_refreshes[bank]) > fast_ticks + 9 + slice_slack) begin
