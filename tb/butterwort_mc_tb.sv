@@ -122,10 +122,6 @@ module butterwort_mc_tb;
     int                 seed;
     int                 read_latency;
     longint             cycle;
-    bit                 reset_at_cycle_start;
-    bit                 core_reset_seen;
-    int                 edges_after_release;
-    longint             core_release_cycle;
     longint             request_timeout;
     real                watchdog_ns;
 
@@ -140,9 +136,11 @@ module butterwort_mc_tb;
     longint             acknowledge_cycles [$];
     longint             beat_cycles [$];
 
-    // Status expectations: 0 clear, 1 set, 2 unknown
+    // Status expectations: 0 clear, 1 set, and when each last changed in the core
     int                 stray_state;
     int                 framing_state;
+    real                stray_change_time;
+    real                framing_change_time;
     int                 slice_reads_outstanding;
     longint             init_change_time;
 
@@ -157,10 +155,37 @@ module butterwort_mc_tb;
     int                 apb_completed;
     logic [31:0]        apb_read_values [int];
     bit                 apb_aborts [int];
+    bit                 apb_effects [int];
     int                 apb_last_waits;
     event               apb_kick;
     event               apb_done;
     timing_set_t        active_set;
+
+    // Sets the slice may hold after an update cut by a reset, told apart by the write latency
+    timing_set_t        candidate_sets [$];
+    longint             candidate_from;
+
+    // Core reset: edges counted from the first clk edge after rst_n falls and after it rises
+    bit                 core_reset_before;
+    int                 core_fall_edges;
+    int                 core_rise_edges;
+    int                 core_low_edges;
+    bit                 core_held;
+    bit                 power_up;
+    real                last_clk_edge = -1.0;
+
+    // APB reset, counted the same way on pclk
+    bit                 apb_reset_before;
+    int                 apb_fall_edges;
+    int                 apb_rise_edges;
+    int                 apb_low_edges;
+    real                last_pclk_edge = -1.0;
+
+    // Traffic seen between a reset's fall and the edge that takes it
+    int                 reset_window_commands;
+    int                 reset_window_bursts;
+    int                 reset_window_transfers;
+    int                 apb_cut_writes;
 
     // Latency measurement
     bit                 measure_latency;
@@ -256,21 +281,24 @@ module butterwort_mc_tb;
         return sample;
     endfunction
 
+    // From the edge after the one that takes the core reset until the core runs again
     function automatic void check_quiet_in_reset();
         if (noc_rsp_valid || noc_wack_valid || dfi_row_valid_p0 || dfi_row_valid_p1 || dfi_col_valid_p0
-            || dfi_col_valid_p1 || dfi_wrdata_en || noc_req_ready || noc_wdata_ready) begin
-            fail($sformatf("output high in a cycle that began with rst_n low: rsp_valid %0b wack_valid %0b row_valid %0b%0b col_valid %0b%0b wrdata_en %0b req_ready %0b wdata_ready %0b",
+            || dfi_col_valid_p1 || dfi_wrdata_en) begin
+            fail($sformatf("output high at %s, with the core held in reset: rsp_valid %0b wack_valid %0b row_valid %0b%0b col_valid %0b%0b wrdata_en %0b",
+                           rst_n ? $sformatf("clk edge %0d after rst_n rose", core_rise_edges)
+                                 : $sformatf("clk edge %0d after rst_n fell", core_low_edges),
                            noc_rsp_valid, noc_wack_valid, dfi_row_valid_p0, dfi_row_valid_p1, dfi_col_valid_p0,
-                           dfi_col_valid_p1, dfi_wrdata_en, noc_req_ready, noc_wdata_ready));
+                           dfi_col_valid_p1, dfi_wrdata_en));
         end
     endfunction
 
-    function automatic void monitor_acknowledge(bit reset_now);
+    function automatic void monitor_acknowledge(bit held);
         string problem;
-        if (acknowledge_hold && !reset_now && (!noc_wack_valid || noc_wack_tag != held_acknowledge_tag)) begin
+        if (acknowledge_hold && !held && (!noc_wack_valid || noc_wack_tag != held_acknowledge_tag)) begin
             fail("noc_wack_valid fell or noc_wack_tag changed while the acknowledge was stalled");
         end
-        if (!reset_now && !reset_at_cycle_start && noc_wack_valid) begin
+        if (!held && noc_wack_valid) begin
             if (model.acknowledges_owed() == 0) begin
                 fail($sformatf("noc_wack_valid (tag %0h) with no complete write unacknowledged", noc_wack_tag));
             end
@@ -281,23 +309,24 @@ module butterwort_mc_tb;
                     fail(problem);
                 end
                 acknowledge_cycles.push_back(cycle);
+                reset_window_transfers += (core_fall_edges > 0);
             end
         end
-        acknowledge_hold     = noc_wack_valid && !noc_wack_ready && !reset_now;
+        acknowledge_hold     = noc_wack_valid && !noc_wack_ready && !held;
         held_acknowledge_tag = noc_wack_tag;
     endfunction
 
-    function automatic void monitor_response(bit reset_now);
+    function automatic void monitor_response(bit held);
         line_t line;
         string problem;
         int    serial;
         int    head;
-        if (response_hold && !reset_now && (!noc_rsp_valid || noc_rsp_tag != held_response_tag
-                                             || noc_rsp_data != held_response_data
-                                             || noc_rsp_last != held_response_last)) begin
+        if (response_hold && !held && (!noc_rsp_valid || noc_rsp_tag != held_response_tag
+                                        || noc_rsp_data != held_response_data
+                                        || noc_rsp_last != held_response_last)) begin
             fail("read response changed while stalled by noc_rsp_ready");
         end
-        if (!reset_now && !reset_at_cycle_start && noc_rsp_valid) begin
+        if (!held && noc_rsp_valid) begin
             if (model.responses_owed() == 0) begin
                 fail($sformatf("noc_rsp_valid (tag %0h) with no read outstanding", noc_rsp_tag));
             end
@@ -322,9 +351,10 @@ module butterwort_mc_tb;
                     response_cycles.push_back(cycle);
                     noc.response_seen(noc_rsp_tag, cycle);
                 end
+                reset_window_transfers += (core_fall_edges > 0);
             end
         end
-        response_hold      = noc_rsp_valid && !noc_rsp_ready && !reset_now;
+        response_hold      = noc_rsp_valid && !noc_rsp_ready && !held;
         held_response_tag  = noc_rsp_tag;
         held_response_data = noc_rsp_data;
         held_response_last = noc_rsp_last;
@@ -553,7 +583,7 @@ module butterwort_mc_tb;
         end
     endfunction
 
-    function automatic void monitor_dfi(bit reset_now);
+    function automatic void monitor_dfi(bit held);
         dfi_sample_t       sample;
         column_event_t     column_record;
         write_data_event_t data_record;
@@ -607,10 +637,10 @@ module butterwort_mc_tb;
         if (slot_check_active && !sample.row_valid[0] && dram.row_log.size() > 0) begin
             check_idle_row_slot();
         end
-        if (late_check && !dram.window && !reset_now) begin
+        if (late_check && !dram.window && !held) begin
             check_lateness(sample);
         end
-        if (!reset_now) begin
+        if (!held) begin
             check_activate_target(sample);
             count_held_closes(sample);
             if (protect_check) begin
@@ -621,6 +651,11 @@ module butterwort_mc_tb;
             && sample.row_bank[0] == slot_pair[0] && !dram.is_open(slot_pair[1], 2 * cycle)
             && dram.earliest_row(COMMAND_ACT, slot_pair[1]) == 2 * cycle + 1) begin
             slot_pair_hits++;
+        end
+        if (core_fall_edges > 0) begin
+            reset_window_commands += sample.row_valid[0] + sample.row_valid[1] + sample.column_valid[0]
+                                     + sample.column_valid[1];
+            reset_window_bursts   += sample.wrdata_enable;
         end
         dram.step(cycle, sample, dfi_init_complete);
 
@@ -660,6 +695,7 @@ module butterwort_mc_tb;
 
         while (dram.write_events.size() > 0) begin
             data_record = dram.write_events.pop_front();
+            resolve_candidates(data_record);
             if (!write_commands.exists(data_record.index)) begin
                 continue;
             end
@@ -685,7 +721,7 @@ module butterwort_mc_tb;
         end
 
         // Arrivals in the cycle of a row command or auto-precharge to their bank
-        if (noc_req_valid && noc_req_ready && !reset_now) begin
+        if (noc_req_valid && noc_req_ready && !held) begin
             for (int slot = 0; slot < 2; slot++) begin
                 if (sample.row_valid[slot] && sample.row_bank[slot] == line_bank(address_line(noc_req_addr))) begin
                     if (sample.row_command[slot] == COMMAND_ACT) begin
@@ -703,7 +739,7 @@ module butterwort_mc_tb;
         end
     endfunction
 
-    function automatic void monitor_requests(bit reset_now);
+    function automatic void monitor_requests(bit held);
         string problem;
         bit    framing;
         int    serial;
@@ -712,22 +748,23 @@ module butterwort_mc_tb;
             fail($sformatf("%0d complete writes unacknowledged: the full tag FIFO did not hold noc_wdata_ready low",
                            model.acknowledges_owed()));
         end
-        if (noc_wdata_ready && !reset_now && model.writes_lacking_data() == 0) begin
+        if (noc_wdata_ready && !held && model.writes_lacking_data() == 0) begin
             fail("noc_wdata_ready high while no write accepted in an earlier cycle lacks data");
         end
-        if (noc_wdata_valid && noc_wdata_ready && !reset_now) begin
+        if (noc_wdata_valid && noc_wdata_ready && !held) begin
             problem = model.beat(noc_wdata_data, noc_wdata_strb, noc_wdata_last, cycle, framing);
             if (problem != "") begin
                 fail(problem);
             end
-            if (framing) begin
-                framing_state = 1;
+            if (framing && framing_state == 0) begin
+                framing_state       = 1;
+                framing_change_time = $realtime;
             end
             noc.beat_taken(cycle);
             beat_cycles.push_back(cycle);
             trace($sformatf("beat last %0b", noc_wdata_last));
         end
-        if (noc_req_valid && noc_req_ready && !reset_now) begin
+        if (noc_req_valid && noc_req_ready && !held) begin
             line     = address_line(noc_req_addr);
             serial = model.accept(noc_req_write, noc_req_tag, line, cycle);
             trace($sformatf("accept %s tag %0h bank %0d row %h column %0d", noc_req_write ? "write" : "read",
@@ -763,58 +800,187 @@ module butterwort_mc_tb;
         end
     endfunction
 
-    // A core reset takes effect at the first edge that sees rst_n low
-    function automatic void monitor_core_reset(bit reset_now);
-        if (reset_now && !core_reset_seen) begin
-            core_reset_seen         = 1;
-            model.reset();
-            dram.core_reset(cycle);
-            noc.core_reset();
-            write_commands.delete();
-            watched.delete();
-            for (int bank = 0; bank < BANKS; bank++) begin
-                autopre_suspect[bank] = "";
-                autopre_missing[bank] = "";
-            end
-            slice_reads_outstanding = 0;
-            stray_state             = 0;
-            framing_state           = 0;
-            acknowledge_hold        = 0;
-            response_hold           = 0;
+    // ------------------------------------------------------------------
+    // Resets at the clock edges
+    // ------------------------------------------------------------------
+
+    // Edge 1 is the first edge after a reset input changes. The control flops take the reset at
+    // edge 3 after the fall and run from edge 5 after the rise, and the ready outputs stay 0 up to
+    // that edge.
+    localparam int RESET_TAKEN_EDGE = 3;
+    localparam int RUN_EDGE         = 5;
+    localparam int RESET_MIN_EDGES  = 4;
+
+    real core_change_time = -1.0;
+    real apb_change_time  = -1.0;
+
+    // A zero-delay simulation cannot tell which side of the edge such a change lands, so the
+    // stimulus keeps both resets off the edges of their clocks
+    always @(rst_n) begin
+        if ($realtime == last_clk_edge) begin
+            fail("bench: rst_n changed at a clk edge");
         end
-        if (!reset_now && core_reset_seen) begin
-            core_reset_seen    = 0;
-            core_release_cycle = cycle;
-            dram.core_release(cycle);
+        core_change_time = $realtime;
+    end
+
+    always @(presetn) begin
+        if ($realtime == last_pclk_edge) begin
+            fail("bench: presetn changed at a pclk edge");
+        end
+        apb_change_time = $realtime;
+    end
+
+    function automatic void track_core_reset(bit reset_now);
+        last_clk_edge = $realtime;
+        if (core_change_time == $realtime) begin
+            fail("bench: rst_n changed at a clk edge");
+        end
+        if (reset_now && !core_reset_before) begin
+            trace("rst_n low, edge 1 of the core reset");
+            core_fall_edges = 1;
+            core_low_edges  = 0;
+        end else if (core_fall_edges > 0) begin
+            core_fall_edges++;
+        end
+        if (reset_now) begin
+            core_low_edges++;
+            core_rise_edges = 0;
+        end else if (core_reset_before) begin
+            if (core_low_edges < RESET_MIN_EDGES) begin
+                fail($sformatf("bench: rst_n low at %0d clk edges only", core_low_edges));
+            end
+            trace("rst_n high, edge 1 of the release");
+            core_rise_edges = 1;
+        end else if (core_rise_edges > 0) begin
+            core_rise_edges++;
+        end
+        core_reset_before = reset_now;
+    endfunction
+
+    // Work in the slice is lost at the edge that takes the reset
+    function automatic void take_core_reset();
+        trace("core reset taken");
+        model.reset();
+        dram.core_reset(cycle);
+        write_commands.delete();
+        watched.delete();
+        for (int bank = 0; bank < BANKS; bank++) begin
+            autopre_suspect[bank] = "";
+            autopre_missing[bank] = "";
+        end
+        if (stray_state != 0) begin
+            stray_change_time = $realtime;
+        end
+        if (framing_state != 0) begin
+            framing_change_time = $realtime;
+        end
+        slice_reads_outstanding = 0;
+        stray_state             = 0;
+        framing_state           = 0;
+        acknowledge_hold        = 0;
+        response_hold           = 0;
+        core_fall_edges         = 0;
+        core_held               = 1;
+        power_up                = 0;
+    endfunction
+
+    // The NoC drops the beats of accepted writes as rst_n falls. It keeps offering a request that
+    // it has not yet handed over.
+    always @(negedge rst_n) begin
+        if (noc != null) begin
+            noc.core_reset();
+            noc_wdata_valid = 0;
+        end
+    end
+
+    // Read data sampled while the core is held is dropped without a flag
+    function automatic void count_read_return(bit reset_now);
+        if (!dfi_rddata_valid || (core_held && (reset_now || core_rise_edges < RUN_EDGE))) begin
+            return;
+        end
+        if (slice_reads_outstanding > 0) begin
+            slice_reads_outstanding--;
+        end else if (stray_state == 0) begin
+            stray_state       = 1;
+            stray_change_time = $realtime;
         end
     endfunction
 
     always @(posedge clk) begin
         bit reset_now;
+        bit ready_held;
         bench_cycle = cycle;
         reset_now   = !rst_n;
-        if (reset_at_cycle_start) begin
+        track_core_reset(reset_now);
+        ready_held = reset_now || (core_held && core_rise_edges < RUN_EDGE);
+        if (core_held) begin
             check_quiet_in_reset();
         end
-        if (reset_now && cycle > 0 && (noc_req_ready || noc_wdata_ready)) begin
-            fail("noc_req_ready or noc_wdata_ready high at a clock edge while rst_n is low");
+        if (ready_held && (noc_req_ready || noc_wdata_ready)) begin
+            fail($sformatf("noc_req_ready %0b noc_wdata_ready %0b at a clk edge %s", noc_req_ready, noc_wdata_ready,
+                           reset_now ? "while rst_n is low"
+                                     : $sformatf("%0d after rst_n rose, before the core runs", core_rise_edges)));
         end
-        edges_after_release = reset_now ? 0 : edges_after_release + 1;
-        // The synchronizer output rises at the second edge, and the ready flop leaves its reset one edge later
-        if (edges_after_release <= 3 && cycle > 0 && (noc_req_ready || noc_wdata_ready)) begin
-            fail("noc_req_ready or noc_wdata_ready high within three edges of the core reset release");
+
+        // Before the first reset is taken the outputs come from the power-up state
+        if (!power_up) begin
+            monitor_acknowledge(core_held);
+            monitor_response(core_held);
+            monitor_dfi(core_held);
+            monitor_requests(ready_held);
+            count_read_return(reset_now);
         end
-        monitor_acknowledge(reset_now);
-        monitor_response(reset_now);
-        // The DFI flops reset synchronously, so at the first edge they still hold their power-up values
-        if (cycle > 0) begin
-            monitor_dfi(reset_now);
-        end
-        monitor_requests(reset_now);
         monitor_timeouts();
-        monitor_core_reset(reset_now);
-        reset_at_cycle_start = reset_now;
+        if (core_fall_edges == RESET_TAKEN_EDGE) begin
+            take_core_reset();
+        end
+        if (core_held && core_rise_edges == RUN_EDGE) begin
+            trace("core runs");
+            core_held = 0;
+            dram.core_release(cycle);
+        end
         cycle++;
+    end
+
+    // The APB registers take the reset at the third pclk edge, which also ends CTRL.enable
+    always @(posedge pclk) begin
+        bit reset_now;
+        last_pclk_edge = $realtime;
+        if (apb_change_time == $realtime) begin
+            fail("bench: presetn changed at a pclk edge");
+        end
+        reset_now = !presetn;
+        if (reset_now && !apb_reset_before) begin
+            apb_fall_edges = 1;
+            apb_low_edges  = 0;
+        end else if (apb_fall_edges > 0) begin
+            apb_fall_edges++;
+        end
+        if (reset_now) begin
+            apb_low_edges++;
+            apb_rise_edges = 0;
+        end else if (apb_reset_before) begin
+            if (apb_low_edges < RESET_MIN_EDGES) begin
+                fail($sformatf("bench: presetn low at %0d pclk edges only", apb_low_edges));
+            end
+            apb_rise_edges = 1;
+        end else if (apb_rise_edges > 0) begin
+            apb_rise_edges++;
+        end
+        apb_reset_before = reset_now;
+
+        if (apb_pready && reset_now) begin
+            fail("apb_pready high at a pclk edge while presetn is low");
+        end
+        if (apb_pready && !reset_now && apb_rise_edges > 0 && apb_rise_edges < RUN_EDGE) begin
+            fail($sformatf("apb_pready high at pclk edge %0d after presetn rose, before the slave runs", apb_rise_edges));
+        end
+        if (apb_fall_edges == RESET_TAKEN_EDGE) begin
+            trace("APB reset taken");
+            apb_reset_effects();
+            dram.hold      = 1;
+            apb_fall_edges = 0;
+        end
     end
 
     // ------------------------------------------------------------------
@@ -840,37 +1006,10 @@ module butterwort_mc_tb;
         valid = dram.read_data(cycle, data);
         dfi_rddata_valid = valid;
         dfi_rddata       = valid ? data : noc.random.wide();
-        if (valid) begin
-            if (!rst_n) begin
-                slice_reads_outstanding = 0;
-            end else if (slice_reads_outstanding > 0) begin
-                slice_reads_outstanding--;
-            end else if (cycle - core_release_cycle < 4 || core_reset_seen) begin
-                stray_state = (stray_state == 1) ? 1 : 2;
-            end else begin
-                stray_state = 1;
-            end
-        end
     end
 
-    // The APB reset synchronizer holds the slave two edges after presetn rises
     always @(posedge presetn) begin
         apb_release_time = $realtime;
-    end
-
-    // The first edge of each clock is where the synchronous resets act
-    int pclk_edges = 0;
-    int pclk_edges_after_release = 0;
-
-    always @(posedge pclk) begin
-        pclk_edges++;
-        pclk_edges_after_release = presetn ? pclk_edges_after_release + 1 : 0;
-        if (!presetn && apb_pready && pclk_edges > 1) begin
-            fail("apb_pready high at a pclk edge while presetn is low");
-        end
-        if (presetn && apb_pready && pclk_edges > 1 && pclk_edges_after_release <= 2) begin
-            fail("apb_pready high at one of the two pclk edges that release the APB reset synchronizer");
-        end
     end
 
     // ------------------------------------------------------------------
@@ -917,9 +1056,10 @@ module butterwort_mc_tb;
         return address == ADDRESS_CTRL || address == ADDRESS_STATUS || parameter_index(address) >= 0;
     endfunction
 
-    // Transfers are served by one process; callers queue them and wait
+    // Transfers are served by one process; callers queue them and wait. A write takes effect when
+    // it completes on the bus, or when the slave completes it in the first two edges of an APB reset.
     task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] value, output logic [31:0] read_value,
-                                output bit aborted);
+                                output bit aborted, output bit effect);
         int ticket;
         ticket = apb_issued;
         apb_issued++;
@@ -930,20 +1070,52 @@ module butterwort_mc_tb;
         end
         read_value = apb_read_values[ticket];
         aborted    = apb_aborts[ticket];
+        effect     = apb_effects[ticket];
         apb_read_values.delete(ticket);
         apb_aborts.delete(ticket);
+        apb_effects.delete(ticket);
     endtask
 
     task automatic apb_write(logic [11:0] address, logic [31:0] value);
         logic [31:0] ignored;
         bit          aborted;
-        apb_transfer(1, address, value, ignored, aborted);
+        bit          effect;
+        apb_transfer(1, address, value, ignored, aborted, effect);
     endtask
 
     task automatic apb_read(logic [11:0] address, output logic [31:0] value);
         bit aborted;
-        apb_transfer(0, address, 0, value, aborted);
+        bit effect;
+        apb_transfer(0, address, 0, value, aborted, effect);
     endtask
+
+    function automatic void mirror_write(apb_request_t request);
+        int index;
+        index = parameter_index(request.address);
+        if (index >= 0) begin
+            parameter_mirror[index] = int'(request.value & ((32'd1 << PARAMETER_WIDTH[index]) - 1));
+        end
+        if (request.address == ADDRESS_CTRL) begin
+            enable_mirror = request.value[0];
+        end
+    endfunction
+
+    // Until the reset edge a write of CTRL.enable lets commands issue or stops them
+    function automatic void apply_cut_write(apb_request_t request);
+        apb_cut_writes++;
+        mirror_write(request);
+        if (request.address == ADDRESS_CTRL) begin
+            dram.hold = !request.value[0];
+        end
+    endfunction
+
+    // An access completes with one wait state at most, and one in the four pclk cycles after
+    // presetn rises waits for the slave to run at the fifth edge
+    function automatic int access_wait_limit();
+        int edge_index;
+        edge_index = int'($floor(($realtime - apb_release_time) / apb_period)) + 1;
+        return (edge_index < RUN_EDGE + 1) ? RUN_EDGE + 1 - edge_index : 1;
+    endfunction
 
     // Reads are checked against the mirror where the value is known
     function automatic void apb_completion(apb_request_t request, logic [31:0] value, bit error);
@@ -954,12 +1126,7 @@ module butterwort_mc_tb;
                            request.address, error));
         end
         if (request.write) begin
-            if (index >= 0) begin
-                parameter_mirror[index] = int'(request.value & ((32'd1 << PARAMETER_WIDTH[index]) - 1));
-            end
-            if (request.address == ADDRESS_CTRL) begin
-                enable_mirror = request.value[0];
-            end
+            mirror_write(request);
             return;
         end
         if (!mapped(request.address) && value != 0) begin
@@ -979,11 +1146,14 @@ module butterwort_mc_tb;
     initial begin
         apb_request_t request;
         int           waits;
+        int           wait_limit;
+        int           cut_edges;
         bit           error;
         bit           aborted;
+        bit           effect;
+        bit           setup_cut;
         logic [31:0]  value;
         bit           long_wait;
-        int           extra_waits;
         apb_issued    = 0;
         apb_completed = 0;
         forever begin
@@ -992,11 +1162,11 @@ module butterwort_mc_tb;
             end
             request   = apb_requests.pop_front();
             aborted   = 0;
+            effect    = 0;
             error     = 0;
             value     = '0;
             long_wait = parameter_index(request.address) >= 0 && update_maybe_pending;
             @(negedge pclk);
-            extra_waits = ($realtime - apb_release_time < 4.0 * apb_period) ? 3 : 0;
             if (!presetn) begin
                 aborted = 1;
             end else begin
@@ -1005,24 +1175,46 @@ module butterwort_mc_tb;
                 apb_pwrite  = request.write;
                 apb_paddr   = request.address;
                 apb_pwdata  = request.value;
+                @(posedge pclk);
+                setup_cut = !presetn;
                 @(negedge pclk);
-                apb_penable = 1;
-                waits       = 0;
-                forever begin
-                    @(posedge pclk);
-                    if (!presetn) begin
-                        aborted = 1;
-                        break;
-                    end
-                    if (apb_pready) begin
-                        value = apb_prdata;
-                        error = apb_pslverr;
-                        break;
-                    end
-                    waits++;
-                    if (waits > (long_wait ? 4000 : 1 + extra_waits)) begin
-                        fail($sformatf("APB %s of 0x%03h waited %0d cycles for pready", request.write ? "write" : "read",
-                                       request.address, waits));
+
+                // A reset seen at the setup edge ends the transfer before its access phase. Once
+                // the access phase has begun, the transfer is held through the second edge of the
+                // reset, by which the slave has completed it.
+                if (setup_cut) begin
+                    aborted = 1;
+                end else begin
+                    apb_penable = 1;
+                    waits       = 0;
+                    cut_edges   = 0;
+                    wait_limit  = long_wait ? 4000 : -1;
+                    forever begin
+                        @(posedge pclk);
+                        if (wait_limit < 0) begin
+                            wait_limit = access_wait_limit();
+                        end
+                        if (!presetn) begin
+                            cut_edges++;
+                            if (cut_edges == 1 && request.write && !long_wait) begin
+                                effect = 1;
+                                apply_cut_write(request);
+                            end
+                            if (cut_edges == 2) begin
+                                aborted = 1;
+                                break;
+                            end
+                        end else if (apb_pready) begin
+                            value = apb_prdata;
+                            error = apb_pslverr;
+                            break;
+                        end else begin
+                            waits++;
+                            if (waits > wait_limit) begin
+                                fail($sformatf("APB %s of 0x%03h waited %0d cycles for pready",
+                                               request.write ? "write" : "read", request.address, waits));
+                            end
+                        end
                     end
                 end
                 #(apb_period * 0.1);
@@ -1030,24 +1222,29 @@ module butterwort_mc_tb;
                 apb_penable = 0;
                 if (!aborted) begin
                     apb_completion(request, value, error);
+                    effect         = request.write;
                     apb_last_waits = waits;
                 end
             end
             apb_read_values[apb_completed] = value;
             apb_aborts[apb_completed]      = aborted;
+            apb_effects[apb_completed]     = effect;
             apb_completed++;
             -> apb_done;
         end
     end
 
+    // The sticky bits reach pclk through two flops after one clk flop, and the read value is
+    // registered a pclk edge ahead of the completion, so a read completing within four pclk
+    // cycles of a change may see either value
     function automatic void check_status(logic [31:0] value);
         if (value[31:6] != 0) begin
             fail($sformatf("STATUS reserved bits set: %h", value));
         end
-        if (stray_state != 2 && value[2] != stray_state[0]) begin
+        if ($realtime - stray_change_time >= 4.0 * apb_period && value[2] != stray_state[0]) begin
             fail($sformatf("STATUS.stray_read is %0b, expected %0d", value[2], stray_state));
         end
-        if (framing_state != 2 && value[3] != framing_state[0]) begin
+        if ($realtime - framing_change_time >= 4.0 * apb_period && value[3] != framing_state[0]) begin
             fail($sformatf("STATUS.framing_error is %0b, expected %0d", value[3], framing_state));
         end
         if ($realtime - init_change_time > 6 * apb_period && value[4] != dfi_init_complete) begin
@@ -1226,13 +1423,52 @@ module butterwort_mc_tb;
         enable_mirror = 0;
     endfunction
 
+    // The mirror takes the defaults at the reset edge, seen by the pclk monitor
     task automatic apb_reset_pulse(real length_ns);
         presetn = 0;
         apb_epoch++;
-        apb_reset_effects();
         #(length_ns);
         presetn = 1;
     endtask
+
+    // After an update that a reset may have abandoned, the slice holds one of two whole sets. The
+    // write latency of the first write from here on tells which, and the DRAM model then checks
+    // every spacing against that set alone.
+    function automatic void expect_one_of(timing_set_t first, timing_set_t second);
+        if (first.wrlat == second.wrlat) begin
+            fail("bench: the two parameter sets share their write latency");
+        end
+        candidate_sets = '{first, second};
+        candidate_from = cycle;
+    endfunction
+
+    function automatic void resolve_candidates(write_data_event_t record);
+        timing_set_t matching [$];
+        if (candidate_sets.size() == 0 || record.command_cycle < candidate_from) begin
+            return;
+        end
+        foreach (candidate_sets[index]) begin
+            if (longint'(candidate_sets[index].wrlat) == record.cycle - record.command_cycle) begin
+                matching.push_back(candidate_sets[index]);
+            end
+        end
+        if (matching.size() != 1) begin
+            fail($sformatf("write data %0d cycles after its command, which fits neither whole set the slice may hold",
+                           record.cycle - record.command_cycle));
+            return;
+        end
+        trace($sformatf("parameter set with write latency %0d in force", matching[0].wrlat));
+        dram.set_timing(matching[0], cycle);
+        active_set = matching[0];
+        candidate_sets.delete();
+    endfunction
+
+    function automatic timing_set_t resolved_set();
+        if (candidate_sets.size() > 0) begin
+            fail("bench: no write after the reset showed which parameter set the slice holds");
+        end
+        return active_set;
+    endfunction
 
     // Wait for the reload after a core reset. The slice then runs with the mirror, unless the set
     // that came in is not known.
@@ -1295,6 +1531,8 @@ module butterwort_mc_tb;
                  dram.row_commands, dram.column_commands);
         $display("note: %0d auto-precharges, %0d of them held to tRAS after the activate", dram.autopre_total,
                  dram.autopre_held);
+        $display("note: between a core reset's fall and the edge that takes it: %0d commands, %0d write bursts, %0d acknowledge and response transfers; %0d APB writes cut by a reset took effect",
+                 reset_window_commands, reset_window_bursts, reset_window_transfers, apb_cut_writes);
         $display("FIGURE cycles %0d", cycle);
         $display("BENCH PASS");
         $finish;
@@ -1353,15 +1591,28 @@ module butterwort_mc_tb;
         noc    = new(seed * 104729 + 3);
 
         cycle                   = 0;
-        reset_at_cycle_start    = 0;
-        core_reset_seen         = 0;
-        edges_after_release     = 0;
-        core_release_cycle      = 0;
+        core_reset_before       = 0;
+        core_fall_edges         = 0;
+        core_rise_edges         = 0;
+        core_low_edges          = 0;
+        core_held               = 0;
+        power_up                = 1;
+        apb_reset_before        = 0;
+        apb_fall_edges          = 0;
+        apb_rise_edges          = 0;
+        apb_low_edges           = 0;
+        reset_window_commands   = 0;
+        reset_window_bursts     = 0;
+        reset_window_transfers  = 0;
+        apb_cut_writes          = 0;
+        candidate_from          = 0;
         request_timeout         = 6000;
         acknowledge_hold        = 0;
         response_hold           = 0;
         stray_state             = 0;
         framing_state           = 0;
+        stray_change_time       = 0.0;
+        framing_change_time     = 0.0;
         slice_reads_outstanding = 0;
         measure_latency         = 0;
         hit_latency_max         = 0;

@@ -1066,6 +1066,7 @@
         timing_set_t quick;
         logic [31:0] value;
         bit          aborted;
+        bit          effect;
         int          tries;
 
         set = fast_timing();
@@ -1124,6 +1125,20 @@
         wait_reload();
         wait_drained();
 
+        // Read data with no read outstanding is dropped without a flag while the core is held, and
+        // flagged once the core runs from the fifth edge after rst_n rises
+        for (int run_edge = RUN_EDGE - 1; run_edge <= RUN_EDGE; run_edge++) begin
+            core_reset_pulse(minimum_reset_ns());
+            dram.stray_cycles.push_back(cycle + run_edge - 1);
+            wait_reload();
+            read_status(value);
+            if (value[2] != (run_edge == RUN_EDGE)) begin
+                fail($sformatf("STATUS.stray_read is %0b after read data at clk edge %0d after rst_n rose",
+                               value[2], run_edge));
+            end
+            wait_drained();
+        end
+
         // A request handshake offered in the cycle the core reset asserts
         for (int round = 0; round < 2; round++) begin
             tries = 0;
@@ -1147,7 +1162,7 @@
         // An APB transfer in its access phase when presetn asserts
         for (int round = 0; round < 2; round++) begin
             fork
-                apb_transfer(round, ADDRESS_STATUS, 0, value, aborted);
+                apb_transfer(round, ADDRESS_STATUS, 0, value, aborted, effect);
                 begin
                     wait (apb_psel && apb_penable);
                     #(apb_period * 0.1);
@@ -1207,10 +1222,24 @@
         wait_drained();
     endtask
 
+    // The set the slice holds once an update has ended one way or the other
+    function automatic void settle_set(timing_set_t set);
+        dram.set_timing(set, cycle);
+        active_set = set;
+    endfunction
+
+    // rst_n rises this long after the pclk edge that follows the update write. The APB reset's
+    // third edge then clears the request around the capture.
+    localparam real TRANSFER_RELEASE_NS = 16.0;
+
     task automatic test_transfer();
         timing_set_t old_set;
         timing_set_t new_set;
         logic [31:0] value;
+        bit          aborted;
+        bit          effect;
+        int          committed;
+        int          abandoned;
         parameter_values_t values;
 
         old_set = transfer_timing();
@@ -1219,13 +1248,17 @@
         set_enable(1);
         wait_cycles(200);
 
-        // APB reset in each pclk cycle of the update transfer
+        // APB reset in each pclk cycle of the update transfer. A CTRL.update write that completes on
+        // the bus, or at the reset's first or second edge, starts a transfer that the reset cannot
+        // overtake, and the core commits the whole written set. One not yet in its access phase at
+        // the reset leaves the old set.
+        committed = 0;
         for (int offset = 0; offset < 10; offset++) begin
             write_parameters(new_set);
             dram.open_window(new_set, cycle);
             update_maybe_pending = 1;
             fork
-                apb_write(ADDRESS_CTRL, 32'd3);
+                apb_transfer(1, ADDRESS_CTRL, 32'd3, value, aborted, effect);
                 begin
                     repeat (offset) @(posedge pclk);
                     #(apb_period * 0.3);
@@ -1240,24 +1273,27 @@
             apb_read(ADDRESS_CTRL, value);
             apb_read(12'(PARAMETER_BASE + 4 * 16), value);
             update_maybe_pending = 0;
+            settle_set(effect ? new_set : old_set);
+            committed += effect;
             set_enable(1);
             short_traffic();
             program_timing(old_set);
         end
+        $display("note: APB reset across an update write, 10 offsets: %0d updates committed, %0d of them cut on the bus",
+                 committed, apb_cut_writes);
 
-        // An APB reset right after an update write without wait states cuts the transfer before any
-        // commit, so the old set stays; with a wait state the request may have crossed already
+        // An APB reset right after an update write still leaves the request in place for the capture
+        // and the commit
         for (int round = 0; round < 3; round++) begin
             write_parameters(new_set);
+            dram.open_window(new_set, cycle);
             update_maybe_pending = 1;
             apb_write(ADDRESS_CTRL, 32'd3);
             #(clock_period * 0.8 * round);
             apb_reset_pulse(minimum_reset_ns());
-            if (apb_last_waits > 0) begin
-                dram.open_window(new_set, cycle);
-            end
             update_maybe_pending = 0;
             wait_cycles(40);
+            settle_set(new_set);
             set_enable(1);
             short_traffic();
             program_timing(old_set);
@@ -1283,8 +1319,11 @@
 
         // An update requested during a core reset is captured as the core leaves it. An APB reset
         // whose clearing pclk edge lands around that capture abandons the transfer, and the reload
-        // then brings in the default set. Otherwise the new set stays, so either may follow.
-        for (int step = 0; step < 8; step++) begin
+        // then brings in the default set. Otherwise the new set stays. Either way the slice holds
+        // one whole set, and both outcomes must occur over the steps.
+        committed = 0;
+        abandoned = 0;
+        for (int step = 0; step < 12; step++) begin
             write_parameters(new_set);
             dram.open_window(new_set, cycle);
             update_maybe_pending = 1;
@@ -1294,7 +1333,7 @@
             @(posedge pclk);
             fork
                 begin
-                    #(4.0 + real'(step) * clock_period);
+                    #(TRANSFER_RELEASE_NS + real'(step) * clock_period);
                     rst_n = 1;
                 end
                 begin
@@ -1304,9 +1343,20 @@
             join
             dram.open_window(default_timing(), cycle);
             wait_reload(0);
+            expect_one_of(new_set, default_timing());
             set_enable(1);
             short_traffic();
+            if (same_set(resolved_set(), new_set)) begin
+                committed++;
+            end else begin
+                abandoned++;
+            end
             program_timing(old_set);
+        end
+        $display("note: APB reset around the capture after a core reset: %0d updates committed, %0d abandoned and reloaded",
+                 committed, abandoned);
+        if (committed == 0 || abandoned == 0) begin
+            fail("bench: the APB reset steps no longer straddle the capture after the core reset");
         end
 
         // Core reset with only part of a new set written
@@ -1378,9 +1428,6 @@
             rst_n   = 0;
             presetn = 0;
             apb_epoch++;
-            apb_reset_effects();
-            apb_psel    = 0;
-            apb_penable = 0;
             #(minimum_reset_ns());
             if (round % 3 == 0) begin
                 presetn = 1;

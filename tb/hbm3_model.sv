@@ -439,18 +439,13 @@ package hbm3_model_pkg;
         // Resets
         // --------------------------------------------------------------
 
+        // At the edge that takes the core reset. Write data due up to this edge has been checked,
+        // and data due later never leaves the slice.
         function automatic void core_reset(longint cycle);
-            pending_write_t kept [$];
             in_reset          = 1;
             precharge_all_due = 1;
             slice_accounting  = 0;
-            foreach (pending_writes[index]) begin
-                if (pending_writes[index].command_cycle + minimum(pending_writes[index].latency_first,
-                                                                  pending_writes[index].latency_second) <= cycle) begin
-                    kept.push_back(pending_writes[index]);
-                end
-            end
-            pending_writes = kept;
+            pending_writes.delete();
         endfunction
 
         function automatic void core_release(longint cycle);
