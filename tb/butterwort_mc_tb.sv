@@ -1110,7 +1110,7 @@ module butterwort_mc_tb;
     function automatic void apply_cut_write(apb_request_t request);
         apb_cut_writes++;
         mirror_write(request);
-        if (request.address == ADDRESS_CTRL) begin
+        if (word_address(request.address) == ADDRESS_CTRL) begin
             dram.hold = !request.value[0];
         end
     endfunction
