@@ -466,7 +466,10 @@ The following table gives the outcome of a core reset against traffic.
    * - Item
      - Outcome
    * - Ready outputs
-     - ``noc_req_ready`` and ``noc_wdata_ready`` fall when ``rst_n`` falls.
+     - ``noc_req_ready`` and ``noc_wdata_ready`` fall when ``rst_n`` falls. The NoC must hold
+       ``noc_req_valid`` and ``noc_wdata_valid`` at 0 from the first ``clk`` edge after the fall.
+       The logic behind the ready outputs runs until the third edge, so a request or beat still
+       offered at the first or second edge may be taken although the port shows ready 0.
    * - Other outputs
      - The core runs normally up to the third ``clk`` edge after ``rst_n`` falls, or the fourth
        if ``rst_n`` falls within a setup time of the first, and a ``noc_wack`` or ``noc_rsp``

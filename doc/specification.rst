@@ -410,6 +410,11 @@ DFI slot carries a whole command or none and each NoC output a whole beat or non
 The release reaches the control flops two edges after the first output's, and they run from the
 fifth clock edge after the reset input rises. The ready outputs stay 0 until then.
 
+The input logic accepts on its own ready at edges 1 and 2, not on the gated port value, so that
+the asynchronous reset reaches no flop. A request, write beat or APB write still offered there
+may therefore be taken although the port shows ready 0. The Butterwort-MC Interface, section 9,
+has the NoC stop offering at the reset, and the APB master is reset by ``presetn``.
+
 12.2 Minimum length
 -------------------
 
