@@ -204,4 +204,5 @@ showed a fault of the design.
    running).", "none", "survivor"
 
 On the fixed RTL the mutation check catches 28 of 30 mutants, and 19 of 20 in control logic.
-Mutants 8, 18 and 96 survive as before.
+Mutants 8, 18 and 96 survive as before. The RTL with the four mends of closure pass 10 draws the
+same three survivors, M96 now as number 97, with the same counts (CI run ci21).

@@ -1,0 +1,157 @@
+..
+   ----------------------------------------------------------------------
+   closure-10.rst            four RTL mends and the new layout run
+   ----------------------------------------------------------------------
+
+=====================================================
+Closure pass 10: four RTL mends and a new layout (r9)
+=====================================================
+
+Four faults of the RTL against the Butterwort-MC Interface and Specification were mended after
+the freeze, each with a testbench case that fails on the RTL before its mend and passes after it.
+The block is laid out again from synthesis (run r9), since the routed database of eco-13 is not
+kept on this machine. Every figure below names its run.
+
+1. The faults and their mends
+=============================
+
+The following table gives each fault, its mend and its commit.
+
+==========================  =========================================================  ========
+Fault                       Mend                                                       Commit
+==========================  =========================================================  ========
+APB address bits 1 and 0    The input register holds ``{apb_paddr[11:2], 2'b00}``,     72e044a
+decoded (Interface 2.4)     so the selects and both case statements see the word
+                            address.
+Auto-precharge inside the   The per-entry copy ``autoprecharge_ready`` is cleared in   aa957f4
+other direction's recovery  the cycle in which a burst of the other direction to the
+(Specification 5.1)         same bank is granted, for stored entries and for the entry
+                            written from the input register. The bank's recovery
+                            counters load a cycle after the grant, so that burst was
+                            missing from the copy.
+Close pick lowest bank      The precharge, refresh and refresh-management pick runs    d853e5f
+first (Interface 5)         in rotating order from the bank after the last one
+                            picked. The mask of banks above it is held through logic,
+                            so no gate takes its enable from the pick.
+Torn registers at reset     Each reset synchronizer passes its output through two      64b606c
+assertion (Interface 9.2,   more flops without asynchronous clear. That output resets
+9.3)                        every control flop at one timed edge (the third after the
+                            reset falls). The asynchronously asserted output gates only
+                            ``noc_req_ready``, ``noc_wdata_ready`` and ``apb_pready``.
+==========================  =========================================================  ========
+
+The other per-entry copies of bank flags were read for the same missing cycle. The activate
+copies are covered because activates and closes keep the bank's entries away for the next
+cycle, and the column copy holds only tRCD, which no column command moves.
+
+2. Tests before and after
+=========================
+
+The cases for the first three faults were added to existing bench runs (commit ``9af6633``), so
+the sign-off bench still has twelve runs. Each was run on the RTL of ``5e9db8c`` (before the
+mends) and failed at its own fault, with the other nine runs passing:
+
+==============  =====================================================================
+Run             ERROR line on the RTL before the mend
+==============  =====================================================================
+``registers``   ``ERROR cycle 9023 (11279.7 ns): APB  read of 0x001 completed with pslverr 1``
+``collisions``  ``ERROR cycle 40341 (50426.9 ns): RD in slot p0: tWR violated by the
+                auto-precharge of bank 17: implied at nCK 80690, write at nCK 80680, needs 40``
+                (the mirror case alone: ``tRTP violated ... needs 60``)
+``refresh``     ``ERROR cycle 10192 (12740.6 ns): bank 28 owes more than 8 refreshes: 1
+                refresh intervals of 384 nCK since the PREA after the last core reset, 0 REFPB``
+==============  =====================================================================
+
+The DRAM model's owed-refresh check had allowed one interval of slack from the precharge all, so
+it failed only at 10 owed; it now starts without slack, allows 8 nCK from a tick to its REFPB and
+leaves out time in which the slice is disabled or the PHY not ready. Each case also passed with
+only its own fault's change applied to a scratch copy, and failed with the other two.
+
+The reset fault cannot be shown in a zero-delay simulation of one copy, so ``make
+check-reset-skew`` (Icarus, ``tb/reset_skew_tb.sv``, commit ``40c8ba8``) runs two copies of the
+block with the same inputs, the second with its reset nets 40 ps late, and fails where any
+compared register (DFI row and column slots, write data delay line and ``dfi_wrdata_en``, NoC
+response and acknowledge outputs, update request, ``CTRL.enable`` and parameter registers)
+differs between them at an edge. On the RTL of ``5e9db8c``::
+
+    FAIL  reset_skew  row_precharge  u_row_scheduler dfi_row p0 differs at 1806.875 ns:
+          A=valid 0 cmd 0 bank 0 row 0 B=valid 1 cmd 1 bank 5 row 0
+    FAIL  reset_skew  column_write  u_column_scheduler dfi_col and port differs at 1769.375 ns
+    PASS  reset_skew  noc_response  ...
+    PASS  reset_skew  write_acknowledge  ...
+    FAIL  reset_skew  apb_update  ... u_apb_registers.params of the split copy holds the reset
+          values (T_RCD 24 T_RP 24 T_RAS 53)
+
+On the mended RTL (``e9c6175``) all five scenarios pass (24 s). The two NoC scenarios cannot fail
+on either RTL, since only the valid flop of those outputs has a reset; a fault mode of the check
+(``+reset_skew_fault``) shows that part failing.
+
+3. The bench's reset model
+==========================
+
+With the mended synchronizers ``test=resets``, ``test=transfer`` and ``test=together`` failed at
+the bench's old expectation that outputs are quiet from the first edge after the reset falls::
+
+    ERROR cycle 1420 (1775.6 ns): output high in a cycle that began with rst_n low: ...
+          row_valid 10 ...
+
+The bench now checks the mended documents (commit ``339df45``): commands, bursts and NoC
+transfers up to the third edge are checked as normal traffic, every valid output and
+``dfi_wrdata_en`` is 0 from the third edge, the ready outputs are 0 while the reset is low and up
+to the fifth edge after it rises, the APB registers take their defaults at the third ``pclk``
+edge, a write completed at the first or second ``pclk`` edge is mirrored, and the shadow set
+after an APB reset against an update is checked as one exact set. Faults applied to scratch
+copies each failed a run: the old synchronizer (all runs at start-up, ``apb_pready high at pclk
+edge 4 after presetn rose``), DFI slot valid flops without reset (``output high while the core is
+held in reset``), ready outputs without the early gate, the update request cleared at the first
+APB reset edge, and the stray-read flag stuck or without reset.
+
+The bench found one weakness of the mend: the input logic accepts on its own ready, not on the
+gated port value, so a write beat offered at the first or second edge after ``rst_n`` falls can be
+taken although ``noc_wdata_ready`` is 0, and its write acknowledged before the outputs go quiet.
+Gating the input logic with the early reset would bring the asynchronous reset back into flops.
+The Interface, section 9.2, now has the NoC hold its valids at 0 from the first edge after the
+fall, and the bench's NoC does so. This stays listed as a weakness.
+
+4. Verification of the mended RTL
+=================================
+
+The following table gives the RTL checks on main after the mends.
+
+==================================  =========================================================
+Check                               Result
+==================================  =========================================================
+``make sim`` (twelve runs)          all pass, read and write streams 2.000 cycles per line,
+                                    hit latency 3, read latency 4
+``make check-gates``                all twelve runs pass
+``make check-turnaround``           pass
+``make sim-icarus-reset``           ``RESET XCHECK PASS: 489 checks of 18 control outputs``
+``make check-reset-skew``           five scenarios pass
+ci21 (``.ci/run``, clean clone of   see the runs table
+``11f74fe``, empty HOME)
+==================================  =========================================================
+
+5. The new layout (r9)
+======================
+
+The database of eco-13 was not kept on this machine, and an ECO on it would first need the 13-hour
+build of the frozen RTL. The mended RTL is therefore laid out by the flow as it stands (``make
+final`` from ``b419bb0``, whose RTL and flow are those of main), with every stage and ECO round.
+
+=================================  ==========================================================
+Stage of r9                        Result
+=================================  ==========================================================
+Synthesis (synth-r9)               82,408 cells, 12,572.7 um2 (synth-r7: 82,155, 12,565),
+                                   7.0 min
+Floorplan                          starting utilization 54.10%
+Global placement                   9.2 min, placer overflow 2.6% of tiles at its end
+Tree (cts-r9)                      setup 0.00 ps (TNS 0) after repair, hold -29.6 ps at the
+                                   hold buffer cap (2,157 buffers, 1,260 port delay cells),
+                                   18.6 min
+Global routing (grt-r9)            slew repair 35.6 min (3,437 violations); setup -375.2 ps
+                                   before repair, -5.0 ps on 34 endpoints after it (worst
+                                   ``u_column_scheduler.write_ready[1]``)
+=================================  ==========================================================
+
+The run was still going at the end of this pass; its later stages, its sign-off and the own
+checks on its database are the next pass's work.

@@ -13,24 +13,42 @@ DFI-style 1:2 port, and returns read data in request order. It is implemented fl
 
 ![routed design](runs/routed.png)
 
-The picture shows eco-13, r8b after its four ECO rounds (the database that signoff-9 judged),
-drawn twice without the M8 and M9 straps: on the left the cells, macros and power grid,
+The picture shows eco-13, r8b after its four ECO rounds (the database that signoff-9 judged, of
+the RTL before the four mends below), drawn twice without the M8 and M9 straps: on the left the cells, macros and power grid,
 on the right the same block with its signal routing. The control logic fills the north, and the
 two rows of register-file macros (write data queue above, read reorder buffer below) sit in the
 south data band.
 
 ## Status
 
-The sign-off command passes: `signoff run signoff/butterwort_mc.toml -D variant=base --record`
+The RTL as it stands is **not signed off**. Four faults against the Butterwort-MC Interface and
+Specification were mended after the freeze, each with a test that fails on the RTL before its
+mend and passes after it: the APB decode now ignores address bits 1 and 0 (`72e044a`), a burst
+no longer carries auto-precharge inside the recovery of a same-bank burst of the other direction
+granted a cycle earlier (`aa957f4`), the precharge, refresh and refresh-management pick runs in
+rotating order (`d853e5f`), and every control flop takes its reset at one timed edge, so no
+register leaving its domain is torn by the spread of the reset net (`64b606c`, with the own
+check `make check-reset-skew`). The mended RTL passes the bench, coverage and mutants (ci21) and
+the RTL checks (clock gate checks, turnaround, Icarus reset check, reset skew). Its layout, run
+r9 (`make final` from synthesis with every ECO round, closure-10), was still running when this
+was written, so nothing below the synthesis and tree rows has been measured on the mended RTL:
+routing, sign-off and the own layout checks of r9 are the next work. The reset crossings, the
+structure check and equivalence passed on r9's tree database (scratch sign-off runs of those
+checks alone).
+
+The last sign-off judged eco-13, the layout of the RTL before the mends (`5e9db8c`). The rows of
+the table below that name eco-13, signoff-9 or earlier layout runs describe that layout.
+`signoff run signoff/butterwort_mc.toml -D variant=base --record`
 on eco-13's database (signoff-9, at `5ff96c1`) gave **SIGNOFF PASS**, 28 checks passed, with
 setup +1.6 ps at SS (+231.4 ps at TT, +304.4 ps at FF), hold +10.6, +19.5 and +11.6 ps in both
 modes, no pin over the slew limits at any corner, port skew 38.3 ps, IR drop 1.37%, and DRC, LVS
 and routing clean. The release bars pass too (`--release`, run release-1 on the same database).
 Three of the project's own checks still fail (clock transitions, clock layers and idle power,
 below), so the block is not yet signed off in full, and release 1.0 has not been tagged. The RTL was frozen at commit `d24c461` (see the Specification, section 19) and changed
-under the freeze twice: at `1cd712b` to one clock-gate level between the root and every
-register, and at `5eda316` to fix a request queue fault that a surviving mutant exposed. The
-closure passes are recorded in runs/closure-1.rst to runs/closure-9.rst.
+under the freeze twice before eco-13: at `1cd712b` to one clock-gate level between the root and
+every register, and at `5eda316` to fix a request queue fault that a surviving mutant exposed,
+and four times after it (above). The
+closure passes are recorded in runs/closure-1.rst to runs/closure-10.rst.
 
 The layout is r8b's routed database (route-6: zero router violations) closed by the ECO stages
 of the flow in four rounds: the first (eco-8) with the HB delay cells kept out of design and
@@ -56,13 +74,13 @@ The following table holds the targets against the measured results.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Setup at SS, aged derate (placement) | WNS >= -63 ps before routing | -60.9 ps | place-6, cfb4ff2 |
-| Setup after the tree and repair | >= 0 | -1.23 ps with gate clones; 0.00 ps, TNS 0, with one gate level and no bank move | cts-24 (r6), 8849dc6; cts-23 (r5), 40ff3aa |
+| Setup after the tree and repair | >= 0 | 0.00 ps, TNS 0, on the mended RTL; -1.23 ps with gate clones; 0.00 ps, TNS 0, with one gate level and no bank move | cts-r9, b419bb0; cts-24 (r6), 8849dc6; cts-23 (r5), 40ff3aa |
 | Setup after global routing and repair | >= 0 | +0.19 ps; -24.4 ps after the last slew repair | grt-r7, 5eda316; grt-r8b, bcb6726 |
 | Hold after global routing and repair | >= 0 | -10.6 ps, both corners loaded | grt-r8b, bcb6726 |
 | Setup, routed, func mode | >= 0 | met: +1.6 ps at SS, +231.4 ps at TT, +304.4 ps at FF (+6.0 ps at SS on eco-11); -68.6 ps at SS before the ECO | signoff-9 on eco-13, 5ff96c1; signoff-8 on eco-11, a485222; signoff-4 on r8bpre, a67a610 |
 | Hold, routed | >= 0 | met: +10.6 ps at SS, +19.5 ps at TT, +11.6 ps at FF, both modes | signoff-9 on eco-13, 5ff96c1 |
 | Clock-gate enables, routed (review case S4) | >= 0 | every gate enable met (slack passes at every corner); on eco-9 the worst setup path of the block ended at the row gate's enable (+12.2 ps at SS) | signoff-9; signoff-7 |
-| Hold after the tree and repair | >= 0 | -46.5 ps at the hold buffer cap (2,145 buffers, 971 port delay cells); -20.6 ps with the slow corner alone | cts-r7, 5eda316 |
+| Hold after the tree and repair | >= 0 | -29.6 ps at the hold buffer cap (2,157 buffers, 1,260 port delay cells) on the mended RTL; -46.5 ps (2,145 buffers, 971 port delay cells) before the mends | cts-r9, b419bb0; cts-r7, 5eda316 |
 | Clock insertion delay at SS | about 300 ps | 413.6 ps mean routed; 417.4 ps placed | signoff-9; cts-r7 |
 | Skew between gated subtrees | 30 ps | 24.9 ps | cts-r7 |
 | Port skew | <= 62.5 ps | 38.3 ps at SS routed (42.9 ps on eco-11) | signoff-9; signoff-8 |
@@ -74,20 +92,21 @@ The following table holds the targets against the measured results.
 | Idle / full-load standard-cell power | <= 15% | 19.03% (2.519 of 13.236 mW at TT), missed; 9.93% on route-3 | eco-13 (make check-power-ratio) |
 | Static IR drop per rail | <= 3% | 1.37% | signoff-9 |
 | Detailed routing, DRC, LVS | clean | pass, pass, pass | signoff-9 |
-| Structure (constants, unread inputs) | none unlisted | pass, with the unused APB and address bits allowed | route-3 (signoff --only structure), 9ba57bd |
+| Structure (constants, unread inputs) | none unlisted | pass, with the unused APB and address bits allowed (APB address bits 1 and 0 among them) | cts-r9 database (signoff --only structure, scratch configuration), 5a19c1d |
 | Hand-off views read back | pass | pass, negative check fails as it must | views-4 on eco-13, 3d50f98 |
-| Read stream, cycles per line | <= 2.0 | 2.000 | bench `+test=workload` |
-| Write stream, cycles per line | <= 2.0 | 2.000 | bench `+test=workload` |
-| Open-row hit latency | <= 6 cycles | 3 | bench `+test=latency` |
-| In-order read latency | <= 5 cycles | 4 | bench `+test=latency` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20); survivors 8, 18 and 96 (design review, section 4) | ci10 (`.ci/run` on a clean clone), a126fe0 |
-| Turnaround beside an own-bank stream | turnaround rule | pass, waits of 20 to 22 cycles against 64 | `make check-turnaround` (verify-2), 5eda316; pass again at 78efab0 |
-| Line and branch coverage | >= 90% | 98.88%, 98.35% | verify-2, ci10 |
-| Clock gate checks (design review T1 to T6) | pass | pass in all twelve runs | `make check-gates`, 78efab0 |
-| Cells (plan about 50,000; limit 150,000) | QUEUE_DEPTH 24..48 | 82,155 at depth 24 synthesized, 110,970 instances routed (taps included) | synth-r7, route-5 |
+| Read stream, cycles per line | <= 2.0 | 2.000 | bench `+test=workload` (ci21, 11f74fe) |
+| Write stream, cycles per line | <= 2.0 | 2.000 | bench `+test=workload` (ci21, 11f74fe) |
+| Open-row hit latency | <= 6 cycles | 3 | bench `+test=latency` (ci21, 11f74fe) |
+| In-order read latency | <= 5 cycles | 4 | bench `+test=latency` (ci21, 11f74fe) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20); survivors 8, 18 and 97 (M96 of the design review, section 4) | ci21 (`.ci/run` on a clean clone), 11f74fe |
+| Turnaround beside an own-bank stream | turnaround rule | pass, waits of 20 to 22 cycles against 64 | `make check-turnaround` (verify-2), 5eda316; pass again at e9c6175 |
+| Line and branch coverage | >= 90% | 98.89%, 98.35% | ci21, 11f74fe |
+| Clock gate checks (design review T1 to T6) | pass | pass in all twelve runs | `make check-gates`, e9c6175 |
+| Registers leaving their domain at a reset whose net reaches part of them 40 ps late | none torn | pass in five scenarios (row precharge, column write, NoC response, acknowledge, APB update); three failed on the RTL before the mend | `make check-reset-skew`, e9c6175; 5e9db8c |
+| Cells (plan about 50,000; limit 150,000) | QUEUE_DEPTH 24..48 | 82,408 at depth 24 synthesized (mended RTL); 110,970 instances routed (taps included) before the mends | synth-r9; route-5 |
 | Starting utilization, aspect | 54%, 1.5 | 54.4%, 1.49 | route-3 (make check-floorplan) |
 | Die area at RTL freeze | <= 26,153.5 um2 | 26,153.5 um2 (133.056 x 196.560 um), now held by `CORE_OUTLINE` | place-6; r5 (53.95% starting utilization) |
-| Scan shift, reset simulation | pass | nine chains shift (1,278, 1,279 and 208 flops); no control output unknown after reset | eco-13 (make check-scan-shift); route-3 |
+| Scan shift, reset simulation | pass | nine chains shift (1,278, 1,279 and 208 flops); no control output unknown after reset (489 checks of 18 outputs, mended RTL) | eco-13 (make check-scan-shift); make sim-icarus-reset, e9c6175 |
 | Global routing overflow | 0 | 0 (1,105,590 um of wire) | grt-r7, 5eda316 |
 | Detailed routing violations | 0 | 0 after the fourth ECO round (515 after its first pass) | eco-13, d159180 |
 
@@ -116,7 +135,8 @@ rumur for the protocol models (Debian package `rumur`, used outside CI).
 The test command, which CI runs, is `make ci`. It runs `signoff run signoff/butterwort_mc.toml
 --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks for
 unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies,
-`signoff run --early` on the placed database, and the floorplan and scan check. CI places in a
+`signoff run --early` on the placed database, the floorplan and scan check, and the reset skew
+check (`make check-reset-skew`). CI places in a
 flow variant of its own (`ci`) without timing-driven placement, whose repair takes too long for
 CI at this size; the flow's own runs keep it.
 
@@ -130,8 +150,10 @@ cells by pushing logic neighbours along their rows), `make final` (final report 
 `make sim-icarus-reset`, `make model`, `make model-faults`, `make check-floorplan`,
 `make picture-placed`, `make picture-routed`, `make picture-congestion`, `make bump-sources`,
 and the project's own checks (`make checks`: SLVT share, clock layers, transitions, scan shift,
-idle against full power, and the clock gate checks of the design review's third reading, also
-run alone by `make check-gates`). `make signoff` rebuilds the level to GDS and runs the full sign-off and
+idle against full power, the clock gate checks of the design review's third reading, also
+run alone by `make check-gates`, the turnaround case, and the reset skew check, in which two
+copies of the block run side by side with the reset nets of one 40 ps late and every register
+that leaves its domain must match at every edge). `make signoff` rebuilds the level to GDS and runs the full sign-off and
 the own checks.
 
 `make views` writes the hand-off views into `build/views` from the final database (GDS, LEF
