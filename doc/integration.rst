@@ -17,23 +17,16 @@ at 100 MHz. The level signs off at SS (0.63 V, 100 C, aged derate), and TT and F
 well.
 
 The ports, registers and protocols are given in the Butterwort-MC Interface. This datasheet gives
-what the top needs to place, connect, time and test the block. Unless a line names another
-run, figures were measured on the routed database of run eco-9 (r8b's layout after two ECO rounds)
-and judged by sign-off run signoff-7, whose verdict is SIGNOFF OPEN: every check passes but the
-data slew and the record (section 11). The block is not signed off, and the figures will change
-with the next layout.
-
-The flow now builds eco-13 (third and fourth ECO rounds on eco-9), which sign-off run
-signoff-9 judged SIGNOFF PASS: setup +1.6 ps at SS, hold +10.6 ps, no pin over the slew limits.
-Three of the project's own checks still fail (clock transitions at the tree's own buffer inputs,
-clock layers and idle power, section 11), so the block is not yet signed off in full. Its figures
-that this datasheet uses stay within a few picoseconds of eco-9's: insertion delay 413.6 ps and
-port skew 38.3 ps at SS, IR drop 1.37%, block power 44.8 mW at TT (signoff-9). The 26 port
-buffers of the slowest ``noc_rsp_data`` outputs stand at their ports. The idle power ratio is
-19.03% on eco-13 as on eco-9 (2.519 of 13.236 mW, make check-power-ratio), and the nine chains
-shift. The views were written again from eco-13's final database and read back (views-4,
-``make views check-views check-views-negative``); the other figures of this datasheet were not
-measured again on eco-11 or eco-13 and remain eco-9's.
+what the top needs to place, connect, time and test the block. Its figures are estimates from
+layouts of the RTL before the four mends of closure pass 10 (APB address decode, auto-precharge
+after a same-bank burst, close pick order, reset assertion), and the mended RTL is not signed off.
+Unless a line names another run, they were measured on the routed database of run eco-9 (r8b's
+layout after two ECO rounds, sign-off run signoff-7). Run eco-13, the same layout after four
+rounds, was judged SIGNOFF PASS by sign-off run signoff-9, with insertion delay 413.6 ps and port
+skew 38.3 ps at SS, IR drop 1.37% and block power 44.8 mW at TT. Three of the project's own checks
+fail on it (clock transitions at the tree's own buffer inputs, clock layers and idle power at
+19.03% of full load, section 11). The views were written from eco-13's final database and read
+back (views-4). The layout of the mended RTL will replace these figures.
 
 2. Ports and placement
 ======================

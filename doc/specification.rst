@@ -800,11 +800,15 @@ Run                                          Covers
 ``+test=workload``                           row-hit read and write streams, then idle with refresh
 ``+test=latency``                            hit latency and read data latency on an idle slice
 ``+test=random +seed=1``, ``+seed=2``        random traffic, write data delayed 0 to 40 cycles
-``+test=collisions``                         one line, bank or row, and requests meeting a row command
+``+test=collisions``                         one line, bank or row, requests meeting a row command, and
+                                             auto-precharge a cycle after a same-bank burst of the
+                                             other direction
 ``+test=queues``                             a full queue, full data queues, a full acknowledge FIFO
-``+test=refresh``                            refresh and RFM deadlines under a hit loop over four banks and in idle
+``+test=refresh``                            refresh and RFM deadlines under a hit loop over four banks and in
+                                             idle, and every bank served at a short ``T_RFCPB``
 ``+test=turnaround``                         a one-direction stream against an open-row request
-``+test=registers``                          parameter updates in traffic, short programmed timing
+``+test=registers``                          parameter updates in traffic, short programmed timing, every
+                                             register at its address plus 1, 2 and 3
 ``+test=resets``                             core reset alone, mid-traffic and in each handshake cycle
 ``+test=transfer``                           APB reset alone, mid-traffic and in each handshake cycle
 ``+test=together``                           both resets together from a random start
@@ -823,5 +827,6 @@ The level is flat, with no hardened partition, so sign-off's timing already cove
 and there is no separate flat-timing script. The
 project's own short scripts measure what it does not: SLVT share, clock transitions at SS, clock
 layers on the routed database, idle against full-load power, utilization and outline, scan shift
-through every chain, and a four-state simulation in which no control output is unknown after
-reset.
+through every chain, a four-state simulation in which no control output is unknown after
+reset, and a simulation of two copies of the block, one with its reset nets 40 ps late, in which
+every register that leaves its domain must match at every edge.
