@@ -197,22 +197,23 @@ module row_scheduler
 
     assign close_pick = close_upper_any ? close_pick_upper : close_pick_lower;
 
-    // Banks above the one picked last
-    logic [BANKS-1:0] close_after_next;
+    // Banks above the one picked last. The mask is decoded from the
+    // registered close of the previous cycle, which keeps the pick off the
+    // mask register's input.
+    logic [BANKS-1:0] close_after_held;
+    logic [BANKS-1:0] close_after_last;
 
-    assign close_after_next[0] = 1'b0;
-
-    for (genvar b = 1; b < BANKS; b++) begin : g_close_after
-        assign close_after_next[b] = |close_pick[b-1:0];
+    for (genvar b = 0; b < BANKS; b++) begin : g_close_after
+        assign close_after_last[b] = BANK_BITS'(b) > last_close_bank;
     end
 
-    // Held through logic, so that no gate takes its enable from the pick
+    assign close_after = last_close_valid ? close_after_last : close_after_held;
+
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            close_after <= '1;
+            close_after_held <= '1;
         end else begin
-            close_after <= (close_after & {BANKS{!close_issue}})
-                         | (close_after_next & {BANKS{close_issue}});
+            close_after_held <= close_after;
         end
     end
 
@@ -312,15 +313,18 @@ module row_scheduler
         if (!reset_n) begin
             last_activate_valid  <= 1'b0;
             last_close_valid     <= 1'b0;
-            last_close_precharge <= 1'b0;
             last_precharge_all   <= 1'b0;
         end else begin
             last_activate_valid  <= activate_issue;
             last_close_valid     <= close_issue;
-            last_close_precharge <= close_issue & (close_command == CMD_PRE);
             last_precharge_all   <= precharge_all_issue;
         end
     end
+
+    // Only the close pick puts a precharge in either slot, so the slots
+    // tell whether the last close was one, off the pick's own path
+    assign last_close_precharge = (dfi_row_valid_p0 & (dfi_row_cmd_p0 == CMD_PRE))
+                                | (dfi_row_valid_p1 & (dfi_row_cmd_p1 == CMD_PRE));
 
     always_ff @(posedge clk) begin
         last_activate_bank <= activate_bank;
