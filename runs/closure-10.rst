@@ -136,7 +136,8 @@ ci21 (``.ci/run``, clean clone of   see the runs table
 
 The database of eco-13 was not kept on this machine, and an ECO on it would first need the 13-hour
 build of the frozen RTL. The mended RTL is therefore laid out by the flow as it stands (``make
-final`` from ``b419bb0``, whose RTL and flow are those of main), with every stage and ECO round.
+final`` from ``b419bb0``, whose RTL and flow are those of main at the time), with every stage and
+ECO round.
 
 =================================  ==========================================================
 Stage of r9                        Result
@@ -148,10 +149,36 @@ Global placement                   9.2 min, placer overflow 2.6% of tiles at its
 Tree (cts-r9)                      setup 0.00 ps (TNS 0) after repair, hold -29.6 ps at the
                                    hold buffer cap (2,157 buffers, 1,260 port delay cells),
                                    18.6 min
-Global routing (grt-r9)            slew repair 35.6 min (3,437 violations); setup -375.2 ps
-                                   before repair, -5.0 ps on 34 endpoints after it (worst
-                                   ``u_column_scheduler.write_ready[1]``)
+Global routing (grt-r9)            0 overflow, 1,137,405 um; setup -375.2 ps before repair;
+                                   after the last slew repair -42.0 ps, TNS -1.13 ns, hold
+                                   -17.0 ps, 16 slew or capacitance violators; 91.7 min
+Detailed routing (route-r9)        stopped at 90% of the first pass (19,267 violations)
 =================================  ==========================================================
 
-The run was still going at the end of this pass; its later stages, its sign-off and the own
-checks on its database are the next pass's work.
+grt-r8b, before the mends, ended at -24.4 ps and TNS -50.5 ps. A scratch timing session on
+grt-r9's database (global routing run again in the session with the flow's settings, so its
+figures differ a little from the stage's) listed the forty worst endpoints of ``clk``. Apart
+from two ``noc_rsp_data`` ports and one write queue stage register, they were the pick loop's:
+
+==========================================  =========  ================================
+Endpoint                                    Slack      Fed from
+==========================================  =========  ================================
+``u_request_queue.recent_command[9]``       -44.9 ps   activate and close grants
+``u_row_scheduler.close_after[24]``, 20     -27.6 to   the rotating pick and
+more bits of the new mask                   -6.8 ps    ``close_issue``
+``u_row_scheduler.dfi_row_addr_p1[7]``      -23.0 ps   the activate pick
+``u_row_scheduler.last_close_precharge``    -19.0 ps   the close pick and ``close_issue``
+``dfi_row_cmd`` and ``dfi_row_bank`` bits   -10.4 to   the close pick
+                                            -6.7 ps
+==========================================  =========  ================================
+
+The mask register of the rotating pick was the mend's own cost. It is now decoded from the
+registered close of the previous cycle and held in a register fed from that decode, and
+``last_close_precharge`` is decoded from the DFI row slots, where only the close pick puts a
+precharge (commit ``53e364b``). Both changes are cycle-exact: the bench's command traces of all
+twelve runs, built before and after, are identical line for line. r9 was stopped in detailed
+routing, and the block is laid out again from synthesis as run r10 from ``53e364b``.
+
+6. The layout of the mended RTL (r10)
+=====================================
+

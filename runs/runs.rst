@@ -76,6 +76,10 @@ eco-12        4th ECO round        +0.05            0         +5.3         n/a  
 eco-13        4th ECO round        +1.6             0         +5.3         n/a   0         n/a     n/a
 signoff-9     sign-off (eco-13)    +1.6             0         +10.6        0     pass      120398  n/a
 release-1     --release (eco-13)   +1.6             0         +10.6        0     pass      120398  n/a
+synth-r9      synthesis (mended)   n/a              n/a       n/a          n/a   n/a       82408   12573
+cts-r9        clock tree           0.00             0         -29.6        n/a   not run   n/a     n/a
+grt-r9        global routing       -42.0            -1.13     -17.0        0     not run   n/a     n/a
+route-r9      stopped, 1st pass    n/a              n/a       n/a          0     19267     n/a     n/a
 ============  ===================  ===============  ========  ===========  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -174,4 +178,8 @@ Records:
   on eco-13 at 3d50f98 (closure-9).
 * release-1 is ``signoff run ... --release`` on eco-13's database at a584af2: SIGNOFF PASS,
   29 checks (closure-9).
+* synth-r9 to route-r9 are the first layout of the RTL with the four mends of closure pass 10
+  (``make final`` from b419bb0), stopped in detailed routing when the rotating close pick was
+  moved off its mask register's input; r10 lays out that RTL (53e364b). ci21 is ``.ci/run`` on a
+  clean clone of 11f74fe with an empty HOME (passed, 15.6 minutes). Records in closure-10.rst.
 
