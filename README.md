@@ -28,13 +28,17 @@ no longer carries auto-precharge inside the recovery of a same-bank burst of the
 granted a cycle earlier (`aa957f4`), the precharge, refresh and refresh-management pick runs in
 rotating order (`d853e5f`), and every control flop takes its reset at one timed edge, so no
 register leaving its domain is torn by the spread of the reset net (`64b606c`, with the own
-check `make check-reset-skew`). The mended RTL passes the bench, coverage and mutants (ci21) and
-the RTL checks (clock gate checks, turnaround, Icarus reset check, reset skew). Its layout, run
-r9 (`make final` from synthesis with every ECO round, closure-10), was still running when this
-was written, so nothing below the synthesis and tree rows has been measured on the mended RTL:
-routing, sign-off and the own layout checks of r9 are the next work. The reset crossings, the
-structure check and equivalence passed on r9's tree database (scratch sign-off runs of those
-checks alone).
+check `make check-reset-skew`). The mended RTL passes the bench, coverage and mutants (ci21,
+ci22) and the RTL checks (clock gate checks, turnaround, Icarus reset check, reset skew). Its
+first layout, r9, read the rotating pick's new mask register on the pick loop's critical path at
+global routing (-27.6 ps in a scratch session; the stage ended at -42.0 ps against -24.4 ps for
+grt-r8b before the mends), so the mask and `last_close_precharge` now come from registered state,
+cycle for cycle as before (`53e364b`, closure-10), and r9 was stopped in detailed routing. The
+layout of that RTL, run r10 (`make final` from synthesis with every ECO round), was still running
+when this was written: nothing below the synthesis and tree rows has been measured on the mended
+RTL, and routing, sign-off and the own layout checks of r10 are the next work. The reset
+crossings, the structure check and equivalence passed on r9's tree database (scratch sign-off
+runs of those checks alone).
 
 The last sign-off judged eco-13, the layout of the RTL before the mends (`5e9db8c`). The rows of
 the table below that name eco-13, signoff-9 or earlier layout runs describe that layout.
