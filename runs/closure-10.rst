@@ -3,42 +3,40 @@
    closure-10.rst            four RTL mends and the new layout run
    ----------------------------------------------------------------------
 
-=====================================================
-Closure pass 10: four RTL mends and a new layout (r9)
-=====================================================
+================================================
+Closure pass 10: four RTL mends and a new layout
+================================================
 
 Four faults of the RTL against the Butterwort-MC Interface and Specification were mended after
 the freeze, each with a testbench case that fails on the RTL before its mend and passes after it.
-The block is laid out again from synthesis (run r9), since the routed database of eco-13 is not
-kept on this machine. Every figure below names its run.
+The block is laid out again from synthesis (runs r9 and r10), since the routed database of
+eco-13 is not kept on this machine. Every figure below names its run.
 
 1. The faults and their mends
 =============================
 
 The following table gives each fault, its mend and its commit.
 
-==========================  =========================================================  ========
-Fault                       Mend                                                       Commit
-==========================  =========================================================  ========
-APB address bits 1 and 0    The input register holds ``{apb_paddr[11:2], 2'b00}``,     72e044a
-decoded (Interface 2.4)     so the selects and both case statements see the word
-                            address.
-Auto-precharge inside the   The per-entry copy ``autoprecharge_ready`` is cleared in   aa957f4
-other direction's recovery  the cycle in which a burst of the other direction to the
-(Specification 5.1)         same bank is granted, for stored entries and for the entry
-                            written from the input register. The bank's recovery
-                            counters load a cycle after the grant, so that burst was
-                            missing from the copy.
-Close pick lowest bank      The precharge, refresh and refresh-management pick runs    d853e5f
-first (Interface 5)         in rotating order from the bank after the last one
-                            picked. The mask of banks above it is held through logic,
-                            so no gate takes its enable from the pick.
-Torn registers at reset     Each reset synchronizer passes its output through two      64b606c
-assertion (Interface 9.2,   more flops without asynchronous clear. That output resets
-9.3)                        every control flop at one timed edge (the third after the
-                            reset falls). The asynchronously asserted output gates only
-                            ``noc_req_ready``, ``noc_wdata_ready`` and ``apb_pready``.
-==========================  =========================================================  ========
+============================  ==============================================================  ================
+Fault                         Mend                                                            Commit
+============================  ==============================================================  ================
+APB address bits 1 and 0      The input register holds ``{apb_paddr[11:2], 2'b00}``, so the   72e044a
+decoded (Interface 2.4)       selects and both case statements see the word address.
+Auto-precharge inside the     The per-entry copy ``autoprecharge_ready`` is cleared in the    aa957f4
+other direction's recovery    cycle in which a burst of the other direction to the same bank
+(Specification 5.1)           is granted, for stored entries and for the entry written from
+                              the input register. The bank's recovery counters load a cycle
+                              after the grant, so that burst was missing from the copy.
+Close pick lowest bank first  The precharge, refresh and refresh-management pick runs in      d853e5f, 53e364b
+(Interface 5)                 rotating order from the bank after the last one picked. The
+                              mask of banks above it comes from the registered close of the
+                              previous cycle (section 5).
+Torn registers at reset       Each reset synchronizer passes its output through two more      64b606c
+assertion (Interface 9.2 and  flops without asynchronous clear. That output resets every
+9.3)                          control flop at one timed edge (the third after the reset
+                              falls). The asynchronously asserted output gates only
+                              ``noc_req_ready``, ``noc_wdata_ready`` and ``apb_pready``.
+============================  ==============================================================  ================
 
 The other per-entry copies of bank flags were read for the same missing cycle. The activate
 copies are covered because activates and closes keep the bank's entries away for the next
@@ -49,18 +47,19 @@ cycle, and the column copy holds only tRCD, which no column command moves.
 
 The cases for the first three faults were added to existing bench runs (commit ``9af6633``), so
 the sign-off bench still has twelve runs. Each was run on the RTL of ``5e9db8c`` (before the
-mends) and failed at its own fault, with the other nine runs passing:
+mends) and failed at its own fault, with the other nine runs passing, as the following table
+gives.
 
-==============  =====================================================================
+==============  ================================================================================
 Run             ERROR line on the RTL before the mend
-==============  =====================================================================
+==============  ================================================================================
 ``registers``   ``ERROR cycle 9023 (11279.7 ns): APB  read of 0x001 completed with pslverr 1``
-``collisions``  ``ERROR cycle 40341 (50426.9 ns): RD in slot p0: tWR violated by the
-                auto-precharge of bank 17: implied at nCK 80690, write at nCK 80680, needs 40``
-                (the mirror case alone: ``tRTP violated ... needs 60``)
-``refresh``     ``ERROR cycle 10192 (12740.6 ns): bank 28 owes more than 8 refreshes: 1
-                refresh intervals of 384 nCK since the PREA after the last core reset, 0 REFPB``
-==============  =====================================================================
+``collisions``  ``ERROR cycle 40341 (50426.9 ns): RD in slot p0: tWR violated by the auto-
+                precharge of bank 17: implied at nCK 80690, write at nCK 80680, needs 40``, and
+                the mirror case alone ``tRTP violated ... needs 60``
+``refresh``     ``ERROR cycle 10192 (12740.6 ns): bank 28 owes more than 8 refreshes: 1 refresh
+                intervals of 384 nCK since the PREA after the last core reset, 0 REFPB``
+==============  ================================================================================
 
 The DRAM model's owed-refresh check had allowed one interval of slack from the precharge all, so
 it failed only at 10 owed; it now starts without slack, allows 8 nCK from a tick to its REFPB and
@@ -82,8 +81,8 @@ differs between them at an edge. On the RTL of ``5e9db8c``::
     FAIL  reset_skew  apb_update  ... u_apb_registers.params of the split copy holds the reset
           values (T_RCD 24 T_RP 24 T_RAS 53)
 
-On the mended RTL (``e9c6175``) all five scenarios pass (24 s). The two NoC scenarios cannot fail
-on either RTL, since only the valid flop of those outputs has a reset; a fault mode of the check
+On the mended RTL (``e9c6175``, and again at ``53e364b``) all five scenarios pass (24 s). The
+two NoC scenarios cannot fail on either RTL, since only the valid flop of those outputs has a reset; a fault mode of the check
 (``+reset_skew_fault``) shows that part failing.
 
 3. The bench's reset model
@@ -116,7 +115,8 @@ fall, and the bench's NoC does so. This stays listed as a weakness.
 4. Verification of the mended RTL
 =================================
 
-The following table gives the RTL checks on main after the mends.
+The following table gives the RTL checks on main after the mends, run again at ``53e364b``
+after the retiming of section 5.
 
 ==================================  =========================================================
 Check                               Result
@@ -127,8 +127,9 @@ Check                               Result
 ``make check-turnaround``           pass
 ``make sim-icarus-reset``           ``RESET XCHECK PASS: 489 checks of 18 control outputs``
 ``make check-reset-skew``           five scenarios pass
-ci21 (``.ci/run``, clean clone of   see the runs table
-``11f74fe``, empty HOME)
+ci21 and ci22 (``.ci/run``, clean   pass (15.6 and 15.5 minutes); bench 16 of 16 items,
+clones of ``11f74fe`` and           lines 98.89%, branches 98.36%, mutants 28 of 30 and 19 of
+``e7a4e90``, empty HOME)            20 in control, survivors 8, 18 and 97
 ==================================  =========================================================
 
 5. The new layout (r9)

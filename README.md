@@ -98,19 +98,19 @@ The following table holds the targets against the measured results.
 | Detailed routing, DRC, LVS | clean | pass, pass, pass | signoff-9 |
 | Structure (constants, unread inputs) | none unlisted | pass, with the unused APB and address bits allowed (APB address bits 1 and 0 among them) | cts-r9 database (signoff --only structure, scratch configuration), 5a19c1d |
 | Hand-off views read back | pass | pass, negative check fails as it must | views-4 on eco-13, 3d50f98 |
-| Read stream, cycles per line | <= 2.0 | 2.000 | bench `+test=workload` (ci21, 11f74fe) |
-| Write stream, cycles per line | <= 2.0 | 2.000 | bench `+test=workload` (ci21, 11f74fe) |
-| Open-row hit latency | <= 6 cycles | 3 | bench `+test=latency` (ci21, 11f74fe) |
-| In-order read latency | <= 5 cycles | 4 | bench `+test=latency` (ci21, 11f74fe) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20); survivors 8, 18 and 97 (M96 of the design review, section 4) | ci21 (`.ci/run` on a clean clone), 11f74fe |
-| Turnaround beside an own-bank stream | turnaround rule | pass, waits of 20 to 22 cycles against 64 | `make check-turnaround` (verify-2), 5eda316; pass again at e9c6175 |
-| Line and branch coverage | >= 90% | 98.89%, 98.35% | ci21, 11f74fe |
-| Clock gate checks (design review T1 to T6) | pass | pass in all twelve runs | `make check-gates`, e9c6175 |
-| Registers leaving their domain at a reset whose net reaches part of them 40 ps late | none torn | pass in five scenarios (row precharge, column write, NoC response, acknowledge, APB update); three failed on the RTL before the mend | `make check-reset-skew`, e9c6175; 5e9db8c |
+| Read stream, cycles per line | <= 2.0 | 2.000 | bench `+test=workload` (ci22, e7a4e90) |
+| Write stream, cycles per line | <= 2.0 | 2.000 | bench `+test=workload` (ci22, e7a4e90) |
+| Open-row hit latency | <= 6 cycles | 3 | bench `+test=latency` (ci22, e7a4e90) |
+| In-order read latency | <= 5 cycles | 4 | bench `+test=latency` (ci22, e7a4e90) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20); survivors 8, 18 and 97 (M96 of the design review, section 4) | ci22 (`.ci/run` on a clean clone), e7a4e90; ci21, 11f74fe |
+| Turnaround beside an own-bank stream | turnaround rule | pass, waits of 20 to 22 cycles against 64 | `make check-turnaround` (verify-2), 5eda316; pass again at 53e364b |
+| Line and branch coverage | >= 90% | 98.89%, 98.36% | ci22, e7a4e90 |
+| Clock gate checks (design review T1 to T6) | pass | pass in all twelve runs | `make check-gates`, 53e364b |
+| Registers leaving their domain at a reset whose net reaches part of them 40 ps late | none torn | pass in five scenarios (row precharge, column write, NoC response, acknowledge, APB update); three failed on the RTL before the mend | `make check-reset-skew`, 53e364b; 5e9db8c |
 | Cells (plan about 50,000; limit 150,000) | QUEUE_DEPTH 24..48 | 82,408 at depth 24 synthesized (mended RTL); 110,970 instances routed (taps included) before the mends | synth-r9; route-5 |
 | Starting utilization, aspect | 54%, 1.5 | 54.4%, 1.49 | route-3 (make check-floorplan) |
 | Die area at RTL freeze | <= 26,153.5 um2 | 26,153.5 um2 (133.056 x 196.560 um), now held by `CORE_OUTLINE` | place-6; r5 (53.95% starting utilization) |
-| Scan shift, reset simulation | pass | nine chains shift (1,278, 1,279 and 208 flops); no control output unknown after reset (489 checks of 18 outputs, mended RTL) | eco-13 (make check-scan-shift); make sim-icarus-reset, e9c6175 |
+| Scan shift, reset simulation | pass | nine chains shift (1,278, 1,279 and 208 flops); no control output unknown after reset (489 checks of 18 outputs, mended RTL) | eco-13 (make check-scan-shift); make sim-icarus-reset, 53e364b |
 | Global routing overflow | 0 | 0 (1,105,590 um of wire) | grt-r7, 5eda316 |
 | Detailed routing violations | 0 | 0 after the fourth ECO round (515 after its first pass) | eco-13, d159180 |
 
