@@ -16,71 +16,71 @@ pass, where the run was stopped. route-3's row holds sign-off's figures (run sig
 extracted parasitics): its DRC column is the routing check's marker count, and its cells and
 area are the placed standard cells after the tree.
 
-============  ===================  ===============  ========  ===========  ====  ========  ======  ========
-Run           Stage reached        WNS (ps)         TNS (ns)  Hold (ps)    Ovfl  DRC       Cells   Area um2
-============  ===================  ===============  ========  ===========  ====  ========  ======  ========
-synth-1       synthesis            n/a              n/a       n/a          n/a   n/a       90048   13316
-trial-1       global placement     -510             -1227     not judged   12%   not run   90048   13398
-ci-1          global placement     not timed        n/a       not judged   n/a   not run   86607   13000
-place-2       detailed placement   -157             -5.50     not judged   3.6%  not run   82656   12575
-cts-1         clock tree           -249             -33.5     -175         n/a   not run   82656   12575
-grt-1         global routing       not timed        n/a       not judged   0     not run   82656   12575
-route-1       detailed routing     stopped          n/a       n/a          0     55987     82656   12575
-place-3       detailed placement   -209             -8.17     not judged   3.4%  not run   85018   12812
-place-4       detailed placement   -187             -8.19     not judged   3.1%  not run   86055   12929
-place-5       detailed placement   -63              -0.21     not judged   3.0%  not run   82581   12622
-cts-2         clock tree           -176             -5.56     -128         n/a   not run   82581   12622
-place-6       detailed placement   -61              -0.97     not judged   2.9%  not run   82581   12622
-cts-6         clock tree, stopped  n/a              n/a       -124         n/a   not run   82581   12622
-cts-7         clock tree           -168             -9.82     -130         n/a   not run   82581   12622
-grt-2         global routing       not timed        n/a       not judged   0     not run   82581   12622
-route-2       detailed routing     stopped          n/a       n/a          0     38178     82581   12622
-route-3       GDS, sign-off        -251             -35.9     -156         0     28469     101278  13449
-cts-12        clock tree trial     -167             -12.3     -115         n/a   not run   82581   12622
-synth-6       synthesis (r4)       n/a              n/a       n/a          n/a   n/a       82581   12622
-cts-17        clock tree (r4)      -23.7            n/a       -54.2        n/a   not run   82581   12622
-cts-22        clock tree (r4)      -23.1            -0.04     -49.9        n/a   not run   106998  n/a
-grt-4         global routing (r4)  stopped          n/a       n/a          n/c   not run   106998  n/a
-trial sgl     clock tree trial     +0.25            0         -87.5        n/a   not run   81941   12537
-synth-7       synthesis (r5)       n/a              n/a       n/a          n/a   n/a       81941   12537
-r5nb          clock tree trial     +0.07            0         -121.8       893   not run   81941   12537
-cts-23        clock tree (r5)      0.00             0         -59.8        n/a   not run   81941   12537
-cts-24        clock tree (r6)      -1.23            n/a       -33.1        n/a   not run   108956  n/a
-grt-7         global routing (r6)  -25.4            n/a       stopped      0     not run   108956  n/a
-grt-8         global routing (r6)  -25.4            n/a       not repaired 0     not run   109884  n/a
-route-4       detailed routing     not timed        n/a       n/a          0     0         109884  n/a
-signoff-2     sign-off (r6pre)     -54.5            -0.19     -41.8        0     pass      n/a     13736
-eco-3         ECO (r6), stopped    -31.0            n/a       -22.6        n/a   2329994   119383  n/a
-synth-r7      synthesis (r7)       n/a              n/a       n/a          n/a   n/a       82155   12565
-cts-r7        clock tree (r7)      -1.34            n/a       -46.5        n/a   not run   105218  n/a
-grt-r7        global routing (r7)  +0.19            n/a       not repaired 0     not run   n/a     n/a
-route-5       detailed routing     not timed        n/a       n/a          0     0         110970  n/a
-signoff-3     sign-off (r7pre)     -26.9            -0.14     -55.9        0     pass      n/a     n/a
-grt-r8        global routing (r8)  stopped          n/a       stopped      0     not run   n/a     n/a
-grt-r8b       global routing (r8b) -24.4            -0.05     -10.6        0     not run   n/a     n/a
-route-6       detailed routing     not timed        n/a       n/a          0     0         n/a     n/a
-signoff-4     sign-off (r8bpre)    -68.6            -0.62     +6.9         0     pass      119752  n/a
-eco-4         ECO (r8b), stopped   +13.3            n/a       not read     n/a   1778700   n/a     n/a
-eco-5         ECO (r8b), routed    -44.3            -0.10     -88.8        n/a   0         n/a     n/a
-signoff-5     sign-off (eco-5)     -44.3            -0.10     -61.8        0     fail      n/a     n/a
-eco-6         ECO (r8b), stopped   +11.1            n/a       not read     n/a   not run   n/a     n/a
-eco-7         ECO (r8b), routed    -160.8           -5.61     +5.2         n/a   0         n/a     n/a
-signoff-6     sign-off (eco-7)     -160.8           -5.60     +11.5        0     pass      120096  n/a
-eco-8         ECO (r8b), routed    -20.2            -0.04     -7.5         n/a   0         n/a     n/a
-eco-9         2nd ECO round        +12.2            0         +2.0         n/a   0         n/a     n/a
-signoff-7     sign-off (eco-9)     +12.2            0         +9.3         0     pass      120267  n/a
-eco-10        3rd ECO round        -16.0            -0.02     -63.3        n/a   0         n/a     n/a
-eco-11        3rd ECO round        +6.0             0         +5.1         n/a   0         n/a     n/a
-signoff-8     sign-off (eco-11)    +6.0             0         +10.4        0     pass      120380  n/a
-eco-12        4th ECO round        +0.05            0         +5.3         n/a   0         n/a     n/a
-eco-13        4th ECO round        +1.6             0         +5.3         n/a   0         n/a     n/a
-signoff-9     sign-off (eco-13)    +1.6             0         +10.6        0     pass      120398  n/a
-release-1     --release (eco-13)   +1.6             0         +10.6        0     pass      120398  n/a
-synth-r9      synthesis (mended)   n/a              n/a       n/a          n/a   n/a       82408   12573
-cts-r9        clock tree           0.00             0         -29.6        n/a   not run   n/a     n/a
-grt-r9        global routing       -42.0            -1.13     -17.0        0     not run   n/a     n/a
-route-r9      stopped, 1st pass    n/a              n/a       n/a          0     19267     n/a     n/a
-============  ===================  ===============  ========  ===========  ====  ========  ======  ========
+============  ===================  ===============  ========  ============  ====  ========  ======  ========
+Run           Stage reached        WNS (ps)         TNS (ns)  Hold (ps)     Ovfl  DRC       Cells   Area um2
+============  ===================  ===============  ========  ============  ====  ========  ======  ========
+synth-1       synthesis            n/a              n/a       n/a           n/a   n/a       90048   13316
+trial-1       global placement     -510             -1227     not judged    12%   not run   90048   13398
+ci-1          global placement     not timed        n/a       not judged    n/a   not run   86607   13000
+place-2       detailed placement   -157             -5.50     not judged    3.6%  not run   82656   12575
+cts-1         clock tree           -249             -33.5     -175          n/a   not run   82656   12575
+grt-1         global routing       not timed        n/a       not judged    0     not run   82656   12575
+route-1       detailed routing     stopped          n/a       n/a           0     55987     82656   12575
+place-3       detailed placement   -209             -8.17     not judged    3.4%  not run   85018   12812
+place-4       detailed placement   -187             -8.19     not judged    3.1%  not run   86055   12929
+place-5       detailed placement   -63              -0.21     not judged    3.0%  not run   82581   12622
+cts-2         clock tree           -176             -5.56     -128          n/a   not run   82581   12622
+place-6       detailed placement   -61              -0.97     not judged    2.9%  not run   82581   12622
+cts-6         clock tree, stopped  n/a              n/a       -124          n/a   not run   82581   12622
+cts-7         clock tree           -168             -9.82     -130          n/a   not run   82581   12622
+grt-2         global routing       not timed        n/a       not judged    0     not run   82581   12622
+route-2       detailed routing     stopped          n/a       n/a           0     38178     82581   12622
+route-3       GDS, sign-off        -251             -35.9     -156          0     28469     101278  13449
+cts-12        clock tree trial     -167             -12.3     -115          n/a   not run   82581   12622
+synth-6       synthesis (r4)       n/a              n/a       n/a           n/a   n/a       82581   12622
+cts-17        clock tree (r4)      -23.7            n/a       -54.2         n/a   not run   82581   12622
+cts-22        clock tree (r4)      -23.1            -0.04     -49.9         n/a   not run   106998  n/a
+grt-4         global routing (r4)  stopped          n/a       n/a           n/c   not run   106998  n/a
+trial sgl     clock tree trial     +0.25            0         -87.5         n/a   not run   81941   12537
+synth-7       synthesis (r5)       n/a              n/a       n/a           n/a   n/a       81941   12537
+r5nb          clock tree trial     +0.07            0         -121.8        893   not run   81941   12537
+cts-23        clock tree (r5)      0.00             0         -59.8         n/a   not run   81941   12537
+cts-24        clock tree (r6)      -1.23            n/a       -33.1         n/a   not run   108956  n/a
+grt-7         global routing (r6)  -25.4            n/a       stopped       0     not run   108956  n/a
+grt-8         global routing (r6)  -25.4            n/a       not repaired  0     not run   109884  n/a
+route-4       detailed routing     not timed        n/a       n/a           0     0         109884  n/a
+signoff-2     sign-off (r6pre)     -54.5            -0.19     -41.8         0     pass      n/a     13736
+eco-3         ECO (r6), stopped    -31.0            n/a       -22.6         n/a   2329994   119383  n/a
+synth-r7      synthesis (r7)       n/a              n/a       n/a           n/a   n/a       82155   12565
+cts-r7        clock tree (r7)      -1.34            n/a       -46.5         n/a   not run   105218  n/a
+grt-r7        global routing (r7)  +0.19            n/a       not repaired  0     not run   n/a     n/a
+route-5       detailed routing     not timed        n/a       n/a           0     0         110970  n/a
+signoff-3     sign-off (r7pre)     -26.9            -0.14     -55.9         0     pass      n/a     n/a
+grt-r8        global routing (r8)  stopped          n/a       stopped       0     not run   n/a     n/a
+grt-r8b       global route (r8b)   -24.4            -0.05     -10.6         0     not run   n/a     n/a
+route-6       detailed routing     not timed        n/a       n/a           0     0         n/a     n/a
+signoff-4     sign-off (r8bpre)    -68.6            -0.62     +6.9          0     pass      119752  n/a
+eco-4         ECO (r8b), stopped   +13.3            n/a       not read      n/a   1778700   n/a     n/a
+eco-5         ECO (r8b), routed    -44.3            -0.10     -88.8         n/a   0         n/a     n/a
+signoff-5     sign-off (eco-5)     -44.3            -0.10     -61.8         0     fail      n/a     n/a
+eco-6         ECO (r8b), stopped   +11.1            n/a       not read      n/a   not run   n/a     n/a
+eco-7         ECO (r8b), routed    -160.8           -5.61     +5.2          n/a   0         n/a     n/a
+signoff-6     sign-off (eco-7)     -160.8           -5.60     +11.5         0     pass      120096  n/a
+eco-8         ECO (r8b), routed    -20.2            -0.04     -7.5          n/a   0         n/a     n/a
+eco-9         2nd ECO round        +12.2            0         +2.0          n/a   0         n/a     n/a
+signoff-7     sign-off (eco-9)     +12.2            0         +9.3          0     pass      120267  n/a
+eco-10        3rd ECO round        -16.0            -0.02     -63.3         n/a   0         n/a     n/a
+eco-11        3rd ECO round        +6.0             0         +5.1          n/a   0         n/a     n/a
+signoff-8     sign-off (eco-11)    +6.0             0         +10.4         0     pass      120380  n/a
+eco-12        4th ECO round        +0.05            0         +5.3          n/a   0         n/a     n/a
+eco-13        4th ECO round        +1.6             0         +5.3          n/a   0         n/a     n/a
+signoff-9     sign-off (eco-13)    +1.6             0         +10.6         0     pass      120398  n/a
+release-1     --release (eco-13)   +1.6             0         +10.6         0     pass      120398  n/a
+synth-r9      synthesis (mended)   n/a              n/a       n/a           n/a   n/a       82408   12573
+cts-r9        clock tree           0.00             0         -29.6         n/a   not run   n/a     n/a
+grt-r9        global routing       -42.0            -1.13     -17.0         0     not run   n/a     n/a
+route-r9      stopped, 1st pass    n/a              n/a       n/a           0     19267     n/a     n/a
+============  ===================  ===============  ========  ============  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
 in the flow variant ``ci`` without timing-driven placement. It took 27 minutes and passed
