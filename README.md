@@ -37,8 +37,9 @@ cycle for cycle as before (`53e364b`, closure-10), and r9 was stopped in detaile
 layout of that RTL, run r10 (`make final` from synthesis with every ECO round), was still running
 when this was written: nothing below the synthesis and tree rows has been measured on the mended
 RTL, and routing, sign-off and the own layout checks of r10 are the next work. The reset
-crossings, the structure check and equivalence passed on r9's tree database (scratch sign-off
-runs of those checks alone).
+crossings, the structure check, equivalence and the RTL check passed on r10's tree database
+(`signoff run --only structure,crossings,equiv,rtl` with a scratch copy of the configuration that
+points at that database).
 
 The last sign-off judged eco-13, the layout of the RTL before the mends (`5e9db8c`). The rows of
 the table below that name eco-13, signoff-9 or earlier layout runs describe that layout.
@@ -78,13 +79,13 @@ The following table holds the targets against the measured results.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Setup at SS, aged derate (placement) | WNS >= -63 ps before routing | -60.9 ps | place-6, cfb4ff2 |
-| Setup after the tree and repair | >= 0 | 0.00 ps, TNS 0, on the mended RTL; -1.23 ps with gate clones; 0.00 ps, TNS 0, with one gate level and no bank move | cts-r9, b419bb0; cts-24 (r6), 8849dc6; cts-23 (r5), 40ff3aa |
+| Setup after the tree and repair | >= 0 | 0.00 ps, TNS 0, on the mended RTL; -1.23 ps with gate clones; 0.00 ps, TNS 0, with one gate level and no bank move | cts-r10, 53e364b; cts-24 (r6), 8849dc6; cts-23 (r5), 40ff3aa |
 | Setup after global routing and repair | >= 0 | +0.19 ps; -24.4 ps after the last slew repair | grt-r7, 5eda316; grt-r8b, bcb6726 |
 | Hold after global routing and repair | >= 0 | -10.6 ps, both corners loaded | grt-r8b, bcb6726 |
 | Setup, routed, func mode | >= 0 | met: +1.6 ps at SS, +231.4 ps at TT, +304.4 ps at FF (+6.0 ps at SS on eco-11); -68.6 ps at SS before the ECO | signoff-9 on eco-13, 5ff96c1; signoff-8 on eco-11, a485222; signoff-4 on r8bpre, a67a610 |
 | Hold, routed | >= 0 | met: +10.6 ps at SS, +19.5 ps at TT, +11.6 ps at FF, both modes | signoff-9 on eco-13, 5ff96c1 |
 | Clock-gate enables, routed (review case S4) | >= 0 | every gate enable met (slack passes at every corner); on eco-9 the worst setup path of the block ended at the row gate's enable (+12.2 ps at SS) | signoff-9; signoff-7 |
-| Hold after the tree and repair | >= 0 | -29.6 ps at the hold buffer cap (2,157 buffers, 1,260 port delay cells) on the mended RTL; -46.5 ps (2,145 buffers, 971 port delay cells) before the mends | cts-r9, b419bb0; cts-r7, 5eda316 |
+| Hold after the tree and repair | >= 0 | -39.5 ps at the hold buffer cap (2,163 buffers, 1,123 port delay cells) on the mended RTL; -46.5 ps (2,145 buffers, 971 port delay cells) before the mends | cts-r10, 53e364b; cts-r7, 5eda316 |
 | Clock insertion delay at SS | about 300 ps | 413.6 ps mean routed; 417.4 ps placed | signoff-9; cts-r7 |
 | Skew between gated subtrees | 30 ps | 24.9 ps | cts-r7 |
 | Port skew | <= 62.5 ps | 38.3 ps at SS routed (42.9 ps on eco-11) | signoff-9; signoff-8 |
@@ -96,7 +97,7 @@ The following table holds the targets against the measured results.
 | Idle / full-load standard-cell power | <= 15% | 19.03% (2.519 of 13.236 mW at TT), missed; 9.93% on route-3 | eco-13 (make check-power-ratio) |
 | Static IR drop per rail | <= 3% | 1.37% | signoff-9 |
 | Detailed routing, DRC, LVS | clean | pass, pass, pass | signoff-9 |
-| Structure (constants, unread inputs) | none unlisted | pass, with the unused APB and address bits allowed (APB address bits 1 and 0 among them) | cts-r9 database (signoff --only structure, scratch configuration), 5a19c1d |
+| Structure (constants, unread inputs) | none unlisted | pass, with the unused APB and address bits allowed (APB address bits 1 and 0 among them) | cts-r10 database (signoff --only structure, scratch configuration), 53e364b |
 | Hand-off views read back | pass | pass, negative check fails as it must | views-4 on eco-13, 3d50f98 |
 | Read stream, cycles per line | <= 2.0 | 2.000 | bench `+test=workload` (ci22, e7a4e90) |
 | Write stream, cycles per line | <= 2.0 | 2.000 | bench `+test=workload` (ci22, e7a4e90) |
@@ -107,7 +108,7 @@ The following table holds the targets against the measured results.
 | Line and branch coverage | >= 90% | 98.89%, 98.36% | ci22, e7a4e90 |
 | Clock gate checks (design review T1 to T6) | pass | pass in all twelve runs | `make check-gates`, 53e364b |
 | Registers leaving their domain at a reset whose net reaches part of them 40 ps late | none torn | pass in five scenarios (row precharge, column write, NoC response, acknowledge, APB update); three failed on the RTL before the mend | `make check-reset-skew`, 53e364b; 5e9db8c |
-| Cells (plan about 50,000; limit 150,000) | QUEUE_DEPTH 24..48 | 82,408 at depth 24 synthesized (mended RTL); 110,970 instances routed (taps included) before the mends | synth-r9; route-5 |
+| Cells (plan about 50,000; limit 150,000) | QUEUE_DEPTH 24..48 | 82,310 at depth 24 synthesized (mended RTL); 110,970 instances routed (taps included) before the mends | synth-r10; route-5 |
 | Starting utilization, aspect | 54%, 1.5 | 54.4%, 1.49 | route-3 (make check-floorplan) |
 | Die area at RTL freeze | <= 26,153.5 um2 | 26,153.5 um2 (133.056 x 196.560 um), now held by `CORE_OUTLINE` | place-6; r5 (53.95% starting utilization) |
 | Scan shift, reset simulation | pass | nine chains shift (1,278, 1,279 and 208 flops); no control output unknown after reset (489 checks of 18 outputs, mended RTL) | eco-13 (make check-scan-shift); make sim-icarus-reset, 53e364b |
