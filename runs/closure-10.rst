@@ -183,3 +183,22 @@ routing, and the block is laid out again from synthesis as run r10 from ``53e364
 6. The layout of the mended RTL (r10)
 =====================================
 
+r10 runs the flow on ``53e364b`` from synthesis.
+
+=================================  ==========================================================
+Stage of r10                       Result
+=================================  ==========================================================
+Synthesis (synth-r10)              82,310 cells, 12,564.9 um2
+Global placement                   11.8 min
+Tree (cts-r10)                     setup 0.00 ps (TNS 0) after repair, hold -39.5 ps at the
+                                   hold buffer cap (2,163 buffers, 1,123 port delay cells),
+                                   18.8 min
+=================================  ==========================================================
+
+A scratch timing session on cts-r10's database with the placement estimate read +0.82 ps worst
+setup on ``clk``, at the enables of synthesis-inferred gates and the DFI row slots; no bit of the
+pick's mask register is among the thirty worst endpoints (twenty of the forty worst on grt-r9's
+database were). The
+structure, crossings, equivalence and RTL checks of sign-off passed on cts-r10's database
+(``signoff run`` with a scratch copy of the configuration pointing at it).
+

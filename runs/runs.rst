@@ -80,6 +80,8 @@ synth-r9      synthesis (mended)   n/a              n/a       n/a           n/a 
 cts-r9        clock tree           0.00             0         -29.6         n/a   not run   n/a     n/a
 grt-r9        global routing       -42.0            -1.13     -17.0         0     not run   n/a     n/a
 route-r9      stopped, 1st pass    n/a              n/a       n/a           0     19267     n/a     n/a
+synth-r10     synthesis (mended)   n/a              n/a       n/a           n/a   n/a       82310   12565
+cts-r10       clock tree           0.00             0         -39.5         n/a   not run   n/a     n/a
 ============  ===================  ===============  ========  ============  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
