@@ -198,7 +198,31 @@ Tree (cts-r10)                     setup 0.00 ps (TNS 0) after repair, hold -39.
 A scratch timing session on cts-r10's database with the placement estimate read +0.82 ps worst
 setup on ``clk``, at the enables of synthesis-inferred gates and the DFI row slots; no bit of the
 pick's mask register is among the thirty worst endpoints (twenty of the forty worst on grt-r9's
-database were). The
-structure, crossings, equivalence and RTL checks of sign-off passed on cts-r10's database
-(``signoff run`` with a scratch copy of the configuration pointing at it).
+database were). The structure, crossings, equivalence and RTL checks of sign-off passed on
+cts-r10's database (``signoff run`` with a scratch copy of the configuration pointing at it).
+
+7. Idle power on cts-r10
+========================
+
+``make check-power-ratio`` needs a routed database, so its dumps of the workload run on cts-r10's
+netlist were read in a scratch timing session with the placement estimate at TT. The ratio is
+20.17% (2.500 of 12.396 mW of standard cells), against 19.03% on eco-13 routed. Of the idle
+2.500 mW, 1.911 mW is the clock network, as the following table gives by kind of cell.
+
+=================================  =====  ============
+Clock cells (by name and master)   Cells  Idle (mW)
+=================================  =====  ============
+delay buffers (balance chains of   437    1.021
+BUFx2 in front of the gates and
+the tree builder's delay buffers)
+tree buffers (``clkbuf``)          1,615  0.757
+gates (``ICG``)                    248    0.082
+dummy loads (``clkload``)          667    0.052
+=================================  =====  ============
+
+The always-on delay chains that balance the gated subtrees (349 BUFx2 from ``clock_balance.tcl``
+and the tree builder's 88 delay buffers on r10) take 40% of the idle power. The limit of 15%
+needs about 0.64 mW less, so the next tree must balance the gated subtrees with far fewer
+always-on cells, for example by placing the gates so that their subtrees need less balance, or
+by a delay cell with less power per picosecond of delay, within the 45 ps clock pin limit.
 
