@@ -193,7 +193,17 @@ Global placement                   11.8 min
 Tree (cts-r10)                     setup 0.00 ps (TNS 0) after repair, hold -39.5 ps at the
                                    hold buffer cap (2,163 buffers, 1,123 port delay cells),
                                    18.8 min
+Global routing (grt-r10)           0 overflow, 1,159,150 um; setup -610.2 ps before repair,
+                                   -32.1 ps on 2 endpoints after it (worst
+                                   ``u_request_queue.recent_command[1]``); after the last
+                                   slew repair -44.6 ps with TNS -44.6 ps, one endpoint, hold
+                                   -18.0 ps, 19 slew or capacitance violators; 84.1 min
+Detailed routing (route-r10)       running at landing
 =================================  ==========================================================
+
+Against grt-r9 the pick loop's endpoints are gone: the total negative slack after the last slew
+repair fell from -1.13 ns to -0.045 ns, and one endpoint is left, against grt-r8b's -24.4 ps and
+-50.5 ps before the mends.
 
 A scratch timing session on cts-r10's database with the placement estimate read +0.82 ps worst
 setup on ``clk``, at the enables of synthesis-inferred gates and the DFI row slots; no bit of the

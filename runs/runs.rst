@@ -82,6 +82,7 @@ grt-r9        global routing       -42.0            -1.13     -17.0         0   
 route-r9      stopped, 1st pass    n/a              n/a       n/a           0     19267     n/a     n/a
 synth-r10     synthesis (mended)   n/a              n/a       n/a           n/a   n/a       82310   12565
 cts-r10       clock tree           0.00             0         -39.5         n/a   not run   n/a     n/a
+grt-r10       global routing       -44.6            -0.04     -18.0         0     not run   n/a     n/a
 ============  ===================  ===============  ========  ============  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,

@@ -34,9 +34,12 @@ first layout, r9, read the rotating pick's new mask register on the pick loop's 
 global routing (-27.6 ps in a scratch session; the stage ended at -42.0 ps against -24.4 ps for
 grt-r8b before the mends), so the mask and `last_close_precharge` now come from registered state,
 cycle for cycle as before (`53e364b`, closure-10), and r9 was stopped in detailed routing. The
-layout of that RTL, run r10 (`make final` from synthesis with every ECO round), was still running
-when this was written: nothing below the synthesis and tree rows has been measured on the mended
-RTL, and routing, sign-off and the own layout checks of r10 are the next work. The reset
+layout of that RTL, run r10 (`make final` from synthesis with every ECO round), reached global
+routing with no overflow and one endpoint 44.6 ps short (TNS -0.045 ns against -1.13 ns on r9),
+and was in detailed routing when this was written: nothing below the global routing rows has
+been measured on the mended RTL, and routing, the ECO rounds, sign-off and the own layout checks
+of r10 are the next work. r10's stages took 7 min (synthesis), 12 min (global placement), 19 min
+(tree) and 84 min (global routing). The reset
 crossings, the structure check, equivalence and the RTL check passed on r10's tree database
 (`signoff run --only structure,crossings,equiv,rtl` with a scratch copy of the configuration that
 points at that database).
@@ -80,8 +83,8 @@ The following table holds the targets against the measured results.
 |---|---|---|---|
 | Setup at SS, aged derate (placement) | WNS >= -63 ps before routing | -60.9 ps | place-6, cfb4ff2 |
 | Setup after the tree and repair | >= 0 | 0.00 ps, TNS 0, on the mended RTL; -1.23 ps with gate clones; 0.00 ps, TNS 0, with one gate level and no bank move | cts-r10, 53e364b; cts-24 (r6), 8849dc6; cts-23 (r5), 40ff3aa |
-| Setup after global routing and repair | >= 0 | +0.19 ps; -24.4 ps after the last slew repair | grt-r7, 5eda316; grt-r8b, bcb6726 |
-| Hold after global routing and repair | >= 0 | -10.6 ps, both corners loaded | grt-r8b, bcb6726 |
+| Setup after global routing and repair | >= 0 | -44.6 ps on one endpoint (TNS -0.045 ns) after the last slew repair on the mended RTL; +0.19 ps; -24.4 ps after the last slew repair | grt-r10, 53e364b; grt-r7, 5eda316; grt-r8b, bcb6726 |
+| Hold after global routing and repair | >= 0 | -18.0 ps on the mended RTL; -10.6 ps, both corners loaded | grt-r10, 53e364b; grt-r8b, bcb6726 |
 | Setup, routed, func mode | >= 0 | met: +1.6 ps at SS, +231.4 ps at TT, +304.4 ps at FF (+6.0 ps at SS on eco-11); -68.6 ps at SS before the ECO | signoff-9 on eco-13, 5ff96c1; signoff-8 on eco-11, a485222; signoff-4 on r8bpre, a67a610 |
 | Hold, routed | >= 0 | met: +10.6 ps at SS, +19.5 ps at TT, +11.6 ps at FF, both modes | signoff-9 on eco-13, 5ff96c1 |
 | Clock-gate enables, routed (review case S4) | >= 0 | every gate enable met (slack passes at every corner); on eco-9 the worst setup path of the block ended at the row gate's enable (+12.2 ps at SS) | signoff-9; signoff-7 |
@@ -112,7 +115,7 @@ The following table holds the targets against the measured results.
 | Starting utilization, aspect | 54%, 1.5 | 54.4%, 1.49 | route-3 (make check-floorplan) |
 | Die area at RTL freeze | <= 26,153.5 um2 | 26,153.5 um2 (133.056 x 196.560 um), now held by `CORE_OUTLINE` | place-6; r5 (53.95% starting utilization) |
 | Scan shift, reset simulation | pass | nine chains shift (1,278, 1,279 and 208 flops); no control output unknown after reset (489 checks of 18 outputs, mended RTL) | eco-13 (make check-scan-shift); make sim-icarus-reset, 53e364b |
-| Global routing overflow | 0 | 0 (1,105,590 um of wire) | grt-r7, 5eda316 |
+| Global routing overflow | 0 | 0 (1,159,150 um of wire) on the mended RTL; 0 (1,105,590 um) | grt-r10, 53e364b; grt-r7, 5eda316 |
 | Detailed routing violations | 0 | 0 after the fourth ECO round (515 after its first pass) | eco-13, d159180 |
 
 ## Layout of the repository
