@@ -22,43 +22,42 @@ south data band.
 ## Status
 
 The RTL as it stands is **not signed off**. Four faults against the Butterwort-MC Interface and
-Specification were mended after the freeze, each with a test that fails on the RTL before its
-mend and passes after it: the APB decode now ignores address bits 1 and 0 (`72e044a`), a burst
-no longer carries auto-precharge inside the recovery of a same-bank burst of the other direction
-granted a cycle earlier (`aa957f4`), the precharge, refresh and refresh-management pick runs in
-rotating order (`d853e5f`), and every control flop takes its reset at one timed edge, so no
-register leaving its domain is torn by the spread of the reset net (`64b606c`, with the own
-check `make check-reset-skew`). The mended RTL passes the bench, coverage and mutants (ci21,
-ci22) and the RTL checks (clock gate checks, turnaround, Icarus reset check, reset skew). Its
-first layout, r9, read the rotating pick's new mask register on the pick loop's critical path at
-global routing (-27.6 ps in a scratch session; the stage ended at -42.0 ps against -24.4 ps for
-grt-r8b before the mends), so the mask and `last_close_precharge` now come from registered state,
-cycle for cycle as before (`53e364b`, closure-10), and r9 was stopped in detailed routing. The
-layout of that RTL, run r10 (`make final` from synthesis with every ECO round), reached global
-routing with no overflow and one endpoint 44.6 ps short (TNS -0.045 ns against -1.13 ns on r9),
-and was in detailed routing when this was written: nothing below the global routing rows has
-been measured on the mended RTL, and routing, the ECO rounds, sign-off and the own layout checks
-of r10 are the next work. r10's stages took 7 min (synthesis), 12 min (global placement), 19 min
-(tree) and 84 min (global routing). The reset
+Specification were mended after the freeze, each with a test that fails on the RTL before its mend
+and passes after it: the APB decode now ignores address bits 1 and 0 (`72e044a`), a burst no longer
+carries auto-precharge inside the recovery of a same-bank burst of the other direction granted a
+cycle earlier (`aa957f4`), the precharge, refresh and refresh-management pick runs in rotating order
+(`d853e5f`), and every control flop takes its reset at one timed edge, so no register leaving its
+domain is torn by the spread of the reset net (`64b606c`, with the own check `make
+check-reset-skew`). The mended RTL passes the bench, coverage and mutants (ci21, ci22) and the RTL
+checks (clock gate checks, turnaround, Icarus reset check, reset skew). Its first layout, r9, read
+the rotating pick's new mask register on the pick loop's critical path at global routing (-27.6 ps
+in a scratch session; the stage ended at -42.0 ps against -24.4 ps for grt-r8b before the mends), so
+the mask and `last_close_precharge` now come from registered state, cycle for cycle as before
+(`53e364b`, closure-10), and r9 was stopped in detailed routing. The layout of that RTL, run r10
+(`make final` from synthesis with every ECO round), reached global routing with no overflow and one
+endpoint 44.6 ps short (TNS -0.045 ns against -1.13 ns on r9), and was in detailed routing when this
+was written: nothing below the global routing rows has been measured on the mended RTL, and routing,
+the ECO rounds, sign-off and the own layout checks of r10 are the next work. r10's stages took 7 min
+(synthesis), 12 min (global placement), 19 min (tree) and 84 min (global routing). The reset
 crossings, the structure check, equivalence and the RTL check passed on r10's tree database
 (`signoff run --only structure,crossings,equiv,rtl` with a scratch copy of the configuration that
 points at that database).
 
-The last sign-off judged eco-13, the layout of the RTL before the mends (`5e9db8c`). The rows of
-the table below that name eco-13, signoff-9 or earlier layout runs describe that layout.
-`signoff run signoff/butterwort_mc.toml -D variant=base --record`
-on eco-13's database (signoff-9, at `5ff96c1`) gave **SIGNOFF PASS**, 28 checks passed, with
-setup +1.6 ps at SS (+231.4 ps at TT, +304.4 ps at FF), hold +10.6, +19.5 and +11.6 ps in both
-modes, no pin over the slew limits at any corner, port skew 38.3 ps, IR drop 1.37%, and DRC, LVS
-and routing clean. The release bars pass too (`--release`, run release-1 on the same database).
-Three of the project's own checks still fail (clock transitions, clock layers and idle power,
-below), so the block is not yet signed off in full, and release 1.0 has not been tagged. The RTL was frozen at commit `d24c461` (see the Specification, section 19) and changed
-under the freeze twice before eco-13: at `1cd712b` to one clock-gate level between the root and
-every register, and at `5eda316` to fix a request queue fault that a surviving mutant exposed,
-and four times after it (above). The
-closure passes are recorded in runs/closure-1.rst to runs/closure-10.rst.
+The last sign-off judged eco-13, the layout of the RTL before the mends (`5e9db8c`). The rows of the
+table below that name eco-13, signoff-9 or earlier layout runs describe that layout. `signoff run
+signoff/butterwort_mc.toml -D variant=base --record` on eco-13's database (signoff-9, at `5ff96c1`)
+gave **SIGNOFF PASS**, 28 checks passed, with setup +1.6 ps at SS (+231.4 ps at TT, +304.4 ps at
+FF), hold +10.6, +19.5 and +11.6 ps in both modes, no pin over the slew limits at any corner, port
+skew 38.3 ps, IR drop 1.37%, and DRC, LVS and routing clean. The release bars pass too (`--release`,
+run release-1 on the same database). Three of the project's own checks still fail (clock
+transitions, clock layers and idle power, below), so the block is not yet signed off in full, and
+release 1.0 has not been tagged. The RTL was frozen at commit `d24c461` (see the Specification,
+section 19) and changed under the freeze twice before eco-13: at `1cd712b` to one clock-gate level
+between the root and every register, and at `5eda316` to fix a request queue fault that a surviving
+mutant exposed, and four times after it (above). The closure passes are recorded in
+runs/closure-1.rst to runs/closure-10.rst.
 
-The layout is r8b's routed database (route-6: zero router violations) closed by the ECO stages
+The layout of eco-13 is r8b's routed database (route-6: zero router violations) closed by the ECO stages
 of the flow in four rounds: the first (eco-8) with the HB delay cells kept out of design and
 setup repair and the clock port net buffered, the second (eco-9, stage `eco2`), the third
 (eco-11, stage `eco3`: extraction with sign-off's via resistances, slew repair before setup and
