@@ -43,7 +43,20 @@ ECO3_PORT_REACH ?= 20
 # repair reads on the estimate and left at 61 to 65 ps at five of them in a try of this round.
 ECO3_PORT_NET_MARGIN ?= 30
 
-ECO3_SETTINGS = ECO3_CLOCK_MEND=$(ECO3_CLOCK_MEND) ECO3_CLOCK_SLEW=$(ECO3_CLOCK_SLEW) ECO3_SLEW_MARGIN=$(ECO3_SLEW_MARGIN) \
+# Buffer chains (flow/buffer_chains.tcl): chains of at least ECO3_CHAIN_COUNT buffers in series on
+# setup paths of clk with less than ECO3_CHAIN_SLACK ps of slack, whose head driver and end load
+# stand at most ECO3_CHAIN_REACH um apart, are taken out and their head nets buffered again by
+# design repair. On eco-14's database and SPEF a scratch session that took out 22 chains (64
+# buffers, 2 to 9 a chain, 15 to 68 um; two chains 120 and 165 um long were left) and then ran
+# this round's design and setup repair read +20.4 ps worst setup on the estimate, against -41.1 ps
+# for eco-14's own repair and -14.3 ps for eco-15's at a 30 ps margin (closure-11). The slack
+# limit is the round's setup margin.
+ECO3_CHAIN_SLACK ?= 20
+ECO3_CHAIN_COUNT ?= 2
+ECO3_CHAIN_REACH ?= 80
+ECO3_SETTINGS = ECO3_CHAIN_SLACK=$(ECO3_CHAIN_SLACK) ECO3_CHAIN_COUNT=$(ECO3_CHAIN_COUNT) \
+                ECO3_CHAIN_REACH=$(ECO3_CHAIN_REACH) \
+                ECO3_CLOCK_MEND=$(ECO3_CLOCK_MEND) ECO3_CLOCK_SLEW=$(ECO3_CLOCK_SLEW) ECO3_SLEW_MARGIN=$(ECO3_SLEW_MARGIN) \
                 ECO3_SETUP_MARGIN=$(ECO3_SETUP_MARGIN) ECO3_HOLD_MARGIN=$(ECO3_HOLD_MARGIN) \
                 ECO3_PORT_SLEW=$(ECO3_PORT_SLEW) ECO3_PORT_REACH=$(ECO3_PORT_REACH) \
                 ECO3_PORT_NET_MARGIN=$(ECO3_PORT_NET_MARGIN)

@@ -13,7 +13,9 @@
 #     mended (clock_leaves.tcl) on the routed parasitics, one pass, with no rebalance, which is
 #     off since eco-10 (flow/eco3.mk);
 #   - six output ports read 76 to 102 ps behind port buffers placed far from them; the buffers
-#     are moved to their ports.
+#     are moved to their ports;
+#   - on r10, chains of buffers in series on the failing setup paths held up to 174 ps of a path
+#     (buffer_chains.tcl); they are taken out before design repair.
 # The procedures for the snapshot, legalisation and routing follow eco.tcl's.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -266,9 +268,14 @@ proc report_port_buffers {names} {
 }
 set port_buffers [mend_output_ports $::env(ECO3_PORT_SLEW) $::env(ECO3_PORT_REACH)]
 
-# The mends above read the routed parasitics; the repair reads the estimate for the port
-# buffers' nets.
-read_routed_parasitics "before design repair" [inst_nets $port_buffers]
+# Buffer chains on failing setup paths are taken out (buffer_chains.tcl), read on the routed
+# parasitics like the mends above. Their head nets are then read on the estimate, as are the
+# port buffers' nets, so that design repair buffers them again at their new length.
+source $::env(PROJECT_ROOT)/flow/buffer_chains.tcl
+set chain_nets [bypass_buffer_chains $::env(ECO3_CHAIN_SLACK) $::env(ECO3_CHAIN_COUNT) \
+                    $::env(ECO3_CHAIN_REACH)]
+
+read_routed_parasitics "before design repair" [lsort -unique [concat [inst_nets $port_buffers] $chain_nets]]
 
 set ::env(SLEW_MARGIN) $::env(ECO3_SLEW_MARGIN)
 set ::env(CAP_MARGIN)  $::env(ECO3_SLEW_MARGIN)

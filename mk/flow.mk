@@ -60,6 +60,7 @@ ROUTE_INPUTS     = $(FLOW_STAMPS)/grt flow/route.mk
 ECO_INPUTS       = $(FLOW_STAMPS)/route flow/route.mk flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/clock_leaves.tcl flow/clock_roots.tcl flow/clock_balance.tcl flow/port_hold.tcl
 ECO2_INPUTS      = $(FLOW_STAMPS)/eco flow/eco2.mk
 ECO3_INPUTS      = $(FLOW_STAMPS)/eco2 flow/eco3.mk flow/eco3.tcl flow/eco3_extract.tcl flow/cut_rc.tcl \
+                   flow/buffer_chains.tcl \
                    flow/clock_leaves.tcl flow/clock_roots.tcl
 ECO4_INPUTS      = $(FLOW_STAMPS)/eco3 flow/eco4.mk flow/eco4.tcl flow/eco3_extract.tcl flow/cut_rc.tcl \
                    flow/spef_without.py
