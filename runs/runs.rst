@@ -83,6 +83,8 @@ route-r9      stopped, 1st pass    n/a              n/a       n/a           0   
 synth-r10     synthesis (mended)   n/a              n/a       n/a           n/a   n/a       82310   12565
 cts-r10       clock tree           0.00             0         -39.5         n/a   not run   n/a     n/a
 grt-r10       global routing       -44.6            -0.04     -18.0         0     not run   n/a     n/a
+route-r10     detailed routing     not timed        n/a       n/a           0     0         n/a     n/a
+eco-14        ECO (r10), routed    -46.9            -0.19     +2.4          n/a   0         n/a     n/a
 ============  ===================  ===============  ========  ============  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -185,4 +187,6 @@ Records:
   (``make final`` from b419bb0), stopped in detailed routing when the rotating close pick was
   moved off its mask register's input; r10 lays out that RTL (53e364b). ci21 is ``.ci/run`` on a
   clean clone of 11f74fe with an empty HOME (passed, 15.6 minutes). Records in closure-10.rst.
+* route-r10 and eco-14 (the first ECO round on r10, ``make eco`` at b45d4bd) and the later rounds
+  of r10: closure-11.rst. Their slack and hold are the flow's after routing.
 
