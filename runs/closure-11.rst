@@ -114,3 +114,149 @@ Setup repair, 20 ps margin         151 endpoints, 44 buffers, 484 resized (365 V
 eco-14's own setup repair ended at -41.08 ps on the same database, and the second round's (below)
 at -14.33 ps with a 30 ps margin. The trial neither legalised nor routed; the third round does
 both.
+
+4. The second ECO round (eco-15)
+================================
+
+``make eco2`` at ``b45d4bd`` (16:33 to 17:27), the flow's second round unchanged
+(``flow/eco2.mk``): clock port and gate mend, setup margin 30 ps.
+
+=================================  ==========================================================
+Step of eco-15                     Result
+=================================  ==========================================================
+Before repair                      setup -46.93 ps (TNS -187.2 ps), hold +2.35 ps
+Port and gate mend at 50 ps        nothing over (``Clock ports buffered: 0, clock gates
+                                   upsized: 0``)
+Design repair, 10% margin          78 slew violations, 34 buffers in 55 nets, 43 resized
+                                   (36 s)
+Setup repair, 30 ps margin         257 endpoints, 137 buffers, 1,508 resized of which 1,071
+                                   Vt swaps, pins swapped on 205, 5 clones (248 s); setup
+                                   -14.33 ps, short of its margin (RSZ-0062), stalled at
+                                   ``recent_command[1]``
+Hold repair, 5 ps margin           3 endpoints, 3 buffers (14 s)
+Nets changed                       1,389, 1,210 wires removed; 120,435 cells locked
+Detailed routing                   0 violations after 12,000; 634; 303; 16 (passes 0 to 4)
+After routing, flow's view         setup -35.47 ps (TNS -50.5 ps), hold +5.72 ps
+=================================  ==========================================================
+
+Routing cost the round's worst paths 21 ps against its repair's estimate.
+
+5. The third ECO round with the chains taken out (eco-16)
+=========================================================
+
+``make final`` at ``f27e2fe`` (from 17:27), whose third round runs ``flow/eco3.tcl`` with the
+chains taken out. The round extracts with sign-off's via resistances, so its "before repair"
+figures read eco-15's database anew.
+
+=================================  ==========================================================
+Step of eco-16                     Result
+=================================  ==========================================================
+Before repair                      setup -35.47 ps (TNS -50.5 ps), hold +5.72 ps, 45 slew
+                                   violations
+Output port buffers                14 ``noc_rsp_data`` and ``noc_rsp_valid`` buffers made
+                                   BUFx6f and moved 28.8 to 57.4 um to their ports
+Buffer chains                      8 taken out (35 buffers), among them the nine-buffer chain
+                                   to ``recent_command[1]`` and those to ``[0]``, ``[2]`` and
+                                   ``[5]``; one chain of 120.1 um left
+Design repair, 10% margin          67 slew violations, 68 buffers in 59 nets, 28 resized;
+                                   setup +1.42 ps, TNS 0
+Setup repair, 20 ps margin         46 endpoints, 34 buffers, 244 resized (193 Vt swaps), pins
+                                   swapped on 78, 1 clone (111 s); short of its margin
+Hold repair, 5 ps margin           nothing to repair (8 s)
+Second design repair               19 slew violations, 6 buffers in 17 nets, 11 resized
+After legalisation, changed nets   setup +16.80 ps (TNS 0), hold -4.39 ps (TNS -4.8 ps), one
+on the estimate                    slew violation
+Nets changed                       503, 389 wires removed; 120,867 cells locked
+=================================  ==========================================================
+
+Between the setup repair and legalisation the round's own reports read -49.1 ps (TNS -704 ps,
+47 slew violations) and then -18.9 ps. The round sets the parasitics of every changed net anew
+(on the estimate) only after legalisation, where it read +16.80 ps; how the repair's
+intermediate state came to read -49.1 ps was not looked into, and the routed result below is
+what counts.
+
+=================================  ==========================================================
+Step of eco-16, continued          Result
+=================================  ==========================================================
+Detailed routing                   0 violations after 4,429; 233; 114; 1 (passes 0 to 4)
+After routing, extracted with via  setup -18.60 ps (TNS -108.5 ps), hold +5.79 ps, 28 slew
+resistance                         violations; the moved port buffers' ports 13.9 to 18.7 ps
+ECO stage in all                   51 min with its extraction (17:27 to 18:18)
+=================================  ==========================================================
+
+Routing cost the round 35 ps against its estimate after legalisation (+16.80 ps), more than the
+second round's 21 ps.
+
+6. The failing paths of eco-16
+==============================
+
+The same scratch listing on eco-16's database and SPEF found ten failing endpoints, all of them
+``recent_command`` bits (-18.6 to -0.8 ps), and one buffer chain left on them (two buffers,
+59.6 um apart, on the path to ``recent_command[4]``). The chains are gone; what remains is the
+clock and delay cells:
+
+* The worst path, ``u_request_queue.entry_bank[21]`` to ``recent_command[9]``, stays inside the
+  request queue, yet launches at 459.5 ps of clock latency and captures at 387.7 ps: 72 ps of
+  skew between registers of one module, against the 30 ps that the plan allows between gated
+  subtrees.
+* Three HB2xp67 delay cells on it (``place47625``, ``rebuffer85494``, ``rebuffer83271``) give
+  137 ps, where BUFx2 cells (20 to 25 ps each on these paths) would give about half of that.
+  Their names are those of placement repair and setup repair. HB cells are free to each ECO
+  round's hold repair and, by the flow fault listed in closure-7, to global routing's repair
+  (the HB count rose from 3,244 after the tree to 14,238 after global routing); which step made
+  these three HB cells was not traced.
+
+Both point at the tree: with the queue's registers spread over 70 ps of latency, a cell can
+carry a setup path to an early register and a hold path to a late one, and a delay cell put in
+for the second costs the first. The next tree
+work is to bring the request queue's registers within the plan's skew, so that the ECO's hold
+repair no longer slows the pick loop.
+
+7. The fourth ECO round (eco-17)
+================================
+
+``make final`` went on into the flow's fourth round (``flow/eco4.tcl``, unchanged) on eco-16's
+routed result (18:18 to 19:21).
+
+=================================  ==========================================================
+Step of eco-17                     Result
+=================================  ==========================================================
+Before repair                      setup -18.60 ps (TNS -108.5 ps), hold +7.33 ps, 28 slew
+                                   violations
+Clock and data mends               2 clock nets with a load pin over 44.5 ps (2 cells added,
+                                   moved or resized), 12 data nets buffered
+Setup repair, 20 ps margin         62 endpoints, 11 buffers, 200 resized (174 Vt swaps), pins
+                                   swapped on 44; short of its margin (RSZ-0062)
+Design repair                      16 slew violations, 7 buffers in 14 nets, 6 resized
+After legalisation, changed nets   setup +7.67 ps (TNS 0), hold +2.22 ps, 13 slew violations
+on the estimate                    (three changed nets repaired again)
+Nets changed                       311, 286 wires removed; 120,988 cells locked
+Detailed routing                   0 violations after 3,553; 135; 58 (passes 0 to 3)
+After routing, extracted with via  setup -36.11 ps (TNS -308.6 ps), hold +7.34 ps, 26 slew
+resistance                         violations
+=================================  ==========================================================
+
+Routing cost this round 44 ps against its estimate, and the block ends the four rounds at
+-36.1 ps in the flow's view: worse than eco-16. The rounds are not converging on this layout:
+each reads its changed nets on the placement estimate, repairs to a margin of 20 to 30 ps, and
+loses 21 to 44 ps of it once the nets are routed, and the paths it works on are the pick loop's,
+whose registers the tree spreads over 70 ps (section 6). The final report and GDS of r10 (stage
+``final``) followed. No sign-off run was made on r10: with setup 36 ps short in the flow's view,
+it would fail, and the time left in the session did not hold its 48 minutes.
+
+8. Where this leaves the mended RTL
+===================================
+
+* Routing and the four ECO rounds ran on the mended RTL, each routed to zero violations; the
+  flow's view of the result reads setup -36.1 ps at SS (TNS -0.31 ns), hold +7.3 ps and 26 slew
+  violations (eco-17). The block is not signed off.
+* Taking the buffer chains out (``flow/buffer_chains.tcl``) removed the chains that held up to
+  174 ps of a path, and the third round's worst slack went from -35.5 to -18.6 ps routed.
+* What is left is in the tree: the request queue's registers span about 70 ps of clock latency
+  on the pick loop, and HB delay cells sit on its setup paths. The next work is a tree that keeps
+  the queue's registers within the plan's 30 ps, before routing, and ECO repairs whose estimate
+  of a changed net is closer to its route than 21 to 44 ps.
+* r10's stages to the final report took about 7 hours (synthesis 7 min, floorplan 2 min,
+  placement 16 min, tree 19 min, global routing 84 min, detailed routing 67 min, four ECO rounds
+  of 53, 54, 51 and 63 min, final report and GDS about 12 min), about 8 with a sign-off run of
+  48 min, against the 5 hours a whole build must keep to.

@@ -85,6 +85,9 @@ cts-r10       clock tree           0.00             0         -39.5         n/a 
 grt-r10       global routing       -44.6            -0.04     -18.0         0     not run   n/a     n/a
 route-r10     detailed routing     not timed        n/a       n/a           0     0         n/a     n/a
 eco-14        ECO (r10), routed    -46.9            -0.19     +2.4          n/a   0         n/a     n/a
+eco-15        2nd ECO round (r10)  -35.5            -0.05     +5.7          n/a   0         n/a     n/a
+eco-16        3rd round, chains    -18.6            -0.11     +5.8          n/a   0         n/a     n/a
+eco-17        4th ECO round (r10)  -36.1            -0.31     +7.3          n/a   0         n/a     n/a
 ============  ===================  ===============  ========  ============  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -187,6 +190,9 @@ Records:
   (``make final`` from b419bb0), stopped in detailed routing when the rotating close pick was
   moved off its mask register's input; r10 lays out that RTL (53e364b). ci21 is ``.ci/run`` on a
   clean clone of 11f74fe with an empty HOME (passed, 15.6 minutes). Records in closure-10.rst.
-* route-r10 and eco-14 (the first ECO round on r10, ``make eco`` at b45d4bd) and the later rounds
-  of r10: closure-11.rst. Their slack and hold are the flow's after routing.
+* route-r10, eco-14 and eco-15 (the first and second ECO rounds on r10, ``make eco`` and ``make
+  eco2`` at b45d4bd), eco-16 (third round with the buffer chains taken out, f27e2fe) and eco-17
+  (fourth round, ``make final`` at f27e2fe): closure-11.rst. Their slack and hold are the flow's
+  after routing (eco-16 and eco-17 extracted with via resistance). ci23 is ``.ci/run`` on a clean
+  clone of 6c8f4fe with an empty HOME (passed, 16.9 minutes).
 

@@ -35,13 +35,19 @@ in a scratch session; the stage ended at -42.0 ps against -24.4 ps for grt-r8b b
 the mask and `last_close_precharge` now come from registered state, cycle for cycle as before
 (`53e364b`, closure-10), and r9 was stopped in detailed routing. The layout of that RTL, run r10
 (`make final` from synthesis with every ECO round), reached global routing with no overflow and one
-endpoint 44.6 ps short (TNS -0.045 ns against -1.13 ns on r9), and was in detailed routing when this
-was written: nothing below the global routing rows has been measured on the mended RTL, and routing,
-the ECO rounds, sign-off and the own layout checks of r10 are the next work. r10's stages took 7 min
-(synthesis), 12 min (global placement), 19 min (tree) and 84 min (global routing). The reset
-crossings, the structure check, equivalence and the RTL check passed on r10's tree database
-(`signoff run --only structure,crossings,equiv,rtl` with a scratch copy of the configuration that
-points at that database).
+endpoint 44.6 ps short (TNS -0.045 ns against -1.13 ns on r9), and was then routed and taken
+through the flow's four ECO rounds, each routed to zero violations (closure-11): after routing
+(eco-14) setup read -46.9 ps in the flow's view, after the second round -35.5 ps, after the third
+-18.6 ps and after the fourth -36.1 ps (eco-17, TNS -0.31 ns, hold +7.3 ps, 26 slew violations),
+so **the mended RTL's layout does not meet setup** and no sign-off run was made on it. The third
+round now takes out chains of buffers in series on failing setup paths (`flow/buffer_chains.tcl`,
+`f27e2fe`), which held up to 174 ps of a path on eco-14. What is left lies in the tree: the request
+queue's registers span about 70 ps of clock latency on the pick loop, and HB delay cells stand on
+its setup paths; each ECO round loses 21 to 44 ps of its repair once the changed nets are routed.
+The own layout checks were not run on r10. The reset crossings, the structure check, equivalence
+and the RTL check passed on r10's tree database (`signoff run --only
+structure,crossings,equiv,rtl` with a scratch copy of the configuration that points at that
+database).
 
 The last sign-off judged eco-13, the layout of the RTL before the mends (`5e9db8c`). The rows of the
 table below that name eco-13, signoff-9 or earlier layout runs describe that layout. `signoff run
@@ -74,7 +80,8 @@ check reads every pin of a clock net and finds 58.4 ps at the input of a tree ba
 (every register and gate clock pin is within 45 ps, as sign-off reads). The clock layers (815
 shapes off M5 to M7 on eco-13, mostly short router detours off the M5 guides) and the idle power
 (19.03% of full load against 15%) need the next tree and routing settings. A whole build with
-four ECO rounds takes about 13 hours, against the 5 hours it must keep to.
+four ECO rounds took about 13 hours for r8b and about 8 hours for r10 (with a 48-minute sign-off
+run), against the 5 hours it must keep to.
 
 The following table holds the targets against the measured results.
 
@@ -84,6 +91,7 @@ The following table holds the targets against the measured results.
 | Setup after the tree and repair | >= 0 | 0.00 ps, TNS 0, on the mended RTL; -1.23 ps with gate clones; 0.00 ps, TNS 0, with one gate level and no bank move | cts-r10, 53e364b; cts-24 (r6), 8849dc6; cts-23 (r5), 40ff3aa |
 | Setup after global routing and repair | >= 0 | -44.6 ps on one endpoint (TNS -0.045 ns) after the last slew repair on the mended RTL; +0.19 ps; -24.4 ps after the last slew repair | grt-r10, 53e364b; grt-r7, 5eda316; grt-r8b, bcb6726 |
 | Hold after global routing and repair | >= 0 | -18.0 ps on the mended RTL; -10.6 ps, both corners loaded | grt-r10, 53e364b; grt-r8b, bcb6726 |
+| Setup, routed, mended RTL (flow's view, SS) | >= 0 | -36.1 ps (TNS -0.31 ns) after four ECO rounds, missed; -18.6 ps after the third | eco-17, f27e2fe; eco-16, f27e2fe |
 | Setup, routed, func mode | >= 0 | met: +1.6 ps at SS, +231.4 ps at TT, +304.4 ps at FF (+6.0 ps at SS on eco-11); -68.6 ps at SS before the ECO | signoff-9 on eco-13, 5ff96c1; signoff-8 on eco-11, a485222; signoff-4 on r8bpre, a67a610 |
 | Hold, routed | >= 0 | met: +10.6 ps at SS, +19.5 ps at TT, +11.6 ps at FF, both modes | signoff-9 on eco-13, 5ff96c1 |
 | Clock-gate enables, routed (review case S4) | >= 0 | every gate enable met (slack passes at every corner); on eco-9 the worst setup path of the block ended at the row gate's enable (+12.2 ps at SS) | signoff-9; signoff-7 |
@@ -184,6 +192,7 @@ The following table gives the stage times of run r7 on this machine (15 cores, 4
 | ECO on the routed block, changed nets routed again | 14 | 1 h 42 min (routing 1 h 21 min, 41.3 GB); 2 h 16 min with the clock port mend (routing 1 h 39 min, 40.9 GB) | eco-7; eco-8 |
 | Third ECO round (stage `eco3`: extraction with via resistance, port mend, slew, setup and hold repair, changed nets routed again) | 14 | 1 h 30 min (repair 12 min, routing 1 h 2 min, 41.8 GB) | eco-11 |
 | Fourth ECO round (stage `eco4`: clock leaf copies, slew buffers, room for new cells, changed nets routed again) | 14 | 1 h 31 min (mends, repair and placement 16 min, routing 58 min, 42.9 GB) | eco-13 |
+| Detailed routing and four ECO rounds of the mended RTL | 14 | routing 1 h 7 min (38.9 GB); rounds 53, 54, 51 and 63 min with their extraction | route-r10; eco-14 to eco-17 |
 | Sign-off run | 10 jobs | 48 min | signoff-9 |
 
 Synthesis to detailed routing took 4 hours for r7 (with one pass of detailed routing sharing the
@@ -195,4 +204,6 @@ takes about 2 hours a round, and closure has needed four rounds (the third and f
 each, eco-11 and eco-13), so a whole build with the final report and the sign-off run takes about
 13 hours on this machine, more than twice the 5 hours that a whole build must keep to. Detailed routing is most of it: about two hours from global routing
 and one and a half for each ECO round, since the router's first passes over the changed nets
-cover most of the block (40 minutes each on eco-8).
+cover most of the block (40 minutes each on eco-8). On the mended RTL (r10) detailed routing took
+1 h 7 min and each ECO round about an hour, so its stages to the final report took about 7 hours
+(closure-11).
