@@ -244,6 +244,27 @@ whose registers the tree spreads over 70 ps (section 6). The final report and GD
 ``final``) followed. No sign-off run was made on r10: with setup 36 ps short in the flow's view,
 it would fail, and the time left in the session did not hold its 48 minutes.
 
+The final report and GDS of r10 took 6 min (``make final`` ran from 17:27 to 19:27, the third
+and fourth rounds included). ``make picture-routed`` drew ``runs/routed.png`` from its database.
+
+Own checks on r10's final database (``make -k check-slvt-share check-clock-layers
+check-transitions check-power-ratio check-scan-shift CHECKS_DIR=build/checks-r10``):
+
+=================================  ==========================================================
+Check                              Result on eco-17
+=================================  ==========================================================
+SLVT share                         pass, 11.0% (13,287 SLVT of 121,100 cells), limit 28%
+Scan shift                         pass, nine chains (1,282 or 1,283 flops, and 206)
+Clock layers                       fail, 1,121 shapes outside M5 to M7 on 1,149 nets above
+                                   the leaf level (815 on eco-13)
+Transitions at SS                  fail, clock 70.2 ps at
+                                   ``clkbuf_0_u_read_buffer_g_data__0___u_sram_clk_split_split/A``
+                                   (limit 45 ps), data 123.1 ps at ``place51775/A`` (limit
+                                   75 ps); eco-13 had 58.4 and 74.0 ps
+Power ratio                        not measured: the gate-level workload run was still being
+                                   built at landing
+=================================  ==========================================================
+
 8. Where this leaves the mended RTL
 ===================================
 

@@ -13,11 +13,12 @@ DFI-style 1:2 port, and returns read data in request order. It is implemented fl
 
 ![routed design](runs/routed.png)
 
-The picture shows eco-13, r8b after its four ECO rounds (the database that signoff-9 judged, of
-the RTL before the four mends below), drawn twice without the M8 and M9 straps: on the left the cells, macros and power grid,
-on the right the same block with its signal routing. The control logic fills the north, and the
-two rows of register-file macros (write data queue above, read reorder buffer below) sit in the
-south data band.
+The picture shows eco-17, r10 (the mended RTL) after its four ECO rounds, which does not meet
+setup (below), drawn by `make picture-routed` twice without the M8 and M9 straps: on the left the
+cells, macros and power grid, on the right the same block with its signal routing. The control
+logic fills the north, and the two rows of register-file macros (write data queue above, read
+reorder buffer below) sit in the south data band. The last signed-off layout, eco-13, has the
+same floorplan.
 
 ## Status
 
@@ -100,10 +101,10 @@ The following table holds the targets against the measured results.
 | Skew between gated subtrees | 30 ps | 24.9 ps | cts-r7 |
 | Port skew | <= 62.5 ps | 38.3 ps at SS routed (42.9 ps on eco-11) | signoff-9; signoff-8 |
 | Register clock pins at SS, placed | 45 ps | 41.5 ps, none over, with the mend at the tree stage; 67.3 ps (72 over) without | cts-r7; cts-24 |
-| SLVT share of cells | <= 28% | 10.3% | eco-13 (make check-slvt-share) |
+| SLVT share of cells | <= 28% | 10.3%; 11.0% on the mended RTL | eco-13; eco-17 (make check-slvt-share) |
 | Data / clock transition | 75 / 45 ps | met: no pin over at SS, TT or FF; 17 pins over at SS on eco-11 | signoff-9; signoff-8 |
-| Clock nets above leaf on M5-M7 | routed check | 815 shapes outside (1,055 nets above the leaf level), missed; 777 on eco-11 | eco-13; eco-11 (make check-clock-layers) |
-| Clock transition at SS, every clock pin | 45 ps | 58.4 ps at a tree balance buffer's input, missed (register and gate clock pins within 45 ps); 59.7 ps on eco-11 | eco-13; eco-11 (make check-transitions) |
+| Clock nets above leaf on M5-M7 | routed check | 815 shapes outside (1,055 nets above the leaf level), missed; 777 on eco-11; 1,121 on the mended RTL | eco-13; eco-11; eco-17 (make check-clock-layers) |
+| Clock transition at SS, every clock pin | 45 ps | 58.4 ps at a tree balance buffer's input, missed (register and gate clock pins within 45 ps); 59.7 ps on eco-11; 70.2 ps at a clock split buffer's input (data 123.1 ps) on the mended RTL | eco-13; eco-11; eco-17 (make check-transitions) |
 | Idle / full-load standard-cell power | <= 15% | 19.03% (2.519 of 13.236 mW at TT), missed; 9.93% on route-3 | eco-13 (make check-power-ratio) |
 | Static IR drop per rail | <= 3% | 1.37% | signoff-9 |
 | Detailed routing, DRC, LVS | clean | pass, pass, pass | signoff-9 |
@@ -123,7 +124,7 @@ The following table holds the targets against the measured results.
 | Die area at RTL freeze | <= 26,153.5 um2 | 26,153.5 um2 (133.056 x 196.560 um), now held by `CORE_OUTLINE` | place-6; r5 (53.95% starting utilization) |
 | Scan shift, reset simulation | pass | nine chains shift (1,278, 1,279 and 208 flops); no control output unknown after reset (489 checks of 18 outputs, mended RTL) | eco-13 (make check-scan-shift); make sim-icarus-reset, 53e364b |
 | Global routing overflow | 0 | 0 (1,159,150 um of wire) on the mended RTL; 0 (1,105,590 um) | grt-r10, 53e364b; grt-r7, 5eda316 |
-| Detailed routing violations | 0 | 0 after the fourth ECO round (515 after its first pass) | eco-13, d159180 |
+| Detailed routing violations | 0 | 0 after the fourth ECO round (515 after its first pass); 0 after each routing of the mended RTL (route-r10, eco-14 to eco-17) | eco-13, d159180; eco-17, f27e2fe |
 
 ## Layout of the repository
 
