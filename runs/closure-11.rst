@@ -248,7 +248,7 @@ The final report and GDS of r10 took 6 min (``make final`` ran from 17:27 to 19:
 and fourth rounds included). ``make picture-routed`` drew ``runs/routed.png`` from its database.
 
 Own checks on r10's final database (``make -k check-slvt-share check-clock-layers
-check-transitions check-power-ratio check-scan-shift CHECKS_DIR=build/checks-r10``):
+check-transitions check-power-ratio check-scan-shift CHECKS_DIR=build/checks-r10``, 13 min):
 
 =================================  ==========================================================
 Check                              Result on eco-17
@@ -261,8 +261,8 @@ Transitions at SS                  fail, clock 70.2 ps at
                                    ``clkbuf_0_u_read_buffer_g_data__0___u_sram_clk_split_split/A``
                                    (limit 45 ps), data 123.1 ps at ``place51775/A`` (limit
                                    75 ps); eco-13 had 58.4 and 74.0 ps
-Power ratio                        not measured: the gate-level workload run was still being
-                                   built at landing
+Idle power ratio at TT             fail, 20.54% (2.754 of 13.406 mW of standard cells, SPEF
+                                   of the final report), limit 15%; eco-13 had 19.03%
 =================================  ==========================================================
 
 8. Where this leaves the mended RTL

@@ -45,7 +45,9 @@ round now takes out chains of buffers in series on failing setup paths (`flow/bu
 `f27e2fe`), which held up to 174 ps of a path on eco-14. What is left lies in the tree: the request
 queue's registers span about 70 ps of clock latency on the pick loop, and HB delay cells stand on
 its setup paths; each ECO round loses 21 to 44 ps of its repair once the changed nets are routed.
-The own layout checks were not run on r10. The reset crossings, the structure check, equivalence
+On r10's final database the own SLVT share and scan shift checks pass, and the clock layer
+(1,121 shapes), transition (clock 70.2 ps, data 123.1 ps at SS) and idle power checks (20.54%)
+fail (closure-11). The reset crossings, the structure check, equivalence
 and the RTL check passed on r10's tree database (`signoff run --only
 structure,crossings,equiv,rtl` with a scratch copy of the configuration that points at that
 database).
@@ -105,7 +107,7 @@ The following table holds the targets against the measured results.
 | Data / clock transition | 75 / 45 ps | met: no pin over at SS, TT or FF; 17 pins over at SS on eco-11 | signoff-9; signoff-8 |
 | Clock nets above leaf on M5-M7 | routed check | 815 shapes outside (1,055 nets above the leaf level), missed; 777 on eco-11; 1,121 on the mended RTL | eco-13; eco-11; eco-17 (make check-clock-layers) |
 | Clock transition at SS, every clock pin | 45 ps | 58.4 ps at a tree balance buffer's input, missed (register and gate clock pins within 45 ps); 59.7 ps on eco-11; 70.2 ps at a clock split buffer's input (data 123.1 ps) on the mended RTL | eco-13; eco-11; eco-17 (make check-transitions) |
-| Idle / full-load standard-cell power | <= 15% | 19.03% (2.519 of 13.236 mW at TT), missed; 9.93% on route-3 | eco-13 (make check-power-ratio) |
+| Idle / full-load standard-cell power | <= 15% | 19.03% (2.519 of 13.236 mW at TT), missed; 9.93% on route-3; 20.54% (2.754 of 13.406 mW) on the mended RTL | eco-13; route-3; eco-17 (make check-power-ratio) |
 | Static IR drop per rail | <= 3% | 1.37% | signoff-9 |
 | Detailed routing, DRC, LVS | clean | pass, pass, pass | signoff-9 |
 | Structure (constants, unread inputs) | none unlisted | pass, with the unused APB and address bits allowed (APB address bits 1 and 0 among them) | cts-r10 database (signoff --only structure, scratch configuration), 53e364b |
