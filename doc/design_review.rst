@@ -55,8 +55,9 @@ The plan review found the following faults.
    the waking event itself, and the refresh tick is raised a cycle early
    (11).", "``+test=workload``, ``+test=refresh``"
    "R9", "``rst_n`` fell just after an edge, the ready flop stayed high until the next one, and the
-   NoC saw a transfer that the reset then lost.", "moderate", "Ready outputs are gated by the
-   asynchronously asserted reset synchronizer output (4).", "``+test=resets``,
+   NoC saw a transfer that the reset then lost.", "moderate", "Ready outputs and the logic behind
+   them follow the synchronized reset, so both sides agree on every transfer, and one taken at the
+   first two edges of a reset is lost with the other requests in the slice (12.1).", "``+test=resets``,
    ``+test=transfer``"
    "R10", "The loop budget left 90 ps for clock-to-output and setup, underated, without clock derate
    or skew between gated branches, which leaves 870 to 925 ps of logic.", "serious", "The loop is

@@ -105,8 +105,8 @@ APB, in and out                   pclk   4,000        4,000
 ================================  =====  ===========  ===========
 
 The reset and ``dfi_init_complete`` inputs are asynchronous. Each carries a maximum delay from the
-port in place of a clocked check, and no hold check. ``presetn`` also gates ``apb_pready``, so its
-bound is half an APB period. The block was timed with a BUFx4_ASAP7_75t_L driving every input and
+port in place of a clocked check, and no hold check. ``presetn`` is bounded to half an APB
+period. The block was timed with a BUFx4_ASAP7_75t_L driving every input and
 a load of 4 fF on every output.
 
 4.2 Reference point

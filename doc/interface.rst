@@ -112,8 +112,9 @@ Name               Dir  Width  Clock  Meaning
 =================  ===  =====  =====  ==================================================
 
 Every NoC, DFI and APB output comes straight from a flop, except ``noc_req_ready``,
-``noc_wdata_ready`` and ``apb_pready``. These are a flop ANDed with the asynchronously asserted
-output of their domain's reset synchronizer and fall as soon as that reset asserts. The fields of a
+``noc_wdata_ready`` and ``apb_pready``. These are a flop ANDed with the synchronized reset of their
+domain and fall at the second edge of their clock after that reset input falls (section 9). The
+slice takes a transfer exactly when the port shows valid and ready both 1. The fields of a
 DFI slot whose valid is 0, and the data outputs while their valid is 0, have no meaning.
 
 3. Handshakes
@@ -466,10 +467,12 @@ The following table gives the outcome of a core reset against traffic.
    * - Item
      - Outcome
    * - Ready outputs
-     - ``noc_req_ready`` and ``noc_wdata_ready`` fall when ``rst_n`` falls. The NoC must hold
-       ``noc_req_valid`` and ``noc_wdata_valid`` at 0 from the first ``clk`` edge after the fall.
-       The logic behind the ready outputs runs until the third edge, so a request or beat still
-       offered at the first or second edge may be taken although the port shows ready 0.
+     - ``noc_req_ready`` and ``noc_wdata_ready`` run normally up to the second ``clk`` edge after
+       ``rst_n`` falls, or the third if ``rst_n`` falls within a setup time of the first, and fall
+       at that edge. A request or beat transferred at these edges is taken like any other and is
+       then one of the requests in the slice. No transfer takes place at the edge at which the
+       core takes its reset values, and the NoC may withdraw a request or beat that it still
+       offers once the ready output has fallen.
    * - Other outputs
      - The core runs normally up to the third ``clk`` edge after ``rst_n`` falls, or the fourth
        if ``rst_n`` falls within a setup time of the first, and a ``noc_wack`` or ``noc_rsp``
@@ -516,9 +519,10 @@ The following table gives the outcome of an APB reset against traffic.
    * - Item
      - Outcome
    * - ``apb_pready``
-     - Falls when ``presetn`` falls, and a transfer cut short by the reset does not complete on
-       the bus. A write that would have completed at the first or second ``pclk`` edge after
-       ``presetn`` falls still takes effect.
+     - Runs normally up to the second ``pclk`` edge after ``presetn`` falls, or the third if
+       ``presetn`` falls within a setup time of the first, and falls at that edge. An access that
+       completes at these edges completes normally, and a write takes effect until the registers
+       take their reset values. A transfer still in progress then does not complete on the bus.
    * - Registers
      - Every APB register returns to its reset value, ``STATUS.dirty`` included, at the third
        ``pclk`` edge after ``presetn`` falls, or the fourth if ``presetn`` falls within a setup

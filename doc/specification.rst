@@ -97,8 +97,8 @@ from the later of its request and its last beat.
 ``noc_req_ready`` is registered and conservative. It is 1 only when a queue entry, a write data
 queue line and a read reorder buffer line are all free, whatever the kind of the next request.
 Every NoC and DFI output comes from a flop. The ready outputs also pass through an AND with the
-asynchronously asserted output of their domain's reset synchronizer and fall in the cycle the
-reset asserts.
+synchronized reset of their domain, so that they are 0 at the edge at which the logic behind them
+takes its reset values.
 
 5. Scheduling and the bank state
 ================================
@@ -269,8 +269,8 @@ Mode       ``clk``          ``pclk``              Controls
 The core clock also clocks the DFI port, and each core cycle holds two command-clock slots.
 Every path between ``clk`` and ``pclk`` is a crossing through a synchronizer or through a register
 that the handshake holds stable, and is bounded to one core period (1,250 ps) in both modes.
-``rst_n`` and ``dfi_init_complete`` are bounded the same way. ``presetn`` also gates
-``apb_pready`` and is bounded to half an APB period. The setup uncertainty is 38 ps and the hold
+``rst_n`` and ``dfi_init_complete`` are bounded the same way, and ``presetn`` to half an APB
+period. The setup uncertainty is 38 ps and the hold
 uncertainty 8 ps in every mode.
 
 11. Clock gating
@@ -394,26 +394,27 @@ another.
 --------------------
 
 ``rst_n`` resets the core and ``presetn`` the APB side. Each has a reset synchronizer in its own
-domain with two outputs. The first asserts asynchronously and is released through two flops. It
-gates only the ready outputs (``noc_req_ready``, ``noc_wdata_ready`` and ``apb_pready``), which
-therefore fall in the cycle the reset asserts. The second, the synchronized output, is the first
-passed through two further flops without an asynchronous clear, so it asserts and releases at a
-clock edge. It is the synchronous reset of every other control flop, because ASAP7 has no scan
-flop with an asynchronous reset. Its spread over the reset net is timed like any data path, so
-every register takes its reset value at one edge. Data registers and macros have no reset. No
-port accepts a transfer while the logic behind it is in reset.
+domain. Two flops with an asynchronous clear release the reset, and two further flops without one
+take their output, so the synchronized reset asserts and releases at a clock edge. It is the
+synchronous reset of every control flop, because ASAP7 has no scan flop with an asynchronous
+reset. Its spread over the reset net is timed like any data path, so every register takes its
+reset value at one edge. Data registers and macros have no reset. The ready outputs
+(``noc_req_ready``, ``noc_wdata_ready`` and ``apb_pready``) are ANDed with the synchronized reset,
+and the logic behind each port accepts on the same term, so no port accepts a transfer while the
+logic behind it is in reset, and every transfer that the port shows is taken.
 
 Edge 1 is the first clock edge after the reset input falls. The two further flops take the
 assertion at edges 1 and 2, and the control flops take their reset values at edge 3, or at edge 4
 if the input falls within a setup time of edge 1. Until then the registers run normally, so each
 DFI slot carries a whole command or none and each NoC output a whole beat or none at every edge.
-The release reaches the control flops two edges after the first output's, and they run from the
-fifth clock edge after the reset input rises. The ready outputs stay 0 until then.
-
-The input logic accepts on its own ready at edges 1 and 2, not on the gated port value, so that
-the asynchronous reset reaches no flop. A request, write beat or APB write still offered there
-may therefore be taken although the port shows ready 0. The Butterwort-MC Interface, section 9,
-has the NoC stop offering at the reset, and the APB master is reset by ``presetn``.
+The ready outputs fall with the synchronized reset after edge 2, or edge 3 in the late case, so
+they are 0 at the edge at which the control flops take their reset values. A request, write beat
+or APB access offered at edge 1 or 2 is transferred as at any other edge. A request or beat taken
+there is then in the slice and is lost with the rest of the queue, and a write line it completes
+may still have its acknowledge taken at edge 3. An APB write taken there takes effect until the
+registers reset at edge 3. The release reaches the control flops two edges after the release
+synchronizer's, and they run from the fifth clock edge after the reset input rises. The ready
+outputs stay 0 until then.
 
 12.2 Minimum length
 -------------------

@@ -153,7 +153,7 @@ module apb_registers
     // while an update is pending, so the set stays stable while it crosses.
     assign access          = apb_psel & apb_penable;
     assign ready_next      = access & ~ready & ~(write & select_parameter & update_pending);
-    assign complete        = access & ready;
+    assign complete        = access & apb_pready;
     assign register_write  = complete & write & mapped;
     assign software_update = register_write & select_control & write_data[1];
 

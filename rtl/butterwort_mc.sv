@@ -101,11 +101,7 @@ module butterwort_mc
     logic                                    issue_allowed;
 
     logic                                    core_reset_n;
-    logic                                    core_early_reset_n;
     logic                                    apb_reset_n;
-    logic                                    apb_early_reset_n;
-    logic                                    wdata_ready;
-    logic                                    apb_ready;
 
     timing_params_t                          params;
     logic                                    enable;
@@ -201,14 +197,12 @@ module butterwort_mc
     reset_sync u_core_reset_sync (
         .clk           (clk),
         .async_reset_n (rst_n),
-        .early_reset_n (core_early_reset_n),
         .sync_reset_n  (core_reset_n)
     );
 
     reset_sync u_apb_reset_sync (
         .clk           (pclk),
         .async_reset_n (presetn),
-        .early_reset_n (apb_early_reset_n),
         .sync_reset_n  (apb_reset_n)
     );
 
@@ -292,13 +286,10 @@ module butterwort_mc
     // NoC request acceptance
     // ------------------------------------------------------------------
 
-    // The ready outputs fall as soon as a reset asserts. The logic behind
-    // them keeps its own ready until the synchronized reset arrives, so the
-    // early reset never reaches a flop, and what it takes meanwhile is reset.
-    assign noc_req_ready   = request_ready & core_reset_n & core_early_reset_n;
-    assign noc_wdata_ready = wdata_ready & core_early_reset_n;
-    assign apb_pready      = apb_ready & apb_early_reset_n;
-    assign request_accept  = noc_req_valid & request_ready & core_reset_n;
+    // Every ready output follows the synchronized reset, as does the logic
+    // behind it, so a transfer is taken exactly when the port shows it.
+    assign noc_req_ready   = request_ready & core_reset_n;
+    assign request_accept  = noc_req_valid & noc_req_ready;
 
     // ------------------------------------------------------------------
     // Request queue
@@ -521,7 +512,7 @@ module butterwort_mc
         .free_available  (write_free),
         .alloc_slot      (write_alloc_slot),
         .noc_wdata_valid (noc_wdata_valid),
-        .noc_wdata_ready (wdata_ready),
+        .noc_wdata_ready (noc_wdata_ready),
         .noc_wdata_data  (noc_wdata_data),
         .noc_wdata_strb  (noc_wdata_strb),
         .noc_wdata_last  (noc_wdata_last),
@@ -581,7 +572,7 @@ module butterwort_mc
         .apb_paddr         (apb_paddr),
         .apb_pwdata        (apb_pwdata),
         .apb_prdata        (apb_prdata),
-        .apb_pready        (apb_ready),
+        .apb_pready        (apb_pready),
         .apb_pslverr       (apb_pslverr),
         .dfi_init_complete (dfi_init_complete),
         .stray_read        (stray_read),

@@ -5,7 +5,6 @@
 module reset_sync (
     input  logic clk,
     input  logic async_reset_n,
-    output logic early_reset_n,
     output logic sync_reset_n
 );
 
@@ -14,7 +13,7 @@ module reset_sync (
     logic assert_first;
     logic assert_second;
 
-    // Asynchronous assertion, for the ready outputs only
+    // Release synchronizer
     always_ff @(posedge clk or negedge async_reset_n) begin
         if (!async_reset_n) begin
             first_stage  <= 1'b0;
@@ -24,8 +23,6 @@ module reset_sync (
             second_stage <= first_stage;
         end
     end
-
-    assign early_reset_n = second_stage;
 
     // The control flops take their reset from two more flops without
     // asynchronous clear. The assertion then leaves a flop at a clock edge

@@ -199,7 +199,7 @@ module write_queue (
     assign head_slot = pending_entry[pending_read_pointer][5:0];
     assign head_tag  = pending_entry[pending_read_pointer][13:6];
 
-    assign wdata_accept       = noc_wdata_valid & wdata_ready;
+    assign wdata_accept       = noc_wdata_valid & noc_wdata_ready;
     assign line_complete      = wdata_accept & wdata_beat;
     assign pending_count_next = pending_count + 7'(alloc) - 7'(line_complete);
 

@@ -177,13 +177,13 @@ sources.VSS = [["M9", 96.160, 25.160], ["M9", 96.160, 27.160], ["M9", 96.160, 29
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_core_reset_sync.first_stage", "u_core_reset_sync.early_reset_n"]
+to     = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
 reason = "the core reset clears two flops at once and is released through them on clk; two further flops on clk synchronize its assertion for the control flops"
 
 [[crossing]]
 scheme = "reset"
 from   = ["presetn"]
-to     = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.early_reset_n"]
+to     = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage"]
 reason = "the APB reset clears two flops at once and is released through them on pclk; two further flops on pclk synchronize its assertion for the control flops"
 
 [[crossing]]

@@ -113,6 +113,14 @@ module butterwort_mc_tb;
         logic [31:0] value;
     } apb_request_t;
 
+    typedef struct {
+        bit         write;
+        logic [7:0] tag;
+        int         beats;
+        int         responses;
+        longint     cycle;
+    } port_request_t;
+
     butterwort_mc_model model;
     hbm3_model          dram;
     noc_agent           noc;
@@ -185,7 +193,17 @@ module butterwort_mc_tb;
     int                 reset_window_commands;
     int                 reset_window_bursts;
     int                 reset_window_transfers;
-    int                 apb_cut_writes;
+    int                 reset_window_requests;
+    int                 reset_window_beats;
+    int                 apb_reset_window_writes;
+
+    // Requests transferred at the NoC port and not yet answered, in transfer order
+    port_request_t      port_requests [$];
+
+    // APB writes completed on the bus
+    int                 apb_bus_writes;
+    logic [11:0]        apb_bus_write_address;
+    int                 apb_bus_write_edge;
 
     // Latency measurement
     bit                 measure_latency;
@@ -252,6 +270,77 @@ module butterwort_mc_tb;
     end
 
     // ------------------------------------------------------------------
+    // Port ledger
+    // ------------------------------------------------------------------
+
+    // The ledger knows only what was transferred at the NoC port, valid and ready both 1 at a clk
+    // edge, and every acknowledge and response is judged against it before the model sees it
+    function automatic string tag_text(logic [7:0] tag);
+        return $sformatf("%0d (0x%02h)", tag, tag);
+    endfunction
+
+    function automatic void ledger_request(bit write, logic [7:0] tag);
+        port_requests.push_back('{write, tag, 0, 0, cycle});
+    endfunction
+
+    // Beats follow write-request order
+    function automatic void ledger_beat();
+        foreach (port_requests[index]) begin
+            if (port_requests[index].write && port_requests[index].beats < 2) begin
+                port_requests[index].beats++;
+                return;
+            end
+        end
+        fail($sformatf("write beat transferred at clk edge %0d, but no write transferred at the port lacks a beat",
+                       cycle));
+    endfunction
+
+    function automatic int ledger_find(bit write, logic [7:0] tag);
+        foreach (port_requests[index]) begin
+            if (port_requests[index].write == write && port_requests[index].tag == tag
+                && (write ? port_requests[index].beats == 2 : port_requests[index].responses < 2)) begin
+                return index;
+            end
+        end
+        return -1;
+    endfunction
+
+    function automatic string ledger_write_history(logic [7:0] tag);
+        foreach (port_requests[index]) begin
+            if (port_requests[index].write && port_requests[index].tag == tag) begin
+                return $sformatf("the write with that tag, transferred at clk edge %0d, has %0d of its 2 beats transferred",
+                                 port_requests[index].cycle, port_requests[index].beats);
+            end
+        end
+        return "no write with that tag is in the slice";
+    endfunction
+
+    function automatic void ledger_acknowledge(logic [7:0] tag, bit taken);
+        int index;
+        index = ledger_find(1, tag);
+        if (index < 0) begin
+            fail($sformatf("noc_wack_valid with tag %s at clk edge %0d (noc_wack_ready %0b), but no write with that tag had both beats transferred at the port (%s)",
+                           tag_text(tag), cycle, taken, ledger_write_history(tag)));
+        end else if (taken) begin
+            port_requests.delete(index);
+        end
+    endfunction
+
+    function automatic void ledger_response(logic [7:0] tag, bit taken);
+        int index;
+        index = ledger_find(0, tag);
+        if (index < 0) begin
+            fail($sformatf("noc_rsp_valid with tag %s at clk edge %0d (noc_rsp_ready %0b), but no read with that tag was transferred at the port and is still unanswered",
+                           tag_text(tag), cycle, taken));
+        end else if (taken) begin
+            port_requests[index].responses++;
+            if (port_requests[index].responses == 2) begin
+                port_requests.delete(index);
+            end
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
     // Monitor at each clk edge
     // ------------------------------------------------------------------
 
@@ -299,6 +388,7 @@ module butterwort_mc_tb;
             fail("noc_wack_valid fell or noc_wack_tag changed while the acknowledge was stalled");
         end
         if (!held && noc_wack_valid) begin
+            ledger_acknowledge(noc_wack_tag, noc_wack_ready);
             if (model.acknowledges_owed() == 0) begin
                 fail($sformatf("noc_wack_valid (tag %0h) with no complete write unacknowledged", noc_wack_tag));
             end
@@ -327,6 +417,7 @@ module butterwort_mc_tb;
             fail("read response changed while stalled by noc_rsp_ready");
         end
         if (!held && noc_rsp_valid) begin
+            ledger_response(noc_rsp_tag, noc_rsp_ready);
             if (model.responses_owed() == 0) begin
                 fail($sformatf("noc_rsp_valid (tag %0h) with no read outstanding", noc_rsp_tag));
             end
@@ -739,7 +830,9 @@ module butterwort_mc_tb;
         end
     endfunction
 
-    function automatic void monitor_requests(bit held);
+    // A transfer is counted at every edge where valid and ready are both 1, the first two edges of a
+    // core reset included
+    function automatic void monitor_requests();
         string problem;
         bit    framing;
         int    serial;
@@ -748,10 +841,12 @@ module butterwort_mc_tb;
             fail($sformatf("%0d complete writes unacknowledged: the full tag FIFO did not hold noc_wdata_ready low",
                            model.acknowledges_owed()));
         end
-        if (noc_wdata_ready && !held && model.writes_lacking_data() == 0) begin
+        if (noc_wdata_ready && model.writes_lacking_data() == 0) begin
             fail("noc_wdata_ready high while no write accepted in an earlier cycle lacks data");
         end
-        if (noc_wdata_valid && noc_wdata_ready && !held) begin
+        if (noc_wdata_valid && noc_wdata_ready) begin
+            ledger_beat();
+            reset_window_beats += (core_fall_edges > 0);
             problem = model.beat(noc_wdata_data, noc_wdata_strb, noc_wdata_last, cycle, framing);
             if (problem != "") begin
                 fail(problem);
@@ -764,7 +859,9 @@ module butterwort_mc_tb;
             beat_cycles.push_back(cycle);
             trace($sformatf("beat last %0b", noc_wdata_last));
         end
-        if (noc_req_valid && noc_req_ready && !held) begin
+        if (noc_req_valid && noc_req_ready) begin
+            ledger_request(noc_req_write, noc_req_tag);
+            reset_window_requests += (core_fall_edges > 0);
             line     = address_line(noc_req_addr);
             serial = model.accept(noc_req_write, noc_req_tag, line, cycle);
             trace($sformatf("accept %s tag %0h bank %0d row %h column %0d", noc_req_write ? "write" : "read",
@@ -804,9 +901,9 @@ module butterwort_mc_tb;
     // Resets at the clock edges
     // ------------------------------------------------------------------
 
-    // Edge 1 is the first edge after a reset input changes. The control flops take the reset at
-    // edge 3 after the fall and run from edge 5 after the rise, and the ready outputs stay 0 up to
-    // that edge.
+    // Edge 1 is the first edge after a reset input changes. The ready outputs run normally at edges
+    // 1 and 2 after the fall, and are 0 from edge 3, at which the control flops take the reset,
+    // until edge 5 after the rise, from which they run.
     localparam int RESET_TAKEN_EDGE = 3;
     localparam int RUN_EDGE         = 5;
     localparam int RESET_MIN_EDGES  = 4;
@@ -857,10 +954,13 @@ module butterwort_mc_tb;
         core_reset_before = reset_now;
     endfunction
 
-    // Work in the slice is lost at the edge that takes the reset
+    // Work in the slice is lost at the edge that takes the reset, and the NoC drops what it still
+    // owed to it
     function automatic void take_core_reset();
         trace("core reset taken");
         model.reset();
+        port_requests.delete();
+        noc.core_reset();
         dram.core_reset(cycle);
         write_commands.delete();
         watched.delete();
@@ -884,15 +984,6 @@ module butterwort_mc_tb;
         power_up                = 0;
     endfunction
 
-    // The NoC drops the beats of accepted writes as rst_n falls. It keeps offering a request that
-    // it has not yet handed over.
-    always @(negedge rst_n) begin
-        if (noc != null) begin
-            noc.core_reset();
-            noc_wdata_valid = 0;
-        end
-    end
-
     // Read data sampled while the core is held is dropped without a flag
     function automatic void count_read_return(bit reset_now);
         if (!dfi_rddata_valid || (core_held && (reset_now || core_rise_edges < RUN_EDGE))) begin
@@ -906,20 +997,29 @@ module butterwort_mc_tb;
         end
     endfunction
 
+    function automatic string core_ready_edge_text(bit reset_now);
+        if (core_fall_edges >= RESET_TAKEN_EDGE) begin
+            return $sformatf("at clk edge %0d after rst_n fell, where the core takes its reset", core_fall_edges);
+        end
+        if (reset_now) begin
+            return "while rst_n is low, after the core took its reset";
+        end
+        return $sformatf("at clk edge %0d after rst_n rose, before the core runs", core_rise_edges);
+    endfunction
+
     always @(posedge clk) begin
         bit reset_now;
-        bit ready_held;
+        bit ready_low;
         bench_cycle = cycle;
         reset_now   = !rst_n;
         track_core_reset(reset_now);
-        ready_held = reset_now || (core_held && core_rise_edges < RUN_EDGE);
+        ready_low = core_fall_edges >= RESET_TAKEN_EDGE || (core_held && core_rise_edges < RUN_EDGE);
         if (core_held) begin
             check_quiet_in_reset();
         end
-        if (ready_held && (noc_req_ready || noc_wdata_ready)) begin
-            fail($sformatf("noc_req_ready %0b noc_wdata_ready %0b at a clk edge %s", noc_req_ready, noc_wdata_ready,
-                           reset_now ? "while rst_n is low"
-                                     : $sformatf("%0d after rst_n rose, before the core runs", core_rise_edges)));
+        if (ready_low && (noc_req_ready || noc_wdata_ready)) begin
+            fail($sformatf("noc_req_ready %0b noc_wdata_ready %0b %s", noc_req_ready, noc_wdata_ready,
+                           core_ready_edge_text(reset_now)));
         end
 
         // Before the first reset is taken the outputs come from the power-up state
@@ -927,7 +1027,7 @@ module butterwort_mc_tb;
             monitor_acknowledge(core_held);
             monitor_response(core_held);
             monitor_dfi(core_held);
-            monitor_requests(ready_held);
+            monitor_requests();
             count_read_return(reset_now);
         end
         monitor_timeouts();
@@ -969,11 +1069,18 @@ module butterwort_mc_tb;
         end
         apb_reset_before = reset_now;
 
-        if (apb_pready && reset_now) begin
-            fail("apb_pready high at a pclk edge while presetn is low");
+        if (apb_pready && apb_fall_edges >= RESET_TAKEN_EDGE) begin
+            fail($sformatf("apb_pready high at pclk edge %0d after presetn fell, where the registers take their reset",
+                           apb_fall_edges));
+        end
+        if (apb_pready && reset_now && apb_fall_edges == 0) begin
+            fail("apb_pready high at a pclk edge while presetn is low, after the registers took their reset");
         end
         if (apb_pready && !reset_now && apb_rise_edges > 0 && apb_rise_edges < RUN_EDGE) begin
             fail($sformatf("apb_pready high at pclk edge %0d after presetn rose, before the slave runs", apb_rise_edges));
+        end
+        if (apb_psel && apb_penable && apb_pready) begin
+            apb_bus_completion(reset_now);
         end
         if (apb_fall_edges == RESET_TAKEN_EDGE) begin
             trace("APB reset taken");
@@ -1027,6 +1134,13 @@ module butterwort_mc_tb;
         end
     endtask
 
+    // Edges are numbered by the cycle count at which the monitors see them
+    task automatic wait_after_edge(longint edge_number);
+        while (cycle <= edge_number) begin
+            step_cycle();
+        end
+    endtask
+
     task automatic wait_drained(int limit = 20000);
         int waited;
         waited = 0;
@@ -1062,8 +1176,8 @@ module butterwort_mc_tb;
                || parameter_index(address) >= 0;
     endfunction
 
-    // Transfers are served by one process; callers queue them and wait. A write takes effect when
-    // it completes on the bus, or when the slave completes it in the first two edges of an APB reset.
+    // Transfers are served by one process, and callers queue them and wait. A write takes effect
+    // only where the pclk monitor sees it complete on the bus.
     task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] value, output logic [31:0] read_value,
                                 output bit aborted, output bit effect);
         int ticket;
@@ -1106,12 +1220,24 @@ module butterwort_mc_tb;
         end
     endfunction
 
-    // Until the reset edge a write of CTRL.enable lets commands issue or stops them
-    function automatic void apply_cut_write(apb_request_t request);
-        apb_cut_writes++;
+    // The mirror takes a write only where apb_psel, apb_penable and apb_pready are all 1 at a pclk
+    // edge. A write completed at edge 1 or 2 of an APB reset holds until the registers take their
+    // reset at edge 3, so a CTRL.enable in it lets commands issue or stops them until then.
+    function automatic void apb_bus_completion(bit reset_now);
+        apb_request_t request;
+        if (!apb_pwrite) begin
+            return;
+        end
+        request               = '{1'b1, apb_paddr, apb_pwdata};
+        apb_bus_writes++;
+        apb_bus_write_address = apb_paddr;
+        apb_bus_write_edge    = reset_now ? apb_fall_edges : 0;
         mirror_write(request);
-        if (word_address(request.address) == ADDRESS_CTRL) begin
-            dram.hold = !request.value[0];
+        if (reset_now) begin
+            apb_reset_window_writes++;
+            if (word_address(request.address) == ADDRESS_CTRL) begin
+                dram.hold = !request.value[0];
+            end
         end
     endfunction
 
@@ -1132,7 +1258,6 @@ module butterwort_mc_tb;
                            request.address, error));
         end
         if (request.write) begin
-            mirror_write(request);
             return;
         end
         if (!mapped(request.address) && value != 0) begin
@@ -1186,8 +1311,9 @@ module butterwort_mc_tb;
                 @(negedge pclk);
 
                 // A reset seen at the setup edge ends the transfer before its access phase. Once
-                // the access phase has begun, the transfer is held through the second edge of the
-                // reset, by which the slave has completed it.
+                // the access phase has begun, the transfer is held until it completes, which it
+                // may still do at the first two edges of a reset, or until the edge that takes
+                // the reset.
                 if (setup_cut) begin
                     aborted = 1;
                 end else begin
@@ -1200,20 +1326,16 @@ module butterwort_mc_tb;
                         if (wait_limit < 0) begin
                             wait_limit = access_wait_limit();
                         end
-                        if (!presetn) begin
-                            cut_edges++;
-                            if (cut_edges == 1 && request.write && !long_wait) begin
-                                effect = 1;
-                                apply_cut_write(request);
-                            end
-                            if (cut_edges == 2) begin
-                                aborted = 1;
-                                break;
-                            end
-                        end else if (apb_pready) begin
+                        if (apb_pready) begin
                             value = apb_prdata;
                             error = apb_pslverr;
                             break;
+                        end else if (!presetn) begin
+                            cut_edges++;
+                            if (cut_edges == RESET_TAKEN_EDGE) begin
+                                aborted = 1;
+                                break;
+                            end
                         end else begin
                             waits++;
                             if (waits > wait_limit) begin
@@ -1537,8 +1659,10 @@ module butterwort_mc_tb;
                  dram.row_commands, dram.column_commands);
         $display("note: %0d auto-precharges, %0d of them held to tRAS after the activate", dram.autopre_total,
                  dram.autopre_held);
-        $display("note: between a core reset's fall and the edge that takes it: %0d commands, %0d write bursts, %0d acknowledge and response transfers; %0d APB writes cut by a reset took effect",
-                 reset_window_commands, reset_window_bursts, reset_window_transfers, apb_cut_writes);
+        $display("note: between a core reset's fall and the edge that takes it: %0d commands, %0d write bursts, %0d requests and %0d write beats taken, %0d acknowledge and response transfers",
+                 reset_window_commands, reset_window_bursts, reset_window_requests, reset_window_beats,
+                 reset_window_transfers);
+        $display("note: %0d APB writes completed at the first two edges of an APB reset", apb_reset_window_writes);
         $display("FIGURE cycles %0d", cycle);
         $display("BENCH PASS");
         $finish;
@@ -1610,7 +1734,11 @@ module butterwort_mc_tb;
         reset_window_commands   = 0;
         reset_window_bursts     = 0;
         reset_window_transfers  = 0;
-        apb_cut_writes          = 0;
+        reset_window_requests   = 0;
+        reset_window_beats      = 0;
+        apb_reset_window_writes = 0;
+        apb_bus_writes          = 0;
+        apb_bus_write_edge      = 0;
         candidate_from          = 0;
         request_timeout         = 6000;
         acknowledge_hold        = 0;

@@ -1168,6 +1168,212 @@
         wait_drained();
     endtask
 
+    // A write whose last beat meets the fall of rst_n, at fixed edges. The write is accepted at
+    // edge 1615 with beat 0 at edge 1616, beat 1 is driven after edge 1631, and rst_n falls 794 ps
+    // after that edge, so edge 1632 is edge 1 of the core reset.
+    localparam longint LAST_BEAT_ACCEPT_EDGE = 1615;
+    localparam longint LAST_BEAT_FALL_EDGE   = 1632;
+    localparam int     LAST_BEAT_TAG         = 149;
+    localparam real    LAST_BEAT_FALL_NS     = 0.794;
+
+    task automatic reset_at_last_beat();
+        bit     ready_before;
+        int     beats_before;
+        int     acknowledges_before;
+        longint beat_edge;
+        string  acknowledge_text;
+
+        wait_drained();
+        if (cycle >= LAST_BEAT_ACCEPT_EDGE - 2) begin
+            fail($sformatf("bench: start-up ran to clk edge %0d, past the edges of the last-beat case", cycle));
+        end
+
+        // Request taken at edge 1615, beat 0 at 1616, beat 1 held back to 1632. On an idle slice
+        // noc_req_ready may stay 0 until the cycle after valid rises, so where it shows 0 the
+        // request is offered from edge 1614.
+        wait_after_edge(LAST_BEAT_ACCEPT_EDGE - 2);
+        if (noc_req_ready) begin
+            wait_after_edge(LAST_BEAT_ACCEPT_EDGE - 1);
+        end
+        noc.next_tag = 8'(LAST_BEAT_TAG);
+        noc.write(address_of(3, 5, 2), noc.random_line(), '1, 0, 0,
+                  int'(LAST_BEAT_FALL_EDGE - LAST_BEAT_ACCEPT_EDGE - 2));
+        wait_after_edge(LAST_BEAT_ACCEPT_EDGE + 1);
+        if (noc.request_cycles.size() == 0 || noc.request_cycles[$] != LAST_BEAT_ACCEPT_EDGE
+            || beat_cycles.size() == 0 || beat_cycles[$] != LAST_BEAT_ACCEPT_EDGE + 1) begin
+            fail($sformatf("bench: the last-beat write was not accepted at clk edge %0d with beat 0 at edge %0d",
+                           LAST_BEAT_ACCEPT_EDGE, LAST_BEAT_ACCEPT_EDGE + 1));
+        end
+
+        // Beat 1 is on the port from the negedge, and rst_n falls after it
+        wait_after_edge(LAST_BEAT_FALL_EDGE - 1);
+        #(last_clk_edge + LAST_BEAT_FALL_NS - $realtime);
+        if (!(noc_wdata_valid && noc_wdata_last)) begin
+            fail("bench: beat 1 of the last-beat write is not offered as rst_n falls");
+        end
+        ready_before        = noc_wdata_ready;
+        beats_before        = beat_cycles.size();
+        acknowledges_before = acknowledge_cycles.size();
+
+        // The NoC withdraws beat 1 after edge 1632 and keeps noc_wack_ready at 1. A slice that keeps
+        // the Interface has taken the beat there, so nothing is left to withdraw, and one that has
+        // not must not acknowledge the write.
+        fork
+            core_reset_pulse(minimum_reset_ns());
+            begin
+                wait_after_edge(LAST_BEAT_FALL_EDGE);
+                noc.data_valid = 0;
+            end
+        join
+        wait_reload();
+        wait_drained();
+
+        beat_edge        = (beat_cycles.size() > beats_before) ? beat_cycles[beats_before] : -1;
+        acknowledge_text = "no acknowledge";
+        if (acknowledge_cycles.size() > acknowledges_before) begin
+            acknowledge_text = $sformatf("acknowledge taken at edge %0d", acknowledge_cycles[acknowledges_before]);
+        end
+        $display("note: last beat at a core reset, write tag %0d accepted at clk edge %0d, rst_n fell %0.3f ns after edge %0d, beat 1 transferred at edge %0d, %s",
+                 LAST_BEAT_TAG, LAST_BEAT_ACCEPT_EDGE, LAST_BEAT_FALL_NS, LAST_BEAT_FALL_EDGE - 1, beat_edge,
+                 acknowledge_text);
+        if (ready_before && beat_edge != LAST_BEAT_FALL_EDGE) begin
+            fail($sformatf("noc_wdata_ready was 1 until rst_n fell, yet beat 1 of write tag %s offered at clk edge %0d, edge 1 of the core reset, was not transferred there, although the ready outputs run normally up to edge 2",
+                           tag_text(8'(LAST_BEAT_TAG)), LAST_BEAT_FALL_EDGE));
+        end
+    endtask
+
+    // A request offered from edge 1 or 2 of a core reset on an idle slice. It is transferred at the
+    // first edge at which noc_req_ready is 1 and is then lost with the slice's other requests, or,
+    // offered at edge 3, waits for the core to run and is served. A read served first leaves the
+    // ready output at 1 before the fall, and without it the ready output may still be 0 from the
+    // last reset until the cycle after valid rises.
+    task automatic reset_during_request(int offer_edge, bit ready_first);
+        bit         write;
+        bit         ready_before;
+        logic [7:0] tag;
+        longint     fall_edge;
+        int         taken_before;
+        longint     taken_edge;
+        string      kind;
+        string      outcome;
+
+        write = offer_edge == 1;
+        kind  = "read";
+        if (write) begin
+            kind = "write";
+        end
+        if (ready_first) begin
+            noc.read(address_of(6, 2, 0));
+        end
+        wait_drained();
+        step_cycle();
+        ready_before = noc_req_ready;
+        fall_edge    = cycle;
+        taken_before = noc.request_cycles.size();
+        tag          = noc.next_tag;
+        fork
+            core_reset_pulse(minimum_reset_ns());
+            begin
+                if (offer_edge == 2) begin
+                    wait_after_edge(fall_edge);
+                end
+                if (write) begin
+                    noc.write(address_of(6, 3, 1), noc.random_line(), '1);
+                end else begin
+                    noc.read(address_of(6, 3, 2));
+                end
+            end
+        join
+        wait_reload();
+        wait_drained();
+
+        taken_edge = noc.request_cycles[taken_before] - fall_edge + 1;
+        outcome    = "served after it";
+        if (taken_edge < RESET_TAKEN_EDGE) begin
+            outcome = "lost with the reset";
+        end
+        $display("note: %s tag %0d offered from clk edge %0d of a core reset with noc_req_ready %0b before the fall, transferred at edge %0d of it, %s",
+                 kind, tag, offer_edge, ready_before, taken_edge, outcome);
+        if (ready_before && taken_edge != offer_edge) begin
+            fail($sformatf("%s tag %s offered from clk edge %0d after rst_n fell, on an idle slice with noc_req_ready 1 before the fall, was not transferred at that edge, although the ready outputs run normally up to edge 2",
+                           kind, tag_text(tag), offer_edge));
+        end
+        if (!ready_before && offer_edge == 1 && taken_edge > 2) begin
+            fail($sformatf("%s tag %s offered from clk edge 1 after rst_n fell, on an idle slice, was not transferred by edge 2, although noc_req_ready is 1 no later than the cycle after valid rises and runs normally up to edge 2",
+                           kind, tag_text(tag)));
+        end
+    endtask
+
+    // A CTRL.update write whose access phase spans the fall of presetn. The slice must commit the
+    // written set if the write completed on the bus, at edge 1 or 2, and keep its old set if not.
+    // The write latency of the first write afterwards tells the two sets apart.
+    task automatic reset_during_apb_write();
+        timing_set_t old_set;
+        timing_set_t new_set;
+        timing_set_t in_force;
+        logic [31:0] value;
+        bit          aborted;
+        bit          effect;
+        int          writes_before;
+        bit          completed;
+        int          completed_edge;
+        string       bus_text;
+        string       set_text;
+
+        old_set       = active_set;
+        new_set       = old_set;
+        new_set.rcd   = old_set.rcd + 2;
+        new_set.wrlat = (old_set.wrlat == 6) ? 5 : 6;
+        write_parameters(new_set);
+        dram.open_window(new_set, cycle);
+        update_maybe_pending = 1;
+        writes_before        = apb_bus_writes;
+        fork
+            apb_transfer(1, ADDRESS_CTRL, 32'd3, value, aborted, effect);
+            begin
+                wait (apb_psel && apb_penable && apb_paddr == ADDRESS_CTRL);
+                #(apb_period * 0.1);
+                apb_reset_pulse(minimum_reset_ns());
+            end
+        join
+        completed      = apb_bus_writes > writes_before && word_address(apb_bus_write_address) == ADDRESS_CTRL;
+        completed_edge = apb_bus_write_edge;
+        wait_cycles(40);
+        read_status(value);
+        if (value[1] || value[5]) begin
+            fail($sformatf("STATUS %h after an APB reset: update_pending and dirty must be 0", value));
+        end
+        update_maybe_pending = 0;
+
+        // A write to settle which set is in force
+        expect_one_of(new_set, old_set);
+        set_enable(1);
+        noc.write(address_of(2, 6, 1), noc.random_line(), '1);
+        short_traffic();
+        in_force = resolved_set();
+        bus_text = "not completed on the bus";
+        if (completed) begin
+            bus_text = $sformatf("completed on the bus at pclk edge %0d of the reset", completed_edge);
+        end
+        set_text = "old";
+        if (same_set(in_force, new_set)) begin
+            set_text = "written";
+        end
+        $display("note: CTRL.update write across presetn falling: %s, %s parameter set in force", bus_text, set_text);
+        if (!completed && same_set(in_force, new_set)) begin
+            fail("APB write of 0x00000003 to CTRL (0x000) never completed on the bus (apb_pready 0 at every edge of its access phase), yet the slice committed the parameter set it requests");
+        end
+        if (completed && !same_set(in_force, new_set)) begin
+            fail($sformatf("APB write of 0x00000003 to CTRL (0x000) completed on the bus at pclk edge %0d after presetn fell, yet the slice kept its old parameter set",
+                           completed_edge));
+        end
+        if (!completed) begin
+            fail("APB write of 0x00000003 to CTRL (0x000), whose access phase began before presetn fell, did not complete by pclk edge 2 of the reset");
+        end
+    endtask
+
+    // +reset_case=last_beat, request_edge_1, request_edge_2 or apb_write runs only that one of the
+    // transfer cases at the start
     task automatic test_resets();
         timing_set_t set;
         timing_set_t quick;
@@ -1175,10 +1381,31 @@
         bit          aborted;
         bit          effect;
         int          tries;
+        string       only_case;
+
+        if (!$value$plusargs("reset_case=%s", only_case)) begin
+            only_case = "";
+        end
+
+        // Transfers at the first two edges of a reset, with the parameters at their reset values
+        startup(default_timing());
+        set_enable(1);
+        if (only_case == "" || only_case == "last_beat") begin
+            reset_at_last_beat();
+        end
+        if (only_case == "" || only_case == "request_edge_1") begin
+            reset_during_request(1, 0);
+            reset_during_request(1, 1);
+        end
+        if (only_case == "" || only_case == "request_edge_2") begin
+            reset_during_request(2, 1);
+        end
+        if (only_case == "" || only_case == "apb_write") begin
+            reset_during_apb_write();
+        end
 
         set = fast_timing();
-        startup(set);
-        set_enable(1);
+        program_timing(set);
         wait_cycles(300);
 
         // Core reset around an activate, a write and a refresh
@@ -1246,7 +1473,7 @@
             wait_drained();
         end
 
-        // A request handshake offered in the cycle the core reset asserts
+        // A request or beat offered as rst_n falls is transferred at edge 1 and lost
         for (int round = 0; round < 2; round++) begin
             tries = 0;
             noc.read(address_of(3, 0, round));
@@ -1266,7 +1493,8 @@
             wait_drained();
         end
 
-        // An APB transfer in its access phase when presetn asserts
+        // An APB transfer whose access phase spans the fall of presetn. Its first access edge is
+        // edge 1, and with one wait state at most it completes by edge 2.
         for (int round = 0; round < 2; round++) begin
             fork
                 apb_transfer(round, ADDRESS_STATUS, 0, value, aborted, effect);
@@ -1276,8 +1504,9 @@
                     apb_reset_pulse(minimum_reset_ns());
                 end
             join
-            if (!aborted) begin
-                fail("an APB transfer completed although presetn asserted in its access phase");
+            if (aborted) begin
+                fail($sformatf("APB %s of STATUS (0x004) whose access phase began before presetn fell did not complete by pclk edge 2 of the reset",
+                               round ? "write" : "read"));
             end
             wait_cycles(10);
             apb_read(ADDRESS_CTRL, value);
@@ -1356,9 +1585,9 @@
         wait_cycles(200);
 
         // APB reset in each pclk cycle of the update transfer. A CTRL.update write that completes on
-        // the bus, or at the reset's first or second edge, starts a transfer that the reset cannot
-        // overtake, and the core commits the whole written set. One not yet in its access phase at
-        // the reset leaves the old set.
+        // the bus, before the reset or at its first or second edge, starts a transfer that the
+        // reset cannot overtake, and the core commits the whole written set. One that does not
+        // complete leaves the old set.
         committed = 0;
         for (int offset = 0; offset < 10; offset++) begin
             write_parameters(new_set);
@@ -1386,8 +1615,8 @@
             short_traffic();
             program_timing(old_set);
         end
-        $display("note: APB reset across an update write, 10 offsets: %0d updates committed, %0d of them cut on the bus",
-                 committed, apb_cut_writes);
+        $display("note: APB reset across an update write, 10 offsets: %0d updates committed, %0d APB writes completed in a reset",
+                 committed, apb_reset_window_writes);
 
         // An APB reset right after an update write still leaves the request in place for the capture
         // and the commit

@@ -171,9 +171,9 @@ module gate_checks;
         end
     end
 
-    // The early reset holds the port at 0 from the fall of rst_n, two edges before the queue's own reset
+    // Ready stays 1 with free resources until the synchronized reset
     always @(posedge butterwort_mc_tb.clk) begin
-        if (butterwort_mc_tb.dut.core_reset_n && butterwort_mc_tb.dut.core_early_reset_n
+        if (butterwort_mc_tb.dut.core_reset_n
             && butterwort_mc_tb.noc_req_valid && !butterwort_mc_tb.noc_req_ready
             && butterwort_mc_tb.dut.u_request_queue.credits >= 1 && butterwort_mc_tb.dut.write_free
             && butterwort_mc_tb.dut.read_free) begin

@@ -211,10 +211,13 @@ package noc_agent_pkg;
             end
         endfunction
 
-        // Accepted writes are lost with the core reset, so their beats are dropped
+        // Called at the edge that takes the core reset, up to which a beat stays offered. The writes
+        // transferred until then are lost, so their beats are dropped, and a write still offered
+        // sends its beats once it is transferred.
         function automatic void core_reset();
             beats.delete();
-            data_valid = 0;
+            data_valid    = 0;
+            request_early = 0;
         endfunction
 
         // --------------------------------------------------------------

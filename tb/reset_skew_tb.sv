@@ -235,9 +235,11 @@ module reset_skew_tb;
     // APB master
     // ------------------------------------------------------------------
 
-    // A transfer is abandoned when presetn falls during it
+    // A transfer completes at the first edge with apb_pready 1, which may be the first or second
+    // edge after presetn falls, and is abandoned at the third, where the registers take the reset
     task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] value,
                               output logic [31:0] read_value);
+        integer reset_edges;
         @(posedge pclk);
         #1.0;
         apb_psel    = 1'b1;
@@ -249,10 +251,14 @@ module reset_skew_tb;
         #1.0;
         apb_penable = 1'b1;
         read_value  = '0;
+        reset_edges = 0;
         do begin
             @(posedge pclk);
-        end while (presetn && !dut_a.apb_pready);
-        if (presetn) begin
+            if (!presetn) begin
+                reset_edges = reset_edges + 1;
+            end
+        end while (!dut_a.apb_pready && reset_edges < 3);
+        if (dut_a.apb_pready) begin
             read_value = dut_a.apb_prdata;
         end
         #1.0;
