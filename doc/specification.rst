@@ -657,12 +657,14 @@ them to their bank after placement added 16 to 19% of wire and overflowed global
 bank state, so the flow leaves them where the placer puts them. Before the tree is built, every
 gate whose registers fall into two groups with centres more than 60 um apart
 (``GATE_CLONE_DISTANCE``) is copied, with the same clock, enable and test enable, and the copy is
-placed at the smaller group and clocks it. Each group then has its own subtree, and every register
-still sits behind exactly one gate. The copies are listed in the tree stage's report of clones.
+placed at the smaller group and clocks it. The gate and its copy are then examined again, until no
+gate has two such groups. Each group then has its own subtree, and every register still sits
+behind exactly one gate. The copies are listed in the tree stage's report of clones.
 
-After the tree, each clock gate whose load lies farther than 25 um gets a BUFx12f driver, and
-delay cells (BUFx2, about 24 ps each) ahead of the early gates' clock pins bring every gated
-subtree to the latest mean among its siblings, from the leaves up.
+The tree builder adds no dummy loads to balance the leaf nets, because a dummy load switches
+with the clock through idle. After the tree, each clock gate whose load lies farther than 25 um
+gets a BUFx12f driver, and delay cells (BUFx2, about 24 ps each) ahead of the early gates' clock
+pins bring every gated subtree to the latest mean among its siblings, from the leaves up.
 
 Each of the 18 macro clock pins (``rclk`` and ``wclk`` of nine macros) loads 25 fF, as much as
 about 50 flops, and gets its own BUFx12f-class buffer in the pin channel. These buffers are hung

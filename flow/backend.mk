@@ -25,6 +25,17 @@ export CTS_SETUP_ITERATIONS   = 1000
 # bank move) added 16 to 19% of wire and overflowed global routing (grt-5).
 export GATE_CLONE_DISTANCE    = 60
 
+# The tree builder adds no dummy loads and no delay buffers between macros and registers. Its 667
+# dummy loads on r10's leaf nets (BUFx4, BUFx8 and inverters with open outputs) switched with the
+# clock through idle. Without them the trial tree s15d drew 6.55 mW in its clock cells against
+# 7.46 mW (s15a, same placement, SS, placement parasitics), with setup at -2.2 ps against 0.0 ps
+# after the tree's repair. The tree builder still balances the gated subtrees with its own delay
+# buffers (80 on s15d), and the balance step below adds BUFx2 cells.
+CTS_POWER_ARGS ?= -dont_use_dummy_load -delay_buffer_derate 0
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                  -buf_list {$(CTS_BUF_LIST)} $(CTS_POWER_ARGS)
+
 # Clock buffers with a load pin slower than CLOCK_MEND_SLEW (ps) after the tree are upsized, moved
 # among their loads or parted where the loads spread over CLOCK_SPLIT_SPAN (um, half perimeter).
 # Five passes left every clock pin of r6's tree within 45 ps with placement parasitics.

@@ -172,10 +172,14 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 # arrival for each launching clock pin (1,683 on one pin of cts-7) and every move took 11 to 16 s;
 # without it a move takes 0.35 s, and the credit it leaves out only makes the repair pessimistic.
 # Hold is repaired with it on, in full unless CTS_HOLD_REPAIR is 0, for trial trees.
+# The HB delay cells are left to hold repair, as in every later repair.
+set hb_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 if {$::env(CTS_SETUP_ITERATIONS) > 0} {
+    set_dont_use $hb_cells
     set ::sta_crpr_enabled 0
     repair_timing_helper -setup -max_iterations $::env(CTS_SETUP_ITERATIONS)
     set ::sta_crpr_enabled 1
+    unset_dont_use $hb_cells
 }
 # A repair that reaches the buffer cap stops with RSZ-0060, which is an error, and the flow goes
 # on from where it stopped.

@@ -112,13 +112,18 @@ set distance [expr {$::env(GATE_CLONE_DISTANCE) * $dbu}]
 set clones   0
 set report   [open $::env(REPORTS_DIR)/4_gate_clones.rpt w]
 if {$::env(GATE_CLONE_DISTANCE) > 0} {
-    set gates {}
+    set work {}
     foreach inst [$block getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]]} {
-            lappend gates $inst
+            lappend work $inst
         }
     }
-    foreach gate $gates {
+
+    # A gate and its copy are looked at again, so that a group left with registers far apart
+    # is split once more.
+    while {[llength $work] > 0} {
+        set gate [lindex $work 0]
+        set work [lrange $work 1 end]
         set gated [[$gate findITerm GCLK] getNet]
         if {$gated eq "NULL"} {
             continue
@@ -136,11 +141,12 @@ if {$::env(GATE_CLONE_DISTANCE) > 0} {
         if {[llength $group_b] == 0 || [manhattan $center_a $center_b] <= $distance} {
             continue
         }
+
         # The clone takes the smaller group.
         if {[llength $group_b] > [llength $group_a]} {
             lassign [list $group_a $center_a $group_b $center_b] group_b center_b group_a center_a
         }
-        regsub -all {[^A-Za-z0-9_]} "[$gate getName]_clone" "_" name
+        regsub -all {[^A-Za-z0-9_]} "[$gate getName]_clone_$clones" "_" name
         set clone [odb::dbInst_create $block [$gate getMaster] $name]
         foreach iterm [$gate getITerms] {
             set net [$iterm getNet]
@@ -163,6 +169,7 @@ if {$::env(GATE_CLONE_DISTANCE) > 0} {
             [expr {[lindex $center_b 0] / $dbu}] [expr {[lindex $center_b 1] / $dbu}] \
             [expr {[manhattan $center_a $center_b] / $dbu}]]
         incr clones
+        lappend work $gate $clone
     }
 }
 close $report

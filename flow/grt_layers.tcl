@@ -48,6 +48,12 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 detailed_placement
 check_placement -verbose
 
+# Design and setup repair leave the HB delay cells to hold repair. Left free here, setup repair
+# put three HB2xp67 cells (129 ps) on the worst routed path of r10 where BUFx2 cells give about
+# 20 ps each.
+set ::hb_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set_dont_use $::hb_cells
+
 set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
 set ::env(CAP_MARGIN)  $::env(GRT_SLEW_MARGIN)
 if {[info procs repair_timing_both] eq ""} {
@@ -58,6 +64,7 @@ if {[info procs repair_timing_both] eq ""} {
         set ::sta_crpr_enabled 0
         repair_timing_both -setup {*}$args
         set ::sta_crpr_enabled 1
+        unset_dont_use $::hb_cells
         pad_port_hold grt -global_routing
         pad_hold_endpoints grt -global_routing scan $::env(GRT_SCAN_HOLD_MARGIN) 4
         pad_hold_endpoints grt -global_routing data $::env(GRT_HOLD_MARGIN) 4
@@ -67,6 +74,7 @@ if {[info procs repair_timing_both] eq ""} {
                         -max_passes $::env(HOLD_MAX_PASSES) {*}$args} message]} {
             puts "Hold repair stopped: $message"
         }
+        set_dont_use $::hb_cells
         repair_design_helper
         puts "After repair at global routing"
         report_worst_slack -max

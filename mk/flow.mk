@@ -66,10 +66,11 @@ ECO4_INPUTS      = $(FLOW_STAMPS)/eco3 flow/eco4.mk flow/eco4.tcl flow/eco3_extr
                    flow/spef_without.py
 FINAL_INPUTS     = $(FLOW_STAMPS)/eco4 flow/route.mk flow/eco.mk
 
-# stage name, input files, commands; the cell list given to the platform counts as an input
+# stage name, input files, commands and a stage's own cell list; the cell lists given to the
+# platform count as inputs
 define run_stage
 	@mkdir -p $(FLOW_STAMPS)
-	@digest=$$({ cat $(2); echo '$(FLOW_SYNTH_DONT_USE)'; } | sha256sum | cut -d ' ' -f 1); \
+	@digest=$$({ cat $(2); echo '$(FLOW_SYNTH_DONT_USE)'; $(if $(4),echo '$(4)';) } | sha256sum | cut -d ' ' -f 1); \
 	if [ "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" = "$$digest" ]; then \
 	    echo "$(1): inputs unchanged"; \
 	else \
@@ -99,9 +100,13 @@ global-place: floorplan
 	$(call run_stage,global_place,$(GLOBAL_INPUTS),$(FLOW_ORFS) clean_place && \
 	    $(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
+# Placement repair leaves the HB delay cells to hold repair, as every later repair does (r10 kept
+# 606 HB cells from this step, one on the worst routed path).
+FLOW_PLACE_DONT_USE = $(FLOW_DONT_USE) HB*_ASAP7*
+
 place: global-place
-	$(call run_stage,place,$(PLACE_INPUTS),$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp \
-	    do-3_place do-3_place.sdc)
+	$(call run_stage,place,$(PLACE_INPUTS),$(FLOW_ORFS) 'DONT_USE_CELLS=$(FLOW_PLACE_DONT_USE)' \
+	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(FLOW_PLACE_DONT_USE))
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(FLOW_ORFS) clean_cts && $(FLOW_ORFS) do-cts)
