@@ -25,13 +25,12 @@ export CTS_SETUP_ITERATIONS   = 1000
 # bank move) added 16 to 19% of wire and overflowed global routing (grt-5).
 export GATE_CLONE_DISTANCE    = 60
 
-# The tree builder adds no dummy loads and no delay buffers between macros and registers. Its 667
-# dummy loads on r10's leaf nets (BUFx4, BUFx8 and inverters with open outputs) switched with the
-# clock through idle. Without them the trial tree s15d drew 6.55 mW in its clock cells against
-# 7.46 mW (s15a, same placement, SS, placement parasitics), with setup at -2.2 ps against 0.0 ps
-# after the tree's repair. The tree builder still balances the gated subtrees with its own delay
-# buffers (80 on s15d), and the balance step below adds BUFx2 cells.
-CTS_POWER_ARGS ?= -dont_use_dummy_load -delay_buffer_derate 0
+# The tree builder adds no dummy loads and leaves the latency balance of the gated subtrees to the
+# balance step below. Its dummy loads (667 on r10's leaf nets, BUFx4, BUFx8 and inverters with
+# open outputs) only add load that switches with the clock. Its own balance put 80 to 88 BUFx8
+# delay buffers on the trunk (cts-r10, trial tree s15d), which -delay_buffer_derate does not reach,
+# and a BUFx8 draws more per picosecond of delay than the balance step's cells.
+CTS_POWER_ARGS ?= -dont_use_dummy_load -no_insertion_delay
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
                   -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
                   -buf_list {$(CTS_BUF_LIST)} $(CTS_POWER_ARGS)
@@ -43,10 +42,14 @@ export CLOCK_MEND_SLEW         = 40
 export CLOCK_MEND_PASSES       = 5
 export CLOCK_SPLIT_SPAN        = 30
 
-# Subtree balance: BUFx2 steps of about 24 ps, gates within 6 ps of their latest sibling left
-# alone, four passes from the leaves upward
+# Subtree balance: a BUFx2 of about 24 ps at the gate, HB cells for the rest of a lag (with their
+# delays in ps at SS between a BUFx2 and another HB cell, rounded up so that a chain falls short
+# rather than over), gates within 6 ps of their latest sibling left alone, four passes from the
+# leaves upward
 export CLOCK_DELAY_CELL        = BUFx2_ASAP7_75t_L
 export CLOCK_DELAY_STEP        = 24
+export CLOCK_CHAIN_CELLS       = HB4xp67_ASAP7_75t_L 60 HB3xp67_ASAP7_75t_L 47 HB2xp67_ASAP7_75t_L 35 \
+                                 HB1xp67_ASAP7_75t_L 24
 export CLOCK_BALANCE_TOLERANCE = 6
 export CLOCK_BALANCE_PASSES    = 4
 

@@ -46,7 +46,7 @@ proc subtree_means {} {
 }
 
 # Chain of delay cells in front of a gate's clock pin
-proc delay_gate {gate count} { delay_pin $gate [$gate findITerm CLK] $count }
+proc delay_gate {gate cells} { delay_pin $gate [$gate findITerm CLK] $cells }
 
 # The ungated registers hang on a register tree of their own, whose top buffer is the last
 # buffer above them before the clock port.
@@ -67,17 +67,38 @@ proc top_register_buffer {} {
     return ""
 }
 
-proc delay_pin {gate pin count} {
+# The cells of a chain for a lag, from the input side. A BUFx2 drives the gate's clock pin, and
+# HB cells give the rest of the delay. An HB4xp67 gives about 56 ps for 0.25 fJ per transition
+# at TT, where BUFx2 cells give about 20 ps each for 0.53 fJ, and the balance cells switch with
+# the clock through idle. They drive only the next cell of the chain, since their output slew
+# reaches the 45 ps clock limit at about 1.4 fF.
+proc chain_cells {lag} {
+    set cells {}
+    set rest [expr {$lag - $::env(CLOCK_DELAY_STEP) * 1e-12}]
+    if {$rest < 0} {
+        return $cells
+    }
+    foreach {master delay} $::env(CLOCK_CHAIN_CELLS) {
+        set count [expr {int(floor($rest / ($delay * 1e-12)))}]
+        for {set i 0} {$i < $count} {incr i} {
+            lappend cells $master
+        }
+        set rest [expr {$rest - $count * $delay * 1e-12}]
+    }
+    lappend cells $::env(CLOCK_DELAY_CELL)
+    return $cells
+}
+
+proc delay_pin {gate pin cells} {
     set block [ord::get_db_block]
-    set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
     set net [$pin getNet]
     lassign [list [[$gate getBBox] xMin] [[$gate getBBox] yMin]] x y
     $pin disconnect
-    for {set i 0} {$i < $count} {incr i} {
+    foreach master_name $cells {
         regsub -all {[^A-Za-z0-9_]} "[$gate getName]_delay" "_" base
         set n 0
         while {[$block findInst ${base}_$n] ne "NULL"} { incr n }
-        set cell [odb::dbInst_create $block $delay_master ${base}_$n]
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${base}_$n]
         set out  [odb::dbNet_create $block ${base}_${n}_net]
         $out setSigType CLOCK
         [$cell findITerm A] connect $net
@@ -94,7 +115,6 @@ estimate_parasitics -placement
 
 # Each pass lines the gates up from the leaves upward: a gate is brought to the latest mean
 # among its siblings, which are the gates under the same parent gate.
-set step [expr {$::env(CLOCK_DELAY_STEP) * 1e-12}]
 for {set pass 0} {$pass < $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
     set means [subtree_means]
     set children {}
@@ -106,18 +126,18 @@ for {set pass 0} {$pass < $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
         foreach gate $gates {
             set lag [expr {$latest - [dict get $means total $gate]}]
             if {$lag < $tolerance} continue
-            set count [expr {int(floor($lag / $step))}]
-            if {$count < 1} continue
-            delay_gate $gate $count
-            incr added $count
+            set cells [chain_cells $lag]
+            if {[llength $cells] == 0} continue
+            delay_gate $gate $cells
+            incr added [llength $cells]
         }
         if {$parent eq "" && [dict exists $means direct ""]} {
             set lag [expr {$latest - [dict get $means direct ""]}]
-            set count [expr {int(floor($lag / $step))}]
+            set cells [chain_cells $lag]
             set top [top_register_buffer]
-            if {$lag >= $tolerance && $count >= 1 && $top ne ""} {
-                delay_pin $top [$top findITerm A] $count
-                incr added $count
+            if {$lag >= $tolerance && [llength $cells] > 0 && $top ne ""} {
+                delay_pin $top [$top findITerm A] $cells
+                incr added [llength $cells]
             }
         }
     }
