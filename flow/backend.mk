@@ -25,12 +25,11 @@ export CTS_SETUP_ITERATIONS   = 1000
 # bank move) added 16 to 19% of wire and overflowed global routing (grt-5).
 export GATE_CLONE_DISTANCE    = 60
 
-# The tree builder adds no dummy loads and leaves the latency balance of the gated subtrees to the
-# balance step below. Its dummy loads (667 on r10's leaf nets, BUFx4, BUFx8 and inverters with
-# open outputs) only add load that switches with the clock. Its own balance put 80 to 88 BUFx8
-# delay buffers on the trunk (cts-r10, trial tree s15d), which -delay_buffer_derate does not reach,
-# and a BUFx8 draws more per picosecond of delay than the balance step's cells.
-CTS_POWER_ARGS ?= -dont_use_dummy_load -no_insertion_delay
+# The tree builder adds no dummy loads (667 on r10's leaf nets, BUFx4, BUFx8 and inverters with
+# open outputs), which only add load that switches with the clock. Its own latency balance stays
+# on: without it (-no_insertion_delay) the tree of trial cts-r11c reached -53.8 ps of setup after
+# repair and needed 2,910 port hold cells, against -21.1 ps and 1,165 with it (s16a).
+CTS_POWER_ARGS ?= -dont_use_dummy_load
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
                   -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
                   -buf_list {$(CTS_BUF_LIST)} $(CTS_POWER_ARGS)
