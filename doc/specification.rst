@@ -663,8 +663,10 @@ behind exactly one gate. The copies are listed in the tree stage's report of clo
 
 The tree builder adds no dummy loads to balance the leaf nets, because a dummy load switches
 with the clock through idle. After the tree, each clock gate whose load lies farther than 25 um
-gets a BUFx12f driver, and delay cells (BUFx2, about 24 ps each) ahead of the early gates' clock
-pins bring every gated subtree to the latest mean among its siblings, from the leaves up.
+gets a BUFx12f driver, and a chain of delay cells ahead of each early gate's clock pin brings
+every gated subtree to the latest mean among its siblings, from the leaves up. The cell that drives
+the gate is a BUFx2 (about 24 ps), and HB cells (about 24 to 60 ps each) give the rest of a longer
+lag, because they draw less power for their delay and the chain switches through idle.
 
 Each of the 18 macro clock pins (``rclk`` and ``wclk`` of nine macros) loads 25 fF, as much as
 about 50 flops, and gets its own BUFx12f-class buffer in the pin channel. These buffers are hung

@@ -88,6 +88,14 @@ eco-14        ECO (r10), routed    -46.9            -0.19     +2.4          n/a 
 eco-15        2nd ECO round (r10)  -35.5            -0.05     +5.7          n/a   0         n/a     n/a
 eco-16        3rd round, chains    -18.6            -0.11     +5.8          n/a   0         n/a     n/a
 eco-17        4th ECO round (r10)  -36.1            -0.31     +7.3          n/a   0         n/a     n/a
+synth-r11     synthesis (5 mends)  n/a              n/a       n/a           n/a   n/a       82570   12577
+s15a          tree trial (r11)     0.00             0         -38.5         n/a   not run   n/a     n/a
+s15c          tree trial, halved   -17.7            -0.06     -32.5         n/a   not run   n/a     n/a
+cts-r11a      tree, halved         -14.6            -0.12     -33.6         n/a   not run   n/a     n/a
+cts-r11       tree (s15d)          -2.2             -0.004    -44.6         n/a   not run   n/a     n/a
+s16a          tree trial, HB       -21.1            -0.13     -45.4         n/a   not run   n/a     n/a
+cts-r11c      tree, builder off    -53.8 (stopped)  n/a       n/a           n/a   not run   n/a     n/a
+cts-r11b      tree (r11)           -21.1            -0.13     -45.4         n/a   not run   n/a     n/a
 ============  ===================  ===============  ========  ============  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -195,4 +203,11 @@ Records:
   (fourth round, ``make final`` at f27e2fe): closure-11.rst. Their slack and hold are the flow's
   after routing (eco-16 and eco-17 extracted with via resistance). ci23 is ``.ci/run`` on a clean
   clone of 6c8f4fe with an empty HOME (passed, 16.9 minutes).
+* synth-r11 (synthesis and placement with the inputs of d8ac684) and the tree
+  trials s15a (r10's tree settings), s15c (gates over 144 registers halved), cts-r11a (halved,
+  no dummy loads), cts-r11 (no dummy loads, identical to s15d), s16a (HB balance chains) and
+  cts-r11c (the tree builder's balance off, stopped in hold repair), and cts-r11b, r11's tree
+  (``make cts`` at a8c0694, identical to s16a): closure-12. Their setup is
+  after the tree's repair and their hold at the repair's buffer cap, on the placement estimate.
+  ci25 is ``.ci/run`` on a clean clone of 1a36f91 with an empty HOME (passed, 17.9 minutes).
 

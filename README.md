@@ -22,35 +22,24 @@ same floorplan.
 
 ## Status
 
-The RTL as it stands is **not signed off**. Four faults against the Butterwort-MC Interface and
+The RTL as it stands is **not signed off**. Five faults against the Butterwort-MC Interface and
 Specification were mended after the freeze, each with a test that fails on the RTL before its mend
-and passes after it: the APB decode now ignores address bits 1 and 0 (`72e044a`), a burst no longer
-carries auto-precharge inside the recovery of a same-bank burst of the other direction granted a
-cycle earlier (`aa957f4`), the precharge, refresh and refresh-management pick runs in rotating order
-(`d853e5f`), and every control flop takes its reset at one timed edge, so no register leaving its
-domain is torn by the spread of the reset net (`64b606c`, with the own check `make
-check-reset-skew`). The mended RTL passes the bench, coverage and mutants (ci21, ci22) and the RTL
-checks (clock gate checks, turnaround, Icarus reset check, reset skew). Its first layout, r9, read
-the rotating pick's new mask register on the pick loop's critical path at global routing (-27.6 ps
-in a scratch session; the stage ended at -42.0 ps against -24.4 ps for grt-r8b before the mends), so
-the mask and `last_close_precharge` now come from registered state, cycle for cycle as before
-(`53e364b`, closure-10), and r9 was stopped in detailed routing. The layout of that RTL, run r10
-(`make final` from synthesis with every ECO round), reached global routing with no overflow and one
-endpoint 44.6 ps short (TNS -0.045 ns against -1.13 ns on r9), and was then routed and taken
-through the flow's four ECO rounds, each routed to zero violations (closure-11): after routing
-(eco-14) setup read -46.9 ps in the flow's view, after the second round -35.5 ps, after the third
--18.6 ps and after the fourth -36.1 ps (eco-17, TNS -0.31 ns, hold +7.3 ps, 26 slew violations),
-so **the mended RTL's layout does not meet setup** and no sign-off run was made on it. The third
-round now takes out chains of buffers in series on failing setup paths (`flow/buffer_chains.tcl`,
-`f27e2fe`), which held up to 174 ps of a path on eco-14. What is left lies in the tree: the request
-queue's registers span about 70 ps of clock latency on the pick loop, and HB delay cells stand on
-its setup paths; each ECO round loses 21 to 44 ps of its repair once the changed nets are routed.
-On r10's final database the own SLVT share and scan shift checks pass, and the clock layer
-(1,121 shapes), transition (clock 70.2 ps, data 123.1 ps at SS) and idle power checks (20.54%)
-fail (closure-11). The reset crossings, the structure check, equivalence
-and the RTL check passed on r10's tree database (`signoff run --only
-structure,crossings,equiv,rtl` with a scratch copy of the configuration that points at that
-database).
+and passes after it: the APB decode ignores address bits 1 and 0 (`72e044a`), a burst no longer
+carries auto-precharge inside the recovery of a same-bank burst of the other direction (`aa957f4`),
+the precharge, refresh and refresh-management pick runs in rotating order (`d853e5f`, with the mask
+taken from registered state in `53e364b`), every control flop takes its reset at one timed edge so
+that no register leaving its domain is torn (`64b606c`, own check `make check-reset-skew`), and the
+ready outputs follow the synchronized reset, so that each port takes a transfer exactly when it
+shows valid and ready 1 (`1a36f91`). That RTL passes the bench, coverage and mutants (ci25) and the
+RTL checks (clock gate checks, turnaround, Icarus reset check, reset skew).
+
+Its layout, run r11, is in progress (closure-12). Synthesis and placement ran with the HB delay
+cells kept for hold repair, and four trees were tried on the placement before the flow took the
+tree with HB balance chains and without the tree builder's dummy loads (`a8c0694`). The tree (cts-r11b) reads setup -21.1 ps (TNS -0.13 ns) after its repair and hold -45.4 ps at the repair's buffer cap, on the placement estimate. Global routing, detailed routing and the ECO rounds of r11 were running when this landed.
+The idle power of every measured tree is above the figure before the mends (20.73% on the best
+tree's placement estimate, against 19.03% on eco-13 routed). r10, the layout of the first four
+mends, missed setup by 36.1 ps in the flow's view after four ECO rounds (eco-17, closure-11), and
+the picture above shows it. Neither r10 nor r11 has had a sign-off run.
 
 The last sign-off judged eco-13, the layout of the RTL before the mends (`5e9db8c`). The rows of the
 table below that name eco-13, signoff-9 or earlier layout runs describe that layout. `signoff run
@@ -63,8 +52,8 @@ transitions, clock layers and idle power, below), so the block is not yet signed
 release 1.0 has not been tagged. The RTL was frozen at commit `d24c461` (see the Specification,
 section 19) and changed under the freeze twice before eco-13: at `1cd712b` to one clock-gate level
 between the root and every register, and at `5eda316` to fix a request queue fault that a surviving
-mutant exposed, and four times after it (above). The closure passes are recorded in
-runs/closure-1.rst to runs/closure-10.rst.
+mutant exposed, and five times after it (above). The closure passes are recorded in
+runs/closure-1.rst to runs/closure-12.rst.
 
 The layout of eco-13 is r8b's routed database (route-6: zero router violations) closed by the ECO stages
 of the flow in four rounds: the first (eco-8) with the HB delay cells kept out of design and
@@ -91,14 +80,14 @@ The following table holds the targets against the measured results.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Setup at SS, aged derate (placement) | WNS >= -63 ps before routing | -60.9 ps | place-6, cfb4ff2 |
-| Setup after the tree and repair | >= 0 | 0.00 ps, TNS 0, on the mended RTL; -1.23 ps with gate clones; 0.00 ps, TNS 0, with one gate level and no bank move | cts-r10, 53e364b; cts-24 (r6), 8849dc6; cts-23 (r5), 40ff3aa |
+| Setup after the tree and repair | >= 0 | -21.1 ps (TNS -0.13 ns) on the RTL with five mends; 0.00 ps, TNS 0, with four; -1.23 ps with gate clones; 0.00 ps, TNS 0, with one gate level and no bank move | cts-r11b, a8c0694; cts-r10, 53e364b; cts-24 (r6), 8849dc6; cts-23 (r5), 40ff3aa |
 | Setup after global routing and repair | >= 0 | -44.6 ps on one endpoint (TNS -0.045 ns) after the last slew repair on the mended RTL; +0.19 ps; -24.4 ps after the last slew repair | grt-r10, 53e364b; grt-r7, 5eda316; grt-r8b, bcb6726 |
 | Hold after global routing and repair | >= 0 | -18.0 ps on the mended RTL; -10.6 ps, both corners loaded | grt-r10, 53e364b; grt-r8b, bcb6726 |
 | Setup, routed, mended RTL (flow's view, SS) | >= 0 | -36.1 ps (TNS -0.31 ns) after four ECO rounds, missed; -18.6 ps after the third | eco-17, f27e2fe; eco-16, f27e2fe |
 | Setup, routed, func mode | >= 0 | met: +1.6 ps at SS, +231.4 ps at TT, +304.4 ps at FF (+6.0 ps at SS on eco-11); -68.6 ps at SS before the ECO | signoff-9 on eco-13, 5ff96c1; signoff-8 on eco-11, a485222; signoff-4 on r8bpre, a67a610 |
 | Hold, routed | >= 0 | met: +10.6 ps at SS, +19.5 ps at TT, +11.6 ps at FF, both modes | signoff-9 on eco-13, 5ff96c1 |
 | Clock-gate enables, routed (review case S4) | >= 0 | every gate enable met (slack passes at every corner); on eco-9 the worst setup path of the block ended at the row gate's enable (+12.2 ps at SS) | signoff-9; signoff-7 |
-| Hold after the tree and repair | >= 0 | -39.5 ps at the hold buffer cap (2,163 buffers, 1,123 port delay cells) on the mended RTL; -46.5 ps (2,145 buffers, 971 port delay cells) before the mends | cts-r10, 53e364b; cts-r7, 5eda316 |
+| Hold after the tree and repair | >= 0 | -45.4 ps at the hold buffer cap (2,146 buffers, 1,165 port delay cells) on the RTL with five mends; -39.5 ps (2,163 buffers, 1,123 port delay cells) with four; -46.5 ps (2,145 buffers, 971 port delay cells) before the mends | cts-r11b, a8c0694; cts-r10, 53e364b; cts-r7, 5eda316 |
 | Clock insertion delay at SS | about 300 ps | 413.6 ps mean routed; 417.4 ps placed | signoff-9; cts-r7 |
 | Skew between gated subtrees | 30 ps | 24.9 ps | cts-r7 |
 | Port skew | <= 62.5 ps | 38.3 ps at SS routed (42.9 ps on eco-11) | signoff-9; signoff-8 |
@@ -107,7 +96,7 @@ The following table holds the targets against the measured results.
 | Data / clock transition | 75 / 45 ps | met: no pin over at SS, TT or FF; 17 pins over at SS on eco-11 | signoff-9; signoff-8 |
 | Clock nets above leaf on M5-M7 | routed check | 815 shapes outside (1,055 nets above the leaf level), missed; 777 on eco-11; 1,121 on the mended RTL | eco-13; eco-11; eco-17 (make check-clock-layers) |
 | Clock transition at SS, every clock pin | 45 ps | 58.4 ps at a tree balance buffer's input, missed (register and gate clock pins within 45 ps); 59.7 ps on eco-11; 70.2 ps at a clock split buffer's input (data 123.1 ps) on the mended RTL | eco-13; eco-11; eco-17 (make check-transitions) |
-| Idle / full-load standard-cell power | <= 15% | 19.03% (2.519 of 13.236 mW at TT), missed; 9.93% on route-3; 20.54% (2.754 of 13.406 mW) on the mended RTL | eco-13; route-3; eco-17 (make check-power-ratio) |
+| Idle / full-load standard-cell power | <= 15% | 19.03% (2.519 of 13.236 mW at TT), missed; 9.93% on route-3; 20.54% (2.754 of 13.406 mW) with four mends; 20.73% (2.500 of 12.063 mW) on the placement estimate of the tree with five mends, not a sign-off figure | eco-13; route-3; eco-17 (make check-power-ratio); s16a, the same tree as cts-r11b (make check-power-ratio with POWER_PARASITICS=placement) |
 | Static IR drop per rail | <= 3% | 1.37% | signoff-9 |
 | Detailed routing, DRC, LVS | clean | pass, pass, pass | signoff-9 |
 | Structure (constants, unread inputs) | none unlisted | pass, with the unused APB and address bits allowed (APB address bits 1 and 0 among them) | cts-r10 database (signoff --only structure, scratch configuration), 53e364b |
@@ -121,7 +110,7 @@ The following table holds the targets against the measured results.
 | Line and branch coverage | >= 90% | 98.89%, 98.36% | ci22, e7a4e90 |
 | Clock gate checks (design review T1 to T6) | pass | pass in all twelve runs | `make check-gates`, 53e364b |
 | Registers leaving their domain at a reset whose net reaches part of them 40 ps late | none torn | pass in five scenarios (row precharge, column write, NoC response, acknowledge, APB update); three failed on the RTL before the mend | `make check-reset-skew`, 53e364b; 5e9db8c |
-| Cells (plan about 50,000; limit 150,000) | QUEUE_DEPTH 24..48 | 82,310 at depth 24 synthesized (mended RTL); 110,970 instances routed (taps included) before the mends | synth-r10; route-5 |
+| Cells (plan about 50,000; limit 150,000) | QUEUE_DEPTH 24..48 | 82,570 at depth 24 synthesized (five mends); 110,970 instances routed (taps included) before the mends | synth-r11; route-5 |
 | Starting utilization, aspect | 54%, 1.5 | 54.4%, 1.49 | route-3 (make check-floorplan) |
 | Die area at RTL freeze | <= 26,153.5 um2 | 26,153.5 um2 (133.056 x 196.560 um), now held by `CORE_OUTLINE` | place-6; r5 (53.95% starting utilization) |
 | Scan shift, reset simulation | pass | nine chains shift (1,278, 1,279 and 208 flops); no control output unknown after reset (489 checks of 18 outputs, mended RTL) | eco-13 (make check-scan-shift); make sim-icarus-reset, 53e364b |
@@ -196,6 +185,7 @@ The following table gives the stage times of run r7 on this machine (15 cores, 4
 | Third ECO round (stage `eco3`: extraction with via resistance, port mend, slew, setup and hold repair, changed nets routed again) | 14 | 1 h 30 min (repair 12 min, routing 1 h 2 min, 41.8 GB) | eco-11 |
 | Fourth ECO round (stage `eco4`: clock leaf copies, slew buffers, room for new cells, changed nets routed again) | 14 | 1 h 31 min (mends, repair and placement 16 min, routing 58 min, 42.9 GB) | eco-13 |
 | Detailed routing and four ECO rounds of the mended RTL | 14 | routing 1 h 7 min (38.9 GB); rounds 53, 54, 51 and 63 min with their extraction | route-r10; eco-14 to eco-17 |
+| Synthesis, placement and tree of the RTL with five mends | 8 | synthesis 7.1 min, global placement 10.7 min, resize and detailed placement 2.4 min, tree stage 21.3 min | synth-r11, cts-r11b |
 | Sign-off run | 10 jobs | 48 min | signoff-9 |
 
 Synthesis to detailed routing took 4 hours for r7 (with one pass of detailed routing sharing the
