@@ -151,6 +151,15 @@ Hold repair                        2,146 buffers, stopped at the 2% cap (RSZ-006
 After the stage                    setup -21.13 ps (TNS -130.1 ps), hold -45.41 ps
 =================================  ==========================================================
 
+The setup repair of the stage changed eight clock cells: the tree's root buffer and the five
+buffers below it on one branch went to SLVT, and the column gate's balance chain lost 40 ps (its
+HB4xp67 became a BUFx4 in SLVT, its BUFx2 went to SLVT). A comparison of the masters of every
+clock cell in the databases before and after the repair found them. The column registers are
+then clocked early, and the worst setup paths after the stage end there (a scratch timing
+session on the tree's database): ``entry_bank[15]`` of the request queue, launched at 454.3 ps,
+to ``dfi_col_bank_p0[4]``, captured at 313.6 ps (both with the aged derate), -21.1 ps. The next
+tree should keep the repairs off the clock cells, so that the balance stands.
+
 Global routing (grt-r11, ``make grt``) started at 01:01, followed by ``make eco2`` (detailed
 routing and the first two ECO rounds), which this landing does not wait for.
 

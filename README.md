@@ -34,12 +34,14 @@ shows valid and ready 1 (`1a36f91`). That RTL passes the bench, coverage and mut
 RTL checks (clock gate checks, turnaround, Icarus reset check, reset skew).
 
 Its layout, run r11, is in progress (closure-12). Synthesis and placement ran with the HB delay
-cells kept for hold repair, and four trees were tried on the placement before the flow took the
-tree with HB balance chains and without the tree builder's dummy loads (`a8c0694`). The tree (cts-r11b) reads setup -21.1 ps (TNS -0.13 ns) after its repair and hold -45.4 ps at the repair's buffer cap, on the placement estimate. Global routing, detailed routing and the ECO rounds of r11 were running when this landed.
-The idle power of every measured tree is above the figure before the mends (20.73% on the best
-tree's placement estimate, against 19.03% on eco-13 routed). r10, the layout of the first four
-mends, missed setup by 36.1 ps in the flow's view after four ECO rounds (eco-17, closure-11), and
-the picture above shows it. Neither r10 nor r11 has had a sign-off run.
+cells kept for hold repair, and six trees were tried on the placement before the flow took the tree
+with HB balance chains and without the tree builder's dummy loads (`a8c0694`). The tree (cts-r11b)
+reads setup -21.1 ps (TNS -0.13 ns) after its repair and hold -45.4 ps at the repair's buffer cap,
+on the placement estimate. Global routing, detailed routing and the ECO rounds of r11 were running
+when this landed. The idle power of every measured tree is above the figure before the mends (20.73%
+on the best tree's placement estimate, against 19.03% on eco-13 routed). r10, the layout of the
+first four mends, missed setup by 36.1 ps in the flow's view after four ECO rounds (eco-17,
+closure-11), and the picture above shows it. Neither r10 nor r11 has had a sign-off run.
 
 The last sign-off judged eco-13, the layout of the RTL before the mends (`5e9db8c`). The rows of the
 table below that name eco-13, signoff-9 or earlier layout runs describe that layout. `signoff run
