@@ -160,10 +160,35 @@ session on the tree's database): ``entry_bank[15]`` of the request queue, launch
 to ``dfi_col_bank_p0[4]``, captured at 313.6 ps (both with the aged derate), -21.1 ps. The next
 tree should keep the repairs off the clock cells, so that the balance stands.
 
-Global routing (grt-r11, ``make grt``) started at 01:01, followed by ``make eco2`` (detailed
-routing and the first two ECO rounds), which this landing does not wait for.
+6. Global routing of r11
+========================
 
-6. Not done
+``make grt`` at ``a8c0694`` (grt-r11, 01:01 to 02:13, fourteen threads), the first global
+routing with the HB cells barred from design and setup repair.
+
+=================================  ==========================================================
+Step of grt-r11                    Result
+=================================  ==========================================================
+Scan hold cells on the placement   9,992 (HB1xp67 to HB4xp67)
+estimate
+Global routing                     0 overflow, 1,129,075 um (grt-r10: 1,159,150 um)
+Design repair                      3,261 slew violations, 2,482 buffers in 1,657 nets, 2,251
+                                   resized
+Setup repair, 20 ps margin         328 endpoints, 242 buffers, 2,291 resized (1,874 Vt swaps),
+                                   pins swapped on 124, one clone; -26.97 ps with
+                                   reconvergence pessimism removal off, 62 endpoints left
+                                   (RSZ-0062), worst at ``u_row_scheduler.dfi_row_bank_p1[4]``
+Port hold cells                    274
+After the stage                    setup -28.32 ps (TNS -363.9 ps), hold -21.43 ps, 34 slew
+                                   and capacitance violators
+Stage time, memory                 72 min, 4.9 GB peak
+=================================  ==========================================================
+
+Against grt-r10 the worst setup slack is 16 ps better (-44.6 ps there) and the total 0.32 ns
+worse (-0.045 ns there, on one endpoint). ``make eco2`` (detailed routing and the first two ECO
+rounds) followed at 02:14, and this landing does not wait for it.
+
+7. Not done
 ===========
 
 * The comment on ``presetn`` in the common constraints still says that the APB reset gates
@@ -172,4 +197,5 @@ routing and the first two ECO rounds), which this landing does not wait for.
   would have restarted r11 from synthesis, so it waits for the next synthesis.
 * The idle power of every tree tried on r11's placement is above eco-13's 19.03%, which the
   issue asks r11 to keep (section 4).
-* No sign-off run, own layout check or view has been made on r11.
+* No detailed routing, ECO round, sign-off run, own layout check or view of r11 had ended at
+  landing.

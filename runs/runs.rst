@@ -96,6 +96,7 @@ cts-r11       tree (s15d)          -2.2             -0.004    -44.6         n/a 
 s16a          tree trial, HB       -21.1            -0.13     -45.4         n/a   not run   n/a     n/a
 cts-r11c      tree, builder off    -53.8 (stopped)  n/a       n/a           n/a   not run   n/a     n/a
 cts-r11b      tree (r11)           -21.1            -0.13     -45.4         n/a   not run   n/a     n/a
+grt-r11       global routing       -28.3            -0.36     -21.4         0     not run   n/a     n/a
 ============  ===================  ===============  ========  ============  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -206,8 +207,10 @@ Records:
 * synth-r11 (synthesis and placement with the inputs of d8ac684) and the tree
   trials s15a (r10's tree settings), s15c (gates over 144 registers halved), cts-r11a (halved,
   no dummy loads), cts-r11 (no dummy loads, identical to s15d), s16a (HB balance chains) and
-  cts-r11c (the tree builder's balance off, stopped in hold repair), and cts-r11b, r11's tree
-  (``make cts`` at a8c0694, identical to s16a): closure-12. Their setup is
+  cts-r11c (the tree builder's balance off, stopped in hold repair), cts-r11b, r11's tree
+  (``make cts`` at a8c0694, identical to s16a), and grt-r11 (``make grt`` at a8c0694):
+  closure-12. Their setup is
   after the tree's repair and their hold at the repair's buffer cap, on the placement estimate.
-  ci25 is ``.ci/run`` on a clean clone of 1a36f91 with an empty HOME (passed, 17.9 minutes).
+  ci25, ci26 and ci27 are ``.ci/run`` on clean clones of 1a36f91, a1c1216 and 108f02b with an
+  empty HOME (passed, 17.9, 17.6 and 14.1 minutes).
 

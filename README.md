@@ -37,7 +37,8 @@ Its layout, run r11, is in progress (closure-12). Synthesis and placement ran wi
 cells kept for hold repair, and six trees were tried on the placement before the flow took the tree
 with HB balance chains and without the tree builder's dummy loads (`a8c0694`). The tree (cts-r11b)
 reads setup -21.1 ps (TNS -0.13 ns) after its repair and hold -45.4 ps at the repair's buffer cap,
-on the placement estimate. Global routing, detailed routing and the ECO rounds of r11 were running
+on the placement estimate. Global routing (grt-r11) ended with no overflow, setup -28.3 ps (TNS
+-0.36 ns) and hold -21.4 ps, and detailed routing and the first two ECO rounds of r11 were running
 when this landed. The idle power of every measured tree is above the figure before the mends (20.73%
 on the best tree's placement estimate, against 19.03% on eco-13 routed). r10, the layout of the
 first four mends, missed setup by 36.1 ps in the flow's view after four ECO rounds (eco-17,
@@ -83,8 +84,8 @@ The following table holds the targets against the measured results.
 |---|---|---|---|
 | Setup at SS, aged derate (placement) | WNS >= -63 ps before routing | -60.9 ps | place-6, cfb4ff2 |
 | Setup after the tree and repair | >= 0 | -21.1 ps (TNS -0.13 ns) on the RTL with five mends; 0.00 ps, TNS 0, with four; -1.23 ps with gate clones; 0.00 ps, TNS 0, with one gate level and no bank move | cts-r11b, a8c0694; cts-r10, 53e364b; cts-24 (r6), 8849dc6; cts-23 (r5), 40ff3aa |
-| Setup after global routing and repair | >= 0 | -44.6 ps on one endpoint (TNS -0.045 ns) after the last slew repair on the mended RTL; +0.19 ps; -24.4 ps after the last slew repair | grt-r10, 53e364b; grt-r7, 5eda316; grt-r8b, bcb6726 |
-| Hold after global routing and repair | >= 0 | -18.0 ps on the mended RTL; -10.6 ps, both corners loaded | grt-r10, 53e364b; grt-r8b, bcb6726 |
+| Setup after global routing and repair | >= 0 | -28.3 ps (TNS -0.36 ns) on the RTL with five mends; -44.6 ps on one endpoint (TNS -0.045 ns) after the last slew repair with four; +0.19 ps; -24.4 ps after the last slew repair | grt-r11, a8c0694; grt-r10, 53e364b; grt-r7, 5eda316; grt-r8b, bcb6726 |
+| Hold after global routing and repair | >= 0 | -21.4 ps with five mends; -18.0 ps with four; -10.6 ps, both corners loaded | grt-r11, a8c0694; grt-r10, 53e364b; grt-r8b, bcb6726 |
 | Setup, routed, mended RTL (flow's view, SS) | >= 0 | -36.1 ps (TNS -0.31 ns) after four ECO rounds, missed; -18.6 ps after the third | eco-17, f27e2fe; eco-16, f27e2fe |
 | Setup, routed, func mode | >= 0 | met: +1.6 ps at SS, +231.4 ps at TT, +304.4 ps at FF (+6.0 ps at SS on eco-11); -68.6 ps at SS before the ECO | signoff-9 on eco-13, 5ff96c1; signoff-8 on eco-11, a485222; signoff-4 on r8bpre, a67a610 |
 | Hold, routed | >= 0 | met: +10.6 ps at SS, +19.5 ps at TT, +11.6 ps at FF, both modes | signoff-9 on eco-13, 5ff96c1 |
@@ -116,7 +117,7 @@ The following table holds the targets against the measured results.
 | Starting utilization, aspect | 54%, 1.5 | 54.4%, 1.49 | route-3 (make check-floorplan) |
 | Die area at RTL freeze | <= 26,153.5 um2 | 26,153.5 um2 (133.056 x 196.560 um), now held by `CORE_OUTLINE` | place-6; r5 (53.95% starting utilization) |
 | Scan shift, reset simulation | pass | nine chains shift (1,278, 1,279 and 208 flops); no control output unknown after reset (489 checks of 18 outputs, mended RTL) | eco-13 (make check-scan-shift); make sim-icarus-reset, 53e364b |
-| Global routing overflow | 0 | 0 (1,159,150 um of wire) on the mended RTL; 0 (1,105,590 um) | grt-r10, 53e364b; grt-r7, 5eda316 |
+| Global routing overflow | 0 | 0 (1,129,075 um of wire) with five mends; 0 (1,159,150 um) with four; 0 (1,105,590 um) | grt-r11, a8c0694; grt-r10, 53e364b; grt-r7, 5eda316 |
 | Detailed routing violations | 0 | 0 after the fourth ECO round (515 after its first pass); 0 after each routing of the mended RTL (route-r10, eco-14 to eco-17) | eco-13, d159180; eco-17, f27e2fe |
 
 ## Layout of the repository
@@ -187,7 +188,7 @@ The following table gives the stage times of run r7 on this machine (15 cores, 4
 | Third ECO round (stage `eco3`: extraction with via resistance, port mend, slew, setup and hold repair, changed nets routed again) | 14 | 1 h 30 min (repair 12 min, routing 1 h 2 min, 41.8 GB) | eco-11 |
 | Fourth ECO round (stage `eco4`: clock leaf copies, slew buffers, room for new cells, changed nets routed again) | 14 | 1 h 31 min (mends, repair and placement 16 min, routing 58 min, 42.9 GB) | eco-13 |
 | Detailed routing and four ECO rounds of the mended RTL | 14 | routing 1 h 7 min (38.9 GB); rounds 53, 54, 51 and 63 min with their extraction | route-r10; eco-14 to eco-17 |
-| Synthesis, placement and tree of the RTL with five mends | 8 | synthesis 7.1 min, global placement 10.7 min, resize and detailed placement 2.4 min, tree stage 21.3 min | synth-r11, cts-r11b |
+| Synthesis to global routing of the RTL with five mends | 8 (14 for global routing) | synthesis 7.1 min, global placement 10.7 min, resize and detailed placement 2.4 min, tree stage 21.3 min, global routing 72 min (4.9 GB) | synth-r11, cts-r11b, grt-r11 |
 | Sign-off run | 10 jobs | 48 min | signoff-9 |
 
 Synthesis to detailed routing took 4 hours for r7 (with one pass of detailed routing sharing the
