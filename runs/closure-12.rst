@@ -185,8 +185,14 @@ Stage time, memory                 72 min, 4.9 GB peak
 =================================  ==========================================================
 
 Against grt-r10 the worst setup slack is 16 ps better (-44.6 ps there) and the total 0.32 ns
-worse (-0.045 ns there, on one endpoint). ``make eco2`` (detailed routing and the first two ECO
-rounds) followed at 02:14, and this landing does not wait for it.
+worse (-0.045 ns there, on one endpoint).
+
+``make eco2`` followed at 02:14. Detailed routing (route-r11) ended at 03:38 with no violation
+after 30,028; 5,259; 4,274; 130; 3; 1; 1 (passes 0 to 7), 941,999 um of wire, in 1 h 24 min at
+38.8 GB peak. The first ECO round's extraction of the routed block (eco-18, before any repair)
+reads setup -50.87 ps (TNS -862.7 ps) and hold -2.23 ps, where eco-14 on r10 read -54.79 ps (TNS
+-126.5 ps) and -0.42 ps. Its design repair found 319 slew violations and put 239 buffers in 274
+nets. The round was in setup repair at the last landing.
 
 7. Not done
 ===========
@@ -197,5 +203,4 @@ rounds) followed at 02:14, and this landing does not wait for it.
   would have restarted r11 from synthesis, so it waits for the next synthesis.
 * The idle power of every tree tried on r11's placement is above eco-13's 19.03%, which the
   issue asks r11 to keep (section 4).
-* No detailed routing, ECO round, sign-off run, own layout check or view of r11 had ended at
-  landing.
+* No ECO round, sign-off run, own layout check or view of r11 had ended at the last landing.

@@ -97,6 +97,7 @@ s16a          tree trial, HB       -21.1            -0.13     -45.4         n/a 
 cts-r11c      tree, builder off    -53.8 (stopped)  n/a       n/a           n/a   not run   n/a     n/a
 cts-r11b      tree (r11)           -21.1            -0.13     -45.4         n/a   not run   n/a     n/a
 grt-r11       global routing       -28.3            -0.36     -21.4         0     not run   n/a     n/a
+route-r11     detailed routing     -50.9            -0.86     -2.2          0     0         n/a     n/a
 ============  ===================  ===============  ========  ============  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -208,7 +209,8 @@ Records:
   trials s15a (r10's tree settings), s15c (gates over 144 registers halved), cts-r11a (halved,
   no dummy loads), cts-r11 (no dummy loads, identical to s15d), s16a (HB balance chains) and
   cts-r11c (the tree builder's balance off, stopped in hold repair), cts-r11b, r11's tree
-  (``make cts`` at a8c0694, identical to s16a), and grt-r11 (``make grt`` at a8c0694):
+  (``make cts`` at a8c0694, identical to s16a), grt-r11 (``make grt`` at a8c0694) and route-r11
+  (``make eco2`` at a8c0694; slack and hold are the first ECO round's extraction before repair):
   closure-12. Their setup is
   after the tree's repair and their hold at the repair's buffer cap, on the placement estimate.
   ci25, ci26 and ci27 are ``.ci/run`` on clean clones of 1a36f91, a1c1216 and 108f02b with an

@@ -38,11 +38,13 @@ cells kept for hold repair, and six trees were tried on the placement before the
 with HB balance chains and without the tree builder's dummy loads (`a8c0694`). The tree (cts-r11b)
 reads setup -21.1 ps (TNS -0.13 ns) after its repair and hold -45.4 ps at the repair's buffer cap,
 on the placement estimate. Global routing (grt-r11) ended with no overflow, setup -28.3 ps (TNS
--0.36 ns) and hold -21.4 ps, and detailed routing and the first two ECO rounds of r11 were running
-when this landed. The idle power of every measured tree is above the figure before the mends (20.73%
-on the best tree's placement estimate, against 19.03% on eco-13 routed). r10, the layout of the
-first four mends, missed setup by 36.1 ps in the flow's view after four ECO rounds (eco-17,
-closure-11), and the picture above shows it. Neither r10 nor r11 has had a sign-off run.
+-0.36 ns) and hold -21.4 ps. Detailed routing (route-r11) ended with no violation, and on the first
+ECO round's extraction before repair the routed block reads setup -50.9 ps (TNS -0.86 ns) and hold
+-2.2 ps. The ECO rounds were running when this landed. The idle power of every measured tree is
+above the figure before the mends (20.73% on the best tree's placement estimate, against 19.03% on
+eco-13 routed). r10, the layout of the first four mends, missed setup by 36.1 ps in the flow's view
+after four ECO rounds (eco-17, closure-11), and the picture above shows it. Neither r10 nor r11 has
+had a sign-off run.
 
 The last sign-off judged eco-13, the layout of the RTL before the mends (`5e9db8c`). The rows of the
 table below that name eco-13, signoff-9 or earlier layout runs describe that layout. `signoff run
@@ -118,7 +120,7 @@ The following table holds the targets against the measured results.
 | Die area at RTL freeze | <= 26,153.5 um2 | 26,153.5 um2 (133.056 x 196.560 um), now held by `CORE_OUTLINE` | place-6; r5 (53.95% starting utilization) |
 | Scan shift, reset simulation | pass | nine chains shift (1,278, 1,279 and 208 flops); no control output unknown after reset (489 checks of 18 outputs, mended RTL) | eco-13 (make check-scan-shift); make sim-icarus-reset, 53e364b |
 | Global routing overflow | 0 | 0 (1,129,075 um of wire) with five mends; 0 (1,159,150 um) with four; 0 (1,105,590 um) | grt-r11, a8c0694; grt-r10, 53e364b; grt-r7, 5eda316 |
-| Detailed routing violations | 0 | 0 after the fourth ECO round (515 after its first pass); 0 after each routing of the mended RTL (route-r10, eco-14 to eco-17) | eco-13, d159180; eco-17, f27e2fe |
+| Detailed routing violations | 0 | 0 after the fourth ECO round (515 after its first pass); 0 after each routing of the RTL with four mends (route-r10, eco-14 to eco-17); 0 after detailed routing with five | eco-13, d159180; eco-17, f27e2fe; route-r11, a8c0694 |
 
 ## Layout of the repository
 
@@ -188,6 +190,7 @@ The following table gives the stage times of run r7 on this machine (15 cores, 4
 | Third ECO round (stage `eco3`: extraction with via resistance, port mend, slew, setup and hold repair, changed nets routed again) | 14 | 1 h 30 min (repair 12 min, routing 1 h 2 min, 41.8 GB) | eco-11 |
 | Fourth ECO round (stage `eco4`: clock leaf copies, slew buffers, room for new cells, changed nets routed again) | 14 | 1 h 31 min (mends, repair and placement 16 min, routing 58 min, 42.9 GB) | eco-13 |
 | Detailed routing and four ECO rounds of the mended RTL | 14 | routing 1 h 7 min (38.9 GB); rounds 53, 54, 51 and 63 min with their extraction | route-r10; eco-14 to eco-17 |
+| Detailed routing of the RTL with five mends | 14 | 1 h 24 min (38.8 GB) | route-r11 |
 | Synthesis to global routing of the RTL with five mends | 8 (14 for global routing) | synthesis 7.1 min, global placement 10.7 min, resize and detailed placement 2.4 min, tree stage 21.3 min, global routing 72 min (4.9 GB) | synth-r11, cts-r11b, grt-r11 |
 | Sign-off run | 10 jobs | 48 min | signoff-9 |
 
