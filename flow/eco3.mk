@@ -2,7 +2,7 @@
 # eco3.mk                   settings of the third ECO round on the routed block
 # ----------------------------------------------------------------------
 
-# The third round runs flow/eco3.tcl on the second round's routed result (6_1_eco2.odb), with an
+# The round runs flow/eco3.tcl on the first round's routed result (6_1_eco1.odb), with an
 # extraction that gives vias sign-off's resistance (flow/eco3_extract.tcl). Its settings are given
 # to the platform's make on the command line.
 

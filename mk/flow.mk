@@ -11,9 +11,9 @@ FLOW_REPORTS   = $(FLOW_WORK)/reports/asap7/butterwort_mc/$(FLOW_VARIANT)
 FLOW_LOGS      = $(FLOW_WORK)/logs/asap7/butterwort_mc/$(FLOW_VARIANT)
 KIT_SOURCE     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-include flow/eco2.mk
 include flow/eco3.mk
 include flow/eco4.mk
+include flow/eco5.mk
 PLACED_ODB     = $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no
@@ -58,13 +58,13 @@ GRT_INPUTS       = $(FLOW_STAMPS)/cts flow/route.mk flow/fastroute.tcl flow/grt_
                    flow/port_hold.tcl flow/scan_hold.tcl
 ROUTE_INPUTS     = $(FLOW_STAMPS)/grt flow/route.mk
 ECO_INPUTS       = $(FLOW_STAMPS)/route flow/route.mk flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/clock_leaves.tcl flow/clock_roots.tcl flow/clock_balance.tcl flow/port_hold.tcl
-ECO2_INPUTS      = $(FLOW_STAMPS)/eco flow/eco2.mk
-ECO3_INPUTS      = $(FLOW_STAMPS)/eco2 flow/eco3.mk flow/eco3.tcl flow/eco3_extract.tcl flow/cut_rc.tcl \
+ECO3_INPUTS      = $(FLOW_STAMPS)/eco flow/eco3.mk flow/eco3.tcl flow/eco3_extract.tcl flow/cut_rc.tcl \
                    flow/buffer_chains.tcl \
                    flow/clock_leaves.tcl flow/clock_roots.tcl
 ECO4_INPUTS      = $(FLOW_STAMPS)/eco3 flow/eco4.mk flow/eco4.tcl flow/eco3_extract.tcl flow/cut_rc.tcl \
                    flow/spef_without.py
-FINAL_INPUTS     = $(FLOW_STAMPS)/eco4 flow/route.mk flow/eco.mk
+ECO5_INPUTS      = $(FLOW_STAMPS)/eco4 flow/eco5.mk flow/eco5.tcl
+FINAL_INPUTS     = $(FLOW_STAMPS)/eco5 flow/route.mk flow/eco.mk
 
 # stage name, input files, commands and a stage's own cell list; the cell lists given to the
 # platform count as inputs
@@ -82,7 +82,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: kit synth floorplan global-place place cts grt route eco eco2 eco3 eco4 final ci-flow check-floorplan \
+.PHONY: kit synth floorplan global-place place cts grt route eco eco3 eco4 eco5 final ci-flow check-floorplan \
         picture-placed picture-routed picture-congestion bump-sources
 
 kit:
@@ -130,24 +130,13 @@ eco: route
 	    cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_eco1.odb && \
 	    cp $(FLOW_LOGS)/6_1_eco.log $(FLOW_LOGS)/6_1_eco1.log)
 
-# Second ECO round on the first round's routed result (flow/eco2.mk). Its result is kept as
-# 6_1_eco2.odb.
-eco2: eco
-	$(call run_stage,eco2,$(ECO2_INPUTS),test -s $(FLOW_RESULTS)/6_1_eco1.odb && \
-	    cp $(FLOW_RESULTS)/6_1_eco1.odb $(FLOW_RESULTS)/6_1_routed.odb && \
-	    $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_2_extract && \
-	    $(FLOW_ORFS_ROUTE) $(ECO2_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	        RUN_LOG_NAME_STEM=6_1_eco && \
-	    test -s $(FLOW_RESULTS)/6_1_fill.odb && \
-	    cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_eco2.odb && \
-	    cp $(FLOW_LOGS)/6_1_eco.log $(FLOW_LOGS)/6_2_eco.log)
-
-# Third ECO round on the second round's routed result (flow/eco3.tcl, flow/eco3.mk): clock leaf
+# Second ECO round on the first round's routed result (flow/eco3.tcl, flow/eco3.mk): clock leaf
 # buffers, slew before setup and after hold, on parasitics with via resistance. Its result is
-# kept as 6_1_eco3.odb.
-eco3: eco2
-	$(call run_stage,eco3,$(ECO3_INPUTS),test -s $(FLOW_RESULTS)/6_1_eco2.odb && \
-	    cp $(FLOW_RESULTS)/6_1_eco2.odb $(FLOW_RESULTS)/6_1_routed.odb && \
+# kept as 6_1_eco3.odb. A second round of eco.tcl (flow/retired/eco2.mk) ran before it up to
+# r11's first routing; the threshold swaps of eco5 take its place.
+eco3: eco
+	$(call run_stage,eco3,$(ECO3_INPUTS),test -s $(FLOW_RESULTS)/6_1_eco1.odb && \
+	    cp $(FLOW_RESULTS)/6_1_eco1.odb $(FLOW_RESULTS)/6_1_routed.odb && \
 	    $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco3_extract.tcl RUN_LOG_NAME_STEM=6_3_extract && \
 	    $(FLOW_ORFS_ROUTE) $(ECO3_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco3.tcl \
 	        RUN_LOG_NAME_STEM=6_3_eco && \
@@ -155,17 +144,29 @@ eco3: eco2
 	    cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_eco3.odb)
 
 # Fourth ECO round on the third round's result (flow/eco4.tcl, flow/eco4.mk): the last clock
-# and data slews. It writes 6_1_fill.odb again, which the final report reads.
+# and data slews. Its result and its extraction with via resistance are kept as 6_1_eco4.odb
+# and 6_1_eco4.spef.
 eco4: eco3
 	$(call run_stage,eco4,$(ECO4_INPUTS),test -s $(FLOW_RESULTS)/6_1_eco3.odb && \
 	    cp $(FLOW_RESULTS)/6_1_eco3.odb $(FLOW_RESULTS)/6_1_routed.odb && \
 	    $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco3_extract.tcl RUN_LOG_NAME_STEM=6_4_extract && \
 	    $(FLOW_ORFS_ROUTE) $(ECO4_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco4.tcl \
 	        RUN_LOG_NAME_STEM=6_4_eco && \
+	    test -s $(FLOW_RESULTS)/6_1_fill.odb && test -s $(FLOW_RESULTS)/6_1_fill.spef && \
+	    cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_eco4.odb && \
+	    cp $(FLOW_RESULTS)/6_1_fill.spef $(FLOW_RESULTS)/6_1_eco4.spef)
+
+# Last ECO round on the fourth round's result (flow/eco5.tcl, flow/eco5.mk): setup mended by
+# threshold swaps alone, timed on the fourth round's extraction, nothing routed. It writes
+# 6_1_fill.odb again, which the final report reads.
+eco5: eco4
+	$(call run_stage,eco5,$(ECO5_INPUTS),test -s $(FLOW_RESULTS)/6_1_eco4.odb && \
+	    test -s $(FLOW_RESULTS)/6_1_eco4.spef && rm -f $(FLOW_RESULTS)/6_1_fill.odb && \
+	    $(FLOW_ORFS) $(ECO5_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco5.tcl RUN_LOG_NAME_STEM=6_5_eco && \
 	    test -s $(FLOW_RESULTS)/6_1_fill.odb)
 
 # Final report and GDS
-final: eco4
+final: eco5
 	$(call run_stage,final,$(FINAL_INPUTS),$(FLOW_ORFS) do-6_final.sdc do-6_report elapsed && \
 	    $(FLOW_ORFS) do-gds)
 

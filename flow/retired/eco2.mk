@@ -1,6 +1,9 @@
 # ----------------------------------------------------------------------
-# eco2.mk                   settings of the second ECO round on the routed block
+# eco2.mk                   settings of the second ECO round up to r11 (retired)
 # ----------------------------------------------------------------------
+
+# Not part of the build since the threshold-swap round (eco5) took its place. It ran as the
+# flow's stage eco2 (mk/flow.mk) up to commit f86c0ec, where make eco2 runs it.
 
 # The second round runs the ECO script (eco.tcl) again on the first round's routed result, with
 # its own extraction, and routes the nets it changes. Its settings are given to the platform's
