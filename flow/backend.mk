@@ -52,6 +52,14 @@ export CLOCK_CHAIN_CELLS       = HB4xp67_ASAP7_75t_L 60 HB3xp67_ASAP7_75t_L 47 H
 export CLOCK_BALANCE_TOLERANCE = 6
 export CLOCK_BALANCE_PASSES    = 4
 
+# A gate whose enable has at least CLOCK_BALANCE_BEHIND_SLACK ps of setup slack on the placement
+# estimate takes its chain behind its output, where the chain switches only while the gate is
+# open; the others keep it in front of the clock pin, where its delay adds to the enable's slack.
+# On r11's tree every chain stood in front of its gate, and the 407 balance cells drew 0.60 of
+# the 2.50 mW of idle power on the placement estimate (s16a, closure-12). The 60 ps cover the
+# 21 to 44 ps that routing took from the ECO rounds' worst paths on r10 (closure-11).
+export CLOCK_BALANCE_BEHIND_SLACK = 60
+
 # Hold is repaired at the tree with the HB delay cells free. CTS_HOLD_REPAIR=0 leaves it out,
 # for trial trees.
 export CTS_HOLD_REPAIR        ?= 1

@@ -48,6 +48,54 @@ proc subtree_means {} {
 # Chain of delay cells in front of a gate's clock pin
 proc delay_gate {gate cells} { delay_pin $gate [$gate findITerm CLK] $cells }
 
+# Setup slack (ps) at each gate's enable pin, by gate name
+proc enable_slacks {} {
+    set slacks {}
+    foreach pin [get_pins -quiet */ENA] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack]} {
+            set slack 1e30
+        }
+        dict set slacks [$inst getName] $slack
+    }
+    return $slacks
+}
+
+# Chain of delay cells behind a gate's output, in front of its subtree. It switches only while
+# the gate is open, where a chain in front of the clock pin switches with the clock through idle;
+# it leaves the gate's clock pin where it was, so the enable keeps its slack and gains none.
+proc delay_output {gate cells} {
+    set block [ord::get_db_block]
+    set out [$gate findITerm GCLK]
+    set loads [$out getNet]
+    lassign [list [[$gate getBBox] xMin] [[$gate getBBox] yMin]] x y
+    regsub -all {[^A-Za-z0-9_]} "[$gate getName]_after" "_" base
+    set n 0
+    while {[$block findInst ${base}_$n] ne "NULL"} { incr n }
+    $out disconnect
+    set net [odb::dbNet_create $block ${base}_${n}_in_net]
+    $net setSigType CLOCK
+    $out connect $net
+    set count [llength $cells]
+    foreach master_name $cells {
+        while {[$block findInst ${base}_$n] ne "NULL"} { incr n }
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${base}_$n]
+        [$cell findITerm A] connect $net
+        incr count -1
+        if {$count == 0} {
+            [$cell findITerm Y] connect $loads
+        } else {
+            set net [odb::dbNet_create $block ${base}_${n}_net]
+            $net setSigType CLOCK
+            [$cell findITerm Y] connect $net
+        }
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+    }
+}
+
 # The ungated registers hang on a register tree of their own, whose top buffer is the last
 # buffer above them before the clock port.
 proc top_register_buffer {} {
@@ -120,6 +168,8 @@ for {set pass 0} {$pass < $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
     set children {}
     dict for {gate mean} [dict get $means total] { dict lappend children [parent_gate $gate] $gate }
     set added 0
+    set behind 0
+    set slacks [enable_slacks]
     dict for {parent gates} $children {
         set latest [expr {$parent ne "" && [dict exists $means direct $parent] ? [dict get $means direct $parent] : 0}]
         foreach gate $gates { set latest [expr {max($latest, [dict get $means total $gate])}] }
@@ -128,7 +178,14 @@ for {set pass 0} {$pass < $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
             if {$lag < $tolerance} continue
             set cells [chain_cells $lag]
             if {[llength $cells] == 0} continue
-            delay_gate $gate $cells
+            set name [$gate getName]
+            if {[dict exists $slacks $name] &&
+                [dict get $slacks $name] >= $::env(CLOCK_BALANCE_BEHIND_SLACK)} {
+                delay_output $gate $cells
+                incr behind [llength $cells]
+            } else {
+                delay_gate $gate $cells
+            }
             incr added [llength $cells]
         }
         if {$parent eq "" && [dict exists $means direct ""]} {
@@ -142,6 +199,6 @@ for {set pass 0} {$pass < $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
         }
     }
     estimate_parasitics -placement
-    puts "Clock balance pass $pass: $added delay cells"
+    puts "Clock balance pass $pass: $added delay cells, $behind of them behind their gates"
     if {!$added} break
 }

@@ -234,44 +234,8 @@ if {$::env(ECO_REROUTE_ALL)} {
 # Detailed routing and fill
 # ----------------------------------------------------------------------
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-# The router can stop on a pin left without access by its new neighbours (DRT-1231), on a net
-# that was not changed. Those nets are routed again too, read from this run's log, and failing
-# that every signal net.
-if {[catch {detailed_route {*}$route_args} message]} {
-    puts "ECO detailed routing stopped: $message"
-    set log [open $::env(LOG_DIR)/6_1_eco.log]
-    set text [read $log]
-    close $log
-    set blocked 0
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $text] {
-        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr blocked
-            }
-        }
-    }
-    if {$blocked == 0} {
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr blocked
-            }
-        }
-    }
-    puts "ECO: $blocked more wires removed"
-    detailed_route {*}$route_args
-}
+source $::env(PROJECT_ROOT)/flow/eco_route.tcl
+eco_detailed_route ECO $::env(REPORTS_DIR)/6_1_eco_drc.rpt $::env(LOG_DIR)/6_1_eco.log
 
 # A held instance takes no new connection, so holds are lifted while the supplies are joined.
 filler_placement $::env(FILL_CELLS)

@@ -366,43 +366,8 @@ orfs_write_db $::env(RESULTS_DIR)/6_1_repaired.odb
 drop_changed_wires
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco3.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_3_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-# A pin left without access (DRT-1231) gets its nets routed again, read from this log, and
-# failing that every signal net (eco.tcl).
-if {[catch {detailed_route {*}$route_args} message]} {
-    puts "ECO3 detailed routing stopped: $message"
-    set log [open $::env(LOG_DIR)/6_3_eco.log]
-    set text [read $log]
-    close $log
-    set blocked 0
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $text] {
-        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr blocked
-            }
-        }
-    }
-    if {$blocked == 0} {
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr blocked
-            }
-        }
-    }
-    puts "ECO3: $blocked more wires removed"
-    detailed_route {*}$route_args
-}
+source $::env(PROJECT_ROOT)/flow/eco_route.tcl
+eco_detailed_route ECO3 $::env(REPORTS_DIR)/6_3_eco_drc.rpt $::env(LOG_DIR)/6_3_eco.log
 
 filler_placement $::env(FILL_CELLS)
 set held [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]

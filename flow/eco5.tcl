@@ -12,7 +12,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_eco4.odb 6_1_fill.sdc
 
 set block [ord::get_db_block]
-set to_ps [expr {[sta::unit_scale time] / 1e-12}]
+# Slacks in ps: the worst slack commands give seconds, the path properties the library's time
+# unit (ps in this kit).
+proc slack_ps {min_max} {
+    return [expr {[sta::worst_slack_cmd $min_max] * 1e12}]
+}
+set unit_ps [expr {[sta::unit_scale time] / 1e-12}]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -59,9 +64,9 @@ foreach inst [$block getInsts] {
     dict set master_before [$inst getName] [[$inst getMaster] getName]
 }
 set nets_before [llength [$block getNets]]
-set hold_before [expr {[sta::worst_slack_cmd min] * $to_ps}]
+set hold_before [slack_ps min]
 
-if {[sta::worst_slack_cmd max] < $::env(ECO5_SETUP_MARGIN) / $to_ps} {
+if {[slack_ps max] < $::env(ECO5_SETUP_MARGIN)} {
     log_cmd repair_timing -setup -sequence $::env(ECO5_SEQUENCE) \
         -setup_margin $::env(ECO5_SETUP_MARGIN) -repair_tns 100 \
         -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
@@ -106,7 +111,7 @@ set hold_floor [expr {min(0.0, $hold_before)}]
 set undone 0
 for {set pass 1} {$pass <= 20} {incr pass} {
     set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-                  -slack_max [expr {($hold_floor - 0.01) / $to_ps}]]
+                  -slack_max [expr {($hold_floor - 0.01) / $unit_ps}]]
     if {[llength $ends] == 0} {
         break
     }

@@ -57,11 +57,11 @@ CTS_INPUTS       = $(FLOW_STAMPS)/place flow/backend.mk flow/cts_pre.tcl flow/ct
 GRT_INPUTS       = $(FLOW_STAMPS)/cts flow/route.mk flow/fastroute.tcl flow/grt_layers.tcl \
                    flow/port_hold.tcl flow/scan_hold.tcl
 ROUTE_INPUTS     = $(FLOW_STAMPS)/grt flow/route.mk
-ECO_INPUTS       = $(FLOW_STAMPS)/route flow/route.mk flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/clock_leaves.tcl flow/clock_roots.tcl flow/clock_balance.tcl flow/port_hold.tcl
-ECO3_INPUTS      = $(FLOW_STAMPS)/eco flow/eco3.mk flow/eco3.tcl flow/eco3_extract.tcl flow/cut_rc.tcl \
+ECO_INPUTS       = $(FLOW_STAMPS)/route flow/route.mk flow/eco.mk flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/clock_leaves.tcl flow/clock_roots.tcl flow/clock_balance.tcl flow/port_hold.tcl
+ECO3_INPUTS      = $(FLOW_STAMPS)/eco flow/eco3.mk flow/eco3.tcl flow/eco_route.tcl flow/eco3_extract.tcl flow/cut_rc.tcl \
                    flow/buffer_chains.tcl \
                    flow/clock_leaves.tcl flow/clock_roots.tcl
-ECO4_INPUTS      = $(FLOW_STAMPS)/eco3 flow/eco4.mk flow/eco4.tcl flow/eco3_extract.tcl flow/cut_rc.tcl \
+ECO4_INPUTS      = $(FLOW_STAMPS)/eco3 flow/eco4.mk flow/eco4.tcl flow/eco_route.tcl flow/eco3_extract.tcl flow/cut_rc.tcl \
                    flow/spef_without.py
 ECO5_INPUTS      = $(FLOW_STAMPS)/eco4 flow/eco5.mk flow/eco5.tcl
 FINAL_INPUTS     = $(FLOW_STAMPS)/eco5 flow/route.mk flow/eco.mk
