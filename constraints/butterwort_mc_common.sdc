@@ -125,8 +125,10 @@ set_output_delay {*}$pclk_arrival -min 0            [get_ports {scan_out[8]}]
 # Asynchronous inputs
 set_input_delay {*}$pclk_arrival 0 [get_ports {presetn}]
 
-# The APB reset also gates apb_pready, whose output budget is 4 ns, so it is bounded by half an
-# APB cycle rather than a core cycle.
+# The APB reset asserts without a clock and reaches only the asynchronous clears of the two
+# release flops in its synchronizer, whose cleared output a flop without clear takes at the next
+# pclk edge. Half an APB cycle to the clears leaves the other half for that output to reach the
+# flop, so a fall at the port is taken at most one pclk edge later than with no delay.
 set_max_delay -ignore_clock_latency -from [get_ports {presetn}] $apb_reset_bound
 # Hold has no meaning for an asynchronous reset.
 set_false_path -hold -from [get_ports {presetn}]
