@@ -173,13 +173,35 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 # without it a move takes 0.35 s, and the credit it leaves out only makes the repair pessimistic.
 # Hold is repaired with it on, in full unless CTS_HOLD_REPAIR is 0, for trial trees.
 # The HB delay cells are left to hold repair, as in every later repair.
+# The clock cells (every cell that drives a clock net: tree buffers, balance cells and gates) are
+# held through setup repair. On r11's tree the repair changed eight of them: the root buffer and
+# five below it went to SLVT, and the column gate's balance chain lost 40 ps, which left the
+# column registers early and the worst paths of the stage ending there (cts-r11b, closure-12).
 set hb_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 if {$::env(CTS_SETUP_ITERATIONS) > 0} {
+    set clock_cells {}
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                $inst setDoNotTouch 1
+                lappend clock_cells $inst
+                break
+            }
+        }
+    }
+    puts "Clock cells held through setup repair: [llength $clock_cells]"
     set_dont_use $hb_cells
     set ::sta_crpr_enabled 0
     repair_timing_helper -setup -max_iterations $::env(CTS_SETUP_ITERATIONS)
     set ::sta_crpr_enabled 1
     unset_dont_use $hb_cells
+    foreach inst $clock_cells {
+        $inst setDoNotTouch 0
+    }
 }
 # A repair that reaches the buffer cap stops with RSZ-0060, which is an error, and the flow goes
 # on from where it stopped.
