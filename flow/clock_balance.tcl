@@ -65,9 +65,17 @@ proc enable_slacks {} {
 
 # Chain of delay cells behind a gate's output, in front of its subtree. It switches only while
 # the gate is open, where a chain in front of the clock pin switches with the clock through idle;
-# it leaves the gate's clock pin where it was, so the enable keeps its slack and gains none.
+# it leaves the gate's clock pin where it was, so the enable keeps its slack and gains none. Its
+# last cell drives the gate's subtree in the gate's place, so it is the buffer of the gate's
+# drive (ICGx8DC: BUFx8) in place of the BUFx2 that a chain in front of a clock pin ends with.
+# With BUFx2 there, a trial on r11's placement (s17a) added 288 cells in its first pass and 401
+# in its second.
 proc delay_output {gate cells} {
     set block [ord::get_db_block]
+    if {[regexp {^ICGx([0-9]+)} [[$gate getMaster] getName] -> drive] &&
+        [[ord::get_db] findMaster BUFx${drive}_ASAP7_75t_L] ne "NULL"} {
+        set cells [lreplace $cells end end BUFx${drive}_ASAP7_75t_L]
+    }
     set out [$gate findITerm GCLK]
     set loads [$out getNet]
     lassign [list [[$gate getBBox] xMin] [[$gate getBBox] yMin]] x y
