@@ -663,10 +663,15 @@ behind exactly one gate. The copies are listed in the tree stage's report of clo
 
 The tree builder adds no dummy loads to balance the leaf nets, because a dummy load switches
 with the clock through idle. After the tree, each clock gate whose load lies farther than 25 um
-gets a BUFx12f driver, and a chain of delay cells ahead of each early gate's clock pin brings
-every gated subtree to the latest mean among its siblings, from the leaves up. The cell that drives
-the gate is a BUFx2 (about 24 ps), and HB cells (about 24 to 60 ps each) give the rest of a longer
-lag, because they draw less power for their delay and the chain switches through idle.
+gets a BUFx12f driver, and a chain of delay cells at each early gate brings every gated subtree to
+the latest mean among its siblings, from the leaves up. Where the gate's enable has at least 60 ps
+of setup slack on the placement estimate, the chain stands behind the gate's output, where it
+switches only while the gate is open, and its last cell is a buffer of the gate's drive (BUFx8
+behind an ICGx8DC) that drives the subtree. Elsewhere the chain stands ahead of the gate's clock
+pin, where its delay adds to the enable's slack and it switches through idle, and its last cell is
+a BUFx2 (about 24 ps). HB cells (about 24 to 60 ps each) give the rest of a longer lag, because
+they draw less power for their delay. Every cell that drives a clock net is held through the tree
+stage's setup repair, so that the repair cannot resize the tree and undo its balance.
 
 Each of the 18 macro clock pins (``rclk`` and ``wclk`` of nine macros) loads 25 fF, as much as
 about 50 flops, and gets its own BUFx12f-class buffer in the pin channel. These buffers are hung

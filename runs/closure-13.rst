@@ -1,0 +1,116 @@
+..
+   ----------------------------------------------------------------------
+   closure-13.rst            closure pass 13: r11's ECO, threshold swaps, r12
+   ----------------------------------------------------------------------
+
+=============================================================
+Closure pass 13: r11's first ECO round, threshold swaps, r12
+=============================================================
+
+This pass ran r11's first ECO round again (the run of the last pass was cut off at its landing),
+found the ECO routing's retry broken, added a last ECO round of threshold swaps, and started r12
+with a tree whose balance chains stand behind the gates that can take them. Every figure below
+names its run. Slack is at SS with the aged derate, as in runs.rst.
+
+1. r11's first ECO round (eco-18)
+=================================
+
+``make signoff`` at ``f86c0ec`` (04:49 to 06:15) ran the first ECO round on route-r11. Its
+repair repeated the last pass's figures exactly.
+
+=================================  ==========================================================
+Step of eco-18                     Result
+=================================  ==========================================================
+Before repair                      setup -50.87 ps (TNS -862.7 ps), hold -2.23 ps
+Design repair, 10% margin          319 slew violations, 239 buffers in 274 nets, 131 resized
+Setup repair, 10 ps margin         116 endpoints, 29 buffers, 469 resized (358 Vt swaps);
+                                   -19.34 ps on the estimate, short of its margin (RSZ-0062)
+Hold repair, 5 ps margin           37 endpoints, 29 buffers
+Nets changed                       1,163, 864 wires removed; 119,194 cells locked
+Detailed routing, first run        stopped at 80% of its first pass on DRT-1231 (pin ``SE`` of
+                                   ``u_write_queue.stage_data[109]`` without access point),
+                                   8,134 violations at that point
+Retry                              the five wires of that flop's nets removed; 30 passes:
+                                   17,913; 8,847; 8,574; 8,149; then 8,134 in every pass
+After routing, flow's view         setup -40.54 ps (TNS -581.0 ps), hold -9.76 ps, on a
+                                   database with 8,134 routing violations (3,953 shorts, 2,746
+                                   end-of-line keep-outs, 531 metal spacing, 402 end-of-line
+                                   spacing, 400 cut spacing, 100 cut shorts, 2 corner spacing)
+=================================  ==========================================================
+
+The retry kept the wires that the stopped run had written and took them as they stood: it began
+where the stopped run had ended and never went below the same 8,134. The stage then wrote its
+result and its stamp, since nothing in it read the router's report. The chain was stopped there,
+before the second round.
+
+The ECO routing of every round is now one procedure (``flow/eco_route.tcl``): before its retry it
+removes every wire on a net that had none before the first run, as well as the wires at the pins
+without access, and the round fails if the router's report lists a violation at the end. The
+procedure has not run yet.
+
+2. A last ECO round of threshold swaps (eco5)
+=============================================
+
+``flow/eco5.tcl`` mends setup by threshold swaps alone: the resizer's setup repair runs with the
+swap move only, no buffering, cloning, pin swap or down-sizing, to a margin of 5 ps, on the
+fourth round's database and its extraction with via resistance, read for each corner. Registers
+and HB cells are not swapped. The round fails if any cell changes its footprint, place or
+orientation, or if a cell or net is added, so that the routed wires stay valid without routing.
+A cell whose swap puts a hold path below the worse of 0 and the starting hold slack is swapped
+back. The incremental global router is started first: without it the first swap stopped the
+run in the router's update of the changed net (a segmentation fault).
+
+Its trial (e5t, on route-r11's database and its extraction without via resistance, two threads)
+took setup from -50.87 ps (TNS -862.7 ps) to -10.49 ps (TNS -61.4 ps) with 263 swaps in 27
+minutes, left 17 endpoints below zero, and left hold at -1.18 ps (macro read and write pins),
+with no swap taken back. The worst path left, ``entry_bank[93]`` to
+``u_row_scheduler.dfi_row_bank_p1[4]``, has only SLVT cells; it is a clock path matter, with the
+launch at 445 ps behind the gated request-queue subtree and the capture at about 309 ps behind
+the row gate.
+
+The second run of the first round's script (stage ``eco2``) no longer runs: the threshold swap
+round takes its place at the end of the chain (eco, eco3, eco4, eco5, final).
+
+3. Tree balance behind the gates
+================================
+
+On r11's tree every balance chain stood in front of its gate's clock pin, where it switches with
+the clock through idle, and the 407 balance cells drew 0.60 of the 2.50 mW of idle power on the
+placement estimate (s16a, closure-12). The balance (``flow/clock_balance.tcl``) now reads the
+setup slack at each gate's enable and puts the chain behind the gate's output wherever that slack
+is at least 60 ps, so that the chain switches only while the gate is open. Every cell that drives
+a clock net is held through the tree stage's setup repair and released after it, since that
+repair re-sized eight clock cells of r11 and undid the column gate's balance (closure-12).
+
+Two trials ran on r11's placement:
+
+=====  ========================================  ==============================================
+Trial  Chain behind a gate ends with             Result
+=====  ========================================  ==============================================
+s17a   BUFx2                                     balance passes added 288, 401 and 166 cells;
+                                                 setup after repair -22.30 ps (TNS -112 ps),
+                                                 an intermediate gate enable (read buffer unit
+                                                 gate) at -46 ps; 2,821 clock cells held; stopped
+                                                 in hold repair at -41.7 ps
+s17b   the buffer of the gate's drive (BUFx8     balance passes added 288 and 67 cells, 333 of
+       behind ICGx8DC)                           them behind their gates; the rest of its results
+                                                 were lost with the machine before they were read
+=====  ========================================  ==============================================
+
+A BUFx2 at the end of a chain behind a gate drives the whole subtree, which the gate drove
+before, so it slowed the subtree, and the next passes added cells to the siblings to follow it.
+In s17a the slack at an intermediate gate's enable was read before the later passes delayed the
+registers that launch into it, so a chain behind that gate was no longer covered by its slack.
+The flow takes s17b's settings (commit ``421f084``).
+
+4. The presetn bound
+====================
+
+The reason written for the 5,000 ps bound on ``presetn`` in the common constraints named the
+gating of ``apb_pready``, which the ready mend took away. It now gives the reason that holds: the
+APB reset reaches only the asynchronous clears of the two release flops in its synchronizer, and
+half an APB cycle to the clears leaves the other half for their cleared output to reach the next
+flop, so a fall at the port is taken at most one pclk edge later than with no delay. The
+synthesized netlist has ``presetn`` on exactly two reset pins. Synthesis and placement with the
+new comment gave a placed database identical byte for byte to r11's (same MD5), so the change
+does not alter the layout.

@@ -154,11 +154,11 @@ CI at this size; the flow's own runs keep it.
 
 Other targets: `make kit`, `make synth`, `make floorplan`, `make global-place`, `make place`,
 `make cts`, `make grt`, `make route`, `make eco` (repair on the routed block's own extraction,
-with the changed nets routed again), `make eco2` (its second round, on the first round's routed
-result), `make eco3` (the third round: slew repair before setup and after hold on parasitics with
-sign-off's via resistances, and the output port buffer mend), `make eco4` (the fourth round: copies
+with the changed nets routed again), `make eco3` (the second round: slew repair before setup and after hold on parasitics with
+sign-off's via resistances, and the output port buffer mend), `make eco4` (the third round: copies
 of the clock leaf drivers for far loads, slew buffers on the last slow data nets, room made for new
-cells by pushing logic neighbours along their rows), `make final` (final report and GDS), `make sim`,
+cells by pushing logic neighbours along their rows), `make eco5` (the last round: setup
+mended by threshold swaps alone, no cell moved or added, nothing routed), `make final` (final report and GDS), `make sim`,
 `make sim-icarus-reset`, `make model`, `make model-faults`, `make check-floorplan`,
 `make picture-placed`, `make picture-routed`, `make picture-congestion`, `make bump-sources`,
 and the project's own checks (`make checks`: SLVT share, clock layers, transitions, scan shift,
@@ -166,7 +166,9 @@ idle against full power, the clock gate checks of the design review's third read
 run alone by `make check-gates`, the turnaround case, and the reset skew check, in which two
 copies of the block run side by side with the reset nets of one 40 ps late and every register
 that leaves its domain must match at every edge). `make signoff` rebuilds the level to GDS and runs the full sign-off and
-the own checks.
+the own checks. The second run of the first round's script (stage `eco2`, settings in
+`flow/retired/eco2.mk`) is no longer part of the build or of CI; it runs with `make eco2` at commit
+`f86c0ec`.
 
 `make views` writes the hand-off views into `build/views` from the final database (GDS, LEF
 abstract, netlist, a Liberty model and a SPEF for SS, TT and FF, and the SDC of each mode), and
