@@ -114,3 +114,33 @@ flop, so a fall at the port is taken at most one pclk edge later than with no de
 synthesized netlist has ``presetn`` on exactly two reset pins. Synthesis and placement with the
 new comment gave a placed database identical byte for byte to r11's (same MD5), so the change
 does not alter the layout.
+
+5. r12: the layout of the RTL with five mends, from synthesis
+=============================================================
+
+The machine that held r11's databases was replaced between passes, so r12 starts from
+synthesis: ``make final`` at ``421f084`` from 07:07, eight threads up to the tree and fourteen for
+routing.
+
+===========================  ===================================================================
+Stage of r12                 Result
+===========================  ===================================================================
+Synthesis (synth-r12)        82,570 cells, 12,577 um2 with the macros, 9 minutes
+Placement                    placed database identical byte for byte to r11's (MD5
+                             ``4e609e92...``); global placement 13 minutes, resize and detailed
+                             placement 3 minutes
+Tree (cts-r12)               balance passes added 288 and 67 cells, 333 of them behind their
+                             gates, as in s17b; 2,321 clock cells held through setup repair;
+                             setup -186.2 ps before repair, -19.2 ps (endpoint TNS -37.1 ps,
+                             three endpoints) after it; 1,168 port hold delay cells; hold
+                             -32.2 ps at the repair's cap of 2,145 buffers, at a write queue
+                             macro data input; 27.6 minutes
+Idle power of the tree       17.74% of full load (2.070 of 11.667 mW at TT, standard cells),
+                             idle clock power 1.464 mW, on the placement estimate, not a
+                             sign-off figure (make check-power-ratio with POWER_DESIGN set to the
+                             tree's database and POWER_PARASITICS=placement)
+===========================  ===================================================================
+
+With the balance chains behind the gates the tree's idle power on the placement estimate fell
+from 20.73% (s16a, r11's tree) to 17.74%, below the 19.03% that the routed layout before the
+mends read (eco-13), but above the 15% limit.

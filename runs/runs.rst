@@ -98,6 +98,12 @@ cts-r11c      tree, builder off    -53.8 (stopped)  n/a       n/a           n/a 
 cts-r11b      tree (r11)           -21.1            -0.13     -45.4         n/a   not run   n/a     n/a
 grt-r11       global routing       -28.3            -0.36     -21.4         0     not run   n/a     n/a
 route-r11     detailed routing     -50.9            -0.86     -2.2          0     0         n/a     n/a
+eco-18        ECO (r11), stopped   -40.5            -0.58     -9.8          n/a   8134      n/a     n/a
+e5t           Vt swaps (r11)       -10.5            -0.06     -1.2          n/a   n/a       n/a     n/a
+s17a          tree, behind, BUFx2  -22.3 (stopped)  -0.11     n/a           n/a   not run   n/a     n/a
+s17b          tree, behind, BUFxN  not read         n/a       n/a           n/a   not run   n/a     n/a
+synth-r12     synthesis (5 mends)  n/a              n/a       n/a           n/a   n/a       82570   12577
+cts-r12       tree (r12, = s17b)   -19.2            -0.04     -32.2         n/a   not run   n/a     n/a
 ============  ===================  ===============  ========  ============  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -215,4 +221,11 @@ Records:
   after the tree's repair and their hold at the repair's buffer cap, on the placement estimate.
   ci25, ci26 and ci27 are ``.ci/run`` on clean clones of 1a36f91, a1c1216 and 108f02b with an
   empty HOME (passed, 17.9, 17.6 and 14.1 minutes).
+* eco-18 (r11's first ECO round again, ``make signoff`` at f86c0ec, stopped after the round; its
+  slack and hold are the flow's after routing, on a database with 8,134 routing violations), e5t
+  (the threshold-swap round on route-r11's database and extraction, a trial), the tree trials
+  s17a and s17b (balance chains behind the gates with enable slack, on r11's placement),
+  synth-r12 (synthesis and placement at 421f084, whose placed database is identical to r11's) and
+  cts-r12 (``make final`` at 421f084, identical in its balance to s17b): closure-13. ci28 is
+  ``.ci/run`` on a clean clone of 421f084 with an empty HOME (passed, 20.6 minutes).
 
