@@ -30,69 +30,47 @@ the precharge, refresh and refresh-management pick runs in rotating order (`d853
 taken from registered state in `53e364b`), every control flop takes its reset at one timed edge so
 that no register leaving its domain is torn (`64b606c`, own check `make check-reset-skew`), and the
 ready outputs follow the synchronized reset, so that each port takes a transfer exactly when it
-shows valid and ready 1 (`1a36f91`). That RTL passes the bench, coverage and mutants (ci25) and the
-RTL checks (clock gate checks, turnaround, Icarus reset check, reset skew).
+shows valid and ready 1 (`1a36f91`). That RTL passes the bench, coverage and mutants and the reset
+skew check (ci28, `.ci/run` on a clean clone of `421f084`) and the other RTL checks (clock gate
+checks, turnaround, Icarus reset check).
 
-Its layout, run r11, is in progress (closure-12). Synthesis and placement ran with the HB delay
-cells kept for hold repair, and six trees were tried on the placement before the flow took the tree
-with HB balance chains and without the tree builder's dummy loads (`a8c0694`). The tree (cts-r11b)
-reads setup -21.1 ps (TNS -0.13 ns) after its repair and hold -45.4 ps at the repair's buffer cap,
-on the placement estimate. Global routing (grt-r11) ended with no overflow, setup -28.3 ps (TNS
--0.36 ns) and hold -21.4 ps. Detailed routing (route-r11) ended with no violation, and on the first
-ECO round's extraction before repair the routed block reads setup -50.9 ps (TNS -0.86 ns) and hold
--2.2 ps. The ECO rounds were running when this landed. The idle power of every measured tree is
-above the figure before the mends (20.73% on the best tree's placement estimate, against 19.03% on
-eco-13 routed). r10, the layout of the first four mends, missed setup by 36.1 ps in the flow's view
-after four ECO rounds (eco-17, closure-11), and the picture above shows it. Neither r10 nor r11 has
-had a sign-off run.
+Its layout, run r12, is in progress (runs/closure-13.rst). Its tree puts each gate's balance chain
+behind the gate wherever the gate's enable has 60 ps of setup slack, and holds the clock cells
+through the tree's setup repair; after its repair the tree reads setup -19.2 ps and hold -32.2 ps
+at the repair's buffer cap, and idle power 17.74% of full load, on the placement estimate
+(cts-r12). The ECO chain ends with a round of threshold swaps alone (`make eco5`), which took r11's
+routed setup from -50.9 to -10.5 ps in a trial (e5t). No layout of the mended RTL has had a
+sign-off run: r10 (four mends) missed setup by 36.1 ps after four ECO rounds (eco-17), and r11's
+first ECO round ended with 8,134 routing violations (eco-18), after which the ECO routing was
+mended to remove a stopped run's wires and to fail on any violation left.
 
-The last sign-off judged eco-13, the layout of the RTL before the mends (`5e9db8c`). The rows of the
-table below that name eco-13, signoff-9 or earlier layout runs describe that layout. `signoff run
-signoff/butterwort_mc.toml -D variant=base --record` on eco-13's database (signoff-9, at `5ff96c1`)
-gave **SIGNOFF PASS**, 28 checks passed, with setup +1.6 ps at SS (+231.4 ps at TT, +304.4 ps at
-FF), hold +10.6, +19.5 and +11.6 ps in both modes, no pin over the slew limits at any corner, port
-skew 38.3 ps, IR drop 1.37%, and DRC, LVS and routing clean. The release bars pass too (`--release`,
-run release-1 on the same database). Three of the project's own checks still fail (clock
-transitions, clock layers and idle power, below), so the block is not yet signed off in full, and
-release 1.0 has not been tagged. The RTL was frozen at commit `d24c461` (see the Specification,
-section 19) and changed under the freeze twice before eco-13: at `1cd712b` to one clock-gate level
-between the root and every register, and at `5eda316` to fix a request queue fault that a surviving
-mutant exposed, and five times after it (above). The closure passes are recorded in
-runs/closure-1.rst to runs/closure-12.rst.
+The last sign-off judged eco-13, the layout of the RTL before the mends (`5e9db8c`), which the
+picture's floorplan matches. `signoff run signoff/butterwort_mc.toml -D variant=base --record` on
+its database (signoff-9, at `5ff96c1`) gave **SIGNOFF PASS**, with setup +1.6 ps at SS, hold
++10.6 ps, and DRC, LVS and routing clean, and the release bars passed (release-1); three of the
+project's own checks failed there (clock transitions, clock layers and idle power), so release 1.0
+has not been tagged. The rows of the table below that name eco-13, signoff-9 or earlier runs
+describe that layout. The RTL was frozen at commit `d24c461` (Specification, section 19) and
+changed under the freeze at `1cd712b` (one clock-gate level), at `5eda316` (a request queue fault
+that a surviving mutant exposed) and by the five mends above.
 
-The layout of eco-13 is r8b's routed database (route-6: zero router violations) closed by the ECO stages
-of the flow in four rounds: the first (eco-8) with the HB delay cells kept out of design and
-setup repair and the clock port net buffered, the second (eco-9, stage `eco2`), the third
-(eco-11, stage `eco3`: extraction with sign-off's via resistances, slew repair before setup and
-after hold, the slow `noc_rsp_data` port buffers moved to their ports), and the fourth (eco-13,
-stage `eco4`). eco-11's sign-off (signoff-8) left 17 pins over the slew limit at SS and 3 at FF.
-The fourth round gives each far group of a clock leaf net's registers a copy of its driver, swaps
-a slow balance buffer for the size that keeps its delay, buffers the last slow data nets (an HB
-hold cell with hold room is swapped in place for a buffer), and makes room for its new cells by
-pushing logic neighbours along their rows, since the write queue's rows are 96% full
-(closure-9).
-
-The own checks that fail stand in `signoff/pending` with their figures. The clock transition
-check reads every pin of a clock net and finds 58.4 ps at the input of a tree balance buffer
-(every register and gate clock pin is within 45 ps, as sign-off reads). The clock layers (815
-shapes off M5 to M7 on eco-13, mostly short router detours off the M5 guides) and the idle power
-(19.03% of full load against 15%) need the next tree and routing settings. A whole build with
-four ECO rounds took about 13 hours for r8b and about 8 hours for r10 (with a 48-minute sign-off
-run), against the 5 hours it must keep to.
+The own checks that fail stand in `signoff/pending` with their figures. A whole build with its ECO
+rounds and the sign-off run takes about 8 to 9 hours on this machine, over the 5 hours that a
+whole build must keep to (stage times below).
 
 The following table holds the targets against the measured results.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Setup at SS, aged derate (placement) | WNS >= -63 ps before routing | -60.9 ps | place-6, cfb4ff2 |
-| Setup after the tree and repair | >= 0 | -21.1 ps (TNS -0.13 ns) on the RTL with five mends; 0.00 ps, TNS 0, with four; -1.23 ps with gate clones; 0.00 ps, TNS 0, with one gate level and no bank move | cts-r11b, a8c0694; cts-r10, 53e364b; cts-24 (r6), 8849dc6; cts-23 (r5), 40ff3aa |
+| Setup after the tree and repair | >= 0 | -19.2 ps (TNS -0.04 ns) on the RTL with five mends, balance chains behind gates; -21.1 ps (TNS -0.13 ns) with chains in front; 0.00 ps, TNS 0, with four; -1.23 ps with gate clones; 0.00 ps, TNS 0, with one gate level and no bank move | cts-r12, 421f084; cts-r11b, a8c0694; cts-r10, 53e364b; cts-24 (r6), 8849dc6; cts-23 (r5), 40ff3aa |
 | Setup after global routing and repair | >= 0 | -28.3 ps (TNS -0.36 ns) on the RTL with five mends; -44.6 ps on one endpoint (TNS -0.045 ns) after the last slew repair with four; +0.19 ps; -24.4 ps after the last slew repair | grt-r11, a8c0694; grt-r10, 53e364b; grt-r7, 5eda316; grt-r8b, bcb6726 |
 | Hold after global routing and repair | >= 0 | -21.4 ps with five mends; -18.0 ps with four; -10.6 ps, both corners loaded | grt-r11, a8c0694; grt-r10, 53e364b; grt-r8b, bcb6726 |
 | Setup, routed, mended RTL (flow's view, SS) | >= 0 | -36.1 ps (TNS -0.31 ns) after four ECO rounds, missed; -18.6 ps after the third | eco-17, f27e2fe; eco-16, f27e2fe |
 | Setup, routed, func mode | >= 0 | met: +1.6 ps at SS, +231.4 ps at TT, +304.4 ps at FF (+6.0 ps at SS on eco-11); -68.6 ps at SS before the ECO | signoff-9 on eco-13, 5ff96c1; signoff-8 on eco-11, a485222; signoff-4 on r8bpre, a67a610 |
 | Hold, routed | >= 0 | met: +10.6 ps at SS, +19.5 ps at TT, +11.6 ps at FF, both modes | signoff-9 on eco-13, 5ff96c1 |
 | Clock-gate enables, routed (review case S4) | >= 0 | every gate enable met (slack passes at every corner); on eco-9 the worst setup path of the block ended at the row gate's enable (+12.2 ps at SS) | signoff-9; signoff-7 |
-| Hold after the tree and repair | >= 0 | -45.4 ps at the hold buffer cap (2,146 buffers, 1,165 port delay cells) on the RTL with five mends; -39.5 ps (2,163 buffers, 1,123 port delay cells) with four; -46.5 ps (2,145 buffers, 971 port delay cells) before the mends | cts-r11b, a8c0694; cts-r10, 53e364b; cts-r7, 5eda316 |
+| Hold after the tree and repair | >= 0 | -32.2 ps at the hold buffer cap (2,145 buffers, 1,168 port delay cells) on the RTL with five mends, chains behind gates; -45.4 ps at the cap (2,146 buffers, 1,165 port delay cells) with the chains in front; -39.5 ps (2,163 buffers, 1,123 port delay cells) with four; -46.5 ps (2,145 buffers, 971 port delay cells) before the mends | cts-r12, 421f084; cts-r11b, a8c0694; cts-r10, 53e364b; cts-r7, 5eda316 |
 | Clock insertion delay at SS | about 300 ps | 413.6 ps mean routed; 417.4 ps placed | signoff-9; cts-r7 |
 | Skew between gated subtrees | 30 ps | 24.9 ps | cts-r7 |
 | Port skew | <= 62.5 ps | 38.3 ps at SS routed (42.9 ps on eco-11) | signoff-9; signoff-8 |
@@ -101,7 +79,7 @@ The following table holds the targets against the measured results.
 | Data / clock transition | 75 / 45 ps | met: no pin over at SS, TT or FF; 17 pins over at SS on eco-11 | signoff-9; signoff-8 |
 | Clock nets above leaf on M5-M7 | routed check | 815 shapes outside (1,055 nets above the leaf level), missed; 777 on eco-11; 1,121 on the mended RTL | eco-13; eco-11; eco-17 (make check-clock-layers) |
 | Clock transition at SS, every clock pin | 45 ps | 58.4 ps at a tree balance buffer's input, missed (register and gate clock pins within 45 ps); 59.7 ps on eco-11; 70.2 ps at a clock split buffer's input (data 123.1 ps) on the mended RTL | eco-13; eco-11; eco-17 (make check-transitions) |
-| Idle / full-load standard-cell power | <= 15% | 19.03% (2.519 of 13.236 mW at TT), missed; 9.93% on route-3; 20.54% (2.754 of 13.406 mW) with four mends; 20.73% (2.500 of 12.063 mW) on the placement estimate of the tree with five mends, not a sign-off figure | eco-13; route-3; eco-17 (make check-power-ratio); s16a, the same tree as cts-r11b (make check-power-ratio with POWER_PARASITICS=placement) |
+| Idle / full-load standard-cell power | <= 15% | 19.03% (2.519 of 13.236 mW at TT), missed; 9.93% on route-3; 20.54% (2.754 of 13.406 mW) with four mends; on the placement estimate of the trees with five mends, not sign-off figures: 17.74% (2.070 of 11.667 mW) with the balance chains behind the gates, 20.73% (2.500 of 12.063 mW) with them in front | eco-13; route-3; eco-17 (make check-power-ratio); cts-r12 and s16a (make check-power-ratio with POWER_PARASITICS=placement) |
 | Static IR drop per rail | <= 3% | 1.37% | signoff-9 |
 | Detailed routing, DRC, LVS | clean | pass, pass, pass | signoff-9 |
 | Structure (constants, unread inputs) | none unlisted | pass, with the unused APB and address bits allowed (APB address bits 1 and 0 among them) | cts-r10 database (signoff --only structure, scratch configuration), 53e364b |
@@ -115,7 +93,7 @@ The following table holds the targets against the measured results.
 | Line and branch coverage | >= 90% | 98.89%, 98.36% | ci22, e7a4e90 |
 | Clock gate checks (design review T1 to T6) | pass | pass in all twelve runs | `make check-gates`, 53e364b |
 | Registers leaving their domain at a reset whose net reaches part of them 40 ps late | none torn | pass in five scenarios (row precharge, column write, NoC response, acknowledge, APB update); three failed on the RTL before the mend | `make check-reset-skew`, 53e364b; 5e9db8c |
-| Cells (plan about 50,000; limit 150,000) | QUEUE_DEPTH 24..48 | 82,570 at depth 24 synthesized (five mends); 110,970 instances routed (taps included) before the mends | synth-r11; route-5 |
+| Cells (plan about 50,000; limit 150,000) | QUEUE_DEPTH 24..48 | 82,570 at depth 24 synthesized (five mends); 110,970 instances routed (taps included) before the mends | synth-r12; route-5 |
 | Starting utilization, aspect | 54%, 1.5 | 54.4%, 1.49 | route-3 (make check-floorplan) |
 | Die area at RTL freeze | <= 26,153.5 um2 | 26,153.5 um2 (133.056 x 196.560 um), now held by `CORE_OUTLINE` | place-6; r5 (53.95% starting utilization) |
 | Scan shift, reset simulation | pass | nine chains shift (1,278, 1,279 and 208 flops); no control output unknown after reset (489 checks of 18 outputs, mended RTL) | eco-13 (make check-scan-shift); make sim-icarus-reset, 53e364b |
