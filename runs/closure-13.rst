@@ -139,6 +139,12 @@ Idle power of the tree       17.74% of full load (2.070 of 11.667 mW at TT, stan
                              idle clock power 1.464 mW, on the placement estimate, not a
                              sign-off figure (make check-power-ratio with POWER_DESIGN set to the
                              tree's database and POWER_PARASITICS=placement)
+Global routing (grt-r12)     no overflow, 1,124,211 um; slew repair 3,170 violations, 2,408
+                             buffers; setup repair from 299 endpoints to -12.8 ps (one endpoint,
+                             the read buffer's unit gate enable), 213 buffers, 1,459 resized;
+                             no hold violation at its 10 ps margin; after the last slew repair
+                             (409 violations, 356 buffers) setup -12.8 ps, hold -19.0 ps;
+                             73 minutes (slew repair 32 minutes)
 ===========================  ===================================================================
 
 With the balance chains behind the gates the tree's idle power on the placement estimate fell
