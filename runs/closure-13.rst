@@ -145,6 +145,10 @@ Global routing (grt-r12)     no overflow, 1,124,211 um; slew repair 3,170 violat
                              no hold violation at its 10 ps margin; after the last slew repair
                              (409 violations, 356 buffers) setup -12.8 ps, hold -19.0 ps;
                              73 minutes (slew repair 32 minutes)
+Detailed routing             eight passes: 30,524; 5,138; 4,155; 125; 4; 1; 1; 0 violations;
+(route-r12)                  939,522 um; 83 minutes, 38.2 GB peak; on the first ECO round's
+                             extraction before repair setup -12.04 ps (TNS -106.0 ps), hold
+                             -5.98 ps
 ===========================  ===================================================================
 
 With the balance chains behind the gates the tree's idle power on the placement estimate fell
