@@ -64,8 +64,8 @@ The following table holds the targets against the measured results.
 |---|---|---|---|
 | Setup at SS, aged derate (placement) | WNS >= -63 ps before routing | -60.9 ps | place-6, cfb4ff2 |
 | Setup after the tree and repair | >= 0 | -19.2 ps (TNS -0.04 ns) on the RTL with five mends, balance chains behind gates; -21.1 ps (TNS -0.13 ns) with chains in front; 0.00 ps, TNS 0, with four; -1.23 ps with gate clones; 0.00 ps, TNS 0, with one gate level and no bank move | cts-r12, 421f084; cts-r11b, a8c0694; cts-r10, 53e364b; cts-24 (r6), 8849dc6; cts-23 (r5), 40ff3aa |
-| Setup after global routing and repair | >= 0 | -28.3 ps (TNS -0.36 ns) on the RTL with five mends; -44.6 ps on one endpoint (TNS -0.045 ns) after the last slew repair with four; +0.19 ps; -24.4 ps after the last slew repair | grt-r11, a8c0694; grt-r10, 53e364b; grt-r7, 5eda316; grt-r8b, bcb6726 |
-| Hold after global routing and repair | >= 0 | -21.4 ps with five mends; -18.0 ps with four; -10.6 ps, both corners loaded | grt-r11, a8c0694; grt-r10, 53e364b; grt-r8b, bcb6726 |
+| Setup after global routing and repair | >= 0 | -12.8 ps on one endpoint (TNS -0.013 ns) on r12, five mends; -28.3 ps (TNS -0.36 ns) on r11; -44.6 ps on one endpoint (TNS -0.045 ns) after the last slew repair with four; +0.19 ps; -24.4 ps after the last slew repair | grt-r12, 421f084; grt-r11, a8c0694; grt-r10, 53e364b; grt-r7, 5eda316; grt-r8b, bcb6726 |
+| Hold after global routing and repair | >= 0 | -19.0 ps on r12, five mends; -21.4 ps on r11; -18.0 ps with four; -10.6 ps, both corners loaded | grt-r12, 421f084; grt-r11, a8c0694; grt-r10, 53e364b; grt-r8b, bcb6726 |
 | Setup, routed, mended RTL (flow's view, SS) | >= 0 | -36.1 ps (TNS -0.31 ns) after four ECO rounds, missed; -18.6 ps after the third | eco-17, f27e2fe; eco-16, f27e2fe |
 | Setup, routed, func mode | >= 0 | met: +1.6 ps at SS, +231.4 ps at TT, +304.4 ps at FF (+6.0 ps at SS on eco-11); -68.6 ps at SS before the ECO | signoff-9 on eco-13, 5ff96c1; signoff-8 on eco-11, a485222; signoff-4 on r8bpre, a67a610 |
 | Hold, routed | >= 0 | met: +10.6 ps at SS, +19.5 ps at TT, +11.6 ps at FF, both modes | signoff-9 on eco-13, 5ff96c1 |
@@ -97,8 +97,8 @@ The following table holds the targets against the measured results.
 | Starting utilization, aspect | 54%, 1.5 | 54.4%, 1.49 | route-3 (make check-floorplan) |
 | Die area at RTL freeze | <= 26,153.5 um2 | 26,153.5 um2 (133.056 x 196.560 um), now held by `CORE_OUTLINE` | place-6; r5 (53.95% starting utilization) |
 | Scan shift, reset simulation | pass | nine chains shift (1,278, 1,279 and 208 flops); no control output unknown after reset (489 checks of 18 outputs, mended RTL) | eco-13 (make check-scan-shift); make sim-icarus-reset, 53e364b |
-| Global routing overflow | 0 | 0 (1,129,075 um of wire) with five mends; 0 (1,159,150 um) with four; 0 (1,105,590 um) | grt-r11, a8c0694; grt-r10, 53e364b; grt-r7, 5eda316 |
-| Detailed routing violations | 0 | 0 after the fourth ECO round (515 after its first pass); 0 after each routing of the RTL with four mends (route-r10, eco-14 to eco-17); 0 after detailed routing with five | eco-13, d159180; eco-17, f27e2fe; route-r11, a8c0694 |
+| Global routing overflow | 0 | 0 (1,124,211 um of wire) on r12; 0 (1,129,075 um) on r11; 0 (1,159,150 um) with four; 0 (1,105,590 um) | grt-r12, 421f084; grt-r11, a8c0694; grt-r10, 53e364b; grt-r7, 5eda316 |
+| Detailed routing violations | 0 | 0 after the fourth ECO round (515 after its first pass); 0 after each routing of the RTL with four mends (route-r10, eco-14 to eco-17); 0 after detailed routing with five (r11 and r12) | eco-13, d159180; eco-17, f27e2fe; route-r11, a8c0694; route-r12, 421f084 |
 
 ## Layout of the repository
 
@@ -172,6 +172,7 @@ The following table gives the stage times of run r7 on this machine (15 cores, 4
 | Detailed routing and four ECO rounds of the mended RTL | 14 | routing 1 h 7 min (38.9 GB); rounds 53, 54, 51 and 63 min with their extraction | route-r10; eco-14 to eco-17 |
 | Detailed routing of the RTL with five mends | 14 | 1 h 24 min (38.8 GB) | route-r11 |
 | Synthesis to global routing of the RTL with five mends | 8 (14 for global routing) | synthesis 7.1 min, global placement 10.7 min, resize and detailed placement 2.4 min, tree stage 21.3 min, global routing 72 min (4.9 GB) | synth-r11, cts-r11b, grt-r11 |
+| Synthesis to detailed routing of r12 (five mends, balance chains behind gates) | 8 (14 for routing) | synthesis 9 min, global placement 13 min, resize and detailed placement 3 min, tree stage 27.6 min, global routing 73 min, detailed routing 83 min (38.2 GB) | synth-r12 to route-r12 |
 | Sign-off run | 10 jobs | 48 min | signoff-9 |
 
 Synthesis to detailed routing took 4 hours for r7 (with one pass of detailed routing sharing the
