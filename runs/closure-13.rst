@@ -154,3 +154,23 @@ Detailed routing             eight passes: 30,524; 5,138; 4,155; 125; 4; 1; 1; 0
 With the balance chains behind the gates the tree's idle power on the placement estimate fell
 from 20.73% (s16a, r11's tree) to 17.74%, below the 19.03% that the routed layout before the
 mends read (eco-13), but above the 15% limit.
+
+6. r12's first ECO round (eco-19), at landing
+=============================================
+
+The first ECO round (``make final`` continuing, from 10:38) read setup -12.04 ps (TNS -106.0 ps)
+and hold -5.98 ps on its extraction before repair. Its clock mend buffered the clock port and
+upsized five gates (ICGx2 to ICGx5, input transitions 54.5 to 81.9 ps). Design repair then found
+312 slew violations (241 buffers in 260 nets, 112 resized), after which setup read -33.64 ps;
+setup repair (143 endpoints, 32 buffers, 460 resized, 355 of them threshold swaps) ended at
+-15.19 ps on the estimate, and hold repair put 37 buffers on 43 endpoints. 1,174 nets changed and
+862 wires were removed.
+
+Detailed routing ran two passes (10,487 and 664 violations) and stopped in its third on DRT-1231
+(pin ``SE`` of ``u_bank_array.g_bank[21].u_bank.u_wr.count[2]`` without access point). The new
+ECO routing procedure ran for the first time here: it found no wire written by the stopped run on
+the nets that had none before (the router had not written its wires back yet), removed the five
+wires of that flop's nets, and routed again: 11,066 and 1,239 violations in its first two passes,
+about 1,070 at 90% of its third at 12:27. The pass stopped there to land, so the round has no result:
+whether it reaches no violation, and the routed slack, are open, and r12 goes on from its routed
+database (stamp ``route``) in the next pass.
