@@ -171,6 +171,7 @@ Detailed routing ran two passes (10,487 and 664 violations) and stopped in its t
 ECO routing procedure ran for the first time here: it found no wire written by the stopped run on
 the nets that had none before (the router had not written its wires back yet), removed the five
 wires of that flop's nets, and routed again: 11,066 and 1,239 violations in its first two passes,
-about 1,070 at 90% of its third at 12:27. The pass stopped there to land, so the round has no result:
-whether it reaches no violation, and the routed slack, are open, and r12 goes on from its routed
-database (stamp ``route``) in the next pass.
+about 1,070 at 90% of its third at 12:27. The retry stalled at 576 violations in its last passes,
+and the round failed on them as the procedure requires, without a stamp (log ``6_1_eco.log``).
+The round has no routed result and no routed slack. r12 goes on from its routed database (stamp
+``route``); the cause of the 576 violations was not read in this pass.

@@ -106,7 +106,7 @@ synth-r12     synthesis (5 mends)  n/a              n/a       n/a           n/a 
 cts-r12       tree (r12, = s17b)   -19.2            -0.04     -32.2         n/a   not run   n/a     n/a
 grt-r12       global routing       -12.8            -0.01     -19.0         0     not run   n/a     n/a
 route-r12     detailed routing     -12.0            -0.11     -6.0          0     0         n/a     n/a
-eco-19        ECO (r12), stopped   -15.2 (est.)     n/a       not read      n/a   not done  n/a     n/a
+eco-19        ECO (r12), failed    -15.2 (est.)     n/a       not read      n/a   576       n/a     n/a
 ============  ===================  ===============  ========  ============  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -231,7 +231,8 @@ Records:
   synth-r12 (synthesis and placement at 421f084, whose placed database is identical to r11's) and
   cts-r12 (``make final`` at 421f084, identical in its balance to s17b) grt-r12 and route-r12 (the same
   run; route-r12's slack and hold are the first ECO round's extraction before repair) and eco-19 (its
-  first ECO round, stopped while routing when the pass landed; its slack is the repair's estimate):
+  first ECO round, failed on 576 routing violations left after its retry; its slack is the
+  repair's estimate):
   closure-13. ci28 is
   ``.ci/run`` on a clean clone of 421f084 with an empty HOME (passed, 20.6 minutes).
 

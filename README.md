@@ -40,8 +40,8 @@ through the tree's setup repair; after its repair the tree reads setup -19.2 ps 
 at the repair's buffer cap, and idle power 17.74% of full load, on the placement estimate
 (cts-r12). Global routing ended with no overflow, setup -12.8 ps on one endpoint and hold -19.0 ps
 (grt-r12), and detailed routing with no violation, setup -12.0 ps and hold -6.0 ps on the first ECO
-round's extraction (route-r12). The first ECO round was routing its changed nets when this landed
-(eco-19, no result yet). The ECO chain ends with a round of threshold swaps alone (`make eco5`),
+round's extraction (route-r12). The first ECO round failed on 576 routing violations left after its
+routing retry (eco-19). The ECO chain ends with a round of threshold swaps alone (`make eco5`),
 which took r11's routed setup from -50.9 to -10.5 ps in a trial (e5t). No layout of the mended RTL has had a
 sign-off run: r10 (four mends) missed setup by 36.1 ps after four ECO rounds (eco-17), and r11's
 first ECO round ended with 8,134 routing violations (eco-18), after which the ECO routing was
