@@ -5,61 +5,66 @@
 # Routes the nets that have no wire, and fails if the router leaves a violation.
 #
 # The router can stop on a pin left without access by its new neighbours (DRT-1231), on a net
-# that was not changed. Those nets are routed again too, read from the round's log, and failing
-# that every signal net. A stopped run leaves the wires that it had written: in r11's first ECO
-# round the router stopped at 80% of its first pass with 8,134 violations, and the second run
-# took those wires as they stood and ended its 30 passes at the same 8,134. So every wire on a
-# net that had none before the first run is removed before the second.
+# that was not changed. A second run in the same process does not mend such a stop: the router
+# keeps the stopped run's state, and its markers stay where they were through all of its passes
+# (r11's first ECO round: 8,134 at the stop and after 30 more passes; r12's, eco-19: 576 and
+# 576). So a stopped run writes the pins that it names to a file and marks the round as
+# stopped; make runs the round again in a fresh process (mk/flow.mk, eco_attempts), whose
+# repair repeats the same changes at the pinned thread count, and here every net on the cells
+# of those pins loses its wire before the router starts.
 proc eco_detailed_route {label drc_report log_file} {
     set block [ord::get_db_block]
+    set stem [file join $::env(RESULTS_DIR) [string tolower $label]]
     set route_args [list -output_drc $drc_report -verbose 1]
     if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
         lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
     }
-    set unrouted {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] eq "NULL"} {
-            lappend unrouted $net
-        }
+
+    set pins {}
+    if {[file exists ${stem}_blocked_pins.txt]} {
+        set file [open ${stem}_blocked_pins.txt]
+        set pins [split [string trim [read $file]] "\n"]
+        close $file
     }
-    file delete -force $drc_report
-    if {[catch {detailed_route {*}$route_args} message]} {
-        puts "$label detailed routing stopped: $message"
-        set stale 0
-        foreach net $unrouted {
-            if {[$net getWire] ne "NULL"} {
+    set removed 0
+    foreach pin $pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+            error "$label: the cell of pin $pin, on which an earlier attempt stopped, is not in the block"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
-                incr stale
+                incr removed
             }
         }
+    }
+    if {[llength $pins] > 0} {
+        puts "$label: [llength $pins] pins on which earlier attempts stopped; $removed wires of their cells' nets removed"
+    }
+
+    file delete -force $drc_report
+    if {[catch {detailed_route {*}$route_args} message]} {
         set log [open $log_file]
         set text [read $log]
         close $log
-        set blocked 0
+        set new {}
         foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $text] {
-            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-            if {$inst eq "NULL"} {
-                continue
-            }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    incr blocked
-                }
+            if {[lsearch -exact $pins $pin] < 0 && [lsearch -exact $new $pin] < 0} {
+                lappend new $pin
             }
         }
-        if {$blocked == 0} {
-            foreach net [$block getNets] {
-                if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    incr blocked
-                }
-            }
+        if {[llength $new] == 0} {
+            error "$label: detailed routing stopped on no new pin without access: $message"
         }
-        puts "$label: $stale wires of the stopped run and $blocked more wires removed"
-        file delete -force $drc_report
-        detailed_route {*}$route_args
+        set file [open ${stem}_blocked_pins.txt a]
+        puts $file [join $new "\n"]
+        close $file
+        set file [open ${stem}_stopped w]
+        puts $file $message
+        close $file
+        error "$label: detailed routing stopped ($message) on [join $new {, }]; the round is run again in a fresh process"
     }
 
     # The router's report lists every violation left; an empty report is a clean route.

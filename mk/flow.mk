@@ -78,6 +78,21 @@ define run_stage
 	fi
 endef
 
+# An ECO round whose detailed routing stops on a pin without access (DRT-1231) writes the pins
+# and a stop mark (flow/eco_route.tcl), and is run again in a fresh process, whose router starts
+# with the nets of those pins' cells unrouted; a round fails at the third stop and on any other
+# error. Each stopped attempt's log is kept with the attempt's number.
+# command, round's label in lower case, log stem
+define eco_attempts
+rm -f $(FLOW_RESULTS)/$(2)_blocked_pins.txt && \
+	    for attempt in 1 2 3; do \
+	        rm -f $(FLOW_RESULTS)/$(2)_stopped; \
+	        $(1) && break; \
+	        test -f $(FLOW_RESULTS)/$(2)_stopped && test $$attempt -lt 3 || exit 1; \
+	        cp $(FLOW_LOGS)/$(3).log $(FLOW_LOGS)/$(3)_attempt$$attempt.log; \
+	    done
+endef
+
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
@@ -125,7 +140,7 @@ eco: route
 	    mv $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_routed.odb && \
 	    cp $(FLOW_RESULTS)/6_1_routed.odb $(FLOW_RESULTS)/6_1_route.odb && \
 	    $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_1_extract && \
-	    $(FLOW_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco && \
+	    $(call eco_attempts,$(FLOW_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco,eco,6_1_eco) && \
 	    test -s $(FLOW_RESULTS)/6_1_fill.odb && \
 	    cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_eco1.odb && \
 	    cp $(FLOW_LOGS)/6_1_eco.log $(FLOW_LOGS)/6_1_eco1.log)
@@ -138,8 +153,8 @@ eco3: eco
 	$(call run_stage,eco3,$(ECO3_INPUTS),test -s $(FLOW_RESULTS)/6_1_eco1.odb && \
 	    cp $(FLOW_RESULTS)/6_1_eco1.odb $(FLOW_RESULTS)/6_1_routed.odb && \
 	    $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco3_extract.tcl RUN_LOG_NAME_STEM=6_3_extract && \
-	    $(FLOW_ORFS_ROUTE) $(ECO3_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco3.tcl \
-	        RUN_LOG_NAME_STEM=6_3_eco && \
+	    $(call eco_attempts,$(FLOW_ORFS_ROUTE) $(ECO3_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco3.tcl \
+	        RUN_LOG_NAME_STEM=6_3_eco,eco3,6_3_eco) && \
 	    test -s $(FLOW_RESULTS)/6_1_fill.odb && \
 	    cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_eco3.odb)
 
@@ -150,8 +165,8 @@ eco4: eco3
 	$(call run_stage,eco4,$(ECO4_INPUTS),test -s $(FLOW_RESULTS)/6_1_eco3.odb && \
 	    cp $(FLOW_RESULTS)/6_1_eco3.odb $(FLOW_RESULTS)/6_1_routed.odb && \
 	    $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco3_extract.tcl RUN_LOG_NAME_STEM=6_4_extract && \
-	    $(FLOW_ORFS_ROUTE) $(ECO4_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco4.tcl \
-	        RUN_LOG_NAME_STEM=6_4_eco && \
+	    $(call eco_attempts,$(FLOW_ORFS_ROUTE) $(ECO4_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco4.tcl \
+	        RUN_LOG_NAME_STEM=6_4_eco,eco4,6_4_eco) && \
 	    test -s $(FLOW_RESULTS)/6_1_fill.odb && test -s $(FLOW_RESULTS)/6_1_fill.spef && \
 	    cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_eco4.odb && \
 	    cp $(FLOW_RESULTS)/6_1_fill.spef $(FLOW_RESULTS)/6_1_eco4.spef)
