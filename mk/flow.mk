@@ -81,10 +81,14 @@ endef
 # An ECO round whose detailed routing stops on a pin without access (DRT-1231) writes the pins
 # and a stop mark (flow/eco_route.tcl), and is run again in a fresh process, whose router starts
 # with the nets of those pins' cells unrouted; a round fails at the third stop and on any other
-# error. Each stopped attempt's log is kept with the attempt's number.
+# error. Each stopped attempt's log is kept with the attempt's number. ECO_SEED_PINS_<round>
+# names a file of such pins from an earlier run of the same inputs, to start where its second
+# attempt would (the attempts repeat exactly at the pinned thread count); without it the first
+# attempt starts with none.
 # command, round's label in lower case, log stem
 define eco_attempts
 rm -f $(FLOW_RESULTS)/$(2)_blocked_pins.txt && \
+	    $(if $(ECO_SEED_PINS_$(2)),cp $(ECO_SEED_PINS_$(2)) $(FLOW_RESULTS)/$(2)_blocked_pins.txt &&) \
 	    for attempt in 1 2 3; do \
 	        rm -f $(FLOW_RESULTS)/$(2)_stopped; \
 	        $(1) && break; \
