@@ -175,3 +175,34 @@ about 1,070 at 90% of its third at 12:27. The retry stalled at 576 violations in
 and the round failed on them as the procedure requires, without a stamp (log ``6_1_eco.log``).
 The round has no routed result and no routed slack. r12 goes on from its routed database (stamp
 ``route``); the cause of the 576 violations was not read in this pass.
+
+7. The ECO routing retry in a fresh process; r12's first ECO round (eco-20)
+===========================================================================
+
+eco-19's log shows the retry's first pass starting at 576 violations, the count at which the
+stopped run ended, and its last 20 passes all at 576: the router keeps the stopped run's state
+within its process, as r11's first round had kept its 8,134. The violations were spread over the
+die (220 shorts, 224 end-of-line keep-outs, 62 metal spacings and others, mostly on M2 and M3).
+The retry now runs in a fresh process (``flow/eco_route.tcl``, ``eco_attempts`` in
+``mk/flow.mk``): a stopped run writes the pins that it names and a stop mark, make runs the round
+again, its repair repeats the same changes at the pinned fourteen threads, and the router starts
+with the nets of those pins' cells unrouted; the third stop, or any other error, fails the
+round. The macro was tried on a stand-in makefile (one stop then success passes; three stops, or
+a failure without a stop mark, fail).
+
+r12's first ECO round ran again with this at ``ee55b7b`` (eco-20), ``make final`` with
+``ECO_SEED_PINS_eco`` naming the file of eco-19's one pin, so that its first attempt started where
+a second attempt after eco-19's stop would have: the repair repeated eco-19's (1,174 nets changed,
+862 wires removed, the same counts), and the five wires of the flop's nets were removed too.
+
+==============================  ===============================================================
+eco-20                          Result
+==============================  ===============================================================
+Detailed routing                five passes: 10,494; 664; 406; 10; 0 violations; 41 minutes,
+                                41.7 GB peak
+Routed, on its extraction       setup -23.17 ps (TNS -63.3 ps), hold +1.79 ps
+Stage                           55 minutes, from ``6_1_fill`` to the kept result
+==============================  ===============================================================
+
+Setup ends 8 ps below the repair's estimate (-15.19 ps): the changed nets' routes are slower than
+the estimate, as in earlier rounds (closure-11).
