@@ -107,6 +107,7 @@ cts-r12       tree (r12, = s17b)   -19.2            -0.04     -32.2         n/a 
 grt-r12       global routing       -12.8            -0.01     -19.0         0     not run   n/a     n/a
 route-r12     detailed routing     -12.0            -0.11     -6.0          0     0         n/a     n/a
 eco-19        ECO (r12), failed    -15.2 (est.)     n/a       not read      n/a   576       n/a     n/a
+eco-20        ECO (r12)            -23.2            -0.06     +1.8          n/a   0         n/a     n/a
 ============  ===================  ===============  ========  ============  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -235,4 +236,6 @@ Records:
   repair's estimate):
   closure-13. ci28 is
   ``.ci/run`` on a clean clone of 421f084 with an empty HOME (passed, 20.6 minutes).
-
+* eco-20 (r12's first ECO round with the routing retry in a fresh process, ``make final`` at
+  ee55b7b with the pin of eco-19's stop given; slack and hold on the round's extraction after
+  routing): closure-13, section 7.
