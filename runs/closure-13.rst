@@ -206,3 +206,45 @@ Stage                           55 minutes, from ``6_1_fill`` to the kept result
 
 Setup ends 8 ps below the repair's estimate (-15.19 ps): the changed nets' routes are slower than
 the estimate, as in earlier rounds (closure-11).
+
+8. r12's later ECO rounds (eco-21 to eco-23) and the final database
+===================================================================
+
+The chain went on in the same ``make final`` (ECO rounds at fourteen threads, the swap round and
+the final report at eight); no later round stopped on a pin.
+
+======================  =====================================================================
+Round                   Result
+======================  =====================================================================
+eco-21 (``eco3``,       on its extraction with via resistance before repair setup -23.17 ps,
+second round)           hold +1.79 ps, 50 slew violations; 16 output port buffers mended,
+                        13 buffer chains (39 buffers) taken out; design repair (102 buffers in
+                        76 nets, 29 resized) took setup to -55.43 ps on the estimate, setup
+                        repair (50 buffers, 554 resized, 405 of them threshold swaps) to
+                        -10.52 ps, -9.46 ps after legalisation; 688 nets changed; routing five
+                        passes (7,739; 455; 207; 5; 0), 33 minutes; routed and extracted with
+                        via resistance: setup -25.69 ps (TNS -112.5 ps), hold +5.18 ps,
+                        33 slew violations in the flow's view; 48 minutes
+eco-22 (``eco4``,       three clock leaves copied for far loads (the bank 16 leaf, 48.1 ps;
+third round)            the APB capture leaf, 45.3 ps; one gated leaf, 53.8 ps), five data
+                        nets buffered (two buffers taken out again for want of room); setup
+                        repair -25.69 to -9.73 ps on the estimate (22 buffers, 203 resized),
+                        hold repair 5 buffers, design repair (13 buffers in 20 nets) to
+                        -44.89 ps, -9.55 ps after the last repair and legalisation; 442 nets
+                        changed; routing five passes (3,759; 225; 113; 6; 0), 32 minutes;
+                        routed: setup -68.41 ps (TNS -1,126.0 ps, 41 endpoints), hold +6.10 ps,
+                        19 slew violations; 53 minutes
+eco-23 (``eco5``,       67 threshold swaps, none taken back by the hold guard: setup -14.07 ps
+swap round)             (TNS -50.3 ps, 9 endpoints), hold +6.10 ps; 4 minutes
+Final report and GDS    ``6_final.odb`` and GDS at 17:42; 10 minutes
+======================  =====================================================================
+
+The third round lost 59 ps between its estimate (-9.55 ps) and its routes. Its worst routed path,
+``u_request_queue.entry_bank[48]`` to ``u_request_queue.recent_command[4]`` (a scratch timing
+session on ``6_1_eco4.odb`` with its extraction), runs through the round's slew buffer
+``eco4_slew_place61307`` and the design repair's ``load_slew84230`` and ``wire84229``, and ends
+in three wire buffers in a row; its launch clock comes through the request queue gate
+``_152302_`` and the balance buffer behind it at 479.2 ps, its capture through the upsized gate
+``_152307_`` at 356.9 ps. After the swap round that path is at -14.07 ps with every swappable
+cell on it swapped (the round keeps registers at their threshold); the other eight misses end
+at ``recent_command`` bits and at the read buffer's unit gate enable (-9.57 ps).
