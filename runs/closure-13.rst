@@ -236,7 +236,7 @@ third round)            the APB capture leaf, 45.3 ps; one gated leaf, 53.8 ps),
                         19 slew violations; 53 minutes
 eco-23 (``eco5``,       67 threshold swaps, none taken back by the hold guard: setup -14.07 ps
 swap round)             (TNS -50.3 ps, 9 endpoints), hold +6.10 ps; 4 minutes
-Final report and GDS    ``6_final.odb`` and GDS at 17:42; 10 minutes
+Final report and GDS    ``6_final.odb`` at 17:36, GDS at 17:42; 7 minutes
 ======================  =====================================================================
 
 The third round lost 59 ps between its estimate (-9.55 ps) and its routes. Its worst routed path,
