@@ -144,4 +144,13 @@ eco5_report "after the hold guard"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# The swaps made in this session leave the wires of their cells' nets destroyed (eco-23: 163
+# nets without a wire, which the sign-off run found open), so this session's database is not
+# written. The swaps kept are written as a list, which flow/eco5_apply.tcl applies by master
+# swaps on the fourth round's database in a fresh session.
+set file [open $::env(RESULTS_DIR)/6_5_swaps.txt w]
+dict for {name before} $swapped {
+    puts $file [list $name [[[$block findInst $name] getMaster] getName]]
+}
+close $file
+puts "ECO5: [dict size $swapped] swaps written to 6_5_swaps.txt"

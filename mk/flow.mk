@@ -63,7 +63,7 @@ ECO3_INPUTS      = $(FLOW_STAMPS)/eco flow/eco3.mk flow/eco3.tcl flow/eco_route.
                    flow/clock_leaves.tcl flow/clock_roots.tcl
 ECO4_INPUTS      = $(FLOW_STAMPS)/eco3 flow/eco4.mk flow/eco4.tcl flow/eco_route.tcl flow/eco3_extract.tcl flow/cut_rc.tcl \
                    flow/spef_without.py
-ECO5_INPUTS      = $(FLOW_STAMPS)/eco4 flow/eco5.mk flow/eco5.tcl
+ECO5_INPUTS      = $(FLOW_STAMPS)/eco4 flow/eco5.mk flow/eco5.tcl flow/eco5_apply.tcl
 FINAL_INPUTS     = $(FLOW_STAMPS)/eco5 flow/route.mk flow/eco.mk
 
 # stage name, input files, commands and a stage's own cell list; the cell lists given to the
@@ -176,12 +176,16 @@ eco4: eco3
 	    cp $(FLOW_RESULTS)/6_1_fill.spef $(FLOW_RESULTS)/6_1_eco4.spef)
 
 # Last ECO round on the fourth round's result (flow/eco5.tcl, flow/eco5.mk): setup mended by
-# threshold swaps alone, timed on the fourth round's extraction, nothing routed. It writes
-# 6_1_fill.odb again, which the final report reads.
+# threshold swaps alone, timed on the fourth round's extraction, nothing routed. eco5.tcl chooses
+# the swaps and writes them as a list; eco5_apply.tcl applies them to the fourth round's database
+# in a fresh session and writes 6_1_fill.odb again, which the final report reads.
 eco5: eco4
 	$(call run_stage,eco5,$(ECO5_INPUTS),test -s $(FLOW_RESULTS)/6_1_eco4.odb && \
 	    test -s $(FLOW_RESULTS)/6_1_eco4.spef && rm -f $(FLOW_RESULTS)/6_1_fill.odb && \
+	    rm -f $(FLOW_RESULTS)/6_5_swaps.txt && \
 	    $(FLOW_ORFS) $(ECO5_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco5.tcl RUN_LOG_NAME_STEM=6_5_eco && \
+	    test -f $(FLOW_RESULTS)/6_5_swaps.txt && \
+	    $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco5_apply.tcl RUN_LOG_NAME_STEM=6_5_apply && \
 	    test -s $(FLOW_RESULTS)/6_1_fill.odb)
 
 # Final report and GDS
