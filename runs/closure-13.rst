@@ -248,3 +248,29 @@ in three wire buffers in a row; its launch clock comes through the request queue
 ``_152307_`` at 356.9 ps. After the swap round that path is at -14.07 ps with every swappable
 cell on it swapped (the round keeps registers at their threshold); the other eight misses end
 at ``recent_command`` bits and at the read buffer's unit gate enable (-9.57 ps).
+
+9. The swap round's lost wires (signoff-10, stopped) and its mend
+=================================================================
+
+The sign-off run on that final database (signoff-10, ``signoff run ... -D variant=base -j 8
+--record`` from 17:53) failed its LVS item: 163 of 120,699 nets open, for example ``net84229``
+(``wire84229/A`` does not reach ``_088585_/A``). Read with the database API, ``6_1_eco4.odb``
+has no signal net of two or more pins without a wire, and ``6_1_fill.odb`` written by the swap
+round, like ``6_final.odb``, has 163: the nets of the swapped cells (``_108328_``, swapped from
+AO22x1 RVT to SLVT, lost the wire of ``_041558_``). A master swap made with the database API on
+one cell of ``6_1_eco4.odb`` kept its nets' wires. The swap round's check compared cells and
+net counts only, and e5t, its trial, was never checked for wires. signoff-10 was stopped, and
+the own checks started beside it (on the same database) were stopped as well; they had
+reported the SLVT share (10.0%, pass), clock layers (815 shapes outside M5 to M7, 1,150 nets
+above the leaf level), transitions (clock 80.5 ps at ``_152281__after_1/A``, data 82.1 ps at
+``_083615_/A``, with 163 nets unrouted) and scan shift (pass) before they were stopped.
+
+The swap round now chooses its swaps as before and writes them as a list; a second session
+(``flow/eco5_apply.tcl``) applies them by master swaps on the fourth round's database, fails if
+a footprint changes or any signal net of two or more pins is left without a wire, and writes the
+round's result.
+
+A scratch trial on the swap round's result (t6: the same swaps with the registers free to change
+threshold, on the fourth round's extraction) made 13 more swaps, one of them the launch register
+``entry_bank[48]`` (SDFHx4 LVT to SLVT), and left setup at -14.07 ps: the worst path does not
+improve by threshold alone.
