@@ -274,3 +274,10 @@ A scratch trial on the swap round's result (t6: the same swaps with the register
 threshold, on the fourth round's extraction) made 13 more swaps, one of them the launch register
 ``entry_bank[48]`` (SDFHx4 LVT to SLVT), and left setup at -14.07 ps: the worst path does not
 improve by threshold alone.
+
+The round ran again at ``39f4c68`` (eco-24, ``make final`` from 18:02): the same 67 swaps were
+chosen, and the apply session swapped them with 0 signal nets without a wire before and after,
+setup -14.07 ps (TNS -50.3 ps) and hold +6.10 ps on the fourth round's extraction; the final
+report and GDS followed (``6_final.odb`` at 18:09). The apply session's check was run once on a
+bad input, eco-23's final database given as its input with an empty swap list in a scratch work
+folder: it failed as it must ("163 signal nets without a wire").

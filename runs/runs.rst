@@ -108,6 +108,12 @@ grt-r12       global routing       -12.8            -0.01     -19.0         0   
 route-r12     detailed routing     -12.0            -0.11     -6.0          0     0         n/a     n/a
 eco-19        ECO (r12), failed    -15.2 (est.)     n/a       not read      n/a   576       n/a     n/a
 eco-20        ECO (r12)            -23.2            -0.06     +1.8          n/a   0         n/a     n/a
+eco-21        2nd ECO round (r12)  -25.7            -0.11     +5.2          n/a   0         n/a     n/a
+eco-22        3rd ECO round (r12)  -68.4            -1.13     +6.1          n/a   0         n/a     n/a
+eco-23        swaps (r12), opens   -14.1            -0.05     +6.1          n/a   163 open  n/a     n/a
+signoff-10    sign-off, stopped    not read         n/a       not read      n/a   fail      n/a     n/a
+t6            swaps with flops     -14.1            -0.05     +6.1          n/a   n/a       n/a     n/a
+eco-24        swaps applied (r12)  -14.1            -0.05     +6.1          n/a   n/a       n/a     n/a
 ============  ===================  ===============  ========  ============  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -239,3 +245,9 @@ Records:
 * eco-20 (r12's first ECO round with the routing retry in a fresh process, ``make final`` at
   ee55b7b with the pin of eco-19's stop given; slack and hold on the round's extraction after
   routing): closure-13, section 7.
+* eco-21 to eco-24, signoff-10 and t6 (``make final`` at ee55b7b continuing after eco-20: the
+  second, third and swap rounds; eco-23's database had 163 signal nets without a wire, which
+  signoff-10 found open before it was stopped; t6 is a scratch trial of the swap round with the
+  registers free; eco-24 is the swap round with the swaps applied in a fresh session, ``make
+  final`` at 39f4c68; slack and hold are the flow's on each round's extraction with via
+  resistance): closure-13, sections 8 and 9.
