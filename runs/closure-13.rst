@@ -281,3 +281,34 @@ setup -14.07 ps (TNS -50.3 ps) and hold +6.10 ps on the fourth round's extractio
 report and GDS followed (``6_final.odb`` at 18:09). The apply session's check was run once on a
 bad input, eco-23's final database given as its input with an empty swap list in a scratch work
 folder: it failed as it must ("163 signal nets without a wire").
+
+10. Sign-off of r12 (signoff-11) and the own checks
+===================================================
+
+``signoff run signoff/butterwort_mc.toml -D variant=base -j 8 --record`` on eco-24's final
+database (signoff-11, from 18:23, 31 minutes) gave SIGNOFF FAIL: 26 items passed, and two
+failed.
+
+* slack: setup/func/SS -14.07 ps, ``u_request_queue.entry_bank[36]`` to
+  ``u_request_queue.recent_command[4]``, 6 of 32,723 endpoints, 45.8 ps in all; hold +11.7 ps.
+* electrical: 19 data pins over 75 ps at SS in each mode, worst ``_083615_/A`` 82.1 ps and
+  ``grt_placed_scan_hold_387373742/A`` 81.7 ps.
+* LVS, DRC (56 of 280 windows), routing, IR drop, macros, equivalence, gate simulation, bench,
+  coverage and mutants passed.
+
+The own checks (``make -k checks sim-icarus-reset`` beside it, then ``make check-floorplan`` and
+``make picture-routed``): SLVT share 10.0% (pass), clock layers 815 shapes outside M5 to M7 on
+1,150 nets above the leaf level (fail; 815 before the mends), transitions clock 80.5 ps at
+``_152281__after_1/A`` and data 82.1 ps (fail; 58.4 ps before the mends), scan shift (pass), the
+clock gate checks (pass in every run), turnaround (pass), reset skew (five scenarios, pass), the
+Icarus reset check (489 checks of 18 outputs, pass) and the floorplan check on the final database
+(pass). The idle power check gave no verdict, twice: OpenROAD's
+``read_vcd`` stopped on the full-load dump with a C++ ``stoll`` error (seen in a scratch session
+that read the idle dump the same way), and the check's report redirection swallowed its message,
+so its log is empty. That is a miss with its cause open; r12's tree read 17.74% on the placement
+estimate.
+
+The clock transition's cause was read from the database: ``_152281_`` (ICGx2) drives
+``_152281__after_0`` (HB1xp67), placed beside it, and that delay cell drives the chain's
+``BUFx2`` 18 um away. The flow and sign-off time that pin against the data limit, so no ECO
+round's clock mend took it.

@@ -114,6 +114,7 @@ eco-23        swaps (r12), opens   -14.1            -0.05     +6.1          n/a 
 signoff-10    sign-off, stopped    not read         n/a       not read      n/a   fail      n/a     n/a
 t6            swaps with flops     -14.1            -0.05     +6.1          n/a   n/a       n/a     n/a
 eco-24        swaps applied (r12)  -14.1            -0.05     +6.1          n/a   n/a       n/a     n/a
+signoff-11    sign-off (eco-24)    -14.1            -0.05     +11.7         0     pass      82561   n/a
 ============  ===================  ===============  ========  ============  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -251,3 +252,6 @@ Records:
   registers free; eco-24 is the swap round with the swaps applied in a fresh session, ``make
   final`` at 39f4c68; slack and hold are the flow's on each round's extraction with via
   resistance): closure-13, sections 8 and 9.
+* signoff-11 (sign-off of eco-24's database at 39f4c68, ``-D variant=base --record``: SIGNOFF
+  FAIL on setup and data transitions; its cells are sign-off's synthesized count): closure-13,
+  section 10.

@@ -34,18 +34,25 @@ shows valid and ready 1 (`1a36f91`). That RTL passes the bench, coverage and mut
 skew check (ci28, `.ci/run` on a clean clone of `421f084`) and the other RTL checks (clock gate
 checks, turnaround, Icarus reset check).
 
-Its layout, run r12, is in progress (runs/closure-13.rst). Its tree puts each gate's balance chain
-behind the gate wherever the gate's enable has 60 ps of setup slack, and holds the clock cells
-through the tree's setup repair; after its repair the tree reads setup -19.2 ps and hold -32.2 ps
-at the repair's buffer cap, and idle power 17.74% of full load, on the placement estimate
-(cts-r12). Global routing ended with no overflow, setup -12.8 ps on one endpoint and hold -19.0 ps
-(grt-r12), and detailed routing with no violation, setup -12.0 ps and hold -6.0 ps on the first ECO
-round's extraction (route-r12). The first ECO round failed on 576 routing violations left after its
-routing retry (eco-19). The ECO chain ends with a round of threshold swaps alone (`make eco5`),
-which took r11's routed setup from -50.9 to -10.5 ps in a trial (e5t). No layout of the mended RTL has had a
-sign-off run: r10 (four mends) missed setup by 36.1 ps after four ECO rounds (eco-17), and r11's
-first ECO round ended with 8,134 routing violations (eco-18), after which the ECO routing was
-mended to remove a stopped run's wires and to fail on any violation left.
+Its layout, run r12 (runs/closure-13.rst), is routed and its sign-off run fails. Its tree puts
+each gate's balance chain behind the gate wherever the gate's enable has 60 ps of setup slack,
+and holds the clock cells through the tree's setup repair. After four ECO rounds (eco-20 to
+eco-22 routed their changed nets clean; eco-24 made 67 threshold swaps, applied in a fresh
+session that keeps every wire), `signoff run signoff/butterwort_mc.toml -D variant=base --record`
+on its final database (signoff-11, at `39f4c68`) reads setup -14.1 ps at SS in the func mode on
+6 endpoints (the request queue's `recent_command` bits, launched from `entry_bank` through the
+gated request queue subtree) and 19 data pins over the 75 ps transition limit in both modes
+(worst 82.1 ps), so it ends **SIGNOFF FAIL**; hold (+11.7 ps), DRC, LVS, routing, IR drop, the
+macros and the other items pass. The third ECO round lost 59 ps between
+its estimate and its routes (eco-22: -9.6 ps estimated, -68.4 ps routed), which the swaps brought
+back to -14.1 ps. Of the project's own checks on r12, the clock layers read 815 shapes outside M5
+to M7, equal to the figure before the mends, and the clock transition 80.5 ps, worse than the
+58.4 ps before them: an HB1xp67 delay cell at the head of a balance chain behind the gate
+`_152281_` drives 18 um of wire to the chain's next buffer. The ECO routing retries a round that
+stops on a pin without access in a fresh process (eco-20 needed it once). The idle power check
+gave no verdict on r12's final database: reading the full-load activity dump stopped with a C++
+`stoll` error, and the check's output was lost in the report redirection, so it fails without a
+figure; its cause is open.
 
 The last sign-off judged eco-13, the layout of the RTL before the mends (`5e9db8c`), which the
 picture's floorplan matches. `signoff run signoff/butterwort_mc.toml -D variant=base --record` on
@@ -69,9 +76,9 @@ The following table holds the targets against the measured results.
 | Setup after the tree and repair | >= 0 | -19.2 ps (TNS -0.04 ns) on the RTL with five mends, balance chains behind gates; -21.1 ps (TNS -0.13 ns) with chains in front; 0.00 ps, TNS 0, with four; -1.23 ps with gate clones; 0.00 ps, TNS 0, with one gate level and no bank move | cts-r12, 421f084; cts-r11b, a8c0694; cts-r10, 53e364b; cts-24 (r6), 8849dc6; cts-23 (r5), 40ff3aa |
 | Setup after global routing and repair | >= 0 | -12.8 ps on one endpoint (TNS -0.013 ns) on r12, five mends; -28.3 ps (TNS -0.36 ns) on r11; -44.6 ps on one endpoint (TNS -0.045 ns) after the last slew repair with four; +0.19 ps; -24.4 ps after the last slew repair | grt-r12, 421f084; grt-r11, a8c0694; grt-r10, 53e364b; grt-r7, 5eda316; grt-r8b, bcb6726 |
 | Hold after global routing and repair | >= 0 | -19.0 ps on r12, five mends; -21.4 ps on r11; -18.0 ps with four; -10.6 ps, both corners loaded | grt-r12, 421f084; grt-r11, a8c0694; grt-r10, 53e364b; grt-r8b, bcb6726 |
-| Setup, routed, mended RTL (flow's view, SS) | >= 0 | -36.1 ps (TNS -0.31 ns) after four ECO rounds, missed; -18.6 ps after the third | eco-17, f27e2fe; eco-16, f27e2fe |
+| Setup, routed, mended RTL (sign-off, SS) | >= 0 | -14.1 ps on 6 endpoints (TNS -0.05 ns), missed, on r12 with five mends after four ECO rounds; -36.1 ps (TNS -0.31 ns, flow's view) on r10 with four | signoff-11 on eco-24, 39f4c68; eco-17, f27e2fe |
 | Setup, routed, func mode | >= 0 | met: +1.6 ps at SS, +231.4 ps at TT, +304.4 ps at FF (+6.0 ps at SS on eco-11); -68.6 ps at SS before the ECO | signoff-9 on eco-13, 5ff96c1; signoff-8 on eco-11, a485222; signoff-4 on r8bpre, a67a610 |
-| Hold, routed | >= 0 | met: +10.6 ps at SS, +19.5 ps at TT, +11.6 ps at FF, both modes | signoff-9 on eco-13, 5ff96c1 |
+| Hold, routed | >= 0 | met: +11.7 ps on r12; +10.6 ps at SS, +19.5 ps at TT, +11.6 ps at FF, both modes, on eco-13 | signoff-11; signoff-9 on eco-13, 5ff96c1 |
 | Clock-gate enables, routed (review case S4) | >= 0 | every gate enable met (slack passes at every corner); on eco-9 the worst setup path of the block ended at the row gate's enable (+12.2 ps at SS) | signoff-9; signoff-7 |
 | Hold after the tree and repair | >= 0 | -32.2 ps at the hold buffer cap (2,145 buffers, 1,168 port delay cells) on the RTL with five mends, chains behind gates; -45.4 ps at the cap (2,146 buffers, 1,165 port delay cells) with the chains in front; -39.5 ps (2,163 buffers, 1,123 port delay cells) with four; -46.5 ps (2,145 buffers, 971 port delay cells) before the mends | cts-r12, 421f084; cts-r11b, a8c0694; cts-r10, 53e364b; cts-r7, 5eda316 |
 | Clock insertion delay at SS | about 300 ps | 413.6 ps mean routed; 417.4 ps placed | signoff-9; cts-r7 |
@@ -79,10 +86,10 @@ The following table holds the targets against the measured results.
 | Port skew | <= 62.5 ps | 38.3 ps at SS routed (42.9 ps on eco-11) | signoff-9; signoff-8 |
 | Register clock pins at SS, placed | 45 ps | 41.5 ps, none over, with the mend at the tree stage; 67.3 ps (72 over) without | cts-r7; cts-24 |
 | SLVT share of cells | <= 28% | 10.3%; 11.0% on the mended RTL | eco-13; eco-17 (make check-slvt-share) |
-| Data / clock transition | 75 / 45 ps | met: no pin over at SS, TT or FF; 17 pins over at SS on eco-11 | signoff-9; signoff-8 |
-| Clock nets above leaf on M5-M7 | routed check | 815 shapes outside (1,055 nets above the leaf level), missed; 777 on eco-11; 1,121 on the mended RTL | eco-13; eco-11; eco-17 (make check-clock-layers) |
-| Clock transition at SS, every clock pin | 45 ps | 58.4 ps at a tree balance buffer's input, missed (register and gate clock pins within 45 ps); 59.7 ps on eco-11; 70.2 ps at a clock split buffer's input (data 123.1 ps) on the mended RTL | eco-13; eco-11; eco-17 (make check-transitions) |
-| Idle / full-load standard-cell power | <= 15% | 19.03% (2.519 of 13.236 mW at TT), missed; 9.93% on route-3; 20.54% (2.754 of 13.406 mW) with four mends; on the placement estimate of the trees with five mends, not sign-off figures: 17.74% (2.070 of 11.667 mW) with the balance chains behind the gates, 20.73% (2.500 of 12.063 mW) with them in front | eco-13; route-3; eco-17 (make check-power-ratio); cts-r12 and s16a (make check-power-ratio with POWER_PARASITICS=placement) |
+| Data / clock transition | 75 / 45 ps | 19 data pins over at SS in both modes (worst 82.1 ps), missed, on r12; met on eco-13 | signoff-11; signoff-9 |
+| Clock nets above leaf on M5-M7 | routed check | 815 shapes outside (1,150 nets above the leaf level) on r12, missed, equal to 815 before the mends (1,055 nets); 1,121 on r10 | eco-24 (make check-clock-layers, 39f4c68); eco-13; eco-17 |
+| Clock transition at SS, every clock pin | 45 ps | 80.5 ps at `_152281__after_1/A` (a balance chain behind a gate, its HB1xp67 head driving 18 um), missed, on r12; 58.4 ps before the mends; 70.2 ps on r10 | eco-24 (make check-transitions, 39f4c68); eco-13; eco-17 |
+| Idle / full-load standard-cell power | <= 15% | no verdict on r12's final database (the activity dump's reading stopped); 19.03% (2.519 of 13.236 mW at TT), missed; 9.93% on route-3; 20.54% (2.754 of 13.406 mW) with four mends; on the placement estimate of the trees with five mends, not sign-off figures: 17.74% (2.070 of 11.667 mW) with the balance chains behind the gates, 20.73% (2.500 of 12.063 mW) with them in front | eco-24 (make check-power-ratio, 39f4c68); eco-13; route-3; eco-17 (make check-power-ratio); cts-r12 and s16a (make check-power-ratio with POWER_PARASITICS=placement) |
 | Static IR drop per rail | <= 3% | 1.37% | signoff-9 |
 | Detailed routing, DRC, LVS | clean | pass, pass, pass | signoff-9 |
 | Structure (constants, unread inputs) | none unlisted | pass, with the unused APB and address bits allowed (APB address bits 1 and 0 among them) | cts-r10 database (signoff --only structure, scratch configuration), 53e364b |
@@ -101,7 +108,7 @@ The following table holds the targets against the measured results.
 | Die area at RTL freeze | <= 26,153.5 um2 | 26,153.5 um2 (133.056 x 196.560 um), now held by `CORE_OUTLINE` | place-6; r5 (53.95% starting utilization) |
 | Scan shift, reset simulation | pass | nine chains shift (1,278, 1,279 and 208 flops); no control output unknown after reset (489 checks of 18 outputs, mended RTL) | eco-13 (make check-scan-shift); make sim-icarus-reset, 53e364b |
 | Global routing overflow | 0 | 0 (1,124,211 um of wire) on r12; 0 (1,129,075 um) on r11; 0 (1,159,150 um) with four; 0 (1,105,590 um) | grt-r12, 421f084; grt-r11, a8c0694; grt-r10, 53e364b; grt-r7, 5eda316 |
-| Detailed routing violations | 0 | 0 after the fourth ECO round (515 after its first pass); 0 after each routing of the RTL with four mends (route-r10, eco-14 to eco-17); 0 after detailed routing with five (r11 and r12) | eco-13, d159180; eco-17, f27e2fe; route-r11, a8c0694; route-r12, 421f084 |
+| Detailed routing violations | 0 | 0 after each of r12's three routed ECO rounds, sign-off routing and DRC pass (signoff-11); 0 after the fourth ECO round (515 after its first pass); 0 after each routing of the RTL with four mends (route-r10, eco-14 to eco-17); 0 after detailed routing with five (r11 and r12) | eco-20 to eco-22, ee55b7b; signoff-11; eco-13, d159180; eco-17, f27e2fe; route-r11, a8c0694; route-r12, 421f084 |
 
 ## Layout of the repository
 
