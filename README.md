@@ -13,9 +13,9 @@ DFI-style 1:2 port, and returns read data in request order. It is implemented fl
 
 ![routed design](runs/routed.png)
 
-The picture shows eco-17, r10 (the mended RTL) after its four ECO rounds, which does not meet
-setup (below), drawn by `make picture-routed` twice without the M8 and M9 straps: on the left the
-cells, macros and power grid, on the right the same block with its signal routing. The control
+The picture shows r12, the RTL with five mends, after its four ECO rounds (eco-24), which does not
+meet setup (below), drawn by `make picture-routed` twice without the M8 and M9 straps: on the left
+the cells, macros and power grid, on the right the same block with its signal routing. The control
 logic fills the north, and the two rows of register-file macros (write data queue above, read
 reorder buffer below) sit in the south data band. The last signed-off layout, eco-13, has the
 same floorplan.
@@ -65,8 +65,8 @@ changed under the freeze at `1cd712b` (one clock-gate level), at `5eda316` (a re
 that a surviving mutant exposed) and by the five mends above.
 
 The own checks that fail stand in `signoff/pending` with their figures. A whole build with its ECO
-rounds and the sign-off run takes about 8 to 9 hours on this machine, over the 5 hours that a
-whole build must keep to (stage times below).
+rounds and the sign-off run took about 7 hours for r12 on this machine (stages below, without the
+stopped first ECO attempt), over the 5 hours that a whole build must keep to.
 
 The following table holds the targets against the measured results.
 
@@ -183,7 +183,9 @@ The following table gives the stage times of run r7 on this machine (15 cores, 4
 | Detailed routing of the RTL with five mends | 14 | 1 h 24 min (38.8 GB) | route-r11 |
 | Synthesis to global routing of the RTL with five mends | 8 (14 for global routing) | synthesis 7.1 min, global placement 10.7 min, resize and detailed placement 2.4 min, tree stage 21.3 min, global routing 72 min (4.9 GB) | synth-r11, cts-r11b, grt-r11 |
 | Synthesis to detailed routing of r12 (five mends, balance chains behind gates) | 8 (14 for routing) | synthesis 9 min, global placement 13 min, resize and detailed placement 3 min, tree stage 27.6 min, global routing 73 min, detailed routing 83 min (38.2 GB) | synth-r12 to route-r12 |
+| ECO rounds of r12 and final report | 14 (8 for the swap round and the final report) | first round 55 min (routing 41 min, with the pin of its earlier stop given), second 48 min, third 53 min, swap round with its apply session about 10 min, final report and GDS 7 min | eco-20 to eco-24 |
 | Sign-off run | 10 jobs | 48 min | signoff-9 |
+| Sign-off run of r12 | 8 jobs | 31 min (beside the own checks) | signoff-11 |
 
 Synthesis to detailed routing took 4 hours for r7 (with one pass of detailed routing sharing the
 cores with CI). The repairs of closure pass 5 add about an hour to global routing (grt-r8b), so a
