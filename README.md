@@ -187,15 +187,8 @@ The following table gives the stage times of run r7 on this machine (15 cores, 4
 | Sign-off run | 10 jobs | 48 min | signoff-9 |
 | Sign-off run of r12 | 8 jobs | 31 min (beside the own checks) | signoff-11 |
 
-Synthesis to detailed routing took 4 hours for r7 (with one pass of detailed routing sharing the
-cores with CI). The repairs of closure pass 5 add about an hour to global routing (grt-r8b), so a
-whole build without an ECO, with the final report and the sign-off run, now takes about 6 hours
-on this machine, over the 5 hours a whole build must keep to. The ECO, which routes the whole
-block again (eco-5), added 3 hours. The ECO that routes only its changed nets (eco-7, eco-8)
-takes about 2 hours a round, and closure has needed four rounds (the third and fourth 1 h 30 min
-each, eco-11 and eco-13), so a whole build with the final report and the sign-off run takes about
-13 hours on this machine, more than twice the 5 hours that a whole build must keep to. Detailed routing is most of it: about two hours from global routing
-and one and a half for each ECO round, since the router's first passes over the changed nets
-cover most of the block (40 minutes each on eco-8). On the mended RTL (r10) detailed routing took
-1 h 7 min and each ECO round about an hour, so its stages to the final report took about 7 hours
-(closure-11).
+For r12, synthesis to detailed routing took about 3 h 30 min (global and detailed routing 2 h 36
+min of it), the four ECO rounds with the final report about 2 h 50 min, and the sign-off run
+31 min: about 7 hours, over the 5 hours that a whole build must keep to. Detailed routing is most
+of it, since each ECO round's first routing passes over its changed nets cover most of the block
+(20 minutes for the first pass of eco-20).
