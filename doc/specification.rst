@@ -815,7 +815,9 @@ Run                                          Covers
                                              other direction
 ``+test=queues``                             a full queue, full data queues, a full acknowledge FIFO
 ``+test=refresh``                            refresh and RFM deadlines under a hit loop over four banks and in
-                                             idle, and every bank served at a short ``T_RFCPB``
+                                             idle, every bank served at a short ``T_RFCPB``, 8 line
+                                             starts per activation of a bank urgent at ``RAAMMT``,
+                                             and 8 REFPB per bank owed after a core reset
 ``+test=turnaround``                         a one-direction stream against an open-row request
 ``+test=registers``                          parameter updates in traffic, short programmed timing, every
                                              register at its address plus 1, 2 and 3

@@ -997,6 +997,19 @@
     // 7. Refresh and refresh management at their limits
     // ------------------------------------------------------------------
 
+    // Reads to one row accepted by the slice and not yet started
+    function automatic int queued_reads(int bank, int row);
+        int count;
+        count = 0;
+        foreach (model.requests[serial]) begin
+            if (model.requests[serial].bursts == 0 && line_bank(model.requests[serial].line) == bank
+                && line_row(model.requests[serial].line) == row) begin
+                count++;
+            end
+        end
+        return count;
+    endfunction
+
     task automatic test_refresh();
         timing_set_t set;
         longint      start;
@@ -1007,6 +1020,26 @@
         int          count;
         int          loop_banks [$];
         int          turn;
+        int          urgent_bank;
+        int          urgent_row;
+        int          column;
+        int          activates;
+        longint      activate_cycle;
+        int          lines;
+        int          older;
+        int          lines_fewest;
+        int          lines_most;
+        int          waited;
+        int          tick_nck;
+        int          observe;
+        int          ticks;
+        int          refresh_low;
+        int          refresh_high;
+        int          total;
+        int          refreshes [BANKS];
+        longint      precharge_cycle;
+        longint      last_refresh;
+        string       ticked;
 
         set        = fast_timing();
         set.refi   = 512;
@@ -1145,6 +1178,151 @@
                 fail($sformatf("bench: bank %0d took %0d REFPB in four refresh intervals after the core reset", bank, count));
             end
         end
+
+        // Line starts per activation of a bank with an urgent refresh. With RAAIMT and RAAMMT at 1 each
+        // ACT takes its bank's RAA count to RAAMMT, so the bank is urgent from the ACT until its next
+        // refresh or RFM and counts as a waiting miss. Its hits are capped only once 8 lines have
+        // started, and it is not precharged while an uncapped hit waits. Eight reads follow each ACT
+        // beside the one that opened the row, so every activation starts at least 8 lines. Reads queued
+        // before the ACT may count as older than the urgent refresh and go ahead of the cap, so at most
+        // that many more than 8 may start. T_REFI at 0xFFE0 keeps ticks 2047 nCK apart.
+        set        = fast_timing();
+        set.rcd    = 24;
+        set.ras    = 30;
+        set.rc     = 40;
+        set.rfcpb  = 16;
+        set.refi   = 16'hFFE0;
+        set.raaimt = 1;
+        set.raammt = 1;
+        set.settle = settle_for(set);
+        program_timing(set);
+        wait_cycles(200);
+        urgent_bank  = 13;
+        urgent_row   = 21;
+        column       = 0;
+        lines_fewest = 1000;
+        lines_most   = 0;
+        for (int activation = 0; activation < 6; activation++) begin
+            if (queued_reads(urgent_bank, urgent_row) == 0 && noc.pending.size() == 0) begin
+                noc.read(address_of(urgent_bank, urgent_row, column % 16));
+                column++;
+            end
+
+            // Next ACT to the bank
+            activates = dram.activate_total[urgent_bank];
+            waited    = 0;
+            while (dram.activate_total[urgent_bank] == activates) begin
+                step_cycle();
+                waited++;
+                if (waited > 2000) begin
+                    fail($sformatf("no ACT to bank %0d within %0d cycles with %0d reads to row %0d queued",
+                                   urgent_bank, waited, queued_reads(urgent_bank, urgent_row), urgent_row));
+                end
+            end
+            activate_cycle = dram.activate_stamp[urgent_bank].clock / 2;
+            lines          = dram.line_start_total[urgent_bank];
+            older          = queued_reads(urgent_bank, urgent_row);
+
+            // tRCD of 24 nCK holds the first line start until these reads are queued
+            for (int index = 0; index < 8; index++) begin
+                noc.read(address_of(urgent_bank, urgent_row, column % 16));
+                column++;
+            end
+
+            // Lines started until PRE or auto-precharge
+            waited = 0;
+            while (dram.bank_open[urgent_bank] && !dram.autopre_pending[urgent_bank]) begin
+                step_cycle();
+                waited++;
+                if (waited > 2000) begin
+                    fail($sformatf("bank %0d still open %0d cycles after its ACT in cycle %0d", urgent_bank, waited,
+                                   activate_cycle));
+                end
+            end
+            lines        = dram.line_start_total[urgent_bank] - lines;
+            lines_fewest = (lines < lines_fewest) ? lines : lines_fewest;
+            lines_most   = (lines > lines_most) ? lines : lines_most;
+            if (lines < 8) begin
+                fail($sformatf("bank %0d, urgent at RAAMMT, was closed after %0d line starts in its activation of cycle %0d with %0d reads to the row still queued; hits are capped only after 8",
+                               urgent_bank, lines, activate_cycle, queued_reads(urgent_bank, urgent_row)));
+            end
+            if (lines > older + 8) begin
+                fail($sformatf("bank %0d, urgent at RAAMMT, started %0d lines in its activation of cycle %0d; the cap allows 8 beyond the %0d reads queued at the ACT",
+                               urgent_bank, lines, activate_cycle, older));
+            end
+        end
+        wait_drained();
+        $display("note: bank %0d urgent at RAAMMT: %0d to %0d line starts per activation", urgent_bank, lines_fewest,
+                 lines_most);
+
+        // REFPB per bank after a core reset in idle. Each bank owes 8 at the PREA, which starts the
+        // refresh timer, and a tick every floor(T_REFI/32) nCK from it adds one to a bank in turn. The
+        // counts are taken at 0.75 and 1.5 tick intervals, after the owed refreshes and away from any
+        // tick. With RAAMMT at RAAIMT the first REFPB clears each RAA count, so no RFM comes between.
+        tick_nck = set.refi / 32;
+        dram.row_log.delete();
+        dram.row_logging = 1;
+        core_reset_pulse(minimum_reset_ns());
+        wait_reload();
+
+        // PREA after the reset
+        precharge_cycle = -1;
+        waited          = 0;
+        while (precharge_cycle < 0) begin
+            foreach (dram.row_log[index]) begin
+                if (dram.row_log[index].command == COMMAND_PREA) begin
+                    precharge_cycle = dram.row_log[index].cycle;
+                end
+            end
+            if (precharge_cycle < 0) begin
+                step_cycle();
+                waited++;
+                if (waited > 2000) begin
+                    fail("no PREA within 2000 cycles of the reload after a core reset");
+                end
+            end
+        end
+
+        // REFPB per bank at each point
+        for (int point = 0; point < 2; point++) begin
+            observe = (point == 0) ? 3 * tick_nck / 8 : 3 * tick_nck / 4;
+            wait_after_edge(precharge_cycle + observe);
+            ticks        = 2 * observe / tick_nck;
+            refresh_low  = 8 + ticks / BANKS;
+            refresh_high = 8 + (ticks + BANKS - 1) / BANKS;
+            total        = 0;
+            last_refresh = precharge_cycle;
+            for (int bank = 0; bank < BANKS; bank++) begin
+                refreshes[bank] = 0;
+            end
+            foreach (dram.row_log[index]) begin
+                if (dram.row_log[index].command == COMMAND_REFPB && dram.row_log[index].cycle > precharge_cycle) begin
+                    refreshes[dram.row_log[index].bank]++;
+                    last_refresh = dram.row_log[index].cycle;
+                end
+            end
+            for (int bank = 0; bank < BANKS; bank++) begin
+                total += refreshes[bank];
+                if (refreshes[bank] < refresh_low || refreshes[bank] > refresh_high) begin
+                    fail($sformatf("bank %0d took %0d REFPB in the %0d cycles after the PREA of a core reset; with 8 owed at the PREA and %0d ticks since, %0d to %0d expected",
+                                   bank, refreshes[bank], observe, ticks, refresh_low, refresh_high));
+                end
+            end
+            if (total != 8 * BANKS + ticks) begin
+                fail($sformatf("%0d REFPB in the %0d cycles after the PREA of a core reset; 8 owed by each bank at the PREA and %0d ticks since make %0d",
+                               total, observe, ticks, 8 * BANKS + ticks));
+            end
+            ticked = "";
+            for (int bank = 0; bank < BANKS; bank++) begin
+                if (refreshes[bank] > 8) begin
+                    ticked = {ticked, $sformatf(" %0d", bank)};
+                end
+            end
+            $display("note: %0d cycles after the PREA of a core reset, %0d ticks: %0d REFPB, the last %0d cycles after the PREA, banks above 8:%s",
+                     observe, ticks, total, last_refresh - precharge_cycle, (ticked == "") ? " none" : ticked);
+        end
+        dram.row_logging = 0;
+        dram.row_log.delete();
     endtask
 
     // ------------------------------------------------------------------

@@ -206,6 +206,7 @@ package hbm3_model_pkg;
         int             refresh_total   [BANKS];
         int             rfm_total       [BANKS];
         int             activate_total  [BANKS];
+        int             line_start_total [BANKS];
         int             raa_peak        [BANKS];
 
         // Reset and start conditions
@@ -286,6 +287,7 @@ package hbm3_model_pkg;
                 refresh_total[bank]   = 0;
                 rfm_total[bank]       = 0;
                 activate_total[bank]  = 0;
+                line_start_total[bank] = 0;
                 raa_peak[bank]        = 0;
             end
             for (int group = 0; group < 4; group++) begin
@@ -805,6 +807,9 @@ package hbm3_model_pkg;
             pending_write_t pending;
             stamp = '{clock, current};
             column_stamp[bank % 4] = stamp;
+            if (column[0] == 0) begin
+                line_start_total[bank]++;
+            end
             if (write) begin
                 last_write_cycle  = cycle;
                 write_any         = stamp;
