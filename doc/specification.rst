@@ -793,8 +793,9 @@ a request behind an older same-line write without data neither asks for an activ
 its row. The RTL applies it through a registered flag per entry, which follows a chain of
 same-line requests one entry a cycle and clears in the cycle after the write's data arrives. The models also
 forced three decisions: a write without data is never a waiting miss, a closed bank with an
-urgent refresh is refreshed before it is activated, and the hit cap counts line starts and
-restarts at each activate.
+urgent refresh is refreshed before it is activated, and a waiting miss counts the line starts of
+younger hits in its bank over every activation while it waits, and an urgent refresh counts the
+line starts in its bank within one activation.
 
 19. Verification and sign-off
 =============================
