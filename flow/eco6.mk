@@ -6,10 +6,15 @@
 # extraction that gives vias sign-off's resistance (flow/eco3_extract.tcl). Its settings are given
 # to the platform's make on the command line.
 
-# The round before it: eco5 (the swap round, 6_1_eco5.odb) or eco (the first round,
-# 6_1_eco1.odb), which leaves the second, third and swap rounds out of the build.
-ECO6_AFTER ?= eco5
-ECO6_FROM   = $(FLOW_RESULTS)/$(if $(filter eco,$(ECO6_AFTER)),6_1_eco1.odb,6_1_eco5.odb)
+# The stage before it: route (the routed database, through the platform's fill step, which
+# leaves every earlier ECO round out of the build), eco5 (the swap round, 6_1_eco5.odb) or eco
+# (the first round, 6_1_eco1.odb), which leaves the second, third and swap rounds out.
+ECO6_AFTER ?= route
+ECO6_FROM   = $(FLOW_RESULTS)/$(if $(filter eco,$(ECO6_AFTER)),6_1_eco1.odb,$(if \
+                  $(filter route,$(ECO6_AFTER)),6_1_fill.odb,6_1_eco5.odb))
+# After routing, the platform's fill step writes the database and constraints that the round
+# reads (6_1_fill.odb and 6_1_fill.sdc), as the first ECO round's recipe does.
+ECO6_PREPARE = $(if $(filter route,$(ECO6_AFTER)),$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc &&)
 
 # Load transitions over these (ps, routed with via resistance, slowest corner) are mended: 3 ps
 # inside the 45 ps clock limit and 5 ps inside the 75 ps data limit. signoff-11 read 19 data
@@ -28,10 +33,12 @@ ECO6_MOVE_REACH ?= 5
 ECO6_MOVE_LIMIT ?= 2
 
 # Setup margin (ps) of the threshold swaps and upsizing, and the moves they may make; hold
-# margin (ps) of the hold repair that runs only if the changes broke it.
+# margin (ps) of the hold repair that runs only if the changes broke it. The steps are repeated
+# on the legalised result up to ECO6_ROUNDS times (flow/eco6.tcl).
 ECO6_SETUP_MARGIN ?= 5
 ECO6_SEQUENCE     ?= vt_swap,sizeup
 ECO6_HOLD_MARGIN  ?= 5
+ECO6_ROUNDS       ?= 3
 
 # Useful skew for the setup misses left after the repair: a delay cell of ECO6_SKEW_CELLS, the
 # first whose clock shift covers the miss, in front of the capturing register's clock pin, if
@@ -44,5 +51,5 @@ ECO6_SKEW_CELLS ?= BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3
 ECO6_SETTINGS = ECO6_CLOCK_SLEW=$(ECO6_CLOCK_SLEW) ECO6_DATA_SLEW=$(ECO6_DATA_SLEW) ECO6_PORT_SLEW=$(ECO6_PORT_SLEW) \
                 ECO6_MOVE_REACH=$(ECO6_MOVE_REACH) ECO6_MOVE_LIMIT=$(ECO6_MOVE_LIMIT) \
                 ECO6_SETUP_MARGIN=$(ECO6_SETUP_MARGIN) ECO6_SEQUENCE=$(ECO6_SEQUENCE) \
-                ECO6_HOLD_MARGIN=$(ECO6_HOLD_MARGIN) ECO6_SKEW_MAX=$(ECO6_SKEW_MAX) \
+                ECO6_HOLD_MARGIN=$(ECO6_HOLD_MARGIN) ECO6_ROUNDS=$(ECO6_ROUNDS) ECO6_SKEW_MAX=$(ECO6_SKEW_MAX) \
                 'ECO6_SKEW_CELLS=$(ECO6_SKEW_CELLS)'

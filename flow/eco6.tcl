@@ -10,12 +10,17 @@
 #      stronger driver takes the wire (the balance chain's head behind gate _152281_ drives
 #      18 um of wire from an HB1xp67, 80.5 ps at SS);
 #   2. resizes the driver of every other slow net to the smallest size of the same function and
-#      threshold that brings its loads within the round's limit, judged on the routed parasitics,
-#      which the net keeps since its pins stay where they are;
+#      threshold that brings its loads within the round's limit, or failing that to a faster
+#      threshold, judged on the routed parasitics, which the net keeps since its pins stay where
+#      they are;
 #   3. mends setup by threshold swaps and upsizing alone;
 #   4. mends hold, if the changes broke it, by the HB delay cells;
-# then legalises the changed cells with every other cell locked, takes back a resize whose cell
-# the legaliser moved more than ECO6_MOVE_LIMIT um, and routes the changed nets again.
+#   5. legalises the changed cells with every other cell locked, and takes back, once, a resize
+#      whose cell the legaliser moved more than ECO6_MOVE_LIMIT um;
+# and repeats these steps, up to ECO6_ROUNDS times, on parasitics made consistent after the
+# legalisation (the nets of every cell that moved on the placement estimate), since the
+# legaliser's moves and the resizes taken back leave slow nets and misses of their own (trial
+# e6t5, closure-14). Then it routes the changed nets again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_routed.odb 6_1_fill.sdc
 
@@ -196,6 +201,24 @@ proc larger_sizes {master} {
     return [lmap entry [lsort -real -index 0 [dict values $sizes]] {lindex $entry 1}]
 }
 
+# The same cell in the thresholds that drive harder than its own, the next first (R, then L,
+# then SL).
+proc faster_flavours {master} {
+    if {![regexp {^(.+)_ASAP7_75t_(L|R|SL)$} [$master getName] -> cell flavour]} {
+        return {}
+    }
+    set order {R L SL}
+    set faster {}
+    foreach other [lrange $order [expr {[lsearch -exact $order $flavour] + 1}] end] {
+        set name ${cell}_ASAP7_75t_$other
+        set candidate [[ord::get_db] findMaster $name]
+        if {$candidate ne "NULL" && ![barred $name] && [llength [get_lib_cells -quiet */$name]] > 0} {
+            lappend faster $candidate
+        }
+    }
+    return $faster
+}
+
 # A cell that the flow's cell lists bar (DONT_USE_CELLS) is never chosen.
 proc barred {name} {
     foreach pattern $::env(DONT_USE_CELLS) {
@@ -219,138 +242,176 @@ if {!$on_estimate} {
 sta::find_timing_cmd 1
 set clock_limit $::env(ECO6_CLOCK_SLEW)
 set data_limit  $::env(ECO6_DATA_SLEW)
-set slow_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getFirstOutput] eq "NULL"} {
-        continue
+
+# Signal and clock nets with a load over their limit, each as {net kind worst}
+proc find_slow_nets {} {
+    global block clock_limit data_limit
+    set slow_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set pin [sta_pin [$net getFirstOutput]]
+        if {[llength $pin] != 1} {
+            continue
+        }
+        set kind [expr {[sta::is_clock $pin] ? "clock" : "data"}]
+        set limit [expr {$kind eq "clock" ? $clock_limit : $data_limit}]
+        set worst [net_load_slew $net]
+        if {$worst > $limit} {
+            lappend slow_nets [list $net $kind $worst]
+        }
     }
-    set driver [$net getFirstOutput]
-    set pin [sta_pin $driver]
-    if {[llength $pin] != 1} {
-        continue
-    }
-    set kind [expr {[sta::is_clock $pin] ? "clock" : "data"}]
-    set limit [expr {$kind eq "clock" ? $clock_limit : $data_limit}]
-    set worst [net_load_slew $net]
-    if {$worst > $limit} {
-        lappend slow_nets [list $net $kind $worst]
-    }
+    return $slow_nets
 }
-puts "ECO6: [llength $slow_nets] nets with a load over $clock_limit ps (clock) or $data_limit ps (data)"
 
 set moved_cells {}
 set resized_cells [dict create]
-set unmended {}
-foreach entry $slow_nets {
-    lassign $entry net kind worst
-    set limit  [expr {$kind eq "clock" ? $clock_limit : $data_limit}]
-    set driver [$net getFirstOutput]
-    set source [$driver getInst]
-    set master [$source getMaster]
-    set loads  [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
 
-    # 1. A delay cell or buffer with one load, not held, goes beside that load, if a cell other
-    # than a delay cell drives it: the wire then hangs on that stronger driver.
-    set upstream "NULL"
-    if {[regexp {^(HB|BUF)} [$master getName]] && [[$source findITerm A] getNet] ne "NULL"} {
-        set upstream [[[$source findITerm A] getNet] getFirstOutput]
-    }
-    if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0 && ![$source isDoNotTouch] &&
-        [regexp {^(HB|BUF)} [$master getName]] && $upstream ne "NULL" &&
-        ![string match HB* [[[$upstream getInst] getMaster] getName]] &&
-        [distance $source [[lindex $loads 0] getInst]] > $::env(ECO6_MOVE_REACH)} {
-        set load [[lindex $loads 0] getInst]
-        lassign [$load getLocation] x y
-        set reach [distance $source $load]
-        $source setLocation $x $y
-        $source setPlacementStatus PLACED
-        lappend moved_cells [$source getName]
-        puts [format "ECO6 %s net %-50s %5.1f ps: %s (%s) moved %.1f um to its load %s" $kind \
-            [$net getName] $worst [$source getName] [$master getName] $reach [$load getName]]
-        continue
-    }
+# Mends each slow net by a move or a resize; returns the names of the nets it could not mend.
+proc mend_slow_nets {round} {
+    global block dbu clock_limit data_limit moved_cells resized_cells
+    set slow_nets [find_slow_nets]
+    puts "ECO6 round $round: [llength $slow_nets] nets with a load over $clock_limit ps (clock) or\
+          $data_limit ps (data)"
+    set moved 0
+    set resized 0
+    set unmended {}
+    foreach entry $slow_nets {
+        lassign $entry net kind worst
+        set limit  [expr {$kind eq "clock" ? $clock_limit : $data_limit}]
+        set driver [$net getFirstOutput]
+        set source [$driver getInst]
+        set master [$source getMaster]
+        set loads  [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
 
-    # The same for a buffer whose one load is an output port: it goes to the port's pin.
-    if {[llength $loads] == 0 && [llength [$net getBTerms]] == 1 && ![$source isDoNotTouch] &&
-        [regexp {^BUF} [$master getName]] && $upstream ne "NULL" &&
-        ![string match HB* [[[$upstream getInst] getMaster] getName]]} {
-        set bterm [lindex [$net getBTerms] 0]
-        set box [[lindex [$bterm getBPins] 0] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        lassign [$source getLocation] source_x source_y
-        set reach [expr {(abs($source_x - $x) + abs($source_y - $y)) / double($dbu)}]
-        if {$reach > $::env(ECO6_MOVE_REACH)} {
+        # 1. A delay cell or buffer with one load, not held, goes beside that load, if a cell
+        # other than a delay cell drives it: the wire then hangs on that stronger driver.
+        set upstream "NULL"
+        if {[regexp {^(HB|BUF)} [$master getName]] && [[$source findITerm A] getNet] ne "NULL"} {
+            set upstream [[[$source findITerm A] getNet] getFirstOutput]
+        }
+        if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0 && ![$source isDoNotTouch] &&
+            [regexp {^(HB|BUF)} [$master getName]] && $upstream ne "NULL" &&
+            ![string match HB* [[[$upstream getInst] getMaster] getName]] &&
+            [distance $source [[lindex $loads 0] getInst]] > $::env(ECO6_MOVE_REACH)} {
+            set load [[lindex $loads 0] getInst]
+            lassign [$load getLocation] x y
+            set reach [distance $source $load]
             $source setLocation $x $y
             $source setPlacementStatus PLACED
-            lappend moved_cells [$source getName]
-            puts [format "ECO6 %s net %-50s %5.1f ps: %s (%s) moved %.1f um to its port %s" $kind \
-                [$net getName] $worst [$source getName] [$master getName] $reach [$bterm getName]]
+            if {[lsearch -exact $moved_cells [$source getName]] < 0} {
+                lappend moved_cells [$source getName]
+            }
+            incr moved
+            puts [format "ECO6 %s net %-50s %5.1f ps: %s (%s) moved %.1f um to its load %s" $kind \
+                [$net getName] $worst [$source getName] [$master getName] $reach [$load getName]]
             continue
         }
-    }
 
-    # 2. Otherwise the driver takes the smallest larger size that meets the limit, less 3 ps.
-    # Clock gates and held cells keep their size.
-    if {[$source isDoNotTouch] || [string match ICG* [$master getName]]} {
-        lappend unmended [list [$net getName] $worst "driver [$source getName] ([$master getName]) is held"]
-        continue
-    }
-    set best {}
-    foreach candidate [larger_sizes $master] {
-        $source swapMaster $candidate
-        set slew [net_load_slew $net]
-        set best [list $candidate $slew]
-        if {$slew <= $limit - 3} {
-            break
-        }
-    }
-    if {$best eq {}} {
-        lappend unmended [list [$net getName] $worst "no larger size of [$master getName]"]
-        continue
-    }
-    lassign $best candidate slew
-    if {$slew >= $worst} {
-        $source swapMaster $master
-        lappend unmended [list [$net getName] $worst "no larger size of [$master getName] helps"]
-        continue
-    }
-    dict set resized_cells [$source getName] $master
-    puts [format "ECO6 %s net %-50s %5.1f ps: driver %s %s to %s, %.1f ps" $kind [$net getName] $worst \
-        [$source getName] [$master getName] [$candidate getName] $slew]
-    if {$slew > $limit} {
-        lappend unmended [list [$net getName] $slew "largest size [$candidate getName] of [$source getName]"]
-    }
-}
-puts "ECO6: [llength $moved_cells] cells moved to their loads, [dict size $resized_cells] drivers resized"
-foreach entry $unmended {
-    puts [format "ECO6 not mended: %-50s %5.1f ps, %s" {*}$entry]
-}
-
-# Nets of the cells moved to their loads
-proc estimate_moved {} {
-    upvar #0 block block moved_cells moved_cells
-    set nets [dict create]
-    foreach name $moved_cells {
-        foreach iterm [[$block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set nets [$net getName] 1
+        # The same for a buffer whose one load is an output port: it goes to the port's pin.
+        if {[llength $loads] == 0 && [llength [$net getBTerms]] == 1 && ![$source isDoNotTouch] &&
+            [regexp {^BUF} [$master getName]] && $upstream ne "NULL" &&
+            ![string match HB* [[[$upstream getInst] getMaster] getName]]} {
+            set bterm [lindex [$net getBTerms] 0]
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            lassign [$source getLocation] source_x source_y
+            set reach [expr {(abs($source_x - $x) + abs($source_y - $y)) / double($dbu)}]
+            if {$reach > $::env(ECO6_MOVE_REACH)} {
+                $source setLocation $x $y
+                $source setPlacementStatus PLACED
+                if {[lsearch -exact $moved_cells [$source getName]] < 0} {
+                    lappend moved_cells [$source getName]
+                }
+                incr moved
+                puts [format "ECO6 %s net %-50s %5.1f ps: %s (%s) moved %.1f um to its port %s" $kind \
+                    [$net getName] $worst [$source getName] [$master getName] $reach [$bterm getName]]
+                continue
             }
         }
+
+        # 2. Otherwise the driver takes the smallest larger size that meets the limit, less
+        # 3 ps. Clock gates and held cells keep their size.
+        if {[$source isDoNotTouch] || [string match ICG* [$master getName]]} {
+            lappend unmended [list [$net getName] $worst "driver [$source getName] ([$master getName]) is held"]
+            continue
+        }
+        set best {}
+        foreach candidate [larger_sizes $master] {
+            $source swapMaster $candidate
+            set slew [net_load_slew $net]
+            set best [list $candidate $slew]
+            if {$slew <= $limit - 3} {
+                break
+            }
+        }
+        # Where no larger size meets it, a faster threshold of the largest size tried (or of the
+        # cell itself) drives harder: SDFHx4, AOI221x1 and NAND2x2 have no larger size.
+        if {$best eq {} || [lindex $best 1] > $limit - 3} {
+            foreach candidate [faster_flavours [expr {$best eq {} ? $master : [lindex $best 0]}]] {
+                $source swapMaster $candidate
+                set slew [net_load_slew $net]
+                if {$best eq {} || $slew < [lindex $best 1]} {
+                    set best [list $candidate $slew]
+                }
+                if {$slew <= $limit - 3} {
+                    break
+                }
+            }
+            if {$best ne {}} {
+                $source swapMaster [lindex $best 0]
+            }
+        }
+        if {$best eq {}} {
+            lappend unmended [list [$net getName] $worst "no larger size or faster threshold of [$master getName]"]
+            continue
+        }
+        lassign $best candidate slew
+        if {$slew >= $worst} {
+            $source swapMaster $master
+            lappend unmended [list [$net getName] $worst "no larger size of [$master getName] helps"]
+            continue
+        }
+        if {![dict exists $resized_cells [$source getName]]} {
+            dict set resized_cells [$source getName] $master
+        }
+        incr resized
+        puts [format "ECO6 %s net %-50s %5.1f ps: driver %s %s to %s, %.1f ps" $kind [$net getName] $worst \
+            [$source getName] [$master getName] [$candidate getName] $slew]
+        if {$slew > $limit} {
+            lappend unmended [list [$net getName] $slew "largest size [$candidate getName] of [$source getName]"]
+        }
     }
-    return [dict keys $nets]
+    puts "ECO6 round $round: $moved cells moved to their loads, $resized drivers resized,\
+          [llength $unmended] nets not mended"
+    foreach entry $unmended {
+        puts [format "ECO6 not mended: %-50s %5.1f ps, %s" {*}$entry]
+    }
+    return [lmap entry $unmended {lindex $entry 0}]
 }
 
-# Nets whose connections changed (new nets among them) and the nets of the moved cells take the
-# placement estimate, every other net its routed values (spef_without.py, as in eco4.tcl): a
-# resized cell keeps its pins where they were, so its nets keep the values of their wires. The
-# repairs need the parasitics so made consistent after any change made through the database.
+# Nets whose connections changed (new nets among them) and every net of a cell that stands
+# elsewhere than it did (moved to its load, or by the legaliser) take the placement estimate,
+# every other net its routed values (spef_without.py, as in eco4.tcl): a cell resized in place
+# keeps its pins where they were, so its nets keep the values of their wires. The repairs need
+# the parasitics so made consistent after any change made through the database.
 proc estimated_nets {} {
-    upvar #0 block block net_before net_before
+    upvar #0 block block net_before net_before location_before location_before
     set names [dict create]
-    foreach name [estimate_moved] {
-        dict set names $name 1
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $location_before $name] &&
+            [dict get $location_before $name] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set names [$net getName] 1
+            }
+        }
     }
     foreach net [$block getNets] {
         if {[$net isSpecial]} {
@@ -381,22 +442,14 @@ proc refresh_parasitics {label} {
 }
 
 # ----------------------------------------------------------------------
-# Setup and hold
+# Setup, hold and legalisation, in rounds
 # ----------------------------------------------------------------------
 
-refresh_parasitics "after the slew mends"
-eco6_report "after the slew mends"
+# A cell that the legaliser moves makes its nets' routed values void, and a moved cell's input
+# net or a resize taken back can be slow again. So the round is repeated, up to ECO6_ROUNDS
+# times, on the parasitics made consistent after each legalisation, until setup and hold meet
+# and no slow net is left that a move or resize can mend.
 
-# Setup by threshold swaps and upsizing only: no buffer, no pin swap, no clone, nothing
-# removed. Registers keep their size and threshold (their clock pins are the tree's loads).
-set_dont_use [get_lib_cells {*/SDF* */DFF*}]
-if {[slack_ps max] < $::env(ECO6_SETUP_MARGIN)} {
-    log_cmd repair_timing -setup -sequence $::env(ECO6_SEQUENCE) \
-        -setup_margin $::env(ECO6_SETUP_MARGIN) -repair_tns 100 \
-        -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
-        -skip_size_down -skip_last_gasp -verbose
-    eco6_report "after setup repair"
-}
 # A register whose setup miss remains gets a delay cell in front of its clock pin (useful
 # skew), if the paths that it launches keep the setup margin and its data and scan inputs the
 # hold margin after the shift. r12's last misses end at the request queue's recent_command
@@ -408,105 +461,6 @@ proc pin_ps {pin property} {
     set value [get_property $pin $property]
     return [expr {[string is double -strict $value] ? $value * $to_ps : 1e6}]
 }
-set skewed {}
-if {[slack_ps max] < $::env(ECO6_SETUP_MARGIN) && $::env(ECO6_SKEW_MAX) > 0} {
-    set unit_ps [expr {[sta::unit_scale time] / 1e-12}]
-    set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-                  -slack_max [expr {$::env(ECO6_SETUP_MARGIN) / $unit_ps}]]
-    puts "ECO6 skew: [llength $ends] endpoints under the setup margin"
-    foreach end $ends {
-        set pin  [get_property $end endpoint]
-        set cell [get_cells -quiet -of_objects $pin]
-        if {[llength $cell] != 1} {
-            continue
-        }
-        set reg [sta::sta_to_db_inst $cell]
-        if {$reg eq "NULL" || $reg eq "" || ![regexp {^(SDF|DFF)} [[$reg getMaster] getName]] ||
-            [lsearch -exact $skewed [$reg getName]] >= 0} {
-            continue
-        }
-        set need [expr {$::env(ECO6_SETUP_MARGIN) - [pin_ps $pin slack_max]}]
-        set clock_iterm [$reg findITerm CLK]
-        set launch 1e6
-        set hold 1e6
-        foreach iterm [$reg getITerms] {
-            set sta [sta_pin $iterm]
-            if {[llength $sta] != 1 || [$iterm getNet] eq "NULL" || $iterm eq $clock_iterm} {
-                continue
-            }
-            if {[$iterm isOutputSignal]} {
-                set launch [expr {min($launch, [pin_ps $sta slack_max])}]
-            } elseif {[$iterm isInputSignal]} {
-                set hold [expr {min($hold, [pin_ps $sta slack_min])}]
-            }
-        }
-        set room [expr {min($launch - $::env(ECO6_SETUP_MARGIN), $hold - $::env(ECO6_HOLD_MARGIN),
-                            $::env(ECO6_SKEW_MAX))}]
-        if {$clock_iterm eq "NULL" || $need > $room} {
-            puts [format "ECO6 skew: %s needs %.1f ps, room %.1f ps (launch %.1f, hold %.1f): left" \
-                [$reg getName] $need $room $launch $hold]
-            continue
-        }
-        set clock_pin [sta_pin $clock_iterm]
-        set arrival [pin_ps $clock_pin arrival_max_rise]
-        set leaf [$clock_iterm getNet]
-        set name [$reg getName]_skew
-        regsub -all {[^A-Za-z0-9_]} $name "_" name
-        set chosen {}
-        foreach master_name $::env(ECO6_SKEW_CELLS) {
-            set master [[ord::get_db] findMaster $master_name]
-            if {$master eq "NULL"} {
-                continue
-            }
-            set delay_cell [odb::dbInst_create $block $master $name]
-            set net [odb::dbNet_create $block ${name}_net]
-            $net setSigType CLOCK
-            $clock_iterm disconnect
-            [$delay_cell findITerm A] connect $leaf
-            [$delay_cell findITerm Y] connect $net
-            $clock_iterm connect $net
-            lassign [$reg getLocation] x y
-            $delay_cell setLocation $x $y
-            $delay_cell setPlacementStatus PLACED
-            set shift [expr {[pin_ps $clock_pin arrival_max_rise] - $arrival}]
-            if {$shift >= $need && $shift <= $room} {
-                set chosen [list $master_name $shift]
-                break
-            }
-            $clock_iterm disconnect
-            odb::dbInst_destroy $delay_cell
-            odb::dbNet_destroy $net
-            $clock_iterm connect $leaf
-        }
-        if {$chosen eq {}} {
-            puts [format "ECO6 skew: %s needs %.1f ps, room %.1f ps: no delay cell fits" \
-                [$reg getName] $need $room]
-            continue
-        }
-        lappend skewed [$reg getName]
-        puts [format "ECO6 skew: %s needs %.1f ps (launch %.1f, hold %.1f): %s, clock %+.1f ps, setup %.1f ps" \
-            [$reg getName] $need $launch $hold {*}$chosen [pin_ps $pin slack_max]]
-    }
-    if {[llength $skewed] > 0} {
-        refresh_parasitics "after useful skew"
-    }
-    eco6_report "after useful skew on [llength $skewed] registers"
-}
-
-if {[slack_ps min] < $::env(ECO6_HOLD_MARGIN)} {
-    set ::env(HOLD_SLACK_MARGIN) $::env(ECO6_HOLD_MARGIN)
-    unset_dont_use $hb_cells
-    if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) \
-                    -max_passes 2} message]} {
-        puts "ECO6 hold repair stopped: $message"
-    }
-    set_dont_use $hb_cells
-    eco6_report "after hold repair"
-}
-
-# ----------------------------------------------------------------------
-# Legalisation with unchanged cells locked
-# ----------------------------------------------------------------------
 
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -530,35 +484,175 @@ proc legalise_changed {} {
     }
 }
 
-# A cell that changed size or threshold in place, moved by the legaliser more than
-# ECO6_MOVE_LIMIT um, takes back its old master and place: its routed values would no longer
-# hold for its nets.
+# Registers keep their size and threshold in setup repair (their clock pins are the tree's
+# loads).
+set_dont_use [get_lib_cells {*/SDF* */DFF*}]
+set skewed {}
+set taken_back_cells {}
 set limit_dbu [expr {round($::env(ECO6_MOVE_LIMIT) * $dbu)}]
-for {set pass 1} {$pass <= 3} {incr pass} {
-    legalise_changed
-    set taken_back 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $location_before $name] || [lsearch -exact $moved_cells $name] >= 0} {
-            continue
-        }
-        lassign [dict get $location_before $name] x y orient
-        lassign [$inst getLocation] new_x new_y
-        if {abs($new_x - $x) + abs($new_y - $y) <= $limit_dbu} {
-            continue
-        }
-        set before [dict get $master_before $name]
-        puts [format "ECO6 %s (%s) moved %.2f um by the legaliser: back to %s" $name \
-            [[$inst getMaster] getName] [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}] \
-            [$before getName]]
-        $inst swapMaster $before
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        dict unset resized_cells $name
-        incr taken_back
+for {set round 1} {$round <= $::env(ECO6_ROUNDS)} {incr round} {
+    set unmended [mend_slow_nets $round]
+    refresh_parasitics "round $round, after the slow-load mends"
+    eco6_report "round $round, after the slow-load mends"
+
+    # Setup by threshold swaps and upsizing only: no buffer, no pin swap, no clone, nothing
+    # removed.
+    if {[slack_ps max] < $::env(ECO6_SETUP_MARGIN)} {
+        log_cmd repair_timing -setup -sequence $::env(ECO6_SEQUENCE) \
+            -setup_margin $::env(ECO6_SETUP_MARGIN) -repair_tns 100 \
+            -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+            -skip_size_down -skip_last_gasp -verbose
+        eco6_report "round $round, after setup repair"
     }
-    puts "ECO6 legalisation pass $pass: $taken_back changes taken back"
-    if {$taken_back == 0} {
+
+    set skewed_before [llength $skewed]
+    if {[slack_ps max] < $::env(ECO6_SETUP_MARGIN) && $::env(ECO6_SKEW_MAX) > 0} {
+        set unit_ps [expr {[sta::unit_scale time] / 1e-12}]
+        set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max [expr {$::env(ECO6_SETUP_MARGIN) / $unit_ps}]]
+        puts "ECO6 skew: [llength $ends] endpoints under the setup margin"
+        foreach end $ends {
+            set pin  [get_property $end endpoint]
+            set cell [get_cells -quiet -of_objects $pin]
+            if {[llength $cell] != 1} {
+                puts [format "ECO6 skew: endpoint %s (%.1f ps) is a port: left" [get_full_name $pin] \
+                    [pin_ps $pin slack_max]]
+                continue
+            }
+            set reg [sta::sta_to_db_inst $cell]
+            if {$reg eq "NULL" || $reg eq "" || ![regexp {^(SDF|DFF)} [[$reg getMaster] getName]]} {
+                puts [format "ECO6 skew: endpoint %s (%.1f ps) is not a register's: left" \
+                    [get_full_name $pin] [pin_ps $pin slack_max]]
+                continue
+            }
+            if {[lsearch -exact $skewed [$reg getName]] >= 0} {
+                continue
+            }
+            set need [expr {$::env(ECO6_SETUP_MARGIN) - [pin_ps $pin slack_max]}]
+            set clock_iterm [$reg findITerm CLK]
+            set launch 1e6
+            set hold 1e6
+            foreach iterm [$reg getITerms] {
+                set sta [sta_pin $iterm]
+                if {[llength $sta] != 1 || [$iterm getNet] eq "NULL" || $iterm eq $clock_iterm} {
+                    continue
+                }
+                if {[$iterm isOutputSignal]} {
+                    set launch [expr {min($launch, [pin_ps $sta slack_max])}]
+                } elseif {[$iterm isInputSignal]} {
+                    set hold [expr {min($hold, [pin_ps $sta slack_min])}]
+                }
+            }
+            set room [expr {min($launch - $::env(ECO6_SETUP_MARGIN), $hold - $::env(ECO6_HOLD_MARGIN),
+                                $::env(ECO6_SKEW_MAX))}]
+            if {$clock_iterm eq "NULL" || $need > $room} {
+                puts [format "ECO6 skew: %s needs %.1f ps, room %.1f ps (launch %.1f, hold %.1f): left" \
+                    [$reg getName] $need $room $launch $hold]
+                continue
+            }
+            set clock_pin [sta_pin $clock_iterm]
+            set arrival [pin_ps $clock_pin arrival_max_rise]
+            set leaf [$clock_iterm getNet]
+            set name [$reg getName]_skew
+            regsub -all {[^A-Za-z0-9_]} $name "_" name
+            set chosen {}
+            foreach master_name $::env(ECO6_SKEW_CELLS) {
+                set master [[ord::get_db] findMaster $master_name]
+                if {$master eq "NULL"} {
+                    continue
+                }
+                set delay_cell [odb::dbInst_create $block $master $name]
+                set net [odb::dbNet_create $block ${name}_net]
+                $net setSigType CLOCK
+                $clock_iterm disconnect
+                [$delay_cell findITerm A] connect $leaf
+                [$delay_cell findITerm Y] connect $net
+                $clock_iterm connect $net
+                lassign [$reg getLocation] x y
+                $delay_cell setLocation $x $y
+                $delay_cell setPlacementStatus PLACED
+                set shift [expr {[pin_ps $clock_pin arrival_max_rise] - $arrival}]
+                if {$shift >= $need && $shift <= $room} {
+                    set chosen [list $master_name $shift]
+                    break
+                }
+                $clock_iterm disconnect
+                odb::dbInst_destroy $delay_cell
+                odb::dbNet_destroy $net
+                $clock_iterm connect $leaf
+            }
+            if {$chosen eq {}} {
+                puts [format "ECO6 skew: %s needs %.1f ps, room %.1f ps: no delay cell fits" \
+                    [$reg getName] $need $room]
+                continue
+            }
+            lappend skewed [$reg getName]
+            puts [format "ECO6 skew: %s needs %.1f ps (launch %.1f, hold %.1f): %s, clock %+.1f ps, setup %.1f ps" \
+                [$reg getName] $need $launch $hold {*}$chosen [pin_ps $pin slack_max]]
+        }
+        if {[llength $skewed] > $skewed_before} {
+            refresh_parasitics "round $round, after useful skew"
+        }
+        eco6_report "round $round, after useful skew on [expr {[llength $skewed] - $skewed_before}] registers"
+    }
+
+    if {[slack_ps min] < $::env(ECO6_HOLD_MARGIN)} {
+        set ::env(HOLD_SLACK_MARGIN) $::env(ECO6_HOLD_MARGIN)
+        unset_dont_use $hb_cells
+        if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) \
+                        -max_passes 2} message]} {
+            puts "ECO6 hold repair stopped: $message"
+        }
+        set_dont_use $hb_cells
+        eco6_report "round $round, after hold repair"
+    }
+
+    # Legalisation with unchanged cells locked. A cell that changed size or threshold in place
+    # and that the legaliser moved more than ECO6_MOVE_LIMIT um takes back its old master and
+    # place, once: the next round may make the change again, and then keeps the legaliser's
+    # place, its nets being on the estimate.
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        legalise_changed
+        set taken_back 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $location_before $name] || [lsearch -exact $moved_cells $name] >= 0 ||
+                [dict exists $taken_back_cells $name]} {
+                continue
+            }
+            lassign [dict get $location_before $name] x y orient
+            lassign [$inst getLocation] new_x new_y
+            if {abs($new_x - $x) + abs($new_y - $y) <= $limit_dbu} {
+                continue
+            }
+            set before [dict get $master_before $name]
+            puts [format "ECO6 %s (%s) moved %.2f um by the legaliser: back to %s" $name \
+                [[$inst getMaster] getName] [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}] \
+                [$before getName]]
+            $inst swapMaster $before
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            dict unset resized_cells $name
+            dict set taken_back_cells $name $round
+            incr taken_back
+        }
+        puts "ECO6 round $round, legalisation pass $pass: $taken_back changes taken back"
+        if {$taken_back == 0} {
+            break
+        }
+    }
+    refresh_parasitics "round $round, after legalisation"
+    eco6_report "round $round, after legalisation"
+
+    # Done when setup and hold meet and every slow net left is one that this round's moves and
+    # resizes could not mend
+    set left [lmap entry [find_slow_nets] {[lindex $entry 0] getName}]
+    set mendable [lmap name $left {expr {[lsearch -exact $unmended $name] < 0 ? $name : [continue]}}]
+    set setup [slack_ps max]
+    set hold [slack_ps min]
+    puts [format "ECO6 round %d: setup %.2f ps, hold %.2f ps, %d slow nets, %d of them not met by this round" \
+        $round $setup $hold [llength $left] [llength $mendable]]
+    if {$setup >= 0 && $hold >= 0 && [llength $mendable] == 0} {
         break
     }
 }
@@ -577,8 +671,6 @@ foreach name $moved_cells {
         [$load getName]]
 }
 
-refresh_parasitics "after legalisation"
-eco6_report "after legalisation"
 report_check_types -max_slew -violators -digits 1
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 5 -format end

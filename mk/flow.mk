@@ -199,7 +199,7 @@ eco5: eco4
 # Its result and its extraction with via resistance are kept as 6_1_eco6.odb and
 # 6_1_eco6.spef, and its 6_1_fill.odb is what the final report reads.
 eco6: $(ECO6_AFTER)
-	$(call run_stage,eco6,$(ECO6_INPUTS),test -s $(ECO6_FROM) && \
+	$(call run_stage,eco6,$(ECO6_INPUTS),$(ECO6_PREPARE) test -s $(ECO6_FROM) && \
 	    cp $(ECO6_FROM) $(FLOW_RESULTS)/6_1_routed.odb && \
 	    $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco3_extract.tcl RUN_LOG_NAME_STEM=6_6_extract && \
 	    $(call eco_attempts,$(FLOW_ORFS_ROUTE) $(ECO6_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco6.tcl \
