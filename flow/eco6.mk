@@ -34,8 +34,10 @@ ECO6_MOVE_LIMIT ?= 2
 
 # Setup margin (ps) of the threshold swaps and upsizing, and the moves they may make; hold
 # margin (ps) of the hold repair that runs only if the changes broke it. The steps are repeated
-# on the legalised result up to ECO6_ROUNDS times (flow/eco6.tcl).
-ECO6_SETUP_MARGIN ?= 5
+# on the legalised result up to ECO6_ROUNDS times (flow/eco6.tcl). The setup margin leaves
+# room for routing the changed nets, whose estimate read 8 ps better than their routes in r12's
+# first ECO round (eco-20).
+ECO6_SETUP_MARGIN ?= 10
 ECO6_SEQUENCE     ?= vt_swap,sizeup
 ECO6_HOLD_MARGIN  ?= 5
 ECO6_ROUNDS       ?= 3
