@@ -117,6 +117,10 @@ eco-24        swaps applied (r12)  -14.1            -0.05     +6.1          n/a 
 signoff-11    sign-off (eco-24)    -14.1            -0.05     +11.7         0     pass      82561   n/a
 route-r12b    detailed routing     -12.8 (grt)      n/a       -19.0 (grt)   0     0         82570   12577
 e6t5          ECO trial, unrouted  -5.2 (est.)      -0.01     -6.4 (est.)   n/a   not run   n/a     n/a
+e6t6          ECO trial on tree    stopped          n/a       n/a           n/a   not run   n/a     n/a
+e6t7          ECO trial on tree    n/a              n/a       n/a           n/a   not run   n/a     n/a
+grt-r12c      global routing       -12.8            -0.01     -19.0         0     not run   82570   12577
+route-r12c    detailed routing     -12.0            -0.11     -5.7          0     0         82570   12577
 ============  ===================  ===============  ========  ============  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -262,3 +266,11 @@ Records:
   hold are global routing's after its last repair) and e6t5 (a scratch trial of the closing round
   eco6 on route-r12b's extraction with via resistance, stopped before routing by its setting;
   slack on the estimate for its changed nets, TNS its setup figure): closure-14.
+* synth-r12c to route-r12c (r12 built a third time, ``make route`` at 21a0db7: placement identical
+  byte for byte to r12's, tree and global routing repeated r12b's figures; WNS and hold of
+  grt-r12c are global routing's after its last repair, those of route-r12c the closing round's
+  reading of its extraction with via resistance before any change), e6t6 and e6t7 (scratch trials of the
+  closing round with its rounds, on the tree's database and the placement estimate, stopped
+  before routing by their setting; they judge the steps, not the figures, so no slack is given)
+  and ci33 (``.ci/run`` on a clean clone of 745de14 with an empty HOME: passed, 23.2 minutes):
+  closure-15.

@@ -55,12 +55,16 @@ gave no verdict on r12's final database, whose activity dump OpenROAD's `read_vc
 variables, and on r12's routed database before its ECO rounds the check reads 17.32%, over the
 15% limit (route-r12b, runs/closure-14.rst).
 
-r12's databases were lost with the machine that held them. r12 was built again from synthesis to
-detailed routing at `9348fe6` (route-r12b, identical in every figure up to routing), and a closing
-ECO round that mends in place (`make eco6`) was added and tried up to routing on it (e6t5: setup
--5.2 ps and hold -6.4 ps on the estimate, 43 slew violations); no ECO round of the rebuilt r12 has
-run, so r12 at `39f4c68` (eco-24, signoff-11, SIGNOFF FAIL) stays the last layout of the mended RTL
-that finished.
+r12's databases were lost with the machine that held them, and r12 has since been built again
+from synthesis to detailed routing twice, with the same figures up to global routing (route-r12b
+at `9348fe6`, runs/closure-14.rst; route-r12c at `21a0db7`, runs/closure-15.rst). `make final`
+now runs the closing ECO round (`make eco6`: slow loads mended by moves and resizes, setup by
+threshold swaps and upsizing, hold only if that broke it, repeated on the legalised result, the
+changed nets routed again) directly on the routed database. The first, second, third and swap
+rounds that made r12's last finished layout are out of the build and of CI; they stay in the tree
+and ran as `make final` at `39f4c68`. The closing round has not run to its end on r12 (its steps
+were tried up to routing only, e6t5 on route-r12b), so r12 at `39f4c68` (eco-24, signoff-11,
+SIGNOFF FAIL) stays the last layout of the mended RTL that finished.
 
 The last sign-off judged eco-13, the layout of the RTL before the mends (`5e9db8c`), which the
 picture's floorplan matches. `signoff run signoff/butterwort_mc.toml -D variant=base --record` on
@@ -156,9 +160,11 @@ of the clock leaf drivers for far loads, slew buffers on the last slow data nets
 cells by pushing logic neighbours along their rows), `make eco5` (the swap round: setup
 mended by threshold swaps alone, no cell moved or added, nothing routed), `make eco6` (the closing
 round: a delay cell or buffer with one slow load moved beside it, the drivers of the other slow
-nets resized in place, setup by threshold swaps, upsizing and a delay cell in front of a capturing
-register's clock pin, hold only if that broke it, the changed nets routed again), `make final`
-(final report and GDS), `make sim`,
+nets resized in place or given a faster threshold, setup by threshold swaps, upsizing and a delay
+cell in front of a capturing register's clock pin, hold only if that broke it, all repeated up to
+three times on the legalised result, the changed nets routed again; it follows the routed
+database, or with `ECO6_AFTER=eco5` or `ECO6_AFTER=eco` the earlier rounds), `make final` (final
+report and GDS, after `make eco6`), `make sim`,
 `make sim-icarus-reset`, `make model`, `make model-faults`, `make check-floorplan`,
 `make picture-placed`, `make picture-routed`, `make picture-congestion`, `make bump-sources`,
 and the project's own checks (`make checks`: SLVT share, clock layers, transitions, scan shift,
@@ -196,6 +202,7 @@ The following table gives the stage times of run r7 on this machine (15 cores, 4
 | Synthesis to global routing of the RTL with five mends | 8 (14 for global routing) | synthesis 7.1 min, global placement 10.7 min, resize and detailed placement 2.4 min, tree stage 21.3 min, global routing 72 min (4.9 GB) | synth-r11, cts-r11b, grt-r11 |
 | Synthesis to detailed routing of r12 (five mends, balance chains behind gates) | 8 (14 for routing) | synthesis 9 min, global placement 13 min, resize and detailed placement 3 min, tree stage 27.6 min, global routing 73 min, detailed routing 83 min (38.2 GB) | synth-r12 to route-r12 |
 | ECO rounds of r12 and final report | 14 (8 for the swap round and the final report) | first round 55 min (routing 41 min, with the pin of its earlier stop given), second 48 min, third 53 min, swap round with its apply session about 10 min, final report and GDS 7 min | eco-20 to eco-24 |
+| Synthesis to detailed routing of r12, built a third time | 8 (14 for routing) | synthesis 9 min, global placement 12.5 min, tree stage 31.6 min, global routing 86.8 min (beside trials and CI), detailed routing 2 h 22 min (38.3 GB, alone) | synth-r12c to route-r12c |
 | Sign-off run | 10 jobs | 48 min | signoff-9 |
 | Sign-off run of r12 | 8 jobs | 31 min (beside the own checks) | signoff-11 |
 | Synthesis to detailed routing of r12, built again | 8 (14 for routing) | synthesis 5 min, floorplan 1 min, global placement 8 min, resize and detailed placement 2 min, tree stage 19.5 min, global routing 64.6 min, detailed routing 64.7 min (37.9 GB): 2 h 45 min in all | synth-r12b to route-r12b |
