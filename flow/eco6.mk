@@ -50,8 +50,16 @@ ECO6_SKEW_MAX   ?= 40
 ECO6_SKEW_CELLS ?= BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L \
                    HB4xp67_ASAP7_75t_L
 
+# A clock gate's enable that misses gets one of ECO6_GATE_SKEW_CELLS in front of the gate's
+# clock pin, which shifts the gate and its sinks; the gate's and its sinks' inputs may then lose
+# up to ECO6_GATE_HOLD_LOSS ps of hold below the hold margin, for the round's hold repair to mend.
+ECO6_GATE_SKEW_CELLS ?= BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L \
+                        HB1xp67_ASAP7_75t_L
+ECO6_GATE_HOLD_LOSS  ?= 25
+
 ECO6_SETTINGS = ECO6_CLOCK_SLEW=$(ECO6_CLOCK_SLEW) ECO6_DATA_SLEW=$(ECO6_DATA_SLEW) ECO6_PORT_SLEW=$(ECO6_PORT_SLEW) \
                 ECO6_MOVE_REACH=$(ECO6_MOVE_REACH) ECO6_MOVE_LIMIT=$(ECO6_MOVE_LIMIT) \
                 ECO6_SETUP_MARGIN=$(ECO6_SETUP_MARGIN) ECO6_SEQUENCE=$(ECO6_SEQUENCE) \
                 ECO6_HOLD_MARGIN=$(ECO6_HOLD_MARGIN) ECO6_ROUNDS=$(ECO6_ROUNDS) ECO6_SKEW_MAX=$(ECO6_SKEW_MAX) \
-                'ECO6_SKEW_CELLS=$(ECO6_SKEW_CELLS)'
+                'ECO6_SKEW_CELLS=$(ECO6_SKEW_CELLS)' \
+                'ECO6_GATE_SKEW_CELLS=$(ECO6_GATE_SKEW_CELLS)' ECO6_GATE_HOLD_LOSS=$(ECO6_GATE_HOLD_LOSS)

@@ -13,7 +13,8 @@
 #      threshold that brings its loads within the round's limit, or failing that to a faster
 #      threshold, judged on the routed parasitics, which the net keeps since its pins stay where
 #      they are;
-#   3. mends setup by threshold swaps and upsizing alone;
+#   3. mends setup by threshold swaps and upsizing alone, then by a delay cell in front of the
+#      clock pin of a capturing register or of a clock gate whose enable misses (useful skew);
 #   4. mends hold, if the changes broke it, by the HB delay cells;
 #   5. legalises the changed cells with every other cell locked, and takes back, once, a resize
 #      whose cell the legaliser moved more than ECO6_MOVE_LIMIT um;
@@ -462,6 +463,158 @@ proc pin_ps {pin property} {
     return [expr {[string is double -strict $value] ? $value * $to_ps : 1e6}]
 }
 
+# The sinks that a clock pin's shift moves with it: the clock pins reached from a cell's output
+# through the tree's buffers, delay cells and further gates, each as {instance pin}.
+proc clock_sinks {inst} {
+    set sinks {}
+    set queue [list $inst]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            foreach load [$net getITerms] {
+                if {[$load getIoType] ne "INPUT"} {
+                    continue
+                }
+                set cell [$load getInst]
+                if {[regexp {^(BUF|HB|INV|ICG)} [[$cell getMaster] getName]] &&
+                    [[$load getMTerm] getName] in {A CLK}} {
+                    lappend queue $cell
+                } else {
+                    lappend sinks [list $cell $load]
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+# Worst setup slack (ps) of the endpoints other than one pin, over every path group
+proc worst_other_setup {pin} {
+    upvar #0 to_ps to_ps
+    set worst 1e6
+    foreach path [find_timing_paths -path_delay max -group_path_count 2 -endpoint_path_count 1] {
+        if {[get_full_name [get_property $path endpoint]] ne [get_full_name $pin]} {
+            set worst [expr {min($worst, [get_property $path slack] * $to_ps)}]
+        }
+    }
+    return $worst
+}
+
+# Worst hold slack (ps) of the gate's enable and test enable and of the inputs of its sinks,
+# their clock pins apart
+proc gate_hold {gate sinks} {
+    set worst 1e6
+    foreach name {ENA SE} {
+        set sta [sta_pin [$gate findITerm $name]]
+        if {[llength $sta] == 1} {
+            set worst [expr {min($worst, [pin_ps $sta slack_min])}]
+        }
+    }
+    foreach sink $sinks {
+        lassign $sink inst clock_iterm
+        foreach iterm [$inst getITerms] {
+            if {$iterm eq $clock_iterm || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set sta [sta_pin $iterm]
+            if {[llength $sta] == 1} {
+                set worst [expr {min($worst, [pin_ps $sta slack_min])}]
+            }
+        }
+    }
+    return $worst
+}
+
+# A clock gate's enable whose setup miss remains (r12: the read buffer's unit gate, whose enable
+# ORs eleven terms, eco-25) gets the delay cell in front of the gate's clock pin. The gate and
+# every sink behind it then take the same shift: the paths that end at them gain it, those that
+# their registers launch lose it, and those from their registers to the gate's own enable keep
+# their slack. Since which paths gain is known only by timing them, each delay cell is tried and
+# kept if the enable's slack rises, the worst other endpoint keeps the setup margin or, if it
+# was below, its slack, and the gate's and its sinks' inputs lose at most ECO6_GATE_HOLD_LOSS ps
+# below the hold margin or, if they were below, below their slack; the hold repair that follows
+# in the round mends that loss on paths that the shift gave as much setup slack. The cells are
+# tried in the order of ECO6_GATE_SKEW_CELLS, the smallest shift first (the gate's clock pin
+# loads a small buffer heavily: on the tree's database a BUFx2 in front of the read buffer's
+# unit gate shifted it 26.7 ps, trial gs1 in closure-16). The first cell that brings the enable
+# to the margin is kept, or else the one that raises it most.
+proc skew_gate {gate pin} {
+    upvar #0 block block
+    set name [$gate getName]
+    set sinks [clock_sinks $gate]
+    set enable_before [pin_ps $pin slack_max]
+    set other_before [worst_other_setup $pin]
+    set hold_before [gate_hold $gate $sinks]
+    set other_floor [expr {min($other_before, $::env(ECO6_SETUP_MARGIN))}]
+    set hold_floor [expr {min($hold_before, $::env(ECO6_HOLD_MARGIN)) - $::env(ECO6_GATE_HOLD_LOSS)}]
+    puts [format "ECO6 gate skew: %s enable %.1f ps, %d sinks, worst other endpoint %.1f ps, hold %.1f ps" \
+        $name $enable_before [llength $sinks] $other_before $hold_before]
+    set clock_iterm [$gate findITerm CLK]
+    set clock_pin [sta_pin $clock_iterm]
+    set arrival [pin_ps $clock_pin arrival_max_rise]
+    set root [$clock_iterm getNet]
+    set cell_name ${name}_skew
+    regsub -all {[^A-Za-z0-9_]} $cell_name "_" cell_name
+    set best {}
+    foreach master_name $::env(ECO6_GATE_SKEW_CELLS) {
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} {
+            continue
+        }
+        set delay_cell [odb::dbInst_create $block $master $cell_name]
+        set net [odb::dbNet_create $block ${cell_name}_net]
+        $net setSigType CLOCK
+        $clock_iterm disconnect
+        [$delay_cell findITerm A] connect $root
+        [$delay_cell findITerm Y] connect $net
+        $clock_iterm connect $net
+        lassign [$gate getLocation] x y
+        $delay_cell setLocation $x $y
+        $delay_cell setPlacementStatus PLACED
+        set shift [expr {[pin_ps $clock_pin arrival_max_rise] - $arrival}]
+        set enable [pin_ps $pin slack_max]
+        set other [worst_other_setup $pin]
+        set hold [gate_hold $gate $sinks]
+        set fits [expr {$shift <= $::env(ECO6_SKEW_MAX) && $enable > $enable_before &&
+                        $other >= $other_floor && $hold >= $hold_floor}]
+        puts [format "ECO6 gate skew: %s with %s: clock %+.1f ps, enable %.1f ps, worst other %.1f ps, hold %.1f ps%s" \
+            $name $master_name $shift $enable $other $hold [expr {$fits ? "" : ": not taken"}]]
+        $clock_iterm disconnect
+        odb::dbInst_destroy $delay_cell
+        odb::dbNet_destroy $net
+        $clock_iterm connect $root
+        if {$fits && ($best eq {} || $enable > [lindex $best 1])} {
+            set best [list $master $enable]
+        }
+        if {$fits && $enable >= $::env(ECO6_SETUP_MARGIN)} {
+            break
+        }
+    }
+    if {$best eq {}} {
+        puts "ECO6 gate skew: $name: no delay cell fits: left"
+        return 0
+    }
+    set delay_cell [odb::dbInst_create $block [lindex $best 0] $cell_name]
+    set net [odb::dbNet_create $block ${cell_name}_net]
+    $net setSigType CLOCK
+    $clock_iterm disconnect
+    [$delay_cell findITerm A] connect $root
+    [$delay_cell findITerm Y] connect $net
+    $clock_iterm connect $net
+    lassign [$gate getLocation] x y
+    $delay_cell setLocation $x $y
+    $delay_cell setPlacementStatus PLACED
+    puts [format "ECO6 gate skew: %s: %s kept, enable %.1f ps" $name [[lindex $best 0] getName] \
+        [pin_ps $pin slack_max]]
+    return 1
+}
+
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -520,6 +673,13 @@ for {set round 1} {$round <= $::env(ECO6_ROUNDS)} {incr round} {
                 continue
             }
             set reg [sta::sta_to_db_inst $cell]
+            if {$reg ne "NULL" && $reg ne "" && [string match ICG* [[$reg getMaster] getName]] &&
+                [string match */ENA [get_full_name $pin]]} {
+                if {[lsearch -exact $skewed [$reg getName]] < 0 && [skew_gate $reg $pin]} {
+                    lappend skewed [$reg getName]
+                }
+                continue
+            }
             if {$reg eq "NULL" || $reg eq "" || ![regexp {^(SDF|DFF)} [[$reg getMaster] getName]]} {
                 puts [format "ECO6 skew: endpoint %s (%.1f ps) is not a register's: left" \
                     [get_full_name $pin] [pin_ps $pin slack_max]]
@@ -593,7 +753,7 @@ for {set round 1} {$round <= $::env(ECO6_ROUNDS)} {incr round} {
         if {[llength $skewed] > $skewed_before} {
             refresh_parasitics "round $round, after useful skew"
         }
-        eco6_report "round $round, after useful skew on [expr {[llength $skewed] - $skewed_before}] registers"
+        eco6_report "round $round, after useful skew on [expr {[llength $skewed] - $skewed_before}] registers and gates"
     }
 
     if {[slack_ps min] < $::env(ECO6_HOLD_MARGIN)} {

@@ -161,7 +161,7 @@ cells by pushing logic neighbours along their rows), `make eco5` (the swap round
 mended by threshold swaps alone, no cell moved or added, nothing routed), `make eco6` (the closing
 round: a delay cell or buffer with one slow load moved beside it, the drivers of the other slow
 nets resized in place or given a faster threshold, setup by threshold swaps, upsizing and a delay
-cell in front of a capturing register's clock pin, hold only if that broke it, all repeated up to
+cell in front of the clock pin of a capturing register or of a clock gate whose enable misses, hold only if that broke it, all repeated up to
 three times on the legalised result, the changed nets routed again; it follows the routed
 database, or with `ECO6_AFTER=eco5` or `ECO6_AFTER=eco` the earlier rounds), `make final` (final
 report and GDS, after `make eco6`), `make sim`,
