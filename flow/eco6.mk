@@ -29,15 +29,20 @@ ECO6_PORT_SLEW  ?= 56
 # A delay cell or buffer with one slow load farther than ECO6_MOVE_REACH um goes beside that
 # load. A resized cell that the legaliser moves more than ECO6_MOVE_LIMIT um takes back its
 # old size and place, since its nets are timed on the routed values of their old wires.
+# ECO6_MOVES 1 turns the moves on; they are off, since the placement estimate misjudges the
+# long wire that a moved cell's driver then takes (eco-26, closure-16), and the slow net's
+# driver is resized instead, judged on its routed wire.
+ECO6_MOVES      ?= 0
 ECO6_MOVE_REACH ?= 5
 ECO6_MOVE_LIMIT ?= 2
 
 # Setup margin (ps) of the threshold swaps and upsizing, and the moves they may make; hold
 # margin (ps) of the hold repair that runs only if the changes broke it. The steps are repeated
 # on the legalised result up to ECO6_ROUNDS times (flow/eco6.tcl). The setup margin leaves
-# room for routing the changed nets, whose estimate read 8 ps better than their routes in r12's
-# first ECO round (eco-20).
-ECO6_SETUP_MARGIN ?= 10
+# room for legalising and routing the changed nets: r12's first ECO round lost 8 ps from its
+# estimate to its routes (eco-20), and the closing round 17 ps (eco-26, 10.1 ps after setup
+# repair, -6.8 ps routed).
+ECO6_SETUP_MARGIN ?= 15
 ECO6_SEQUENCE     ?= vt_swap,sizeup
 ECO6_HOLD_MARGIN  ?= 5
 ECO6_ROUNDS       ?= 3
@@ -57,7 +62,7 @@ ECO6_GATE_SKEW_CELLS ?= BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L B
                         HB1xp67_ASAP7_75t_L
 ECO6_GATE_HOLD_LOSS  ?= 25
 
-ECO6_SETTINGS = ECO6_CLOCK_SLEW=$(ECO6_CLOCK_SLEW) ECO6_DATA_SLEW=$(ECO6_DATA_SLEW) ECO6_PORT_SLEW=$(ECO6_PORT_SLEW) \
+ECO6_SETTINGS = ECO6_MOVES=$(ECO6_MOVES) ECO6_CLOCK_SLEW=$(ECO6_CLOCK_SLEW) ECO6_DATA_SLEW=$(ECO6_DATA_SLEW) ECO6_PORT_SLEW=$(ECO6_PORT_SLEW) \
                 ECO6_MOVE_REACH=$(ECO6_MOVE_REACH) ECO6_MOVE_LIMIT=$(ECO6_MOVE_LIMIT) \
                 ECO6_SETUP_MARGIN=$(ECO6_SETUP_MARGIN) ECO6_SEQUENCE=$(ECO6_SEQUENCE) \
                 ECO6_HOLD_MARGIN=$(ECO6_HOLD_MARGIN) ECO6_ROUNDS=$(ECO6_ROUNDS) ECO6_SKEW_MAX=$(ECO6_SKEW_MAX) \

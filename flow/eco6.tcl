@@ -6,9 +6,8 @@
 # data pins over 75 ps and one clock pin behind a gate at 80.5 ps, signoff-11), and the rounds
 # that mend by new buffers and design repair lost 8 to 59 ps between their estimate and their
 # routes (closure-13). This round adds no buffer on a setup path. It
-#   1. moves a delay or buffer cell whose one load is slow to beside that load, so that its
-#      stronger driver takes the wire (the balance chain's head behind gate _152281_ drives
-#      18 um of wire from an HB1xp67, 80.5 ps at SS);
+#   1. with ECO6_MOVES 1 (off by default), moves a delay or buffer cell whose one load is slow
+#      to beside that load, so that its driver takes the wire;
 #   2. resizes the driver of every other slow net to the smallest size of the same function and
 #      threshold that brings its loads within the round's limit, or failing that to a faster
 #      threshold, judged on the routed parasitics, which the net keeps since its pins stay where
@@ -286,10 +285,13 @@ proc mend_slow_nets {round} {
         set master [$source getMaster]
         set loads  [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
 
-        # 1. A delay cell or buffer with one load, not held, goes beside that load, if a cell
-        # other than a delay cell drives it: the wire then hangs on that stronger driver.
+        # 1. With ECO6_MOVES 1, a delay cell or buffer with one load, not held, goes beside that
+        # load, if a cell other than a delay cell drives it: the wire then hangs on that driver.
+        # Off by default: the placement estimate misjudges the long wire that the driver then
+        # takes (eco-26: a BUFx3 moved 57 um read 243 ps at its input once routed, closure-16).
         set upstream "NULL"
-        if {[regexp {^(HB|BUF)} [$master getName]] && [[$source findITerm A] getNet] ne "NULL"} {
+        if {$::env(ECO6_MOVES) == 1 && [regexp {^(HB|BUF)} [$master getName]] &&
+            [[$source findITerm A] getNet] ne "NULL"} {
             set upstream [[[$source findITerm A] getNet] getFirstOutput]
         }
         if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0 && ![$source isDoNotTouch] &&
