@@ -666,8 +666,9 @@ for {set round 1} {$round <= $::env(ECO6_ROUNDS)} {incr round} {
         set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
                       -slack_max [expr {$::env(ECO6_SETUP_MARGIN) / $unit_ps}]]
         puts "ECO6 skew: [llength $ends] endpoints under the setup margin"
-        foreach end $ends {
-            set pin  [get_property $end endpoint]
+        # The endpoint pins are taken first: a later search (skew_gate's) frees the path ends.
+        set end_pins [lmap end $ends {get_property $end endpoint}]
+        foreach pin $end_pins {
             set cell [get_cells -quiet -of_objects $pin]
             if {[llength $cell] != 1} {
                 puts [format "ECO6 skew: endpoint %s (%.1f ps) is a port: left" [get_full_name $pin] \
