@@ -121,6 +121,10 @@ e6t6          ECO trial on tree    stopped          n/a       n/a           n/a 
 e6t7          ECO trial on tree    n/a              n/a       n/a           n/a   not run   n/a     n/a
 grt-r12c      global routing       -12.8            -0.01     -19.0         0     not run   82570   12577
 route-r12c    detailed routing     -12.0            -0.11     -5.7          0     0         82570   12577
+route-r12d    detailed routing     -12.0            -0.11     -5.7          0     0         82570   12577
+gs1           gate skew trial      n/a              n/a       n/a           n/a   not run   n/a     n/a
+eco-26        closing ECO round    -6.8             -0.01     -7.6          n/a   0         n/a     n/a
+signoff-12    sign-off (eco-26)    -6.8             -0.01     +0.8          0     pass      82561   n/a
 ============  ===================  ===============  ========  ============  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -274,3 +278,13 @@ Records:
   before routing by their setting; they judge the steps, not the figures, so no slack is given)
   and ci33 (``.ci/run`` on a clean clone of 745de14 with an empty HOME: passed, 23.2 minutes):
   closure-15.
+* synth-r12d to route-r12d (r12 built a fourth time, ``make route`` at 9b0b5f9: placement
+  identical byte for byte to r12's, global routing and detailed routing repeated route-r12c's
+  figures; WNS and hold are the closing round's reading of its extraction with via resistance
+  before any change), gs1 (a scratch trial of the closing round's gate skew procedures on
+  route-r12d's tree database and the placement estimate; it judges the shift of each candidate
+  buffer, so no slack is given), eco-26 (the closing round, ``make final`` at 06b00be; slack and
+  hold the flow's on its extraction with via resistance after routing), signoff-12 (sign-off of
+  eco-26's final database at 06b00be, ``-D variant=base --record``: SIGNOFF FAIL on setup and
+  data transitions; hold is sign-off's worst, at FF) and ci34 (``.ci/run`` on a clean clone of
+  8141e9b with an empty HOME: passed, 13.4 minutes): closure-16.
