@@ -100,4 +100,36 @@ round's legalisation the estimate read setup +14.0, -6.1 and +9.0 ps and hold -8
 whose routed hold sign-off then passed. 1,001 nets changed and 189 wires were removed before the
 ECO routing.
 
-The ECO routing of eco-27 was running when this record landed; it has no routed figure here.
+The ECO routing ended with no violation, and ``make final`` at 19:46 (67 minutes). Routed, on the
+round's extraction with via resistance: setup +4.83 ps, hold -6.84 ps (the flow's view), 86 slew
+violations.
+
+signoff-13 (``signoff run signoff/butterwort_mc.toml -D variant=base -j 8 --record`` on eco-27's
+final database, at ``8141e9b``, 27 minutes beside the own checks) gave **SIGNOFF FAIL** on one
+item:
+
+* electrical: 86 pins over 75 ps at SS in each mode (38 at TT, 28 at FF), worst ``_131163_/A1``
+  at 223.2 ps, then ``_136961_/C2`` at 220.6 ps; eco-26 read these pins at 216 to 219 ps too, so
+  they are not the moves' doing. Their nets were not analysed in this pass.
+
+Slack passes: setup +4.8 ps at SS (+196.1 ps at TT, +267.3 ps at FF) and hold +1.7 ps at FF
+(+25.3 ps at SS). The other 27 items pass, among them LVS, DRC, routing, parasitics, IR drop
+(1.48%), the bench, coverage and mutants.
+
+The project's own checks on eco-27's final database (``make -k checks sim-icarus-reset``,
+``make check-floorplan``): SLVT share 9.4%, scan shift, turnaround, reset skew (five scenarios),
+clock gate checks, Icarus reset check (489 checks) and floorplan pass; clock layers 898 shapes
+outside M5 to M7 (1,151 nets above the leaf level), clock transition 81.9 ps at
+``clkbuf_0__080310__split/A`` (the net from clock gate ``_152307_``, an ICGx2, to its split
+buffer, which the round leaves since a clock gate keeps its size) with data 223.2 ps, and idle
+power 17.40% (2.165 of 12.446 mW at TT) fail. The clock layers and the clock transition are worse
+than before the mends (815 shapes, 58.4 ps); idle power is below its 19.03%.
+
+5. Where the pass stopped
+=========================
+
+eco-27 is the last finished layout of the mended RTL: SIGNOFF FAIL on the data transition limit
+alone. The next steps are the nets of the 86 slow pins (the three worst read 218 to 223 ps in both
+eco-26 and eco-27, so they come from the routed database or the round's resizes, not from the
+moves), a clock transition mend at the gate ``_152307_``'s output net, and the clock nets that
+the ECO routing takes off M5 to M7.

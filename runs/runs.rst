@@ -125,6 +125,8 @@ route-r12d    detailed routing     -12.0            -0.11     -5.7          0   
 gs1           gate skew trial      n/a              n/a       n/a           n/a   not run   n/a     n/a
 eco-26        closing ECO round    -6.8             -0.01     -7.6          n/a   0         n/a     n/a
 signoff-12    sign-off (eco-26)    -6.8             -0.01     +0.8          0     pass      82561   n/a
+eco-27        closing ECO round    +4.8             0         -6.8          n/a   0         n/a     n/a
+signoff-13    sign-off (eco-27)    +4.8             0         +1.7          0     pass      82561   n/a
 ============  ===================  ===============  ========  ============  ====  ========  ======  ========
 
 Run ci-1 is ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of commit ``a7a1500``,
@@ -286,5 +288,7 @@ Records:
   buffer, so no slack is given), eco-26 (the closing round, ``make final`` at 06b00be; slack and
   hold the flow's on its extraction with via resistance after routing), signoff-12 (sign-off of
   eco-26's final database at 06b00be, ``-D variant=base --record``: SIGNOFF FAIL on setup and
-  data transitions; hold is sign-off's worst, at FF) and ci34 (``.ci/run`` on a clean clone of
+  data transitions; hold is sign-off's worst, at FF), eco-27 (the closing round without moves,
+  ``make final`` at 8141e9b, figures as eco-26's), signoff-13 (sign-off of eco-27's final
+  database at 8141e9b: SIGNOFF FAIL on data transitions alone) and ci34 (``.ci/run`` on a clean clone of
   8141e9b with an empty HOME: passed, 13.4 minutes): closure-16.

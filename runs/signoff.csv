@@ -8,16 +8,16 @@ butterwort_mc,bench_idle_start_ns,5958.4
 butterwort_mc,bench_read_cycles_per_line,2
 butterwort_mc,bench_read_latency_cycles,4
 butterwort_mc,bench_write_cycles_per_line,2
-butterwort_mc,cell_area_um2,14983.9
+butterwort_mc,cell_area_um2,14990.9
 butterwort_mc,core_area_um2,24748.2
 butterwort_mc,die_area_um2,26153.5
 butterwort_mc,excepted_endpoints,1072
 butterwort_mc,exceptions,13
-butterwort_mc,hold_slack_ns,0.000782
+butterwort_mc,hold_slack_ns,0.001707
 butterwort_mc,max_delays_ns,6.25
 butterwort_mc,period_ns,1.25
-butterwort_mc,power_mw,44.0174
-butterwort_mc,setup_slack_ns,-0.006787
+butterwort_mc,power_mw,44.037
+butterwort_mc,setup_slack_ns,0.004828
 butterwort_mc,synth_cells,82561
 butterwort_mc,timed_endpoints,56058
-butterwort_mc,wire_length_um,941165
+butterwort_mc,wire_length_um,941937

@@ -13,8 +13,8 @@ DFI-style 1:2 port, and returns read data in request order. It is implemented fl
 
 ![routed design](runs/routed.png)
 
-The picture shows r12, the RTL with five mends, after its closing ECO round eco-26, which does not
-meet setup and the data transition limit (below), drawn by `make picture-routed` twice without the
+The picture shows r12, the RTL with five mends, after its closing ECO round eco-27, which does not
+meet the data transition limit (below), drawn by `make picture-routed` twice without the
 M8 and M9 straps: on the left the cells, macros and power grid, on the right the same block with
 its signal routing. The control logic fills the north, and the two rows of register-file macros
 (write data queue above, read reorder buffer below) sit in the south data band. The last
@@ -33,7 +33,7 @@ ready outputs follow the synchronized reset, so that each port takes a transfer 
 shows valid and ready 1 (`1a36f91`). That RTL passes the bench, coverage and mutants items of
 sign-off (signoff-12, at `06b00be`), the reset skew check (ci34, `.ci/run` on a clean clone of
 `8141e9b`) and the other RTL checks (clock gate checks, turnaround, Icarus reset check, on
-eco-26).
+eco-27).
 
 Its layout is run r12 (runs/closure-13.rst to closure-16.rst). Its tree puts each gate's balance
 chain behind the gate wherever the gate's enable has 60 ps of setup slack, and holds the clock
@@ -48,19 +48,18 @@ finished layout (eco-24 at `39f4c68`, signoff-11: SIGNOFF FAIL on setup -14.1 ps
 pins over 75 ps) are out of the build and of CI; they stay in the tree and ran as `make final`
 at `39f4c68`.
 
-The last finished layout of the mended RTL is eco-26 (`make final` at `06b00be`, the closing
-round with moves of buffers to their loads, which are now off). `signoff run
-signoff/butterwort_mc.toml -D variant=base --record` on its final database (signoff-12) reads
-setup -6.8 ps at SS in the func mode on one endpoint (`u_row_scheduler.dfi_row_valid_p0` to
-`u_request_queue.activate_ready[38]`) and 263 pins over the 75 ps transition limit at SS in both
-modes (worst 243 ps at `place62866/A`, a buffer that the round moved 57 um to its load, leaving
-its driver the wire), so it ends **SIGNOFF FAIL**; hold (+0.8 ps at FF), DRC, LVS, routing, IR
-drop (1.48%), the bench, coverage and mutants, and the other items pass. The project's own
-checks on eco-26 read 864 clock shapes outside M5 to M7 (815 before the mends), a clock
-transition of 81.9 ps at `clkbuf_0__080310__split/A` (58.4 ps before the mends) and idle power
-17.38% of full load (19.03% before the mends), all three over their limits; the other own checks
-pass. The closing round without moves (eco-27, at `8141e9b`) is the next layout; until it
-finishes and signs off, the RTL as it stands is not signed off.
+The last finished layout of the mended RTL is eco-27 (`make final` at `8141e9b`, the closing
+round without moves). `signoff run signoff/butterwort_mc.toml -D variant=base --record` on its
+final database (signoff-13) ends **SIGNOFF FAIL** on one item: 86 pins over the 75 ps data
+transition limit at SS in both modes (worst 223.2 ps at `_131163_/A1`). Setup (+4.8 ps at SS)
+and hold (+1.7 ps at FF) pass in every mode and corner, as do DRC, LVS, routing, IR drop (1.48%),
+the bench, coverage and mutants and the other items. The project's own checks on eco-27 read 898
+clock shapes outside M5 to M7 and a clock transition of 81.9 ps at `clkbuf_0__080310__split/A`,
+both worse than before the mends (815 shapes, 58.4 ps), and idle power 17.40% of full load, below
+the 19.03% before the mends and over the 15% limit; the other own checks pass. The round before
+it, eco-26 (at `06b00be`, with moves of buffers to their loads, now off), ended SIGNOFF FAIL on
+setup (-6.8 ps on one endpoint) and 263 slow pins (signoff-12). So the RTL as it stands is not
+signed off; the last SIGNOFF PASS is eco-13 at `5ff96c1`, of the RTL before the mends.
 
 The last sign-off judged eco-13, the layout of the RTL before the mends (`5e9db8c`), which the
 picture's floorplan matches. `signoff run signoff/butterwort_mc.toml -D variant=base --record` on
@@ -86,9 +85,9 @@ The following table holds the targets against the measured results.
 | Setup after the tree and repair | >= 0 | -19.2 ps (TNS -0.04 ns) on the RTL with five mends, balance chains behind gates; -21.1 ps (TNS -0.13 ns) with chains in front; 0.00 ps, TNS 0, with four; -1.23 ps with gate clones; 0.00 ps, TNS 0, with one gate level and no bank move | cts-r12, 421f084; cts-r11b, a8c0694; cts-r10, 53e364b; cts-24 (r6), 8849dc6; cts-23 (r5), 40ff3aa |
 | Setup after global routing and repair | >= 0 | -12.8 ps on one endpoint (TNS -0.013 ns) on r12, five mends; -28.3 ps (TNS -0.36 ns) on r11; -44.6 ps on one endpoint (TNS -0.045 ns) after the last slew repair with four; +0.19 ps; -24.4 ps after the last slew repair | grt-r12, 421f084; grt-r11, a8c0694; grt-r10, 53e364b; grt-r7, 5eda316; grt-r8b, bcb6726 |
 | Hold after global routing and repair | >= 0 | -19.0 ps on r12, five mends; -21.4 ps on r11; -18.0 ps with four; -10.6 ps, both corners loaded | grt-r12, 421f084; grt-r11, a8c0694; grt-r10, 53e364b; grt-r8b, bcb6726 |
-| Setup, routed, mended RTL (sign-off, SS) | >= 0 | -6.8 ps on 1 endpoint, missed, on r12 after the closing round eco-26; -14.1 ps on 6 endpoints (TNS -0.05 ns) after four ECO rounds (eco-24); -36.1 ps (TNS -0.31 ns, flow's view) on r10 with four | signoff-12 on eco-26, 06b00be; signoff-11 on eco-24, 39f4c68; eco-17, f27e2fe |
+| Setup, routed, mended RTL (sign-off, SS) | >= 0 | met: +4.8 ps on r12 after the closing round eco-27; -6.8 ps on 1 endpoint after eco-26 (with moves); -14.1 ps on 6 endpoints (TNS -0.05 ns) after four ECO rounds (eco-24) | signoff-13 on eco-27, 8141e9b; signoff-12 on eco-26, 06b00be; signoff-11 on eco-24, 39f4c68 |
 | Setup, routed, func mode | >= 0 | met: +1.6 ps at SS, +231.4 ps at TT, +304.4 ps at FF (+6.0 ps at SS on eco-11); -68.6 ps at SS before the ECO | signoff-9 on eco-13, 5ff96c1; signoff-8 on eco-11, a485222; signoff-4 on r8bpre, a67a610 |
-| Hold, routed | >= 0 | met: +0.8 ps at FF (+24.9 ps at SS) on r12, eco-26; +11.7 ps on eco-24; +10.6 ps at SS, +19.5 ps at TT, +11.6 ps at FF, both modes, on eco-13 | signoff-12; signoff-11; signoff-9 on eco-13, 5ff96c1 |
+| Hold, routed | >= 0 | met: +1.7 ps at FF (+25.3 ps at SS) on eco-27; +0.8 ps at FF on eco-26; +11.7 ps on eco-24; +10.6 ps at SS, +19.5 ps at TT, +11.6 ps at FF, both modes, on eco-13 | signoff-13; signoff-12; signoff-11; signoff-9 on eco-13, 5ff96c1 |
 | Clock-gate enables, routed (review case S4) | >= 0 | every gate enable met (slack passes at every corner); on eco-9 the worst setup path of the block ended at the row gate's enable (+12.2 ps at SS) | signoff-9; signoff-7 |
 | Hold after the tree and repair | >= 0 | -32.2 ps at the hold buffer cap (2,145 buffers, 1,168 port delay cells) on the RTL with five mends, chains behind gates; -45.4 ps at the cap (2,146 buffers, 1,165 port delay cells) with the chains in front; -39.5 ps (2,163 buffers, 1,123 port delay cells) with four; -46.5 ps (2,145 buffers, 971 port delay cells) before the mends | cts-r12, 421f084; cts-r11b, a8c0694; cts-r10, 53e364b; cts-r7, 5eda316 |
 | Clock insertion delay at SS | about 300 ps | 413.6 ps mean routed; 417.4 ps placed | signoff-9; cts-r7 |
@@ -96,11 +95,11 @@ The following table holds the targets against the measured results.
 | Port skew | <= 62.5 ps | 38.3 ps at SS routed (42.9 ps on eco-11) | signoff-9; signoff-8 |
 | Register clock pins at SS, placed | 45 ps | 41.5 ps, none over, with the mend at the tree stage; 67.3 ps (72 over) without | cts-r7; cts-24 |
 | SLVT share of cells | <= 28% | 10.3%; 11.0% on the mended RTL | eco-13; eco-17 (make check-slvt-share) |
-| Data / clock transition | 75 / 45 ps | 263 data pins over at SS in both modes (worst 243 ps, behind buffers that the round moved), missed, on eco-26; 19 over (worst 82.1 ps) on eco-24; met on eco-13 | signoff-12; signoff-11; signoff-9 |
-| Clock nets above leaf on M5-M7 | routed check | 864 shapes outside (1,149 nets above the leaf level) on eco-26, missed; 815 on eco-24 and before the mends (eco-13, 1,055 nets); 1,121 on r10 | eco-26 (make check-clock-layers, 06b00be); eco-24, 39f4c68; eco-13; eco-17 |
-| Clock transition at SS, every clock pin | 45 ps | 81.9 ps at `clkbuf_0__080310__split/A`, missed, on eco-26; 80.5 ps at `_152281__after_1/A` on eco-24; 58.4 ps before the mends; 70.2 ps on r10 | eco-26 (make check-transitions, 06b00be); eco-24, 39f4c68; eco-13; eco-17 |
-| Idle / full-load standard-cell power | <= 15% | 17.38% (2.160 of 12.427 mW at TT, on the final database's SPEF) on eco-26, missed; 17.32% (2.144 of 12.380 mW) on r12's routed database before its ECO rounds (route-r12b, 5435dcd); 19.03% (2.519 of 13.236 mW at TT) before the mends, missed; 9.93% on route-3; 20.54% (2.754 of 13.406 mW) with four mends | eco-26 (make check-power-ratio, 06b00be); route-r12b; eco-13; route-3; eco-17 |
-| Static IR drop per rail | <= 3% | 1.48% on eco-26; 1.37% on eco-13 | signoff-12; signoff-9 |
+| Data / clock transition | 75 / 45 ps | 86 data pins over at SS in both modes (worst 223.2 ps at `_131163_/A1`), missed, on eco-27; 263 over (worst 243 ps) on eco-26; 19 over (worst 82.1 ps) on eco-24; met on eco-13 | signoff-13; signoff-12; signoff-11; signoff-9 |
+| Clock nets above leaf on M5-M7 | routed check | 898 shapes outside (1,151 nets above the leaf level) on eco-27, missed; 864 on eco-26; 815 on eco-24 and before the mends (eco-13, 1,055 nets); 1,121 on r10 | eco-27 (make check-clock-layers, 8141e9b); eco-26, 06b00be; eco-24, 39f4c68; eco-13; eco-17 |
+| Clock transition at SS, every clock pin | 45 ps | 81.9 ps at `clkbuf_0__080310__split/A` on eco-27 and eco-26, missed; 80.5 ps at `_152281__after_1/A` on eco-24; 58.4 ps before the mends; 70.2 ps on r10 | eco-27 (make check-transitions, 8141e9b); eco-26, 06b00be; eco-24, 39f4c68; eco-13; eco-17 |
+| Idle / full-load standard-cell power | <= 15% | 17.40% (2.165 of 12.446 mW at TT, on the final database's SPEF) on eco-27, missed; 17.38% on eco-26; 17.32% (2.144 of 12.380 mW) on r12's routed database before its ECO rounds (route-r12b, 5435dcd); 19.03% (2.519 of 13.236 mW at TT) before the mends, missed; 9.93% on route-3; 20.54% (2.754 of 13.406 mW) with four mends | eco-27 (make check-power-ratio, 8141e9b); eco-26, 06b00be; route-r12b; eco-13; route-3; eco-17 |
+| Static IR drop per rail | <= 3% | 1.48% on eco-27 and eco-26; 1.37% on eco-13 | signoff-13; signoff-12; signoff-9 |
 | Detailed routing, DRC, LVS | clean | pass, pass, pass | signoff-9 |
 | Structure (constants, unread inputs) | none unlisted | pass, with the unused APB and address bits allowed (APB address bits 1 and 0 among them) | cts-r10 database (signoff --only structure, scratch configuration), 53e364b |
 | Hand-off views read back | pass | pass, negative check fails as it must | views-4 on eco-13, 3d50f98 |
@@ -118,7 +117,7 @@ The following table holds the targets against the measured results.
 | Die area at RTL freeze | <= 26,153.5 um2 | 26,153.5 um2 (133.056 x 196.560 um), now held by `CORE_OUTLINE` | place-6; r5 (53.95% starting utilization) |
 | Scan shift, reset simulation | pass | nine chains shift (1,278, 1,279 and 208 flops); no control output unknown after reset (489 checks of 18 outputs, mended RTL) | eco-13 (make check-scan-shift); make sim-icarus-reset, 53e364b |
 | Global routing overflow | 0 | 0 (1,124,211 um of wire) on r12; 0 (1,129,075 um) on r11; 0 (1,159,150 um) with four; 0 (1,105,590 um) | grt-r12, 421f084; grt-r11, a8c0694; grt-r10, 53e364b; grt-r7, 5eda316 |
-| Detailed routing violations | 0 | 0 after route-r12d and after the closing round's ECO routing (eco-26), sign-off routing and DRC pass (signoff-12); 0 after each of r12's three routed ECO rounds of eco-20 to eco-22 and signoff-11; 0 after the fourth ECO round of the RTL before the mends (515 after its first pass) | route-r12d and eco-26, 06b00be; signoff-12; eco-20 to eco-22, ee55b7b; signoff-11; eco-13, d159180 |
+| Detailed routing violations | 0 | 0 after route-r12d and after the closing round's ECO routing (eco-26, eco-27), sign-off routing and DRC pass (signoff-13); 0 after each of r12's three routed ECO rounds of eco-20 to eco-22 and signoff-11; 0 after the fourth ECO round of the RTL before the mends (515 after its first pass) | route-r12d, eco-26 and eco-27; signoff-13; eco-20 to eco-22, ee55b7b; signoff-11; eco-13, d159180 |
 
 ## Layout of the repository
 
@@ -207,6 +206,8 @@ The following table gives the stage times of run r7 on this machine (15 cores, 4
 | Synthesis to detailed routing of r12, built a fourth time | 8 (14 for routing) | synthesis 6 min, floorplan 1 min, global placement 10.5 min, detailed placement 2 min, tree stage 20.9 min, global routing 41.6 min, detailed routing 61.6 min (38.0 GB): 2 h 25 min in all, alone on the machine | synth-r12d to route-r12d |
 | Closing ECO round with final report and GDS | 14 (8 for the final report) | 68 min | eco-26 |
 | Sign-off run of eco-26 | 8 jobs | 23 min (beside the own checks) | signoff-12 |
+| Closing ECO round without moves, final report and GDS | 14 (8 for the final report) | 67 min | eco-27 |
+| Sign-off run of eco-27 | 8 jobs | 27 min (beside the own checks) | signoff-13 |
 
 For r12, synthesis to detailed routing took about 3 h 30 min (global and detailed routing 2 h 36
 min of it), the four ECO rounds with the final report about 2 h 50 min, and the sign-off run
