@@ -110,7 +110,11 @@ item:
 
 * electrical: 86 pins over 75 ps at SS in each mode (38 at TT, 28 at FF), worst ``_131163_/A1``
   at 223.2 ps, then ``_136961_/C2`` at 220.6 ps; eco-26 read these pins at 216 to 219 ps too, so
-  they are not the moves' doing. Their nets were not analysed in this pass.
+  they are not the moves' doing. The five worst pins are the loads of one net, ``net60117`` (seven
+  pins), driven by ``place60118``: both rounds read it at 72.8 ps on route-r12d's extraction and
+  resized its driver from BUFx5 to BUFx6f, 63.7 ps on the old wire; the larger footprint changed
+  the cell, so the net lost its wire and was routed again by the ECO routing, and then read 223 ps.
+  The other 81 pins were not analysed in this pass.
 
 Slack passes: setup +4.8 ps at SS (+196.1 ps at TT, +267.3 ps at FF) and hold +1.7 ps at FF
 (+25.3 ps at SS). The other 27 items pass, among them LVS, DRC, routing, parasitics, IR drop
@@ -129,7 +133,9 @@ than before the mends (815 shapes, 58.4 ps); idle power is below its 19.03%.
 =========================
 
 eco-27 is the last finished layout of the mended RTL: SIGNOFF FAIL on the data transition limit
-alone. The next steps are the nets of the 86 slow pins (the three worst read 218 to 223 ps in both
-eco-26 and eco-27, so they come from the routed database or the round's resizes, not from the
-moves), a clock transition mend at the gate ``_152307_``'s output net, and the clock nets that
-the ECO routing takes off M5 to M7.
+alone. The worst slow pins come from a resize judged on the old wire of a net that the ECO
+routing then routed again much longer or on thinner layers (``net60117``, 63.7 ps judged, 223 ps
+routed). The next steps are to judge every resized driver's net on the estimate when its footprint
+changes, or to keep such a net's wire, and to read the other 81 slow pins; a clock transition
+mend at the gate ``_152307_``'s output net; and the clock nets that the ECO routing takes off M5 to
+M7.
